@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan of Ouzel-BDP was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding came with a failing case. A
+second reading of the plan and the requirements added rows R12 to R16, which
+were found by reasoning, with nothing run. The table gives each failing case,
+its severity, the fix now in the specification, and the test or run that
+covers it. Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Windows 4, 10 and 16 at an offset of -1/32 row put rows 6, 12 and 18
+       three times each on bank 0. Nine row streams need nine reads in eight
+       cycles, and port 1 gives eight.
+     - high
+     - The scheduler also reads port 0 in cycles that the packer leaves free
+       and returns the word on a spare bus. The combined shifts of all windows
+       must lie within one row.
+     - run ``nine_streams``, model bank-load figure 9
+   * - R2
+     - A delay-0 beam reads the word that holds its column while the stream
+       pauses inside that word, and gets the word of 1,024 columns earlier.
+       Without a pause the read can meet the write of the same word.
+     - high
+     - A fixed lag of 16 columns, requests that can be granted only from
+       ``t + 9``, after the word's write, and ``L0`` derived from them.
+     - run ``pauses``, and the bank's assertion that no port 1 read meets a
+       port 0 write of the same word
+   * - R3
+     - The bow index counted columns since reset, so 1,000-column lines start
+       at different bow entries. Delayed beams spilled a line's last columns
+       into the next line.
+     - high
+     - The bow position counts from the start of the line of the shown
+       column. Lines are whole words and end with blank columns.
+     - run ``bow_lines``
+   * - R4
+     - The edge beams need the doses of the guard windows as neighbors, but
+       only the beams interpolated.
+     - high
+     - Pixel select and interpolation are in every window.
+     - run ``edge_beams``
+   * - R5
+     - With offsets 0 and ``delay[w] = w`` both rows of a window are granted
+       in one cycle, but the window had one select.
+     - high
+     - Two row slots per window, each with its own select.
+     - run ``delay_ramp``
+   * - R6
+     - An asynchronous register reset changes ``delay[5]`` between ``clk``
+       edges, inside an untimed path.
+     - high
+     - Both resets pass a two-stage synchronizer and act synchronously.
+     - run ``resets``
+   * - R7
+     - A one-cycle underrun in ``clk`` between two ``axil_clk`` edges is never
+       sampled by a flag kept in ``axil_clk``.
+     - medium
+     - Status flags are kept in ``clk`` and cleared by a register write.
+     - run ``underruns``
+   * - R8
+     - The mapping ``r mod 6`` overflows at 20 beams and names a missing bank
+       at 12.
+     - medium
+     - ``r mod banks`` at ``(r div banks) * 128``. ``BEAMS`` moves only if the
+       first synthesis misses the cell estimate.
+     - own test at 12 and 20 beams
+   * - R9
+     - With the macro rows flush left, the wires between the upper arm and the
+       beam band exceed the tracks that the channels give.
+     - high
+     - Beam coefficients sit in the band on a shared bus, and the address
+       unit and scheduler sit in a 250 um left channel.
+     - global route of the placed design
+   * - R10
+     - A macro flush with the core edge leaves its side pins unreachable.
+     - high
+     - No macro side on the core edge, at least 60 um on each side.
+     - floorplan check in CI, global route
+   * - R11
+     - ``axil_clk`` is ``clk`` divided by 2, so a 20 MHz shift clock gives its
+       chain 10 MHz.
+     - medium
+     - In test mode the chip passes ``clk`` to ``axil_clk``. The integration
+       notes state it.
+     - scan shift simulation at 20 MHz on both clocks
+   * - R12
+     - Offsets 0, ``bow_shift`` 3, ``delay[w] = 8 w`` and ``bow[j] = (j mod 6)
+       - 3`` rows keep every entry legal, but each window reads its own bow
+       entry, and all lower rows fall in bank 0. Twelve reads miss in every
+       eight cycles.
+     - high
+     - The full-rate limit counts each window's offset and bow entry at its
+       own shown column, and the model reports the bank load of that
+       combination.
+     - run ``underruns`` with this configuration, flagged by the model
+   * - R13
+     - With a largest delay of 100, a 1,000-column line with 100 blank
+       columns shows its last 16 exposed columns after the next line start,
+       or never after the last line.
+     - high
+     - A line must end with at least the largest delay plus 16 blank columns,
+       the last line too.
+     - run ``bow_lines``, exposed pixels before the next line start
+   * - R14
+     - A core reset after column 402 of a 1,000-column line restarts the
+       packer at column 0 inside a line, so every later line starts inside a
+       word.
+     - high
+     - After a core reset the block discards columns until the first
+       ``s_axis_tuser``, which becomes column 0, and shows zero until then.
+     - run ``resets``, a core reset at each of the eight column phases
+   * - R15
+     - ``clk`` and ``axil_clk`` enter at separate ports. A skew of 150 ps
+       between them breaks hold on a short crossing path that closed at zero
+       slack.
+     - medium
+     - The interface between the clock ports allows 0.10 ns of skew. The
+       constraints add it to the uncertainty between the two clocks in both
+       directions, and the integration notes make it a requirement.
+     - timing in both modes
+   * - R16
+     - A register reset cannot reach a register whose clock gate opens only
+       on its write strobe, so old coefficients survive the reset.
+     - high
+     - Every register group's gate opens on its write strobe or the
+       synchronized register reset. The minimum reset length includes the
+       gate's latency.
+     - run ``resets``, a register reset from non-default contents

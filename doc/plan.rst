@@ -1,0 +1,299 @@
+Ouzel-BDP design plan
+=====================
+
+Ouzel-BDP is the beam data path of the photomask writer ASIC. It takes one
+scan column per cycle from the stripe decompressor, holds the stripe in six
+line-buffer banks, and drives 16 beams with one 8-bit intensity each per cycle
+at 85 MHz, which is 1.36 Gpixel/s. The level ``ouzel_bdp`` is built flat on
+sky130hd with six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. What you see at
+the ports and registers is specified in the interface document (Ouzel-BDP
+interface). This document gives the structure behind it.
+
+Data flow
+---------
+
+A column holds ``rows`` = ``BEAMS + 8`` pixels of 4 bits, one per row. Rows 0
+to 3 and ``rows - 4`` to ``rows - 1`` are guard rows. Beam ``b`` sits at row
+``b + 4``, and window ``w`` is centred on row ``w + 3``, so window ``b + 1``
+serves beam ``b`` and windows 0 and ``BEAMS + 1`` are the guard windows.
+
+The packer gathers 8 columns of each row into a 32-bit word, column ``8k``
+in bits 3:0. Row ``r`` is stored in bank ``r mod banks`` at address
+``(r div banks) * 128 + word``, where ``word`` is the column number divided by
+8, modulo 128. With ``banks = ceil(rows / 4)`` this fits 512 words for every
+``BEAMS`` from 12 to 20. The interleaved mapping spreads the reads evenly and
+puts the two rows of a window in different banks.
+
+Each window needs one word of each of its two rows every 8 columns, so the
+windows together need ``2 * windows / 8`` words per cycle, 4.5 at 16 beams.
+Port 1 of each bank gives one read per cycle. The packer writes 3 words per
+cycle on port 0 (``rows`` words every 8 cycles), which leaves port 0 of each
+bank free in at least 4 cycles of 8. The scheduler uses those free cycles for
+one spare read per cycle, returned on a spare bus.
+
+Pipeline
+--------
+
+All cycle numbers count rising edges of ``clk`` from the edge ``t`` at which
+column ``c`` is accepted. The column's pixels and flags move down a fixed
+pipeline with a valid bit and never stall. Only the word reads are
+decoupled from it, through the scheduler.
+
+========= =====================================================================
+Edge      Step
+========= =====================================================================
+t         stream input register captures column ``c`` and its number
+t+1       packer shifts the column in. After the 8th column of a word the
+          word of every row moves to the write buffer.
+t+2..t+9  packer drains the write buffer, 3 words per cycle, into the bank
+          write registers. The SRAM captures each write one edge later and
+          writes it at the following falling edge.
+t+1..t+8  address unit computes, for each window, the shown column
+          ``s = c - 16 - delay``, and at a word boundary the next word's row
+          pair, fraction, bank and address. Requests enter the scheduler's
+          table at t+8.
+t+9..t+16 scheduler may grant the request (port 1 address and enable
+          registered). At t+16 an ungranted request is dropped as an underrun.
+G+1       SRAM captures the address of a grant made at G and reads at the
+          falling edge
+G+2       bank read register (or the bank's port 0 read register for a spare
+          read) captures the word
+G+3       crossbar loads the word into the window's next-word register
+t+11      stage 0, window words for column ``c``
+t+12      stage 1, pixel select of both rows and the fraction
+t+13      stage 2, interpolation ``d = p0 * (32 - f) + p1 * f``
+t+14      stage 3, neighbor sum
+t+15      stage 4, overlap ``256 d - k n``
+t+16      stage 5, gain and level as two partial products
+t+17      stage 6, sum, round, saturate, output register
+========= =====================================================================
+
+``L0`` is therefore 17 cycles, and a beam's window reaches its pins in 6
+cycles.
+
+The numbers follow from the worst case, delay 0 at full rate. The word after
+the one that starts at column ``s = c - 16`` covers columns ``c - 8`` to
+``c - 1``. Column ``c - 1`` is accepted at ``t - 1`` at the latest, so the word
+is written at the falling edge after ``t + 9`` at the latest. A grant at
+``t + 9`` reads at the falling edge after ``t + 10``, after the write. A grant
+at ``t + 16``, the last of 8 chances, loads the window at ``t + 19``, and the
+window needs that word for column ``c + 8``, whose pixel select is at
+``(t + 8) + 12 = t + 20`` at the earliest. A pause only moves the pixel
+select later and the write earlier, so every request has exactly 8 chances
+whatever the stream does. The window's next-word register is free from
+``t + 12``, when the current word moves out, and the earliest load is at
+``t + 12``.
+
+The 976-column delay limit leaves 1,024 - 16 - 976 = 32 columns, 4 words,
+between the oldest word that a window reads and the word that the packer
+overwrites, so no read meets a write of its own word.
+
+Units
+-----
+
+=================== ==========================================================
+Module              Function
+=================== ==========================================================
+``bdp_stream_in``   Registers the stream at the pins, drives
+                    ``s_axis_tready``, discards columns until the first
+                    ``s_axis_tuser`` after a core reset, numbers the columns,
+                    and checks line lengths.
+``bdp_packer``      Shifts 8 pixels per row into a word, then drains the 24
+                    words over 8 cycles. In drain cycle ``j`` it writes the
+                    banks ``k`` with ``k mod 2 = j mod 2``, row
+                    ``k + banks * (j div 2)``. It also keeps the line-start
+                    flag of each word of the ring.
+``bdp_bank``        SRAM wrapper with a clock gate on each port, the bank read
+                    register on port 1 and the spare read register on port 0.
+``bdp_addr``        Keeps the delays and offsets in use for the current line,
+                    follows each window's shown column and bow position, and
+                    makes the word requests.
+``bdp_sched``       Per bank, grants one port 1 read per cycle, earliest
+                    deadline first, and one spare read per cycle over all
+                    banks on a free port 0. Serves every request for the
+                    granted word at once, drives the crossbar selects and
+                    window loads, and reports underruns.
+``bdp_xbar``        Six bank buses and the spare bus, with a select for each
+                    row slot of every window.
+``bdp_window``      Two row slots, each with a current and a next word, pixel
+                    select and interpolation.
+``bdp_beam``        Neighbor sum, overlap, gain and level, rounding and
+                    saturation, and the output register.
+``bdp_regs``        AXI4-Lite slave, control and window registers, bow table,
+                    beam coefficient write bus and read chain, status flags.
+``bdp_sram``        Wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+``bdp_clock_gate``  Wrapper of ``sky130_fd_sc_hd__sdlclkp_1``
+``bdp_reset_sync``  Two-stage reset synchronizer
+``ouzel_bdp``       Top level
+=================== ==========================================================
+
+Address unit
+~~~~~~~~~~~~
+
+The delays and offsets in use are copied from the registers when a line's
+first column is accepted. A window whose delay changed then restarts. It
+cancels its requests that are still in the scheduler, marks both of its words
+empty, and makes no request until its shown column reaches a word that holds
+a line start. The same happens to every window after a core reset.
+
+Each window follows its shown column ``s``. At a word boundary
+(``s mod 8 = 0``) it requests the next word, ``s / 8 + 1``. The word's bow
+position counts words since the last word with the line-start flag, which
+resets it to 0. The bow index is that position shifted right by
+``bow_shift - 3``, modulo 64. The row pair and fraction follow from
+``y = 32 (w + 3) + offset + bow``. A word whose first column lies before the
+first written column, or whose rows fall outside the guard rows, is marked
+empty and makes no request. An out-of-range row sets the range flag.
+
+The word's fraction and row-slot order travel down the column pipeline with
+the boundary column and reach the window at stage 1 of that column, together
+with the pixel index ``s mod 8``.
+
+Scheduler
+~~~~~~~~~
+
+The table holds one entry for each row slot of each window, 36 at 16 beams.
+An entry carries its bank, its SRAM address and its age. Every request has the
+same 8 chances, so earliest deadline first is oldest first. Ties go to the
+lower window. After the port 1 grants, the oldest request left on a bank whose
+port 0 the packer leaves free at the next edge gets the spare read. Each grant
+also serves every other entry with the same bank and address. The selects and
+load strobes are delayed by two cycles to meet the data at the crossbar.
+
+Row slots
+~~~~~~~~~
+
+With an even number of banks the even rows are in the even banks, so each
+window has an even slot, which selects among the even banks and the spare
+bus, and an odd slot for the odd banks. The lower row of a window can be
+in either slot, and the word's row-slot order says which. With an odd number
+of banks (12 or 20 beams) slot 0 holds the lower row and each slot selects
+among every bank and the spare bus.
+
+Bank load
+~~~~~~~~~
+
+A configuration within the limits of the interface document puts at most
+nine distinct row streams on a bank. Each window has one row in each of three
+adjacent rows ``w + 3 + m``, ``w + 4 + m`` and ``w + 5 + m`` when its shift
+``m`` is one of two adjacent integers. A bank ``k`` then serves at most three
+windows from each of the three residues, nine in all, and port 1 gives eight
+in eight cycles. The ninth goes to the spare read. Nine streams on a bank
+leave fewer on others, so at most four banks carry nine at once, and one
+spare read per cycle covers them.
+
+A shift spread beyond one row can put more streams on a bank. For example,
+with offsets 0, ``bow_shift`` 3, ``delay[w] = 8 w`` and ``bow[j] = (j mod 6) - 3``
+rows, every window's lower row falls in bank 0, 36 reads in 8 cycles. The
+interface document's limit forbids this, and the reference model reports it.
+
+Clocking
+--------
+
+``clk`` enters at its port. ``axil_clk`` enters at its own port and is
+constrained as a clock generated from ``clk`` at that port, divided by 2. The
+two are timed together. A transfer from ``axil_clk`` to ``clk`` has one
+``clk`` period, as does one from ``clk`` to ``axil_clk``, because every
+``axil_clk`` edge is also a ``clk`` edge. The two clock ports come from
+separate branches of the chip's clock generator, so their edges can differ by
+up to 0.10 ns at the block's ports. The constraints add that skew to the
+setup and hold uncertainty between the two clocks, and the integration notes
+make it a requirement on the chip.
+
+Clock gates sit on each SRAM port, on each bank read register, on every
+register word and on each bow-table word. A register group's gate opens on
+its write strobe or on the synchronized register reset, so a register reset
+reaches registers whose gates are otherwise closed.
+
+Resets
+------
+
+Each reset has a two-stage synchronizer in its own domain and acts
+synchronously. A core reset clears the stream input, the packer, the address
+unit, the scheduler, the windows' word flags, the beam pipeline's valid bits
+and the status flags. It keeps the registers. A register reset returns every
+register to its default and holds the slave idle. The interface document gives
+the minimum lengths and what the ports show.
+
+Modes
+-----
+
+=========== ================================ ==============================
+Mode        Clocks                           Held
+=========== ================================ ==============================
+``func``    ``clk`` 11.764 ns,               ``scan_en`` 0, ``test_mode`` 0
+            ``axil_clk`` 23.528 ns
+``shift``   both 50 ns, in phase             ``scan_en`` 1, ``test_mode`` 1
+=========== ================================ ==============================
+
+Full scan has eight chains. Seven hold the ``clk`` flops and one the
+``axil_clk`` flops, balanced within each domain. No chain crosses a clock
+domain, since the cell list has no latch for a lockup.
+
+Unit boundaries
+---------------
+
+The signals between units are named as below. Every one is driven from a
+register unless the table says otherwise. Vectors indexed by window, row slot
+or bank are packed arrays with the index as the outer dimension. ``W`` is the
+number of windows, ``B`` the number of banks.
+
+=============================== ============ ================================
+Signal                          From, to     Meaning
+=============================== ============ ================================
+``column_valid``                stream_in,   column accepted at ``t``, valid
+                                packer, addr from ``t``
+``column_first``                             ``s_axis_tuser`` of the column
+``column_data[4*rows-1:0]``                  the pixels
+``column_number[9:0]``                       ring column
+``column_written[10:0]``                     columns written before this
+                                             one, saturating at 2047
+``word_line_start[127:0]``      packer, addr set for a word whose first
+                                             column has ``s_axis_tuser``, from
+                                             ``t + 1`` of that column
+``write_next[B]``               packer,      combinational: the packer loads
+                                sched        a write for the bank at the next
+                                             edge
+``bank_write_*``                packer, bank enable, address, data
+``bank_read_*``, ``bank_spare_*`` sched, bank enable and address
+``bank_read_data``,             bank, xbar   read registers
+``bank_spare_data``
+``request_valid[W][2]``         addr, sched  one pulse at ``t + 8`` per
+                                             request
+``request_bank[W][2]``,                      bank and SRAM address of the
+``request_address[W][2]``                    row slot's word
+``request_cancel[W]``                        pulse at ``t + 8`` of a restart
+``load[W][2]``,                 sched, xbar  valid in the cycle before
+``load_source[W][2]``                        ``G + 3``. The source is a bank
+                                             number or ``B`` for the spare bus.
+``spare_bank``                  sched, xbar  bank of the spare word, same
+                                             cycle
+``window_load[W][2]``,          xbar,        combinational, loads the next
+``window_word[W][2][31:0]``     window       word at ``G + 3``
+``slot_valid``, ``slot_first``  addr, window column valid and line start at
+                                             stage 0, ``t + 11``
+``slot_pixel[W][2:0]``                       ``s mod 8`` at stage 0
+``slot_boundary[W]``                         the column starts a word
+``slot_restart[W]``                          the window restarts here
+``slot_fraction[W][4:0]``,                   the next word's fraction, order
+``slot_lower[W]``, ``slot_empty[W]``         (row slot of the lower row) and
+                                             empty mark, with the boundary
+``dose[W][8:0]``                window, beam stage 2
+``dose_valid``, ``dose_first``  window, beam column valid and line start at
+                                             stage 2
+``underrun_event``,             sched, addr, one-cycle pulses in ``clk``
+``range_event``,                stream_in,
+``line_length_event``           regs
+``written_count[31:0]``         stream_in,   ``COLUMNS``
+                                regs
+=============================== ============ ================================
+
+The registers of the ``axil_clk`` domain reach the ``clk`` domain as plain
+wires over a timed one-cycle transfer. ``bdp_regs`` drives ``delay[W]``,
+``offset[W]``, ``bow[64]``, ``bow_shift`` and ``enable`` to the address unit
+and stream input. The beam coefficients live in ``bdp_beam``, beside each
+beam. ``bdp_regs`` drives them over a shared write bus (``coefficient_write``,
+``coefficient_beam``, ``coefficient_data[26:0]``, ``coefficient_strobe[3:0]``),
+and reads them back over a chain (``coefficient_read_in``,
+``coefficient_read_out``) in which each beam passes on the word of the
+addressed beam or its own.
