@@ -42,6 +42,7 @@ module ouzel_bdp #(
     output logic [7:0]           scan_out
 );
 
+    localparam int WINDOWS = BEAMS + 2;
     localparam int ROWS = BEAMS + 8;
     localparam int BANKS = (ROWS + 3) / 4;
 
@@ -66,10 +67,117 @@ module ouzel_bdp #(
         .reset      (register_reset)
     );
 
+    // Registers
+    logic                           enable;
+    logic [3:0]                     bow_shift;
+    logic [WINDOWS-1:0][9:0]        delay;
+    logic [WINDOWS-1:0][7:0]        offset;
+    logic [63:0][7:0]               bow;
+    logic                           coefficient_write;
+    logic [4:0]                     coefficient_beam;
+    logic [26:0]                    coefficient_data;
+    logic [3:0]                     coefficient_strobe;
+    logic [4:0]                     coefficient_read_beam;
+    logic [BEAMS:0][26:0]           coefficient_chain;
+    logic                           underrun_event;
+    logic                           range_event;
+    logic                           line_length_event;
+    logic [31:0]                    written_count;
+
+    bdp_regs #(
+        .BEAMS (BEAMS)
+    ) u_regs (
+        .axil_clk              (axil_clk),
+        .reset                 (register_reset),
+        .clk                   (clk),
+        .core_reset            (core_reset),
+        .scan_en               (scan_en),
+        .s_axil_awaddr         (s_axil_awaddr),
+        .s_axil_awvalid        (s_axil_awvalid),
+        .s_axil_awready        (s_axil_awready),
+        .s_axil_wdata          (s_axil_wdata),
+        .s_axil_wstrb          (s_axil_wstrb),
+        .s_axil_wvalid         (s_axil_wvalid),
+        .s_axil_wready         (s_axil_wready),
+        .s_axil_bresp          (s_axil_bresp),
+        .s_axil_bvalid         (s_axil_bvalid),
+        .s_axil_bready         (s_axil_bready),
+        .s_axil_araddr         (s_axil_araddr),
+        .s_axil_arvalid        (s_axil_arvalid),
+        .s_axil_arready        (s_axil_arready),
+        .s_axil_rdata          (s_axil_rdata),
+        .s_axil_rresp          (s_axil_rresp),
+        .s_axil_rvalid         (s_axil_rvalid),
+        .s_axil_rready         (s_axil_rready),
+        .underrun_event        (underrun_event),
+        .range_event           (range_event),
+        .line_length_event     (line_length_event),
+        .written_count         (written_count),
+        .enable                (enable),
+        .bow_shift             (bow_shift),
+        .delay                 (delay),
+        .offset                (offset),
+        .bow                   (bow),
+        .coefficient_write     (coefficient_write),
+        .coefficient_beam      (coefficient_beam),
+        .coefficient_data      (coefficient_data),
+        .coefficient_strobe    (coefficient_strobe),
+        .coefficient_read_beam (coefficient_read_beam),
+        .coefficient_read_in   (coefficient_chain[BEAMS])
+    );
+
+    // Stream input
+    logic                           column_valid;
+    logic                           column_first;
+    logic [4*ROWS-1:0]              column_data;
+    logic [9:0]                     column_number;
+    logic [10:0]                    column_written;
+
+    bdp_stream_in #(
+        .ROWS (ROWS)
+    ) u_stream_in (
+        .clk               (clk),
+        .reset             (core_reset),
+        .enable            (enable),
+        .s_axis_tdata      (s_axis_tdata),
+        .s_axis_tvalid     (s_axis_tvalid),
+        .s_axis_tready     (s_axis_tready),
+        .s_axis_tuser      (s_axis_tuser),
+        .s_axis_tlast      (s_axis_tlast),
+        .column_valid      (column_valid),
+        .column_first      (column_first),
+        .column_data       (column_data),
+        .column_number     (column_number),
+        .column_written    (column_written),
+        .written_count     (written_count),
+        .line_length_event (line_length_event)
+    );
+
+    // Packer
+    logic [127:0]                   word_line_start;
+    logic [BANKS-1:0]               write_next;
+    logic [BANKS-1:0]               bank_write_enable;
+    logic [BANKS-1:0][8:0]          bank_write_address;
+    logic [BANKS-1:0][31:0]         bank_write_data;
+
+    bdp_packer #(
+        .ROWS  (ROWS),
+        .BANKS (BANKS)
+    ) u_packer (
+        .clk                (clk),
+        .reset              (core_reset),
+        .column_valid       (column_valid),
+        .column_first       (column_first),
+        .column_data        (column_data),
+        .column_number      (column_number),
+        .word_line_start    (word_line_start),
+        .write_next         (write_next),
+        .bank_write_enable  (bank_write_enable),
+        .bank_write_address (bank_write_address),
+        .bank_write_data    (bank_write_data)
+    );
+
     // Line-buffer banks
-    logic [BANKS-1:0]       bank_write_enable;
-    logic [BANKS-1:0][8:0]  bank_write_address;
-    logic [BANKS-1:0][31:0] bank_write_data;
     logic [BANKS-1:0]       bank_spare_enable;
     logic [BANKS-1:0][8:0]  bank_spare_address;
     logic [BANKS-1:0][31:0] bank_spare_data;
@@ -92,5 +200,169 @@ module ouzel_bdp #(
             .read_data     (bank_read_data[bank])
         );
     end
+
+    // Address unit
+    logic [WINDOWS-1:0][1:0]        request_valid;
+    logic [WINDOWS-1:0][1:0][2:0]   request_bank;
+    logic [WINDOWS-1:0][1:0][8:0]   request_address;
+    logic [WINDOWS-1:0]             request_cancel;
+    logic                           slot_valid;
+    logic                           slot_first;
+    logic [WINDOWS-1:0][2:0]        slot_pixel;
+    logic [WINDOWS-1:0]             slot_boundary;
+    logic [WINDOWS-1:0]             slot_restart;
+    logic [WINDOWS-1:0][4:0]        slot_fraction;
+    logic [WINDOWS-1:0]             slot_lower;
+    logic [WINDOWS-1:0]             slot_empty;
+
+    bdp_addr #(
+        .BEAMS (BEAMS)
+    ) u_addr (
+        .clk             (clk),
+        .reset           (core_reset),
+        .column_valid    (column_valid),
+        .column_first    (column_first),
+        .column_number   (column_number),
+        .column_written  (column_written),
+        .word_line_start (word_line_start),
+        .delay           (delay),
+        .offset          (offset),
+        .bow             (bow),
+        .bow_shift       (bow_shift),
+        .request_valid   (request_valid),
+        .request_bank    (request_bank),
+        .request_address (request_address),
+        .request_cancel  (request_cancel),
+        .slot_valid      (slot_valid),
+        .slot_first      (slot_first),
+        .slot_pixel      (slot_pixel),
+        .slot_boundary   (slot_boundary),
+        .slot_restart    (slot_restart),
+        .slot_fraction   (slot_fraction),
+        .slot_lower      (slot_lower),
+        .slot_empty      (slot_empty),
+        .range_event     (range_event)
+    );
+
+    // Read scheduler
+    logic [WINDOWS-1:0][1:0]        load;
+    logic [WINDOWS-1:0][1:0][2:0]   load_source;
+    logic [2:0]                     spare_bank;
+
+    bdp_sched #(
+        .BEAMS (BEAMS)
+    ) u_sched (
+        .clk                (clk),
+        .reset              (core_reset),
+        .request_valid      (request_valid),
+        .request_bank       (request_bank),
+        .request_address    (request_address),
+        .request_cancel     (request_cancel),
+        .write_next         (write_next),
+        .bank_read_enable   (bank_read_enable),
+        .bank_read_address  (bank_read_address),
+        .bank_spare_enable  (bank_spare_enable),
+        .bank_spare_address (bank_spare_address),
+        .load               (load),
+        .load_source        (load_source),
+        .spare_bank         (spare_bank),
+        .underrun_event     (underrun_event)
+    );
+
+    // Read crossbar
+    logic [WINDOWS-1:0][1:0]        window_load;
+    logic [WINDOWS-1:0][1:0][31:0]  window_word;
+
+    bdp_xbar #(
+        .BEAMS (BEAMS)
+    ) u_xbar (
+        .bank_read_data  (bank_read_data),
+        .bank_spare_data (bank_spare_data),
+        .load            (load),
+        .load_source     (load_source),
+        .spare_bank      (spare_bank),
+        .window_load     (window_load),
+        .window_word     (window_word)
+    );
+
+    // Windows
+    logic [WINDOWS-1:0][8:0]        dose;
+    logic [WINDOWS-1:0]             window_dose_valid;
+    logic [WINDOWS-1:0]             window_dose_first;
+
+    for (genvar window = 0; window < WINDOWS; window++) begin : g_window
+        bdp_window u_window (
+            .clk            (clk),
+            .reset          (core_reset),
+            .slot_valid     (slot_valid),
+            .slot_first     (slot_first),
+            .slot_pixel     (slot_pixel[window]),
+            .slot_boundary  (slot_boundary[window]),
+            .slot_restart   (slot_restart[window]),
+            .slot_fraction  (slot_fraction[window]),
+            .slot_lower     (slot_lower[window]),
+            .slot_empty     (slot_empty[window]),
+            .window_load    (window_load[window]),
+            .window_word    (window_word[window]),
+            .dose           (dose[window]),
+            .dose_valid     (window_dose_valid[window]),
+            .dose_first     (window_dose_first[window])
+        );
+    end
+
+    // Column valid and line start, stages 3 to 6
+    logic [5:3] valid_pipe;
+    logic [5:3] first_pipe;
+    logic       output_valid;
+    logic       output_first;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            valid_pipe <= '0;
+            first_pipe <= '0;
+            output_valid <= 1'b0;
+            output_first <= 1'b0;
+        end else begin
+            valid_pipe <= {valid_pipe[4:3], window_dose_valid[0]};
+            first_pipe <= {first_pipe[4:3], window_dose_first[0]};
+            output_valid <= valid_pipe[5];
+            output_first <= first_pipe[5];
+        end
+    end
+
+    // Beams
+    logic [BEAMS-1:0][7:0] beam_output;
+
+    assign coefficient_chain[0] = '0;
+
+    for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
+        bdp_beam #(
+            .INDEX (beam)
+        ) u_beam (
+            .clk                   (clk),
+            .axil_clk              (axil_clk),
+            .reset                 (register_reset),
+            .scan_en               (scan_en),
+            .dose_left             (dose[beam]),
+            .dose_center           (dose[beam + 1]),
+            .dose_right            (dose[beam + 2]),
+            .output_valid          (valid_pipe[5]),
+            .beam_data             (beam_output[beam]),
+            .coefficient_write     (coefficient_write),
+            .coefficient_beam      (coefficient_beam),
+            .coefficient_data      (coefficient_data),
+            .coefficient_strobe    (coefficient_strobe),
+            .coefficient_read_beam (coefficient_read_beam),
+            .coefficient_read_in   (coefficient_chain[beam]),
+            .coefficient_read_out  (coefficient_chain[beam + 1])
+        );
+    end
+
+    // Hold the beam bus idle from the first cycle of a core reset
+    // The output registers clear one edge after the reset is asserted, so
+    // the bus is gated with the reset itself.
+    assign beam_valid = output_valid && !core_reset;
+    assign beam_line_start = output_first && !core_reset;
+    assign beam_data = core_reset ? '0 : beam_output;
 
 endmodule
