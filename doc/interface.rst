@@ -42,8 +42,7 @@ that remain, the first clears every control register and opens the clock
 gates of the register groups, and the second lets the gated registers take
 their defaults.
 
-While the core reset is asserted inside the block, and for the 2 ``clk``
-cycles of synchronizer latency after ``rst_n`` falls, the block behaves as
+While the core reset is asserted inside the block, the block behaves as
 follows:
 
 * ``s_axis_tready`` is low, so no column is accepted.
@@ -51,12 +50,22 @@ follows:
 * The status flags and the written-column count are cleared.
 * The registers keep their values.
 
+The core reset is asserted inside the block 2 or 3 ``clk`` edges after
+``rst_n`` falls, depending on where the asynchronous edge falls, and released
+2 or 3 edges after ``rst_n`` rises. Until it is asserted, the ports can still
+show the running state. ``s_axis_tready`` rises in the first cycle after it is
+released.
+
 While the register reset is asserted inside the block, the AXI4-Lite slave
 holds every ``READY`` and ``VALID`` output low, and every register returns to
 its default. The core runs on with the default values, which take effect by
 the rules of `When writes take effect`_. A transaction whose handshake
 has not completed when the register reset is asserted is dropped, and the
-master must issue it again after the reset.
+master must issue it again after the reset. A write whose handshake completes
+at the edge where the register reset is asserted is overwritten by the
+defaults, and its response is dropped. The register reset is asserted inside
+the block 2 or 3 ``axil_clk`` edges after ``axil_rst_n`` falls, and the
+registers take their defaults at the next ``axil_clk`` edge.
 
 The two resets are independent. Asserted together, each acts as above.
 
@@ -214,7 +223,7 @@ The status flags are kept in the ``clk`` domain. An event sets its flag at
 the ``clk`` edge at which it occurs. Writing 1 to a flag's bit clears it at the
 first ``clk`` edge after the write's handshake. An event at that edge or later
 sets it again. ``COLUMNS`` counts every column written since the last core
-reset and wraps at 2^32.
+reset, from the edge at which the column is accepted, and wraps at 2^32.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
@@ -254,8 +263,9 @@ WINDOW           accepted at edge ``e`` or earlier uses the old one. A line
 BEAM             ``beam_data`` driven at edge ``e + 4`` and later uses the
                  new value. Between ``e`` and ``e + 3`` the beam can use
                  either, and one output cycle can mix old and new fields.
-BOW              A word whose request is made at edge ``e + 2`` or later uses
-                 the new entry. See the note below.
+BOW              A word whose request is made at edge ``e + 16`` or later uses
+                 the new entry, and one requested earlier can use either.
+                 See the note below.
 ================ ============================================================
 
 A window requests a word 8 columns before it needs it, at the column where it
@@ -271,8 +281,8 @@ by the overscan rule, so the beam bus is the same as if the window had run on.
 The same holds for every window after a core reset. The skipped columns make no
 request, so they set neither ``range`` nor ``underrun``.
 
-A register reset is a write of every default. Its ``e`` is the ``clk`` edge at
-which the synchronized register reset is first asserted inside the block.
+A register reset is a write of every default. Its ``e`` is the edge at which
+the registers take their defaults.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -285,7 +295,8 @@ word in one cycle                           and the 976 delay limit keep every
                                             read at least 8 cycles after the
                                             word's write and 40 columns ahead
                                             of its next write.
-Two windows need the same row and word      One read serves both.
+Two windows need the same row and word      One read can serve both. Whether
+in the same cycles                          it does is free.
 Several windows want one bank in a cycle    The bank serves one on port 1,
                                             earliest deadline first, and one
                                             more can go to port 0 on the spare

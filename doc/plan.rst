@@ -132,9 +132,12 @@ Address unit
 
 The delays and offsets in use are copied from the registers when a line's
 first column is accepted. A window whose delay changed then restarts. It
-cancels its requests that are still in the scheduler, marks both of its words
-empty, and makes no request until its shown column reaches a word that holds
-a line start. The same happens to every window after a core reset.
+cancels its requests that are still in the scheduler at ``t + 8``, and the
+window clears both of its words at stage 1 of the line's first column. A load
+at that same edge still counts, because it can only come from a request made
+after the cancel. The window makes no request until its shown column reaches a
+word that holds a line start. The same happens to every window after a core
+reset.
 
 Each window follows its shown column ``s``. At a word boundary
 (``s mod 8 = 0``) it requests the next word, ``s / 8 + 1``. The word's bow
@@ -156,8 +159,8 @@ The table holds one entry for each row slot of each window, 36 at 16 beams.
 An entry carries its bank, its SRAM address and its age. Every request has the
 same 8 chances, so earliest deadline first is oldest first. Ties go to the
 lower window. After the port 1 grants, the oldest request left on a bank whose
-port 0 the packer leaves free at the next edge gets the spare read. Each grant
-also serves every other entry with the same bank and address. The selects and
+port 0 the packer leaves free at the next edge gets the spare read. A grant
+can also serve other entries that wait for the same bank and address. The selects and
 load strobes are delayed by two cycles to meet the data at the crossbar.
 
 Row slots
@@ -294,6 +297,6 @@ wires over a timed one-cycle transfer. ``bdp_regs`` drives ``delay[W]``,
 and stream input. The beam coefficients live in ``bdp_beam``, beside each
 beam. ``bdp_regs`` drives them over a shared write bus (``coefficient_write``,
 ``coefficient_beam``, ``coefficient_data[26:0]``, ``coefficient_strobe[3:0]``),
-and reads them back over a chain (``coefficient_read_in``,
-``coefficient_read_out``) in which each beam passes on the word of the
-addressed beam or its own.
+and reads them back over a chain (``coefficient_read_beam``,
+``coefficient_read_in``, ``coefficient_read_out``) in which each beam passes on
+the word of the addressed beam or its own.
