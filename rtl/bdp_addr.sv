@@ -12,7 +12,9 @@ module bdp_addr #(
     input  logic                          column_valid,
     input  logic                          column_first,
     input  logic [9:0]                    column_number,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [10:0]                   column_written,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [127:0]                  word_line_start,
 
     input  logic [WINDOWS-1:0][9:0]       delay,
@@ -38,6 +40,8 @@ module bdp_addr #(
 );
 
     localparam bit SPLIT = (BANKS % 2) == 0;
+    localparam int STEPS = 6;
+    localparam int LANES = (WINDOWS + STEPS - 1) / STEPS;
 
     function automatic logic [1:0] row_block(input logic [4:0] row);
         if (row >= 5'(3 * BANKS)) begin
@@ -55,7 +59,7 @@ module bdp_addr #(
     endfunction
 
     // Select one bow entry through a tree of 2:1 multiplexers
-    function automatic logic [7:0] bow_entry(input logic [63:0][7:0] table_in, input logic [5:0] index);
+    function automatic logic [7:0] bow_entry_at(input logic [63:0][7:0] table_in, input logic [5:0] index);
         logic [63:0][7:0] level;
         level = table_in;
         for (int stage = 0; stage < 6; stage++) begin
@@ -67,7 +71,7 @@ module bdp_addr #(
     endfunction
 
     // Select one line-start flag the same way
-    function automatic logic line_start_flag(input logic [127:0] flags, input logic [6:0] index);
+    function automatic logic line_start_at(input logic [127:0] flags, input logic [6:0] index);
         logic [127:0] level;
         level = flags;
         for (int stage = 0; stage < 7; stage++) begin
@@ -78,16 +82,13 @@ module bdp_addr #(
         return level[0];
     endfunction
 
-    // Carry the column down the pipeline
+    // Column pipeline
+    logic        line_start;
     logic [10:1] valid_pipe;
     logic [10:1] first_pipe;
-    logic [9:0]  number_1;
-    logic [9:0]  number_2;
-    logic [9:0]  number_3;
-    logic [10:4][2:0] phase_pipe;
-    logic [10:0] written_1;
-    logic [10:0] written_2;
-    logic [10:0] written_3;
+    logic [10:1][2:0] phase_pipe;
+
+    assign line_start = column_valid && column_first;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -95,18 +96,9 @@ module bdp_addr #(
             first_pipe <= '0;
         end else begin
             valid_pipe <= {valid_pipe[9:1], column_valid};
-            first_pipe <= {first_pipe[9:1], column_valid && column_first};
+            first_pipe <= {first_pipe[9:1], line_start};
         end
-    end
-
-    always_ff @(posedge clk) begin
-        number_1 <= column_number;
-        number_2 <= number_1;
-        number_3 <= number_2;
-        phase_pipe <= {phase_pipe[9:4], number_3[2:0]};
-        written_1 <= column_written;
-        written_2 <= written_1;
-        written_3 <= written_2;
+        phase_pipe <= {phase_pipe[9:1], column_number[2:0]};
     end
 
     // Sample the registers at every edge, so that a line starting at the edge of
@@ -128,229 +120,346 @@ module bdp_addr #(
     end
 
     // Copy the line's settings at its first column
-    logic [WINDOWS-1:0][9:0] delay_line;
+    logic [WINDOWS-1:0][9:0] delay_active;
     logic [WINDOWS-1:0][7:0] offset_line;
     logic [3:0]              shift_line;
-    logic [3:0]              shift_late;
+    logic [3:0]              shift_now;
 
     always_ff @(posedge clk) begin
-        if (column_valid && column_first) begin
-            delay_line <= delay_sample;
+        if (reset) begin
+            delay_active <= '0;
+        end else if (line_start) begin
+            delay_active <= delay_sample;
+        end
+        if (line_start) begin
             offset_line <= offset_sample;
             shift_line <= shift_sample;
         end
-        if (first_pipe[4]) begin
-            shift_late <= shift_line;
+    end
+
+    assign shift_now = line_start ? shift_sample : shift_line;
+
+    // Lookup rotation
+    logic [2:0] step;
+
+    always_ff @(posedge clk) begin
+        if (reset || step == 3'(STEPS - 1)) begin
+            step <= '0;
+        end else begin
+            step <= step + 3'd1;
         end
     end
 
-    logic [WINDOWS-1:0] window_go;
-    logic [WINDOWS-1:0] window_out_of_range;
+    // Per-window state seen by the lanes
+    logic [WINDOWS-1:0]       boundary_now;
+    logic [WINDOWS-1:0][5:0]  boundary_age;
+    logic [WINDOWS-1:0][6:0]  column_word;
+    logic [WINDOWS-1:0][6:0]  delay_word;
+    logic [WINDOWS-1:0][3:0]  shift_use;
+    logic [WINDOWS-1:0][7:0]  offset_use;
+    logic [WINDOWS-1:0][14:0] position;
+    logic [WINDOWS-1:0]       waiting;
+    logic [WINDOWS-1:0]       restart_now;
+    logic [WINDOWS-1:0]       restart_pending;
+
+    // Lane results written back to the windows
+    logic [LANES-1:0]               write_valid;
+    logic [LANES-1:0][2:0]          write_step;
+    logic [LANES-1:0][1:0][2:0]     write_bank;
+    logic [LANES-1:0][1:0][1:0]     write_block;
+    logic [LANES-1:0][6:0]          write_word;
+    logic [LANES-1:0][4:0]          write_fraction;
+    logic [LANES-1:0]               write_lower;
+    logic [LANES-1:0]               write_go;
+    logic [LANES-1:0]               write_range;
+    logic [LANES-1:0][14:0]         write_position;
+    logic [LANES-1:0]               write_waiting;
+    logic [LANES-1:0]               lane_consume;
+
+    logic [WINDOWS-1:0] window_range;
 
     for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+        localparam int LANE = w % LANES;
+        localparam int SLOT = w / LANES;
 
-        // Hand the line's settings on at the stage that uses them
-        logic [9:0] delay_late;
-        logic [7:0] offset_late;
-        logic [2:0] phase_delay;
-        logic [10:3] restart_pipe;
+        // Find the boundary at the stream register, with the new delay on a first column
+        logic [9:0] delay_now;
+        logic [7:1] boundary_pipe;
 
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                delay_late <= '0;
-            end else if (first_pipe[2]) begin
-                delay_late <= delay_line[w];
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            if (first_pipe[6]) begin
-                offset_late <= offset_line[w];
-            end
-            if (first_pipe[9]) begin
-                phase_delay <= delay_late[2:0];
-            end
-        end
+        assign delay_now = line_start ? delay_sample[w] : delay_active[w];
+        assign boundary_now[w] = column_valid && column_number[2:0] == delay_now[2:0];
+        assign restart_now[w] = line_start && delay_sample[w] != delay_active[w];
+        assign boundary_age[w] = {boundary_pipe[5:1], boundary_now[w]};
 
         always_ff @(posedge clk) begin
             if (reset) begin
-                restart_pipe <= '0;
+                boundary_pipe <= '0;
             end else begin
-                restart_pipe <= {restart_pipe[9:3], first_pipe[2] && delay_line[w] != delay_late};
+                boundary_pipe <= {boundary_pipe[6:1], boundary_now[w]};
             end
         end
 
-        // Find the shown column and the next word
-        logic [9:0]  shown;
-        logic        boundary_4;
-        logic [6:0]  word_4;
-        logic        written_4;
+        // Hold the boundary column and its line's settings for the lane
+        always_ff @(posedge clk) begin
+            if (boundary_now[w]) begin
+                column_word[w] <= column_number[9:3];
+                delay_word[w] <= delay_now[9:3];
+                offset_use[w] <= line_start ? offset_sample[w] : offset_line[w];
+                shift_use[w] <= shift_now;
+            end
+        end
 
-        assign shown = number_3 - 10'd16 - delay_late;
+        // Follow the restart
+        logic restarted;
 
         always_ff @(posedge clk) begin
             if (reset) begin
-                boundary_4 <= 1'b0;
+                restarted <= 1'b0;
+                restart_pending[w] <= 1'b0;
             end else begin
-                boundary_4 <= valid_pipe[3] && shown[2:0] == 3'd0;
-            end
-            word_4 <= shown[9:3] + 7'd1;
-            written_4 <= written_3 >= {1'b0, delay_late} + 11'd8;
-        end
-
-        // Look up the line start of the next word
-        logic       boundary_5;
-        logic       line_start_5;
-        logic [6:0] word_5;
-        logic       written_5;
-
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                boundary_5 <= 1'b0;
-            end else begin
-                boundary_5 <= boundary_4;
-            end
-            line_start_5 <= line_start_flag(word_line_start, word_4);
-            word_5 <= word_4;
-            written_5 <= written_4;
-        end
-
-        // Follow the bow position and the restart state
-        logic        waiting;
-        logic        waiting_next;
-        logic        go_next;
-        logic [14:0] position;
-        logic [14:0] position_next;
-        logic [5:0]  index_next;
-        logic        go_6;
-        logic [5:0]  index_6;
-        logic [6:0]  word_6;
-
-        always_comb begin
-            waiting_next = waiting || restart_pipe[5];
-            go_next = 1'b0;
-            position_next = position;
-            if (boundary_5) begin
-                go_next = written_5 && (!waiting_next || line_start_5);
-                if (line_start_5 && written_5) begin
-                    waiting_next = 1'b0;
+                if (line_start) begin
+                    restarted <= restart_now[w];
                 end
-                if (line_start_5) begin
-                    position_next = '0;
-                end else begin
-                    position_next = position + 15'd1;
+                if (restart_now[w]) begin
+                    restart_pending[w] <= !(step == 3'(SLOT) && boundary_now[w]);
+                end else if (step == 3'(SLOT) && lane_consume[LANE]) begin
+                    restart_pending[w] <= 1'b0;
                 end
             end
-            index_next = 6'(position_next >> shift_late);
         end
+
+        // Take the lane's result for the word in flight
+        logic       written;
+        logic       request_go;
+        logic       request_range;
+        logic [4:0] request_fraction;
+        logic       request_lower;
+
+        assign written = write_valid[LANE] && write_step[LANE] == 3'(SLOT);
 
         always_ff @(posedge clk) begin
             if (reset) begin
-                waiting <= 1'b1;
-                position <= '0;
-                go_6 <= 1'b0;
-            end else begin
-                waiting <= waiting_next;
-                position <= position_next;
-                go_6 <= go_next;
+                waiting[w] <= 1'b1;
+                request_go <= 1'b0;
+                request_range <= 1'b0;
+            end else if (written) begin
+                waiting[w] <= write_waiting[LANE];
+                request_go <= write_go[LANE];
+                request_range <= write_range[LANE];
             end
-            index_6 <= index_next;
-            word_6 <= word_5;
         end
-
-        // Read the bow entry one edge before the request
-        logic       go_7;
-        logic [7:0] bow_7;
-        logic [6:0] word_7;
 
         always_ff @(posedge clk) begin
-            if (reset) begin
-                go_7 <= 1'b0;
-            end else begin
-                go_7 <= go_6;
+            if (written) begin
+                position[w] <= write_position[LANE];
+                for (int s = 0; s < 2; s++) begin
+                    request_bank[w][s] <= write_bank[LANE][s];
+                    request_address[w][s] <= {write_block[LANE][s], write_word[LANE]};
+                end
+                request_fraction <= write_fraction[LANE];
+                request_lower <= write_lower[LANE];
             end
-            bow_7 <= bow_entry(bow, index_6);
-            word_7 <= word_6;
+            if (boundary_pipe[7]) begin
+                slot_fraction[w] <= request_fraction;
+                slot_lower[w] <= request_lower;
+            end
         end
 
-        // Place the window across the rows
-        logic [8:0] shift;
-        logic [6:0] lower_row;
-        logic       in_range;
-        logic [4:0] row_0;
-        logic [4:0] row_1;
-        logic [1:0][4:0] slot_row;
-        logic       lower_slot;
+        assign window_range[w] = boundary_pipe[7] && request_range;
 
-        assign shift = {offset_late[7], offset_late} + {bow_7[7], bow_7};
-        assign lower_row = 7'(w + 3) + {{3{shift[8]}}, shift[8:5]};
-        assign in_range = !lower_row[6] && lower_row <= 7'(ROWS - 2);
-        assign row_0 = lower_row[4:0];
-        assign row_1 = row_0 + 5'd1;
-
-        if (SPLIT) begin : g_split
-            assign lower_slot = row_0[0];
-            assign slot_row[0] = row_0[0] ? row_1 : row_0;
-            assign slot_row[1] = row_0[0] ? row_0 : row_1;
-        end else begin : g_ordered
-            assign lower_slot = 1'b0;
-            assign slot_row[0] = row_0;
-            assign slot_row[1] = row_1;
-        end
-
-        assign window_go[w] = go_7;
-        assign window_out_of_range[w] = !in_range;
-
-        // Drive the requests
+        // Issue the request at t+8
         always_ff @(posedge clk) begin
             if (reset) begin
                 request_valid[w] <= '0;
                 request_cancel[w] <= 1'b0;
+                slot_empty[w] <= 1'b1;
             end else begin
-                request_valid[w] <= {2{go_7 && in_range}};
-                request_cancel[w] <= restart_pipe[7];
+                request_valid[w] <= {2{boundary_pipe[7] && request_go}};
+                request_cancel[w] <= first_pipe[7] && restarted;
+                if (boundary_pipe[7]) begin
+                    slot_empty[w] <= !request_go;
+                end
             end
-            for (int s = 0; s < 2; s++) begin
-                request_bank[w][s] <= row_bank(slot_row[s]);
-                request_address[w][s] <= {row_block(slot_row[s]), word_7};
-            end
-        end
-
-        // Carry the next word's placement to stage 0
-        logic [10:8][4:0] fraction_pipe;
-        logic [10:8]      lower_pipe;
-        logic [10:8]      empty_pipe;
-
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                empty_pipe <= '1;
-            end else begin
-                empty_pipe <= {empty_pipe[9:8], !(go_7 && in_range)};
-            end
-            fraction_pipe <= {fraction_pipe[9:8], shift[4:0]};
-            lower_pipe <= {lower_pipe[9:8], lower_slot};
         end
 
         // Present the column at stage 0
+        logic [2:0] phase;
         logic [2:0] pixel;
 
-        assign pixel = phase_pipe[10] - phase_delay;
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                phase <= '0;
+            end else if (first_pipe[9]) begin
+                phase <= delay_active[w][2:0];
+            end
+        end
+
+        assign pixel = phase_pipe[10] - phase;
 
         always_ff @(posedge clk) begin
             if (reset) begin
                 slot_boundary[w] <= 1'b0;
                 slot_restart[w] <= 1'b0;
-                slot_empty[w] <= 1'b1;
             end else begin
                 slot_boundary[w] <= valid_pipe[10] && pixel == 3'd0;
-                slot_restart[w] <= restart_pipe[10];
-                slot_empty[w] <= empty_pipe[10];
+                slot_restart[w] <= first_pipe[10] && restarted;
             end
             slot_pixel[w] <= pixel;
-            slot_fraction[w] <= fraction_pipe[10];
-            slot_lower[w] <= lower_pipe[10];
+        end
+    end
+
+    // Line starts younger than a boundary at each age
+    logic [5:0] younger_first;
+
+    assign younger_first[0] = 1'b0;
+    assign younger_first[1] = line_start;
+
+    for (genvar a = 2; a < 6; a++) begin : g_younger
+        assign younger_first[a] = younger_first[a - 1] || first_pipe[a - 1];
+    end
+
+    // Lookup lanes, each visiting its windows in turn. A window's boundary is in
+    // flight for six cycles before its request, so every boundary gets one visit.
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+
+        // Gather the visited window's state
+        logic [STEPS-1:0][5:0]  age_by_step;
+        logic [STEPS-1:0][6:0]  column_by_step;
+        logic [STEPS-1:0][6:0]  delay_by_step;
+        logic [STEPS-1:0][6:0]  delay_now_by_step;
+        logic [STEPS-1:0][3:0]  shift_by_step;
+        logic [STEPS-1:0][14:0] position_by_step;
+        logic [STEPS-1:0]       waiting_by_step;
+        logic [STEPS-1:0]       pending_by_step;
+        logic [STEPS-1:0]       restart_by_step;
+        logic [STEPS-1:0][7:0]  offset_by_step;
+
+        always_comb begin
+            for (int k = 0; k < STEPS; k++) begin
+                if (l + LANES * k < WINDOWS) begin
+                    age_by_step[k] = boundary_age[l + LANES * k];
+                    column_by_step[k] = column_word[l + LANES * k];
+                    delay_by_step[k] = delay_word[l + LANES * k];
+                    delay_now_by_step[k] = line_start ? delay_sample[l + LANES * k][9:3]
+                                                      : delay_active[l + LANES * k][9:3];
+                    shift_by_step[k] = shift_use[l + LANES * k];
+                    position_by_step[k] = position[l + LANES * k];
+                    waiting_by_step[k] = waiting[l + LANES * k];
+                    pending_by_step[k] = restart_pending[l + LANES * k];
+                    restart_by_step[k] = restart_now[l + LANES * k];
+                    offset_by_step[k] = offset_use[l + LANES * k];
+                end else begin
+                    age_by_step[k] = '0;
+                    column_by_step[k] = '0;
+                    delay_by_step[k] = '0;
+                    delay_now_by_step[k] = '0;
+                    shift_by_step[k] = '0;
+                    position_by_step[k] = '0;
+                    waiting_by_step[k] = 1'b0;
+                    pending_by_step[k] = 1'b0;
+                    restart_by_step[k] = 1'b0;
+                    offset_by_step[k] = '0;
+                end
+            end
         end
 
+        logic [5:0]  age_all;
+        logic [5:0]  age;
+        logic        fresh;
+        logic [6:0]  column;
+        logic [6:0]  delay_high;
+        logic [3:0]  shift;
+        logic        new_line;
+        logic        waiting_in;
+        logic [6:0]  word;
+        logic        flag;
+        logic [14:0] position_next;
+
+        // Serve the youngest boundary if a restart has put two in flight
+        assign age_all = age_by_step[step];
+        assign age = age_all & ~(age_all - 6'd1);
+        assign fresh = age[0];
+        assign column = fresh ? column_number[9:3] : column_by_step[step];
+        assign delay_high = fresh ? delay_now_by_step[step] : delay_by_step[step];
+        assign shift = fresh ? shift_now : shift_by_step[step];
+        assign new_line = !(|(age & younger_first));
+        assign waiting_in = waiting_by_step[step]
+                         || (pending_by_step[step] && new_line)
+                         || (fresh && restart_by_step[step]);
+        assign lane_consume[l] = |age && new_line;
+
+        // Look up the line start of the word
+        assign word = column - delay_high - 7'd1;
+        assign flag = line_start_at(word_line_start, word);
+        assign position_next = flag ? 15'd0 : position_by_step[step] + 15'd1;
+
+        logic        visit;
+        logic [2:0]  visit_step;
+        logic [6:0]  visit_word;
+        logic        visit_flag;
+        logic        visit_waiting;
+        logic [14:0] visit_position;
+        logic [5:0]  visit_index;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                visit <= 1'b0;
+            end else begin
+                visit <= |age;
+            end
+            visit_step <= step;
+            visit_word <= word;
+            visit_flag <= flag;
+            visit_waiting <= waiting_in;
+            visit_position <= position_next;
+            visit_index <= 6'(position_next >> shift);
+        end
+
+        // Place the window across the rows
+        logic [7:0] bow_entry;
+        logic [7:0] offset_entry;
+        logic [8:0] shift_sum;
+        logic [4:0] centre;
+        logic [6:0] lower_row;
+        logic       in_range;
+        logic       go;
+        logic [4:0] row_0;
+        logic [4:0] row_1;
+        logic [1:0][4:0] slot_row;
+
+        assign bow_entry = bow_entry_at(bow, visit_index);
+        assign offset_entry = offset_by_step[visit_step];
+        assign shift_sum = {offset_entry[7], offset_entry} + {bow_entry[7], bow_entry};
+        assign centre = 5'(l + 3) + 5'(LANES) * 5'(visit_step);
+        assign lower_row = {2'd0, centre} + {{3{shift_sum[8]}}, shift_sum[8:5]};
+        assign in_range = !lower_row[6] && lower_row <= 7'(ROWS - 2);
+        assign go = !visit_waiting || visit_flag;
+        assign row_0 = lower_row[4:0];
+        assign row_1 = row_0 + 5'd1;
+
+        if (SPLIT) begin : g_split
+            assign slot_row[0] = row_0[0] ? row_1 : row_0;
+            assign slot_row[1] = row_0[0] ? row_0 : row_1;
+            assign write_lower[l] = row_0[0];
+        end else begin : g_ordered
+            assign slot_row[0] = row_0;
+            assign slot_row[1] = row_1;
+            assign write_lower[l] = 1'b0;
+        end
+
+        assign write_valid[l] = visit;
+        assign write_step[l] = visit_step;
+        assign write_word[l] = visit_word;
+        assign write_fraction[l] = shift_sum[4:0];
+        assign write_go[l] = go && in_range;
+        assign write_range[l] = go && !in_range;
+        assign write_position[l] = visit_position;
+        assign write_waiting[l] = visit_waiting && !visit_flag;
+
+        for (genvar s = 0; s < 2; s++) begin : g_slot
+            assign write_bank[l][s] = row_bank(slot_row[s]);
+            assign write_block[l][s] = row_block(slot_row[s]);
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -361,7 +470,7 @@ module bdp_addr #(
         end else begin
             slot_valid <= valid_pipe[10];
             slot_first <= first_pipe[10];
-            range_event <= |(window_go & window_out_of_range);
+            range_event <= |window_range;
         end
     end
 
