@@ -24,11 +24,13 @@
   "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "ouzel_bdp_tb",
-    "files": ["model/bdp_model.sv", "tb/ouzel_bdp_tb.sv"],
+    "files": ["model/bdp_model.sv", "tb/bdp_axil_master.sv", "tb/bdp_scoreboard.sv", "tb/ouzel_bdp_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=resets", "+test=core_reset", "+test=register_reset",
+                 "+test=registers", "+test=bank_load", "+test=short_delay", "+test=bow_lines",
+                 "+test=edges", "+test=stagger", "+test=underrun", "+test=random +seed=7"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bdp_model.sv",

@@ -54,10 +54,7 @@ module bdp_beam #(
     // Pass the addressed beam's word down the read chain
     assign coefficient_read_out = coefficient_read_beam == 5'(INDEX) ? coefficient : coefficient_read_in;
 
-    // Clear k as soon as a register reset starts
-    // The gated register takes its default one axil_clk edge later, which is
-    // too late for the overlap stage of the fourth output after the reset.
-    assign k = reset ? 8'd0 : coefficient[7:0];
+    assign k = coefficient[7:0];
     assign gain = coefficient[17:8];
     assign level = coefficient[26:18];
 

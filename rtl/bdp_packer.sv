@@ -6,6 +6,7 @@ module bdp_packer #(
 ) (
     input  logic                    clk,
     input  logic                    reset,
+    input  logic                    scan_en,
 
     input  logic                    column_valid,
     input  logic                    column_first,
@@ -23,55 +24,78 @@ module bdp_packer #(
     // A drain entry holds the words of one cycle, one for every other bank
     localparam int SLOTS = (BANKS + 1) / 2;
 
-    logic [ROWS-1:0][31:0]          shift;
+    logic [ROWS-1:0][31:0]          row_word;
     logic [ROWS-1:0][31:0]          complete;
     logic                           load;
-    logic [7:0][SLOTS-1:0][31:0]    load_entry;
-    logic [7:0][SLOTS-1:0][31:0]    queue;
+    logic                           load_clk;
+    logic [7:0][SLOTS-1:0][31:0]    entry;
     logic                           drain_active;
     logic [2:0]                     drain_phase;
     logic [6:0]                     drain_word;
 
-    // Shift each row's pixel in from the top
-    for (genvar row = 0; row < ROWS; row++) begin : g_row
-        assign complete[row] = {column_data[4*row +: 4], shift[row][31:4]};
+    // Write each pixel into its nibble of the row word
+    for (genvar nibble = 0; nibble < 8; nibble++) begin : g_nibble
+        logic                  nibble_clk;
+        logic [ROWS-1:0][3:0]  pixels;
 
-        always_ff @(posedge clk) begin
-            if (column_valid) begin
-                shift[row] <= complete[row];
+        bdp_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (column_valid && column_number[2:0] == 3'(nibble)),
+            .test_enable (scan_en),
+            .gated_clk   (nibble_clk)
+        );
+
+        always_ff @(posedge nibble_clk) begin
+            for (int row = 0; row < ROWS; row++) begin
+                pixels[row] <= column_data[4*row +: 4];
             end
         end
+
+        for (genvar row = 0; row < ROWS; row++) begin : g_row
+            assign row_word[row][4*nibble +: 4] = pixels[row];
+        end
+    end
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_complete
+        assign complete[row] = {column_data[4*row +: 4], row_word[row][27:0]};
     end
 
     assign load = column_valid && column_number[2:0] == 3'd7;
 
-    // Sort the finished words by drain cycle
+    bdp_clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (load_clk)
+    );
+
+    // Keep the low nibbles that the next word overwrites before their drain cycle
     // Drain cycle j serves banks of parity j mod 2, rows bank + BANKS * (j div 2).
+    // It samples at most j columns after the load, so nibbles j to 7 of its row
+    // words are still intact and only nibbles 0 to j - 1 need a copy.
     for (genvar phase = 0; phase < 8; phase++) begin : g_entry
         for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
             localparam int BANK = 2 * slot + phase % 2;
             localparam int ROW = BANK + BANKS * (phase / 2);
 
-            if (BANK < BANKS && ROW < ROWS) begin : g_used
-                assign load_entry[phase][slot] = complete[ROW];
+            if (BANK < BANKS && ROW < ROWS && phase > 0) begin : g_kept
+                logic [4*phase-1:0] kept;
+
+                always_ff @(posedge load_clk) begin
+                    kept <= complete[ROW][4*phase-1:0];
+                end
+
+                assign entry[phase][slot] = {row_word[ROW][31:4*phase], kept};
+            end else if (BANK < BANKS && ROW < ROWS) begin : g_direct
+                assign entry[phase][slot] = row_word[ROW];
             end else begin : g_unused
-                assign load_entry[phase][slot] = 32'd0;
+                assign entry[phase][slot] = 32'd0;
             end
         end
     end
 
-    // Load the drain queue at the eighth column, then step it every cycle
-    always_ff @(posedge clk) begin
-        for (int phase = 0; phase < 7; phase++) begin
-            queue[phase] <= load ? load_entry[phase] : queue[phase + 1];
-        end
-        queue[7] <= load_entry[7];
-    end
-
-    always_ff @(posedge clk) begin
-        if (load) begin
-            drain_word <= column_number[9:3];
-        end
+    always_ff @(posedge load_clk) begin
+        drain_word <= column_number[9:3];
     end
 
     // Count the eight drain cycles
@@ -111,7 +135,7 @@ module bdp_packer #(
         // The data register loads every cycle and only its own phases are written
         always_ff @(posedge clk) begin
             bank_write_address[bank] <= {drain_phase[2:1], drain_word};
-            bank_write_data[bank] <= queue[0][bank / 2];
+            bank_write_data[bank] <= entry[drain_phase][bank / 2];
         end
     end
 

@@ -58,6 +58,11 @@ module bdp_regs #(
     localparam int BEAM_BASE = 'h200 / 4;
     localparam int BOW_BASE = 'h300 / 4;
 
+    // The two low address bits select nothing, since every register is a whole word
+    logic address_unused;
+
+    assign address_unused = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0]};
+
     // Write channel
     logic           write_ready;
     logic           write_response;
@@ -84,12 +89,19 @@ module bdp_regs #(
     end
 
     // Take address and data when the write starts, since AXI holds them until the handshake
-    always_ff @(posedge axil_clk) begin
-        if (write_start) begin
-            write_address <= s_axil_awaddr[11:2];
-            write_data <= s_axil_wdata;
-            write_strobe <= s_axil_wstrb;
-        end
+    logic write_clk;
+
+    bdp_clock_gate u_write_gate (
+        .clk         (axil_clk),
+        .enable      (write_start),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_address <= s_axil_awaddr[11:2];
+        write_data <= s_axil_wdata;
+        write_strobe <= s_axil_wstrb;
     end
 
     // Decode the write
@@ -126,104 +138,83 @@ module bdp_regs #(
     assign s_axil_bvalid = write_response && !reset;
     assign s_axil_bresp = write_status;
 
-    // Merge the written bytes into a register word
-    function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
-        logic [31:0] result;
-        for (int lane = 0; lane < 4; lane++) begin
-            result[8*lane +: 8] = strobe[lane] ? new_value[8*lane +: 8] : old_value[8*lane +: 8];
-        end
-        return result;
-    endfunction
+    // Written value, zero during a register reset
+    // Every register group loads this word, so the zero defaults need no
+    // reset gating of their own.
+    logic [31:0] write_value;
+
+    assign write_value = reset ? 32'd0 : write_data;
 
     // Control register
-    logic       control_clk;
-    logic       enable_bit;
-    logic [3:0] bow_shift_field;
+    logic        control_clk;
     logic [31:0] control_word;
-    logic [31:0] control_next;
 
-    assign control_word = {24'd0, bow_shift_field, 3'd0, enable_bit};
-    assign control_next = merge(control_word, write_data, write_strobe);
+    assign control_word = {24'd0, bow_shift, 3'd0, enable};
 
     bdp_clock_gate u_control_gate (
         .clk         (axil_clk),
-        .enable      ((write_ready && write_control) || reset),
+        .enable      ((write_ready && write_control && write_strobe[0]) || reset),
         .test_enable (scan_en),
         .gated_clk   (control_clk)
     );
 
     always_ff @(posedge control_clk) begin
-        if (reset) begin
-            enable_bit <= 1'b1;
-            bow_shift_field <= 4'd3;
-        end else begin
-            enable_bit <= control_next[0];
-            bow_shift_field <= control_next[7:4];
-        end
+        enable <= write_value[0] || reset;
+        bow_shift <= reset ? 4'd3 : write_value[7:4];
     end
 
-    // Show the defaults to the core from the first cycle of a register reset
-    // The gated registers take their defaults one axil_clk edge later, which
-    // is too late for a line that starts two clk edges after the reset.
-    assign enable = enable_bit || reset;
-    assign bow_shift = reset ? 4'd3 : bow_shift_field;
-
-    // Window registers
+    // Window registers, one clock gate per byte lane
     logic [WINDOWS-1:0][31:0] window_word;
 
     for (genvar window = 0; window < WINDOWS; window++) begin : g_window
-        logic        window_clk;
-        logic [9:0]  delay_field;
-        logic [7:0]  offset_field;
-        logic [31:0] window_next;
+        logic [2:0] lane_clk;
+        logic [7:0] delay_low;
+        logic [1:0] delay_high;
+        logic [7:0] offset_field;
 
-        assign delay[window] = reset ? 10'd0 : delay_field;
-        assign offset[window] = reset ? 8'd0 : offset_field;
-        assign window_word[window] = {8'd0, offset_field, 6'd0, delay_field};
-        assign window_next = merge(window_word[window], write_data, write_strobe);
-
-        bdp_clock_gate u_gate (
-            .clk         (axil_clk),
-            .enable      ((write_ready && write_window[window]) || reset),
-            .test_enable (scan_en),
-            .gated_clk   (window_clk)
-        );
-
-        always_ff @(posedge window_clk) begin
-            if (reset) begin
-                delay_field <= 10'd0;
-                offset_field <= 8'd0;
-            end else begin
-                delay_field <= window_next[9:0];
-                offset_field <= window_next[23:16];
-            end
+        for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+            bdp_clock_gate u_gate (
+                .clk         (axil_clk),
+                .enable      ((write_ready && write_window[window] && write_strobe[lane]) || reset),
+                .test_enable (scan_en),
+                .gated_clk   (lane_clk[lane])
+            );
         end
+
+        always_ff @(posedge lane_clk[0]) begin
+            delay_low <= write_value[7:0];
+        end
+
+        always_ff @(posedge lane_clk[1]) begin
+            delay_high <= write_value[9:8];
+        end
+
+        always_ff @(posedge lane_clk[2]) begin
+            offset_field <= write_value[23:16];
+        end
+
+        assign delay[window] = {delay_high, delay_low};
+        assign offset[window] = offset_field;
+        assign window_word[window] = {8'd0, offset_field, 6'd0, delay_high, delay_low};
     end
 
-    // Bow table
-    logic [15:0][31:0] bow_word;
-
-    for (genvar group = 0; group < 16; group++) begin : g_bow
-        logic        bow_clk;
-        logic [31:0] entries;
-
-        assign bow[4*group +: 4] = reset ? 32'd0 : entries;
-        assign bow_word[group] = entries;
+    // Bow table, one clock gate per entry
+    for (genvar entry = 0; entry < 64; entry++) begin : g_bow
+        logic       bow_clk;
+        logic [7:0] bow_entry;
 
         bdp_clock_gate u_gate (
             .clk         (axil_clk),
-            .enable      ((write_ready && write_bow[group]) || reset),
+            .enable      ((write_ready && write_bow[entry / 4] && write_strobe[entry % 4]) || reset),
             .test_enable (scan_en),
             .gated_clk   (bow_clk)
         );
 
         always_ff @(posedge bow_clk) begin
-            if (reset) begin
-                entries <= 32'd0;
-            end else begin
-                entries <= merge(entries, write_data, write_strobe);
-            end
+            bow_entry <= write_value[8 * (entry % 4) +: 8];
         end
+
+        assign bow[entry] = bow_entry;
     end
 
     // Beam coefficient bus
@@ -295,42 +286,73 @@ module bdp_regs #(
         end
     end
 
-    always_ff @(posedge axil_clk) begin
-        if (read_start) begin
-            read_address <= s_axil_araddr[11:2];
-        end
+    logic address_clk;
+
+    bdp_clock_gate u_address_gate (
+        .clk         (axil_clk),
+        .enable      (read_start),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+        read_address <= s_axil_araddr[11:2];
     end
 
     assign coefficient_read_beam = read_address[4:0];
 
-    // Select the read word
+    // Decode the read
+    logic               read_control;
+    logic               read_status;
+    logic               read_columns;
+    logic               read_beams;
+    logic               read_beam;
+    logic [WINDOWS-1:0] read_window;
+    logic [15:0]        read_bow;
+
+    assign read_control = read_address == 10'(CONTROL);
+    assign read_status = read_address == 10'(STATUS);
+    assign read_columns = read_address == 10'(COLUMNS);
+    assign read_beams = read_address == 10'(BEAM_COUNT);
+    assign read_beam = read_address >= 10'(BEAM_BASE) && read_address < 10'(BEAM_BASE + BEAMS);
+
+    for (genvar window = 0; window < WINDOWS; window++) begin : g_window_read
+        assign read_window[window] = read_address == 10'(WINDOW_BASE + window);
+    end
+
+    for (genvar group = 0; group < 16; group++) begin : g_bow_read
+        assign read_bow[group] = read_address == 10'(BOW_BASE + group);
+    end
+
+    assign read_known = read_address < 10'(BEAM_COUNT + 1) || read_beam || |read_window || |read_bow;
+
+    // Select the read word as an AND-OR of the decoded registers
     always_comb begin
-        read_value = 32'd0;
-        read_known = 1'b1;
-        if (read_address == 10'(CONTROL)) begin
-            read_value = control_word;
-        end else if (read_address == 10'(STATUS)) begin
-            read_value = {29'd0, flags};
-        end else if (read_address == 10'(COLUMNS)) begin
-            read_value = written_count;
-        end else if (read_address == 10'(BEAM_COUNT)) begin
-            read_value = 32'(BEAMS);
-        end else if (read_address >= 10'(WINDOW_BASE) && read_address < 10'(WINDOW_BASE + WINDOWS)) begin
-            read_value = window_word[read_address[4:0]];
-        end else if (read_address >= 10'(BEAM_BASE) && read_address < 10'(BEAM_BASE + BEAMS)) begin
-            read_value = {5'd0, coefficient_read_in};
-        end else if (read_address >= 10'(BOW_BASE) && read_address < 10'(BOW_BASE + 16)) begin
-            read_value = bow_word[read_address[3:0]];
-        end else begin
-            read_known = 1'b0;
+        read_value = ({32{read_control}} & control_word)
+                   | ({32{read_status}} & {29'd0, flags})
+                   | ({32{read_columns}} & written_count)
+                   | ({32{read_beams}} & 32'(BEAMS))
+                   | ({32{read_beam}} & {5'd0, coefficient_read_in});
+        for (int window = 0; window < WINDOWS; window++) begin
+            read_value = read_value | ({32{read_window[window]}} & window_word[window]);
+        end
+        for (int group = 0; group < 16; group++) begin
+            read_value = read_value | ({32{read_bow[group]}} & bow[4*group +: 4]);
         end
     end
 
-    always_ff @(posedge axil_clk) begin
-        if (read_ready) begin
-            s_axil_rdata <= read_value;
-            s_axil_rresp <= read_known ? OKAY : SLVERR;
-        end
+    logic read_clk;
+
+    bdp_clock_gate u_read_gate (
+        .clk         (axil_clk),
+        .enable      (read_ready),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        s_axil_rdata <= read_value;
+        s_axil_rresp <= read_known ? OKAY : SLVERR;
     end
 
     assign s_axil_arready = read_ready && !reset;

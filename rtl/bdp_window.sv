@@ -3,6 +3,7 @@
 module bdp_window (
     input  logic             clk,
     input  logic             reset,
+    input  logic             scan_en,
 
     input  logic             slot_valid,
     input  logic             slot_first,
@@ -22,7 +23,7 @@ module bdp_window (
 );
 
     // Words of both row slots
-    logic [1:0][31:0] current_word;
+    logic [1:0][31:4] current_word;
     logic [1:0][31:0] next_word;
     logic [1:0]       current_loaded;
     logic [1:0]       next_loaded;
@@ -35,25 +36,44 @@ module bdp_window (
 
     logic advance;
     logic restart;
+    logic advance_clk;
 
     assign advance = slot_valid && slot_boundary;
     assign restart = slot_valid && slot_restart;
 
-    always_ff @(posedge clk) begin
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+        logic        load_clk;
+        logic [31:0] word;
+
+        bdp_clock_gate u_load_gate (
+            .clk         (clk),
+            .enable      (window_load[s]),
+            .test_enable (scan_en),
+            .gated_clk   (load_clk)
+        );
+
+        always_ff @(posedge load_clk) begin
+            word <= window_word[s];
+        end
+
+        assign next_word[s] = word;
+    end
+
+    bdp_clock_gate u_advance_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (advance_clk)
+    );
+
+    always_ff @(posedge advance_clk) begin
         for (int s = 0; s < 2; s++) begin
-            if (window_load[s]) begin
-                next_word[s] <= window_word[s];
-            end
-            if (advance) begin
-                current_word[s] <= next_word[s];
-            end
+            current_word[s] <= next_word[s][31:4];
         end
-        if (advance) begin
-            current_fraction <= next_fraction;
-            current_lower <= next_lower;
-            next_fraction <= slot_fraction;
-            next_lower <= slot_lower;
-        end
+        current_fraction <= next_fraction;
+        current_lower <= next_lower;
+        next_fraction <= slot_fraction;
+        next_lower <= slot_lower;
     end
 
     // Track which words hold data, a load at the same edge winning over a restart
@@ -84,6 +104,8 @@ module bdp_window (
     end
 
     // Select the pixels, from the next word at a boundary
+    // A valid column shows pixel 0 exactly at a boundary, so the current word
+    // keeps only pixels 1 to 7 and pixel 1 fills the unused select input.
     logic [1:0][31:0] shown_word;
     logic [1:0][3:0]  pixel;
     logic             shown_ok;
@@ -92,8 +114,8 @@ module bdp_window (
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
-            shown_word[s] = slot_boundary ? next_word[s] : current_word[s];
-            pixel[s] = shown_word[s][4 * slot_pixel +: 4];
+            shown_word[s] = {current_word[s], current_word[s][7:4]};
+            pixel[s] = slot_boundary ? next_word[s][3:0] : shown_word[s][4 * slot_pixel +: 4];
         end
         if (slot_boundary) begin
             shown_ok = &next_loaded && !next_empty;
@@ -132,11 +154,13 @@ module bdp_window (
     end
 
     // Interpolate between the two rows
-    logic [5:0] weight_low;
-    logic [8:0] dose_next;
+    // The form p0 * 32 + (p1 - p0) * f needs one small signed multiplier and
+    // gives exactly p0 * (32 - f) + p1 * f.
+    logic signed [4:0] step;
+    logic [8:0]        dose_next;
 
-    assign weight_low = 6'd32 - {1'b0, fraction_1};
-    assign dose_next = {5'd0, pixel_low} * {3'd0, weight_low} + {5'd0, pixel_high} * {4'd0, fraction_1};
+    assign step = $signed({1'b0, pixel_high}) - $signed({1'b0, pixel_low});
+    assign dose_next = 9'($signed({1'b0, pixel_low, 5'd0}) + step * $signed({1'b0, fraction_1}));
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -166,6 +166,7 @@ module ouzel_bdp #(
     ) u_packer (
         .clk                (clk),
         .reset              (core_reset),
+        .scan_en            (scan_en),
         .column_valid       (column_valid),
         .column_first       (column_first),
         .column_data        (column_data),
@@ -294,6 +295,7 @@ module ouzel_bdp #(
         bdp_window u_window (
             .clk            (clk),
             .reset          (core_reset),
+            .scan_en        (scan_en),
             .slot_valid     (slot_valid),
             .slot_first     (slot_first),
             .slot_pixel     (slot_pixel[window]),
