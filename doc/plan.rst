@@ -43,15 +43,15 @@ decoupled from it, through the scheduler.
 Edge      Step
 ========= =====================================================================
 t         stream input register captures column ``c`` and its number
-t+1       packer shifts the column in. After the 8th column of a word the
-          word of every row moves to the write buffer.
+t+1       packer writes the column's pixel of every row into that row's
+          word. After the 8th column the drain starts.
 t+2..t+9  packer drains the write buffer, 3 words per cycle, into the bank
           write registers. The SRAM captures each write one edge later and
           writes it at the following falling edge.
 t+1..t+8  address unit computes, for each window, the shown column
           ``s = c - 16 - delay``, and at a word boundary the next word's row
           pair, fraction, bank and address. Requests enter the scheduler's
-          table at t+8.
+          table at t+7.
 t+9..t+16 scheduler may grant the request (port 1 address and enable
           registered). At t+16 an ungranted request is dropped as an underrun.
 G+1       SRAM captures the address of a grant made at G and reads at the
@@ -98,7 +98,7 @@ Module              Function
                     ``s_axis_tready``, discards columns until the first
                     ``s_axis_tuser`` after a core reset, numbers the columns,
                     and checks line lengths.
-``bdp_packer``      Shifts 8 pixels per row into a word, then drains the 24
+``bdp_packer``      Collects 8 pixels per row into a word, then drains the 24
                     words over 8 cycles. In drain cycle ``j`` it writes the
                     banks ``k`` with ``k mod 2 = j mod 2``, row
                     ``k + banks * (j div 2)``. It also keeps the line-start
@@ -139,6 +139,13 @@ after the cancel. The window makes no request until its shown column reaches a
 word that holds a line start. The same happens to every window after a core
 reset.
 
+Three lookup lanes compute the requests, each visiting six windows in a fixed
+rotation, so that a window's boundary at ``t`` is visited 0 to 5 cycles later
+and the request is ready at ``t + 7``. The first lane stage forms the word,
+looks up its line-start flag and the bow index, and the second adds the bow
+entry to the window's base position and reads the bank and block of both row
+slots from a table indexed by the lower row.
+
 Each window follows its shown column ``s``. At a word boundary
 (``s mod 8 = 0``) it requests the next word, ``s / 8 + 1``. The word's bow
 position counts words since the last word with the line-start flag, which
@@ -155,13 +162,30 @@ with the pixel index ``s mod 8``.
 Scheduler
 ~~~~~~~~~
 
-The table holds one entry for each row slot of each window, 36 at 16 beams.
-An entry carries its bank, its SRAM address and its age. Every request has the
-same 8 chances, so earliest deadline first is oldest first. Ties go to the
-lower window. After the port 1 grants, the oldest request left on a bank whose
-port 0 the packer leaves free at the next edge gets the spare read. A grant
-can also serve other entries that wait for the same bank and address. The selects and
-load strobes are delayed by two cycles to meet the data at the crossbar.
+The table holds one entry for each row slot of each window, 36 at 16 beams,
+with a one-hot bank, a 9-bit address, a pending bit and an 8-bit one-hot age
+that shifts every cycle. Every request has the same 8 chances, so earliest
+deadline first is oldest first. A request enters at ``t + 7`` and takes part
+in the pick from the cycle that ends at ``t + 8``.
+
+The pick has two stages. In the first, each bank finds the oldest age class
+among its pending requests and gives port 1 to the lowest window of that
+class. Its spare candidate is the next request in age order, which is the
+highest other entry of that class, or else the highest entry of the next
+class. The port 1 pick leaves the table at once. One cycle later the second
+stage loads the port 1 address registers and gives the spare read to the
+oldest candidate among the banks whose port 0 the packer leaves free at the
+next edge. Grants therefore stay at edges ``t + 9`` to ``t + 16``.
+
+The first stage sees a spare issue one cycle late. It holds back the previous
+spare candidate while that bank's port 0 is free, except at the last chance,
+and a port 1 pick of a request that went out on the spare bus at the last edge
+is cancelled. A request with no grant by ``t + 16`` is dropped and counted as
+an underrun. A cancel at ``t + 8`` clears the window's entries and masks its
+registered picks in the same cycle, so no grant at ``t + 9`` or later serves
+a cancelled request. Requests for the same word are not merged, since the
+nine-stream bound does not need it. The selects and load strobes are delayed
+to meet the data at the crossbar.
 
 Row slots
 ~~~~~~~~~
@@ -187,7 +211,8 @@ spare read per cycle covers them.
 
 A shift spread beyond one row can put more streams on a bank. For example,
 with offsets 0, ``bow_shift`` 3, ``delay[w] = 8 w`` and ``bow[j] = (j mod 6) - 3``
-rows, every window's lower row falls in bank 0, 36 reads in 8 cycles. The
+rows, every window's lower row falls in bank 0 and every upper row in bank 1,
+18 reads on each of them in 8 cycles. The
 interface document's limit forbids this, and the reference model reports it.
 
 Clocking
@@ -204,7 +229,9 @@ setup and hold uncertainty between the two clocks, and the integration notes
 make it a requirement on the chip.
 
 Clock gates sit on each SRAM port, on each bank read register, on every
-register word and on each bow-table word. A register group's gate opens on
+register word and bow-table entry, on the beam coefficients, on the windows'
+word registers and on the packer's row words. They replace the hold
+multiplexers of registers that load seldom. A register group's gate opens on
 its write strobe or on the synchronized register reset, so a register reset
 reaches registers whose gates are otherwise closed.
 

@@ -58,6 +58,32 @@ module bdp_addr #(
         return 3'(row - 5'(BANKS) * 5'(row_block(row)));
     endfunction
 
+    // Bank and block of each row slot for every lower row, as a constant table
+    typedef struct packed {
+        logic [1:0][2:0] bank;
+        logic [1:0][1:0] block;
+    } placement_t;
+
+    function automatic placement_t [31:0] placement_table();
+        placement_t [31:0] table_out;
+        for (int row = 0; row < 32; row++) begin
+            logic [1:0][4:0] slot;
+            slot[0] = 5'(row);
+            slot[1] = 5'(row + 1);
+            if (SPLIT && row % 2 == 1) begin
+                slot[0] = 5'(row + 1);
+                slot[1] = 5'(row);
+            end
+            for (int s = 0; s < 2; s++) begin
+                table_out[row].bank[s] = row_bank(slot[s]);
+                table_out[row].block[s] = row_block(slot[s]);
+            end
+        end
+        return table_out;
+    endfunction
+
+    localparam placement_t [31:0] PLACEMENT = placement_table();
+
     // Select one bow entry through a tree of 2:1 multiplexers
     function automatic logic [7:0] bow_entry_at(input logic [63:0][7:0] table_in, input logic [5:0] index);
         logic [63:0][7:0] level;
@@ -137,7 +163,7 @@ module bdp_addr #(
         end
     end
 
-    assign shift_now = line_start ? shift_sample : shift_line;
+    assign shift_now = column_first ? shift_sample : shift_line;
 
     // Lookup rotation
     logic [2:0] step;
@@ -156,7 +182,7 @@ module bdp_addr #(
     logic [WINDOWS-1:0][6:0]  column_word;
     logic [WINDOWS-1:0][6:0]  delay_word;
     logic [WINDOWS-1:0][3:0]  shift_use;
-    logic [WINDOWS-1:0][7:0]  offset_use;
+    logic [WINDOWS-1:0][10:0] base_use;
     logic [WINDOWS-1:0][14:0] position;
     logic [WINDOWS-1:0]       waiting;
     logic [WINDOWS-1:0]       restart_now;
@@ -183,11 +209,19 @@ module bdp_addr #(
         localparam int SLOT = w / LANES;
 
         // Find the boundary at the stream register, with the new delay on a first column
-        logic [9:0] delay_now;
+        logic [9:3] delay_now;
         logic [7:1] boundary_pipe;
 
-        assign delay_now = line_start ? delay_sample[w] : delay_active[w];
-        assign boundary_now[w] = column_valid && column_number[2:0] == delay_now[2:0];
+        // Select the line's delay with column_first alone where column_valid
+        // already qualifies the result. The line_start net carries the wide
+        // register loads, so these selects would otherwise wait for its buffers.
+        logic match_sample;
+        logic match_active;
+
+        assign delay_now = line_start ? delay_sample[w][9:3] : delay_active[w][9:3];
+        assign match_sample = column_number[2:0] == delay_sample[w][2:0];
+        assign match_active = column_number[2:0] == delay_active[w][2:0];
+        assign boundary_now[w] = column_valid && (column_first ? match_sample : match_active);
         assign restart_now[w] = line_start && delay_sample[w] != delay_active[w];
         assign boundary_age[w] = {boundary_pipe[5:1], boundary_now[w]};
 
@@ -199,12 +233,17 @@ module bdp_addr #(
             end
         end
 
-        // Hold the boundary column and its line's settings for the lane
+        // Hold the boundary column and its line's settings for the lane. The
+        // window centre is added to the offset here to shorten the lane.
+        logic [7:0] offset_now;
+
+        assign offset_now = line_start ? offset_sample[w] : offset_line[w];
+
         always_ff @(posedge clk) begin
             if (boundary_now[w]) begin
                 column_word[w] <= column_number[9:3];
                 delay_word[w] <= delay_now[9:3];
-                offset_use[w] <= line_start ? offset_sample[w] : offset_line[w];
+                base_use[w] <= 11'(32 * (w + 3)) + {{3{offset_now[7]}}, offset_now};
                 shift_use[w] <= shift_now;
             end
         end
@@ -267,14 +306,19 @@ module bdp_addr #(
 
         assign window_range[w] = boundary_pipe[7] && request_range;
 
-        // Issue the request at t+8
+        // Issue the request at t+7. A lane that visits the boundary at age 5
+        // writes its result at that same edge, so its answer is taken directly.
+        logic go_now;
+
+        assign go_now = written ? write_go[LANE] : request_go;
+
         always_ff @(posedge clk) begin
             if (reset) begin
                 request_valid[w] <= '0;
                 request_cancel[w] <= 1'b0;
                 slot_empty[w] <= 1'b1;
             end else begin
-                request_valid[w] <= {2{boundary_pipe[7] && request_go}};
+                request_valid[w] <= {2{boundary_pipe[6] && go_now}};
                 request_cancel[w] <= first_pipe[7] && restarted;
                 if (boundary_pipe[7]) begin
                     slot_empty[w] <= !request_go;
@@ -318,21 +362,22 @@ module bdp_addr #(
         assign younger_first[a] = younger_first[a - 1] || first_pipe[a - 1];
     end
 
-    // Lookup lanes, each visiting its windows in turn. A window's boundary is in
-    // flight for six cycles before its request, so every boundary gets one visit.
+    // Lookup lanes, each visiting its windows in turn. A boundary is visited at
+    // an age of 0 to 5 cycles, and the lane's two stages finish by t+7.
     for (genvar l = 0; l < LANES; l++) begin : g_lane
 
         // Gather the visited window's state
         logic [STEPS-1:0][5:0]  age_by_step;
         logic [STEPS-1:0][6:0]  column_by_step;
         logic [STEPS-1:0][6:0]  delay_by_step;
-        logic [STEPS-1:0][6:0]  delay_now_by_step;
+        logic [STEPS-1:0][6:0]  sample_by_step;
+        logic [STEPS-1:0][6:0]  active_by_step;
         logic [STEPS-1:0][3:0]  shift_by_step;
         logic [STEPS-1:0][14:0] position_by_step;
         logic [STEPS-1:0]       waiting_by_step;
         logic [STEPS-1:0]       pending_by_step;
         logic [STEPS-1:0]       restart_by_step;
-        logic [STEPS-1:0][7:0]  offset_by_step;
+        logic [STEPS-1:0][10:0] base_by_step;
 
         always_comb begin
             for (int k = 0; k < STEPS; k++) begin
@@ -340,25 +385,26 @@ module bdp_addr #(
                     age_by_step[k] = boundary_age[l + LANES * k];
                     column_by_step[k] = column_word[l + LANES * k];
                     delay_by_step[k] = delay_word[l + LANES * k];
-                    delay_now_by_step[k] = line_start ? delay_sample[l + LANES * k][9:3]
-                                                      : delay_active[l + LANES * k][9:3];
+                    sample_by_step[k] = delay_sample[l + LANES * k][9:3];
+                    active_by_step[k] = delay_active[l + LANES * k][9:3];
                     shift_by_step[k] = shift_use[l + LANES * k];
                     position_by_step[k] = position[l + LANES * k];
                     waiting_by_step[k] = waiting[l + LANES * k];
                     pending_by_step[k] = restart_pending[l + LANES * k];
                     restart_by_step[k] = restart_now[l + LANES * k];
-                    offset_by_step[k] = offset_use[l + LANES * k];
+                    base_by_step[k] = base_use[l + LANES * k];
                 end else begin
                     age_by_step[k] = '0;
                     column_by_step[k] = '0;
                     delay_by_step[k] = '0;
-                    delay_now_by_step[k] = '0;
+                    sample_by_step[k] = '0;
+                    active_by_step[k] = '0;
                     shift_by_step[k] = '0;
                     position_by_step[k] = '0;
                     waiting_by_step[k] = 1'b0;
                     pending_by_step[k] = 1'b0;
                     restart_by_step[k] = 1'b0;
-                    offset_by_step[k] = '0;
+                    base_by_step[k] = '0;
                 end
             end
         end
@@ -366,8 +412,6 @@ module bdp_addr #(
         logic [5:0]  age_all;
         logic [5:0]  age;
         logic        fresh;
-        logic [6:0]  column;
-        logic [6:0]  delay_high;
         logic [3:0]  shift;
         logic        new_line;
         logic        waiting_in;
@@ -375,23 +419,97 @@ module bdp_addr #(
         logic        flag;
         logic [14:0] position_next;
 
+        // Keep two one-hot copies of the step in each lane, rotated to
+        // different phases so that synthesis does not merge them. Each drives
+        // half of the lane's selects, which keeps their buffer trees short.
+        localparam int GATHER_PHASE = l % STEPS;
+        localparam int STATE_PHASE = (l + LANES) % STEPS;
+
+        logic [STEPS-1:0] gather_phase;
+        logic [STEPS-1:0] state_phase;
+        logic [STEPS-1:0] gather_select;
+        logic [STEPS-1:0] step_select;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                gather_phase <= STEPS'(1) << GATHER_PHASE;
+                state_phase <= STEPS'(1) << STATE_PHASE;
+            end else begin
+                gather_phase <= {gather_phase[STEPS-2:0], gather_phase[STEPS-1]};
+                state_phase <= {state_phase[STEPS-2:0], state_phase[STEPS-1]};
+            end
+        end
+
+        always_comb begin
+            for (int k = 0; k < STEPS; k++) begin
+                gather_select[k] = gather_phase[(k + GATHER_PHASE) % STEPS];
+                step_select[k] = state_phase[(k + STATE_PHASE) % STEPS];
+            end
+        end
+
+        // Select the visited window
+        logic [5:0]  age_visit;
+        logic [6:0]  column_visit;
+        logic [6:0]  delay_visit;
+        logic [6:0]  sample_visit;
+        logic [6:0]  active_visit;
+        logic [3:0]  shift_visit;
+        logic [14:0] position_visit;
+        logic        waiting_visit;
+        logic        pending_visit;
+        logic        restart_visit;
+        logic [14:0] position_step;
+        logic [5:0]  index_step;
+
+        always_comb begin
+            age_visit = '0;
+            column_visit = '0;
+            delay_visit = '0;
+            sample_visit = '0;
+            active_visit = '0;
+            shift_visit = '0;
+            position_visit = '0;
+            waiting_visit = 1'b0;
+            pending_visit = 1'b0;
+            restart_visit = 1'b0;
+            for (int k = 0; k < STEPS; k++) begin
+                age_visit = age_visit | ({6{gather_select[k]}} & age_by_step[k]);
+                column_visit = column_visit | ({7{gather_select[k]}} & column_by_step[k]);
+                delay_visit = delay_visit | ({7{gather_select[k]}} & delay_by_step[k]);
+                sample_visit = sample_visit | ({7{gather_select[k]}} & sample_by_step[k]);
+                active_visit = active_visit | ({7{gather_select[k]}} & active_by_step[k]);
+                shift_visit = shift_visit | ({4{gather_select[k]}} & shift_by_step[k]);
+                position_visit = position_visit | ({15{step_select[k]}} & position_by_step[k]);
+                waiting_visit = waiting_visit || (step_select[k] && waiting_by_step[k]);
+                pending_visit = pending_visit || (step_select[k] && pending_by_step[k]);
+                restart_visit = restart_visit || (step_select[k] && restart_by_step[k]);
+            end
+        end
+
         // Serve the youngest boundary if a restart has put two in flight
-        assign age_all = age_by_step[step];
+        assign age_all = age_visit;
         assign age = age_all & ~(age_all - 6'd1);
         assign fresh = age[0];
-        assign column = fresh ? column_number[9:3] : column_by_step[step];
-        assign delay_high = fresh ? delay_now_by_step[step] : delay_by_step[step];
-        assign shift = fresh ? shift_now : shift_by_step[step];
+        assign shift = fresh ? shift_now : shift_visit;
         assign new_line = !(|(age & younger_first));
-        assign waiting_in = waiting_by_step[step]
-                         || (pending_by_step[step] && new_line)
-                         || (fresh && restart_by_step[step]);
+        assign waiting_in = waiting_visit
+                         || (pending_visit && new_line)
+                         || (fresh && restart_visit);
         assign lane_consume[l] = |age && new_line;
 
-        // Look up the line start of the word
-        assign word = column - delay_high - 7'd1;
+        // Look up the line start of the word. Both words are formed before the
+        // age decides between them, and the flag only clears the position, so
+        // it is applied after the increment and shift.
+        logic [6:0] word_fresh;
+        logic [6:0] word_held;
+
+        assign word_fresh = column_number[9:3] - (column_first ? sample_visit : active_visit) - 7'd1;
+        assign word_held = column_visit - delay_visit - 7'd1;
+        assign word = fresh ? word_fresh : word_held;
         assign flag = line_start_at(word_line_start, word);
-        assign position_next = flag ? 15'd0 : position_by_step[step] + 15'd1;
+        assign position_step = position_visit + 15'd1;
+        assign index_step = 6'(position_step >> shift);
+        assign position_next = flag ? 15'd0 : position_step;
 
         logic        visit;
         logic [2:0]  visit_step;
@@ -412,54 +530,47 @@ module bdp_addr #(
             visit_flag <= flag;
             visit_waiting <= waiting_in;
             visit_position <= position_next;
-            visit_index <= 6'(position_next >> shift);
+            visit_index <= flag ? 6'd0 : index_step;
         end
 
         // Place the window across the rows
-        logic [7:0] bow_entry;
-        logic [7:0] offset_entry;
-        logic [8:0] shift_sum;
-        logic [4:0] centre;
-        logic [6:0] lower_row;
-        logic       in_range;
-        logic       go;
-        logic [4:0] row_0;
-        logic [4:0] row_1;
-        logic [1:0][4:0] slot_row;
+        logic [STEPS-1:0] visit_select;
+        logic [10:0] base_entry;
+        logic [7:0]  bow_entry;
+        logic [10:0] position_y;
+        logic        in_range;
+        logic        go;
+        logic [4:0]  row_0;
+
+        always_ff @(posedge clk) begin
+            visit_select <= step_select;
+        end
+
+        always_comb begin
+            base_entry = '0;
+            for (int k = 0; k < STEPS; k++) begin
+                base_entry = base_entry | ({11{visit_select[k]}} & base_by_step[k]);
+            end
+        end
 
         assign bow_entry = bow_entry_at(bow, visit_index);
-        assign offset_entry = offset_by_step[visit_step];
-        assign shift_sum = {offset_entry[7], offset_entry} + {bow_entry[7], bow_entry};
-        assign centre = 5'(l + 3) + 5'(LANES) * 5'(visit_step);
-        assign lower_row = {2'd0, centre} + {{3{shift_sum[8]}}, shift_sum[8:5]};
-        assign in_range = !lower_row[6] && lower_row <= 7'(ROWS - 2);
+        assign position_y = base_entry + {{3{bow_entry[7]}}, bow_entry};
+        assign in_range = !position_y[10] && position_y[9:5] <= 5'(ROWS - 2);
         assign go = !visit_waiting || visit_flag;
-        assign row_0 = lower_row[4:0];
-        assign row_1 = row_0 + 5'd1;
-
-        if (SPLIT) begin : g_split
-            assign slot_row[0] = row_0[0] ? row_1 : row_0;
-            assign slot_row[1] = row_0[0] ? row_0 : row_1;
-            assign write_lower[l] = row_0[0];
-        end else begin : g_ordered
-            assign slot_row[0] = row_0;
-            assign slot_row[1] = row_1;
-            assign write_lower[l] = 1'b0;
-        end
+        assign row_0 = position_y[9:5];
+        assign write_lower[l] = SPLIT && row_0[0];
 
         assign write_valid[l] = visit;
         assign write_step[l] = visit_step;
         assign write_word[l] = visit_word;
-        assign write_fraction[l] = shift_sum[4:0];
+        assign write_fraction[l] = position_y[4:0];
         assign write_go[l] = go && in_range;
         assign write_range[l] = go && !in_range;
         assign write_position[l] = visit_position;
         assign write_waiting[l] = visit_waiting && !visit_flag;
 
-        for (genvar s = 0; s < 2; s++) begin : g_slot
-            assign write_bank[l][s] = row_bank(slot_row[s]);
-            assign write_block[l][s] = row_block(slot_row[s]);
-        end
+        assign write_bank[l] = PLACEMENT[row_0].bank;
+        assign write_block[l] = PLACEMENT[row_0].block;
     end
 
     always_ff @(posedge clk) begin

@@ -30,156 +30,270 @@ module bdp_sched #(
 
     localparam int ENTRIES = 2 * WINDOWS;
     localparam bit SPLIT = (BANKS % 2) == 0;
-    localparam int LEAVES = 64;
+    localparam int SIDE = SPLIT ? WINDOWS : ENTRIES;
+    localparam int CLASSES = 8;
 
-    // Pick the oldest valid leaf, the left one on equal age, and carry its bank and
-    // address up the tree. Unused leaves are constant and drop out in synthesis.
-    typedef struct packed {
-        logic       valid;
-        logic [2:0] age;
-        logic [2:0] bank;
-        logic [8:0] address;
-    } leaf_t;
-
-    typedef struct packed {
-        logic [LEAVES-1:0] grant;
-        logic              valid;
-        logic [2:0]        bank;
-        logic [8:0]        address;
-    } pick_t;
-
-    function automatic pick_t oldest_first(input leaf_t [LEAVES-1:0] leaf);
-        leaf_t [2*LEAVES-1:1] node;
-        logic  [LEAVES-1:1]   take_left;
-        logic  [2*LEAVES-1:1] chosen;
-        pick_t                result;
-        for (int i = 0; i < LEAVES; i++) begin
-            node[LEAVES + i] = leaf[i];
-        end
-        for (int i = LEAVES - 1; i >= 1; i--) begin
-            take_left[i] = {node[2 * i].valid, node[2 * i].age}
-                        >= {node[2 * i + 1].valid, node[2 * i + 1].age};
-            node[i] = take_left[i] ? node[2 * i] : node[2 * i + 1];
-        end
-        chosen[1] = node[1].valid;
-        for (int i = 1; i < LEAVES; i++) begin
-            chosen[2 * i] = chosen[i] && take_left[i];
-            chosen[2 * i + 1] = chosen[i] && !take_left[i];
-        end
-        for (int i = 0; i < LEAVES; i++) begin
-            result.grant[i] = chosen[LEAVES + i];
-        end
-        result.valid = node[1].valid;
-        result.bank = node[1].bank;
-        result.address = node[1].address;
-        return result;
+    // Map leaf i of bank b's pick to its table entry
+    function automatic int entry_of(input int bank, input int leaf);
+        return SPLIT ? 2 * leaf + bank % 2 : leaf;
     endfunction
 
-    // Request table, entry 2w+s for row slot s of window w
-    logic [ENTRIES-1:0]      pending;
-    logic [ENTRIES-1:0][2:0] entry_age;
-    logic [ENTRIES-1:0][2:0] entry_bank;
-    logic [ENTRIES-1:0][8:0] entry_address;
+    function automatic bit serves(input int bank, input int entry);
+        return !SPLIT || bank % 2 == entry % 2;
+    endfunction
 
-    logic [ENTRIES-1:0]      incoming;
-    logic [ENTRIES-1:0][2:0] incoming_bank;
-    logic [ENTRIES-1:0][8:0] incoming_address;
+    // Mark the lowest set bit, with a prefix OR of logarithmic depth
+    function automatic logic [SIDE-1:0] lowest_set(input logic [SIDE-1:0] bits);
+        logic [SIDE-1:0] below;
+        below = bits;
+        for (int span = 1; span < SIDE; span = 2 * span) begin
+            below = below | (below << span);
+        end
+        return bits & ~(below << 1);
+    endfunction
+
+    // Mark the highest set bit the same way
+    function automatic logic [SIDE-1:0] highest_set(input logic [SIDE-1:0] bits);
+        logic [SIDE-1:0] above;
+        above = bits;
+        for (int span = 1; span < SIDE; span = 2 * span) begin
+            above = above | (above >> span);
+        end
+        return bits & ~(above >> 1);
+    endfunction
+
+    // Request table, entry 2w+s for row slot s of window w. Age bit k stands
+    // for age k, counted in cycles from the request's arrival at age 0.
+    logic [ENTRIES-1:0]              pending;
+    logic [ENTRIES-1:0][CLASSES:1]   entry_age;
+    logic [ENTRIES-1:0][BANKS-1:0]   entry_bank;
+    logic [ENTRIES-1:0][8:0]         entry_address;
+
+    logic [ENTRIES-1:0]              incoming;
+    logic [ENTRIES-1:0]              cancelled;
+    logic [ENTRIES-1:0]              pick;
+    logic [ENTRIES-1:0]              spare_candidate;
+    logic [BANKS-1:0][CLASSES-1:0]   candidate_class;
 
     assign incoming = request_valid;
-    assign incoming_bank = request_bank;
-    assign incoming_address = request_address;
-
-    // Requests in play this cycle, a new one at age 0
-    logic [ENTRIES-1:0]      live;
-    logic [ENTRIES-1:0]      eligible;
-    logic [ENTRIES-1:0][2:0] age;
-    logic [ENTRIES-1:0][2:0] bank;
-    logic [ENTRIES-1:0][8:0] address;
 
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
-            live[e] = pending[e] && !request_cancel[e / 2];
-            eligible[e] = live[e] || incoming[e];
-            age[e] = incoming[e] ? 3'd0 : entry_age[e];
-            bank[e] = incoming[e] ? incoming_bank[e] : entry_bank[e];
-            address[e] = incoming[e] ? incoming_address[e] : entry_address[e];
+            cancelled[e] = request_cancel[e / 2];
         end
     end
 
-    // Grant port 1 of each bank to its oldest request. With an even bank count
-    // only the row slots of the bank's parity can ask for it.
-    logic [BANKS-1:0]         read_enable_next;
-    logic [BANKS-1:0][8:0]    read_address_next;
-    logic [ENTRIES-1:0]       read_grant;
+    // First pick stage, per bank. Port 1 takes the lowest entry of the oldest
+    // age class. The spare candidate is the next request in age order: the
+    // highest other entry of that class, or else the highest entry of the
+    // next class. Taking it only from the oldest class leaves an overloaded
+    // bank without a candidate once its backlog holds one request per class.
+    logic [ENTRIES-1:0]              pick_now;
+    logic [ENTRIES-1:0]              spare_now;
+    logic [BANKS-1:0][CLASSES-1:0]   class_now;
 
     always_comb begin
-        read_grant = '0;
+        pick_now = '0;
+        spare_now = '0;
         for (int b = 0; b < BANKS; b++) begin
-            leaf_t [LEAVES-1:0] leaf;
-            /* verilator lint_off UNUSEDSIGNAL */
-            pick_t              pick;
-            /* verilator lint_on UNUSEDSIGNAL */
-            leaf = '0;
-            for (int e = 0; e < ENTRIES; e++) begin
-                if (!SPLIT || (e % 2) == (b % 2)) begin
-                    leaf[SPLIT ? e / 2 : e].valid = eligible[e] && bank[e] == 3'(b);
-                    leaf[SPLIT ? e / 2 : e].age = age[e];
-                    leaf[SPLIT ? e / 2 : e].address = address[e];
+            logic [SIDE-1:0][CLASSES-1:0] member;
+            logic [CLASSES-1:0]           any;
+            logic [CLASSES-1:0]           best;
+            logic [CLASSES-1:0]           next;
+            logic [SIDE-1:0]              in_best;
+            logic [SIDE-1:0]              in_next;
+            logic [SIDE-1:0]              first;
+            logic [SIDE-1:0]              other;
+            logic                         shared;
+
+            // Hold back the last spare candidate while its port 0 is free,
+            // because the second stage may issue it in this cycle. Otherwise
+            // port 1 would pick it again and lose a read to the duplicate
+            // check. A request at its last port 1 chance is never held.
+            member = '0;
+            for (int i = 0; i < SIDE; i++) begin
+                int e;
+                e = entry_of(b, i);
+                member[i][0] = incoming[e] && request_bank[e / 2][e % 2] == 3'(b);
+                for (int a = 1; a < CLASSES; a++) begin
+                    member[i][a] = pending[e] && !cancelled[e] && entry_bank[e][b] && entry_age[e][a]
+                                && !(spare_candidate[e] && !write_next[b] && a < CLASSES - 1);
                 end
             end
-            pick = oldest_first(leaf);
-            read_enable_next[b] = pick.valid;
-            read_address_next[b] = pick.address;
-            for (int e = 0; e < ENTRIES; e++) begin
-                if (!SPLIT || (e % 2) == (b % 2)) begin
-                    read_grant[e] = read_grant[e] || pick.grant[SPLIT ? e / 2 : e];
-                end
+
+            any = '0;
+            for (int i = 0; i < SIDE; i++) begin
+                any = any | member[i];
             end
+
+            // Find the oldest class and the one after it
+            for (int a = 0; a < CLASSES; a++) begin
+                logic one_above;
+                logic two_above;
+                one_above = 1'b0;
+                two_above = 1'b0;
+                for (int i = a + 1; i < CLASSES; i++) begin
+                    one_above = one_above || any[i];
+                    for (int j = i + 1; j < CLASSES; j++) begin
+                        two_above = two_above || (any[i] && any[j]);
+                    end
+                end
+                best[a] = any[a] && !one_above;
+                next[a] = any[a] && one_above && !two_above;
+            end
+
+            for (int i = 0; i < SIDE; i++) begin
+                in_best[i] = |(member[i] & best);
+                in_next[i] = |(member[i] & next);
+            end
+
+            first = lowest_set(in_best);
+            other = highest_set(in_best) & ~first;
+            shared = |other;
+            if (!shared) begin
+                other = highest_set(in_next);
+            end
+            for (int i = 0; i < SIDE; i++) begin
+                pick_now[entry_of(b, i)] = pick_now[entry_of(b, i)] || first[i];
+                spare_now[entry_of(b, i)] = spare_now[entry_of(b, i)] || other[i];
+            end
+            class_now[b] = shared ? best : next;
         end
     end
 
-    // Offer the spare read to the oldest request left on a bank with a free port 0
-    logic [ENTRIES-1:0] spare_grant;
-    logic               spare_next;
-    logic [2:0]         spare_bank_next;
-    logic [8:0]         spare_address_next;
-
-    always_comb begin
-        leaf_t [LEAVES-1:0] leaf;
-        pick_t              pick;
-        leaf = '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-            leaf[e].valid = eligible[e] && !read_grant[e] && !write_next[bank[e]];
-            leaf[e].age = age[e];
-            leaf[e].bank = bank[e];
-            leaf[e].address = address[e];
-        end
-        pick = oldest_first(leaf);
-        spare_grant = pick.grant[ENTRIES-1:0];
-        spare_next = pick.valid;
-        spare_bank_next = pick.bank;
-        spare_address_next = pick.address;
-    end
-
-    // Update the table
-    logic [ENTRIES-1:0] served;
-    logic [ENTRIES-1:0] last_chance;
-    logic [ENTRIES-1:0] dropped;
-
-    always_comb begin
-        served = read_grant | spare_grant;
-        for (int e = 0; e < ENTRIES; e++) begin
-            last_chance[e] = entry_age[e] == 3'd7;
-        end
-        dropped = live & last_chance & ~served;
-    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            pick <= '0;
+            spare_candidate <= '0;
+        end else begin
+            pick <= pick_now;
+            spare_candidate <= spare_now;
+        end
+        candidate_class <= class_now;
+    end
+
+    // Second pick stage: port 1 reads of the registered picks
+    logic [ENTRIES-1:0]              spare_last;
+    logic [ENTRIES-1:0]              read_issue;
+    logic [BANKS-1:0]                read_enable_next;
+    logic [BANKS-1:0]                read_load;
+    logic [BANKS-1:0][8:0]           read_address_next;
+
+    // Drop a port 1 read whose entry went out on the spare bus at the last
+    // edge, because the first stage could not see that spare issue in time.
+    assign read_issue = pick & ~spare_last & ~cancelled;
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            read_enable_next[b] = 1'b0;
+            read_load[b] = 1'b0;
+            read_address_next[b] = '0;
+            for (int i = 0; i < SIDE; i++) begin
+                int e;
+                e = entry_of(b, i);
+                read_enable_next[b] = read_enable_next[b] || (read_issue[e] && entry_bank[e][b]);
+                read_load[b] = read_load[b] || (pick[e] && entry_bank[e][b]);
+                read_address_next[b] = read_address_next[b]
+                                     | ({9{pick[e] && entry_bank[e][b]}} & entry_address[e]);
+            end
+        end
+    end
+
+    // Second pick stage: one spare read among the banks whose port 0 is free
+    logic [BANKS-1:0]                spare_ready;
+    logic [BANKS-1:0][BANKS-1:0]     beats;
+    logic [BANKS-1:0]                spare_chosen;
+    logic [ENTRIES-1:0]              spare_issue;
+    logic                            spare_next;
+    logic [2:0]                      spare_bank_next;
+    logic [8:0]                      spare_address_next;
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            logic waiting;
+            waiting = 1'b0;
+            for (int i = 0; i < SIDE; i++) begin
+                int e;
+                e = entry_of(b, i);
+                waiting = waiting || (spare_candidate[e] && entry_bank[e][b] && !spare_last[e] && !cancelled[e]);
+            end
+            spare_ready[b] = waiting && !write_next[b];
+        end
+    end
+
+    // Rank the candidates by their age class, the lower bank first on a tie
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            for (int j = 0; j < BANKS; j++) begin
+                logic [CLASSES-1:0] younger;
+                younger = '0;
+                for (int a = 0; a < CLASSES; a++) begin
+                    younger[a] = |(candidate_class[j] & ((CLASSES'(1) << a) - CLASSES'(1)));
+                    if (b < j) begin
+                        younger[a] = younger[a] || candidate_class[j][a];
+                    end
+                end
+                beats[b][j] = |(candidate_class[b] & younger);
+            end
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            spare_chosen[b] = spare_ready[b];
+            for (int j = 0; j < BANKS; j++) begin
+                if (j != b) begin
+                    spare_chosen[b] = spare_chosen[b] && (!spare_ready[j] || beats[b][j]);
+                end
+            end
+        end
+
+        spare_next = |spare_chosen;
+        spare_bank_next = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            spare_bank_next = spare_bank_next | ({3{spare_chosen[b]}} & 3'(b));
+        end
+
+        spare_address_next = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            spare_issue[e] = 1'b0;
+            for (int b = 0; b < BANKS; b++) begin
+                if (serves(b, e)) begin
+                    spare_issue[e] = spare_issue[e] || (spare_candidate[e] && spare_chosen[b] && entry_bank[e][b]);
+                end
+            end
+            spare_address_next = spare_address_next | ({9{spare_issue[e]}} & entry_address[e]);
+        end
+    end
+
+    // Update the table
+    logic [ENTRIES-1:0] expired;
+    logic [ENTRIES-1:0] dropped;
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            expired[e] = entry_age[e][CLASSES];
+        end
+        dropped = pending & expired & ~spare_issue & ~cancelled;
+    end
+
+    // A spare issue of an expiring entry can meet a new request for the same
+    // row slot, so the duplicate check must not follow it to the new entry.
+    always_ff @(posedge clk) begin
+        if (reset) begin
             pending <= '0;
+            spare_last <= '0;
             underrun_event <= 1'b0;
         end else begin
-            pending <= (live & ~last_chance & ~served) | (incoming & ~served);
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (incoming[e]) begin
+                    pending[e] <= !pick_now[e];
+                end else begin
+                    pending[e] <= pending[e] && !pick_now[e] && !spare_issue[e] && !cancelled[e] && !expired[e];
+                end
+            end
+            spare_last <= spare_issue & ~incoming;
             underrun_event <= |dropped;
         end
     end
@@ -187,15 +301,20 @@ module bdp_sched #(
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
             if (incoming[e]) begin
-                entry_bank[e] <= incoming_bank[e];
-                entry_address[e] <= incoming_address[e];
+                entry_age[e] <= CLASSES'(1);
+                for (int b = 0; b < BANKS; b++) begin
+                    entry_bank[e][b] <= serves(b, e) && request_bank[e / 2][e % 2] == 3'(b);
+                end
+                entry_address[e] <= request_address[e / 2][e % 2];
+            end else begin
+                entry_age[e] <= entry_age[e] << 1;
             end
-            entry_age[e] <= age[e] + 3'd1;
         end
     end
 
     // Register the bank ports, which the SRAM captures one edge later
     logic [2:0] spare_bank_last;
+    logic [8:0] spare_address;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -203,17 +322,13 @@ module bdp_sched #(
             bank_spare_enable <= '0;
         end else begin
             bank_read_enable <= read_enable_next;
-            for (int b = 0; b < BANKS; b++) begin
-                bank_spare_enable[b] <= spare_next && spare_bank_next == 3'(b);
-            end
+            bank_spare_enable <= spare_chosen;
         end
     end
 
-    logic [8:0] spare_address;
-
     always_ff @(posedge clk) begin
         for (int b = 0; b < BANKS; b++) begin
-            if (read_enable_next[b]) begin
+            if (read_load[b]) begin
                 bank_read_address[b] <= read_address_next[b];
             end
         end
@@ -240,7 +355,7 @@ module bdp_sched #(
             granted_late <= '0;
             load <= '0;
         end else begin
-            granted <= served;
+            granted <= read_issue | spare_issue;
             granted_late <= granted;
             load <= granted_late;
         end
@@ -248,7 +363,12 @@ module bdp_sched #(
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
-            source[e] <= read_grant[e] ? bank[e] : 3'(BANKS);
+            source[e] <= 3'(BANKS);
+            for (int b = 0; b < BANKS; b++) begin
+                if (serves(b, e) && read_issue[e] && entry_bank[e][b]) begin
+                    source[e] <= 3'(b);
+                end
+            end
         end
         source_late <= source;
         load_source <= source_late;
