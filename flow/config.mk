@@ -1,0 +1,88 @@
+# Ouzel-BDP flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = ouzel_bdp
+export PLATFORM = sky130hd
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+
+# Run-time views
+# The cell list and the SRAM copies are made from the installed kit before
+# anything else reads them. Make rebuilds the included file and restarts.
+VIEW_DIR = $(PROJECT_DIR)/build/flow/views
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+
+include $(VIEW_DIR)/cells.mk
+
+$(VIEW_DIR)/cells.mk: $(FLOW_DIR)/cell_list.tcl $(FLOW_DIR)/sram_views.tcl
+	tclsh $(FLOW_DIR)/sram_views.tcl $(VIEW_DIR) $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(SRAM).lef
+	tclsh $(FLOW_DIR)/cell_list.tcl $(VIEW_DIR) $(SC_LEF) \
+		$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# Synthesis
+ifeq ($(origin VERILOG_FILES), undefined)
+VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+endif
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SCAN_ENABLE_FREE = 1
+
+# Map the adders and multipliers to the kit's full and half adders. They
+# cost 1 ns each at the slow corner, but the pipeline keeps 1 ns of slack
+# before placement with them and they take a quarter of the cells away.
+# The platform reads the SDC's period as picoseconds, so it is given here.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 11764
+export ADDER_MAP_FILE = $(PLATFORM_DIR)/cells_adders_hd.v
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Corners
+# Every step reads the filtered Liberty, so no step can pick a removed cell.
+# The platform sets LIB_FILES to its typical corner, which override replaces.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(VIEW_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export FAST_LIB_FILES = $(VIEW_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(VIEW_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# Floorplan
+# The outline is an L, a rectangle with its upper right corner (40% of the
+# width, 45% of the height) removed. The core is the same L, 10 um inside.
+# The width holds the left channel, three banks with their gaps and the
+# right margin (250 + 3 x 683.1 + 2 x 60 + 60 um, plus the margins). The
+# height sets the utilization of the L to 46% for the placed netlist.
+export DIE_WIDTH = 2500
+export DIE_HEIGHT = 2790
+export CORE_MARGIN = 10
+NOTCH_X := $(shell echo "$(DIE_WIDTH) * 0.6" | bc)
+NOTCH_Y := $(shell echo "$(DIE_HEIGHT) * 0.55" | bc)
+CORE_RIGHT := $(shell echo "$(DIE_WIDTH) - $(CORE_MARGIN)" | bc)
+CORE_TOP := $(shell echo "$(DIE_HEIGHT) - $(CORE_MARGIN)" | bc)
+CORE_NOTCH_X := $(shell echo "$(NOTCH_X) - $(CORE_MARGIN)" | bc)
+CORE_NOTCH_Y := $(shell echo "$(NOTCH_Y) - $(CORE_MARGIN)" | bc)
+export DIE_AREA = 0 0 $(DIE_WIDTH) 0 $(DIE_WIDTH) $(NOTCH_Y) $(NOTCH_X) $(NOTCH_Y) $(NOTCH_X) $(DIE_HEIGHT) 0 $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(CORE_RIGHT) $(CORE_MARGIN) $(CORE_RIGHT) $(CORE_NOTCH_Y) \
+	$(CORE_NOTCH_X) $(CORE_NOTCH_Y) $(CORE_NOTCH_X) $(CORE_TOP) $(CORE_MARGIN) $(CORE_TOP)
+
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl

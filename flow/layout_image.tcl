@@ -1,0 +1,41 @@
+# Placed layout picture
+
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+set block [ord::get_db_block]
+
+# List the outline, macros, cells and pins as boxes in database units
+set boxes $::env(OBJECTS_DIR)/3_3_place_gp.boxes
+set channel [open $boxes w]
+puts $channel "units [$block getDbUnitsPerMicron]"
+set outline [[$block getDieAreaPolygon] getPoints]
+set points {}
+for {set i 0} {$i < [$outline size]} {incr i} {
+    lappend points [[$outline get $i] getX] [[$outline get $i] getY]
+}
+puts $channel "outline $points"
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+        set kind macro
+    } elseif {[string match *tap* [$master getName]]} {
+        continue
+    } else {
+        set kind cell
+    }
+    set box [$inst getBBox]
+    puts $channel "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        puts $channel "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+}
+close $channel
+
+# Draw them
+set image $::env(REPORTS_DIR)/3_3_place_gp.png
+exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py $boxes $image >@ stdout

@@ -1,0 +1,38 @@
+# After global placement
+
+set block [ord::get_db_block]
+
+# Find the notch corner, the outline vertex inside the die's bounding box
+set die [$block getDieArea]
+set outline [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$outline size]} {incr i} {
+    set point [$outline get $i]
+    if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] && [$point getY] > [$die yMin] && [$point getY] < [$die yMax]} {
+        set notch_x [$point getX]
+        set notch_y [$point getY]
+    }
+}
+
+# Move cells out of the notch
+# The placer treats the notch's blockage as density only and leaves a few
+# repair buffers in it. Each moves to the nearer edge of the notch, and
+# detailed placement legalizes it with the rest.
+set moved 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] || [$box xMax] <= $notch_x || [$box yMax] <= $notch_y} {
+        continue
+    }
+    set left [expr {$notch_x - [$box getDX]}]
+    set down [expr {$notch_y - [$box getDY]}]
+    if {[$box xMin] - $left < [$box yMin] - $down} {
+        $inst setLocation $left [$box yMin]
+    } else {
+        $inst setLocation [$box xMin] $down
+    }
+    incr moved
+}
+puts "post_place: moved $moved cells out of the notch"
+
+# Connect the supply pins of the buffers that placement repair added
+global_connect

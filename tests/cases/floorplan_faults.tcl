@@ -1,0 +1,36 @@
+# Floorplan faults
+
+# Break each floorplan target once on the placed design in memory, so that
+# check_floorplan must fail on the notch, keep-out, orientation, pin and
+# layer items.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        $inst setPlacementStatus PLACED
+        lappend banks $inst
+    }
+}
+
+# Move the last bank into the notch
+set die [$block getDieArea]
+[lindex $banks end] setLocation [expr {[$die xMax] - 700 * $dbu}] [expr {[$die yMax] - 500 * $dbu}]
+
+# Turn the first bank upright
+[lindex $banks 0] setOrient R0
+
+# Put another bank 20 um beside the first
+set first [[lindex $banks 0] getBBox]
+[lindex $banks 1] setLocation [expr {[$first xMax] + 20 * $dbu}] [$first yMin]
+
+# Move a stream pin to the left edge
+set bpin [lindex [[$block findBTerm s_axis_tvalid] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer 0 [expr {1600 * $dbu}] [expr {1 * $dbu}] [expr {round(1600.3 * $dbu)}]
+
+# Route signals on met5
+set ::env(MAX_ROUTING_LAYER) met5
