@@ -223,7 +223,8 @@ The status flags are kept in the ``clk`` domain. An event sets its flag at
 the ``clk`` edge at which it occurs. Writing 1 to a flag's bit clears it at the
 first ``clk`` edge after the write's handshake. An event at that edge or later
 sets it again. ``COLUMNS`` counts every column written since the last core
-reset, from the edge at which the column is accepted, and wraps at 2^32.
+reset, from the edge after the one at which the column is accepted, and
+wraps at 2^32.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~

@@ -786,11 +786,11 @@ module bdp_model #(
             end else if (index == -2) begin
                 expect_rdata = '0;
                 expect_rrange = 1;
-                expect_rlow = 32'(written_at[(edge_number + 63) % 64]);
+                expect_rlow = 32'(written_at[(edge_number + 62) % 64]);
                 expect_rhigh = expect_rlow;
                 if (edge_number - 6 <= columns_free_until) begin
                     expect_rlow = 0;
-                    expect_rhigh = 32'(written_at[(edge_number + 63) % 64]);
+                    expect_rhigh = 32'(written_at[(edge_number + 62) % 64]);
                 end
             end else if (index == -3) begin
                 expect_rdata = 32'(BEAMS);

@@ -80,10 +80,12 @@ module bdp_stream_in #(
     end
 
     // Count the written columns for COLUMNS
+    // Counting from the input register keeps the stream ports out of the
+    // 32-bit increment.
     always_ff @(posedge clk) begin
         if (reset) begin
             written_count <= 32'd0;
-        end else if (write) begin
+        end else if (column_valid) begin
             written_count <= written_count + 32'd1;
         end
     end
