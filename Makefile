@@ -15,9 +15,9 @@ SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 # Continuous integration
 ci: bench beams place check-placed check-floorplan check-cells early image
 
-# Testbench on the RTL
+# Testbench on the RTL, with coverage and mutants
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 beams:
 	tests/run_beams.sh

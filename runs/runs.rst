@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one flow run at 8 threads on the commit named. place-3 ran the
+RTL of 5c9db2d with scan stitching hooks that were then being written. Slack is at
+ss, 1.60 V, 100 C in ``func`` for setup and at ff, 1.95 V, -40 C for hold,
+from the flow's own report. Area is that of the standard cells and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - place-1
+     - 325d48f
+     - global placement
+     - -12.6
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+   * - place-2
+     - dcb3301
+     - global placement
+     - -0.49
+     - -1.67
+     - +0.04
+     - not routed
+     - not routed
+     - 0.79
+   * - place-3
+     - 5c9db2d
+     - global placement
+     - +0.34
+     - 0.00
+     - +0.08
+     - not routed
+     - not routed
+     - 0.82
+
+Clocks are ideal at global placement, and the wires are estimated from the
+placement. Hold is not repaired before the clock tree.

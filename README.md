@@ -1,0 +1,82 @@
+# Ouzel-BDP
+
+Ouzel-BDP is the beam data path of a photomask writer ASIC. It takes one scan
+column per cycle from the stripe decompressor over AXI4-Stream, holds the
+stripe in six line-buffer banks (`sky130_sram_2kbyte_1rw1r_32x512_8`), and
+drives 16 beams with one 8-bit intensity each per cycle at 85 MHz, which is
+1.36 Gpixel/s. Each beam interpolates between two rows, subtracts an overlap
+term of its neighbors' doses, and applies a gain and a level. Registers sit
+behind AXI4-Lite on a clock of half the core rate. The block is built flat as
+`ouzel_bdp` on sky130hd in an L-shaped outline.
+
+**The design is not signed off.** It is placed on its floorplan. Scan, clock
+tree, routing and the layout checks are still open, and the cell count misses
+the estimate. `signoff/pending` lists every open item.
+
+![Placed layout](runs/placed.png)
+
+## Targets and results
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Throughput | 1,360 Mpixel/s | 1,360.1 Mpixel/s (RTL, 16 beams) | `make bench`, run `workload`, commit 5c9db2d |
+| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.34 ns after global placement, ideal clocks | place-3, `runs/placement.rst` |
+| Hold at ff | slack >= 0 | open, no clock tree yet | |
+| Cells | about 38,000 | 74,795 logic cells and 3,925 buffers (first synthesis: 132,366 logic cells); `BEAMS` stays 16 | synthesis of b2d7fc6 and 325d48f, `runs/synthesis_sizing.rst` |
+| Cell list | only listed cells | synthesized netlist clean | `make check-cells` |
+| Outline | L, 46% utilization | 45.0% of the L, 2.50 x 2.79 mm | place-3 |
+| Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | `make check-floorplan` |
+| Signal layers | met1 to met4 | set in the flow | `make check-floorplan` |
+| Scan | 8 chains at 20 MHz | open, not stitched | |
+| Static IR drop | at most 3% per rail | open, not routed | |
+| Latency, window to pins | at most 6 cycles | 6 cycles, `L0` = 17 | `doc/plan.rst` |
+| Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% lines, 99.5% branches; 26 of 30 and 20 of 20 | `make bench`, commit 5c9db2d |
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model, cycle-accurate at the beam bus |
+| `tb/` | self-checking testbench |
+| `tests/` | beam-count test at 12, 16 and 20 beams, and the bad inputs of the project's own checks |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | OpenROAD-flow-scripts settings and the project's hooks |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records, layout picture |
+
+## Tools
+
+The project needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
+with `read_slang`, OpenROAD, Verilator, KLayout, the sky130A kit with its SRAM
+macros (`$PDK_ROOT`), and the machine's `signoff` command, which is the
+project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the
+design off.
+
+## Test command
+
+    make ci
+
+It runs the testbench and the mutants under `signoff`, the beam-count test,
+the flow through global placement with the checks of the placed design, the
+floorplan and the cell list (each also against a bad input that must fail),
+`signoff run --early` on the placed database, and the layout picture.
+`.ci/run` installs what it needs and calls it.
+
+## Own checks in place of missing ones
+
+The floorplan check (`scripts/check_floorplan.tcl`) holds the placed design
+to the outline, keep-outs, pin sides, macro orientation and spacing, routing
+layers and scan chains. An item that `signoff/pending` lists as
+`floorplan_ITEM` is printed as open and does not fail the check.
+
+## Known weaknesses
+
+Four mutants survive the bench. One changes the delay taken at a line's
+first column, which only alters words in the previous line's blank columns.
+Three change how the scheduler's spare pick treats single entries, which
+only delays or drops spare reads that legal 16-beam configurations do not
+need, since at most two banks carry nine row streams at once. The scheduler
+does not merge requests for the same word, which the interface allows.
