@@ -327,3 +327,44 @@ beam. ``bdp_regs`` drives them over a shared write bus (``coefficient_write``,
 and reads them back over a chain (``coefficient_read_beam``,
 ``coefficient_read_in``, ``coefficient_read_out``) in which each beam passes on
 the word of the addressed beam or its own.
+
+Floorplan
+---------
+
+The outline is an L, a rectangle of 2.50 mm by 2.79 mm with its upper-right
+corner of 1.00 mm by 1.26 mm (40% of the width by 45% of the height) removed
+for the decompressor. The core is the same L, 10 um inside the die. The die
+and core are polygons in the database, and the notch holds no row, cell,
+wire or strap.
+
+The width follows from the macro row. A left channel of 250 um, three
+macros of 683.1 um, two gaps of 60 um and 60 um at the right take
+2,479.3 um, and the core margins bring the die to 2.50 mm. The height
+follows from the utilization. With 0.82 mm2 of cells and taps and
+1.71 mm2 of macros in the first placement, a height of 2.79 mm gives an L
+core of 5.61 mm2 and a utilization of 45.0%, close to the starting 46%.
+The outline is fixed at RTL freeze from the cell area then.
+
+=================== ==========================================================
+Region              Content
+=================== ==========================================================
+beam band           the bottom 300 um of the core, under bank row A, with the
+                    beam pins in beam order along the bottom edge
+bank row A          banks 0 to 2, mirrored (MX) so that port 1 faces the band
+bank row B          banks 3 to 5, 60 um above row A, also MX
+left channel        250 um between the left edge and the macros, for the
+                    address unit, scheduler and the wires between the upper
+                    arm and the band
+upper arm           packer and stream input at the notch's inner edge, the
+                    AXI4-Lite slave at the left edge
+=================== ==========================================================
+
+Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its
+pins on a track pattern that global routing can reach. No macro side touches
+the core edge, since the macros carry control pins on both sides and met1 to
+met4 are blocked over them. The stream pins sit on the notch's inner vertical
+edge, and the clocks, resets, test ports and AXI4-Lite pins on the left edge.
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
+Met5 straps cross the SRAMs to reach their met4 supply pins, and the met5
+straps are the block's supply pins. Signals route on met1 to met4.
