@@ -25,7 +25,7 @@ covers it. Bench runs are named by their ``+test`` value.
      - The scheduler also reads port 0 in cycles that the packer leaves free
        and returns the word on a spare bus. The combined shifts of all windows
        must lie within one row.
-     - run ``nine_streams``, model bank-load figure 9
+     - run ``bank_load``, model bank-load figure 9, and no underrun
    * - R2
      - A delay-0 beam reads the word that holds its column while the stream
        pauses inside that word, and gets the word of 1,024 columns earlier.
@@ -33,7 +33,7 @@ covers it. Bench runs are named by their ``+test`` value.
      - high
      - A fixed lag of 16 columns, requests that can be granted only from
        ``t + 9``, after the word's write, and ``L0`` derived from them.
-     - run ``pauses``, and the bank's assertion that no port 1 read meets a
+     - run ``short_delay``, and the bank's assertion that no port 1 read meets a
        port 0 write of the same word
    * - R3
      - The bow index counted columns since reset, so 1,000-column lines start
@@ -48,32 +48,32 @@ covers it. Bench runs are named by their ``+test`` value.
        only the beams interpolated.
      - high
      - Pixel select and interpolation are in every window.
-     - run ``edge_beams``
+     - run ``edges``
    * - R5
      - With offsets 0 and ``delay[w] = w`` both rows of a window are granted
        in one cycle, but the window had one select.
      - high
      - Two row slots per window, each with its own select.
-     - run ``delay_ramp``
+     - run ``stagger``
    * - R6
      - An asynchronous register reset changes ``delay[5]`` between ``clk``
        edges, inside an untimed path.
      - high
      - Both resets pass a two-stage synchronizer and act synchronously.
-     - run ``resets``
+     - runs ``resets`` and ``register_reset``
    * - R7
      - A one-cycle underrun in ``clk`` between two ``axil_clk`` edges is never
        sampled by a flag kept in ``axil_clk``.
      - medium
      - Status flags are kept in ``clk`` and cleared by a register write.
-     - run ``underruns``
+     - run ``underrun``
    * - R8
      - The mapping ``r mod 6`` overflows at 20 beams and names a missing bank
        at 12.
      - medium
      - ``r mod banks`` at ``(r div banks) * 128``. ``BEAMS`` moves only if the
        first synthesis misses the cell estimate.
-     - own test at 12 and 20 beams
+     - ``tests/run_beams.sh`` at 12, 16 and 20 beams
    * - R9
      - With the macro rows flush left, the wires between the upper arm and the
        beam band exceed the tracks that the channels give.
@@ -102,7 +102,7 @@ covers it. Bench runs are named by their ``+test`` value.
      - The full-rate limit counts each window's offset and bow entry at its
        own shown column, and the model reports the bank load of that
        combination.
-     - run ``underruns`` with this configuration, flagged by the model
+     - run ``underrun`` with this configuration, flagged by the model as outside the limits
    * - R13
      - With a largest delay of 100, a 1,000-column line with 100 blank
        columns shows its last 16 exposed columns after the next line start,
@@ -118,7 +118,7 @@ covers it. Bench runs are named by their ``+test`` value.
      - high
      - After a core reset the block discards columns until the first
        ``s_axis_tuser``, which becomes column 0, and shows zero until then.
-     - run ``resets``, a core reset at each of the eight column phases
+     - run ``core_reset``, a core reset at each of the eight column phases
    * - R15
      - ``clk`` and ``axil_clk`` enter at separate ports. A skew of 150 ps
        between them breaks hold on a short crossing path that closed at zero
@@ -127,7 +127,7 @@ covers it. Bench runs are named by their ``+test`` value.
      - The interface between the clock ports allows 0.10 ns of skew. The
        constraints add it to the uncertainty between the two clocks in both
        directions, and the integration notes make it a requirement.
-     - timing in both modes
+     - the constraints of both modes, held by ``signoff run --early``
    * - R16
      - A register reset cannot reach a register whose clock gate opens only
        on its write strobe, so old coefficients survive the reset.
@@ -135,4 +135,4 @@ covers it. Bench runs are named by their ``+test`` value.
      - Every register group's gate opens on its write strobe or the
        synchronized register reset. The minimum reset length includes the
        gate's latency.
-     - run ``resets``, a register reset from non-default contents
+     - run ``register_reset``, a register reset from non-default contents

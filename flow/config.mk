@@ -86,3 +86,18 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+
+# Clock tree
+# Timing repair runs in the hook, after the constraints are read again
+# against the tree, so that port delays count from its mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export SKIP_ANTENNA_REPAIR = 1

@@ -34,5 +34,8 @@ foreach inst [$block getInsts] {
 }
 puts "post_place: moved $moved cells out of the notch"
 
+# Swap in the scan flops and stitch the chains
+source [file join [file dirname [info script]] scan.tcl]
+
 # Connect the supply pins of the buffers that placement repair added
 global_connect

@@ -271,27 +271,64 @@ foreach net {VDD VSS} {
 
 # Scan chains
 # Eight chains, each from scan_in[i] to scan_out[i] through scan flops and
-# buffers, together holding every scan flop.
-set scan_flops 0
+# buffers, together holding every scan flop. Chains 0 to 6 hold the clk
+# flops and chain 7 the axil_clk flops, and the chains of one clock differ
+# in length by two flops at most. Every scan enable hangs from scan_en. No
+# synchronizer's first stage feeds anything but its own second stage.
+proc source_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        lappend scan_flops $inst
     }
 }
-if {$scan_flops == 0} {
+if {![llength $scan_flops]} {
     fail chains "no scan flop in the design, the chains are not stitched"
 } else {
     set chained 0
+    set lengths [dict create clk {} axil_clk {}]
     for {set chain 0} {$chain < 8} {incr chain} {
+        set domain [expr {$chain == 7 ? "axil_clk" : "clk"}]
         set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         set length 0
+        set last ""
         while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
             set inst [[$net getFirstOutput] getInst]
             set master [[$inst getMaster] getName]
             if {[string match sky130_fd_sc_hd__sdf* $master]} {
                 incr length
+                if {$last eq ""} {
+                    set last $inst
+                }
+                set clock [source_port [[$inst findITerm CLK] getNet]]
+                if {$clock ne $domain} {
+                    fail chains "chain $chain ($domain) holds [$inst getName] on '$clock'"
+                }
                 set net [[$inst findITerm SCD] getNet]
-            } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+            } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $master]} {
                 set net [[$inst findITerm A] getNet]
             } else {
                 break
@@ -305,14 +342,36 @@ if {$scan_flops == 0} {
                 }
             }
         }
-        puts "check_floorplan: chain $chain holds $length flops"
+        puts "check_floorplan: chain $chain ($domain) holds $length flops"
         if {!$reached || $length == 0} {
             fail chains "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
         }
+        if {$last ne "" && [regexp {\.stage\\\[0\\\]} [$last getName]]} {
+            fail chains "chain $chain ends on the synchronizer stage [$last getName]"
+        }
+        dict lappend lengths $domain $length
         incr chained $length
     }
-    if {$chained != $scan_flops} {
-        fail chains "$chained of $scan_flops scan flops are on a chain"
+    if {$chained != [llength $scan_flops]} {
+        fail chains "$chained of [llength $scan_flops] scan flops are on a chain"
+    }
+    dict for {domain list} $lengths {
+        if {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list] > 2} {
+            fail chains "the $domain chains are $list flops long"
+        }
+    }
+    foreach inst $scan_flops {
+        if {[source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+            fail chains "the scan enable of [$inst getName] does not come from scan_en"
+        }
+        if {[regexp {^(.*\.stage)\\\[0\\\](.*)$} [$inst getName] -> head tail]} {
+            set second "$head\\\[1\\\]$tail"
+            foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $second} {
+                    fail chains "synchronizer stage [$inst getName] drives [[$iterm getInst] getName]"
+                }
+            }
+        }
     }
 }
 
