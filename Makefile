@@ -10,10 +10,10 @@ SIGNOFF = signoff run signoff/ouzel_bdp.toml
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
 .PHONY: ci bench beams synth floorplan place check-placed check-floorplan \
-	check-cells image early signoff clean
+	check-cells four-state scan-shift image early signoff clean
 
 # Continuous integration
-ci: bench beams place check-placed check-floorplan check-cells early image
+ci: bench beams place check-placed check-floorplan check-cells four-state early image
 
 # Testbench on the RTL, with coverage and mutants
 bench:
@@ -49,6 +49,18 @@ check-cells: place
 
 image: place
 	$(FLOW) RUN_SCRIPT=$(ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image run
+
+# Control outputs known after reset, four-state, on the synthesized netlist
+four-state: place
+	python3 scripts/four_state.py $(RESULTS)/1_2_yosys.v
+	python3 tests/cases/four_state_faults.py $(RESULTS)/1_2_yosys.v build/own/cases/four_state.v
+	! python3 scripts/four_state.py build/own/cases/four_state.v --work build/own/four_state_case
+
+# Scan shift through every chain at 20 MHz
+scan-shift:
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.v
+	python3 tests/cases/scan_shift_faults.py $(RESULTS)/6_final.v build/own/cases/scan_shift.v
+	! python3 scripts/scan_shift.py build/own/cases/scan_shift.v --work build/own/scan_shift_case
 
 # Constraints and taps on the placed database
 early: place

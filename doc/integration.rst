@@ -31,6 +31,11 @@ Both resets are asynchronous at the ports and are synchronized inside the
 block. Hold ``rst_n`` low for at least 3 ``clk`` cycles and ``axil_rst_n`` for
 at least 3 ``axil_clk`` cycles, with the clocks running.
 
+At power-up the registers hold unknown values until the register reset has
+acted, and the core reads them as soon as its own reset ends. Release
+``rst_n`` only after ``axil_rst_n`` has been low for at least 3 ``axil_clk``
+cycles. Later resets of either domain alone need no order.
+
 Stream
 ------
 

@@ -67,7 +67,9 @@ defaults, and its response is dropped. The register reset is asserted inside
 the block 2 or 3 ``axil_clk`` edges after ``axil_rst_n`` falls, and the
 registers take their defaults at the next ``axil_clk`` edge.
 
-The two resets are independent. Asserted together, each acts as above.
+The two resets are independent. Asserted together, each acts as above. At
+power-up the register reset must have acted before the core reset ends,
+because the core uses the register values from its first cycle.
 
 Stream input
 ------------

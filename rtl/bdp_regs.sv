@@ -127,7 +127,9 @@ module bdp_regs #(
     assign write_known = write_address < 10'(BEAM_COUNT + 1) || write_beam || |write_window || |write_bow;
 
     always_ff @(posedge axil_clk) begin
-        if (write_ready) begin
+        if (reset) begin
+            write_status <= OKAY;
+        end else if (write_ready) begin
             write_status <= write_known ? OKAY : SLVERR;
         end
     end
@@ -352,7 +354,15 @@ module bdp_regs #(
 
     always_ff @(posedge read_clk) begin
         s_axil_rdata <= read_value;
-        s_axil_rresp <= read_known ? OKAY : SLVERR;
+    end
+
+    // Keep the response defined from reset on
+    always_ff @(posedge axil_clk) begin
+        if (reset) begin
+            s_axil_rresp <= OKAY;
+        end else if (read_ready) begin
+            s_axil_rresp <= read_known ? OKAY : SLVERR;
+        end
     end
 
     assign s_axil_arready = read_ready && !reset;
