@@ -59,13 +59,20 @@ design off.
 
     make ci
 
-It runs the testbench and the mutants under `signoff`, the beam-count test,
-the flow through global placement with the checks of the placed design, the
-floorplan and the cell list (each also against a bad input that must fail),
-`signoff run --early` on the placed database, and the layout picture.
+It runs the testbench, coverage and mutants under `signoff`, the beam-count
+test, the flow through global placement with the checks of the placed
+design, the floorplan and the cell list, the four-state reset simulation
+(each of these also against a bad input that must fail), `signoff run
+--early` on the placed database, and the layout picture.
 `.ci/run` installs what it needs and calls it.
 
-## Own checks in place of missing ones
+## Own checks
+
+`signoff` does not trace scan chains or simulate four-state values, so two
+scripts of the project cover them. `scripts/scan_shift.py` shifts a pattern
+through all eight chains at 20 MHz on the final netlist (`make scan-shift`),
+and `scripts/four_state.py` runs the synthesized netlist in Icarus and fails
+on any unknown control output after both resets (`make four-state`).
 
 The floorplan check (`scripts/check_floorplan.tcl`) holds the placed design
 to the outline, keep-outs, pin sides, macro orientation and spacing, routing
