@@ -17,9 +17,29 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM Liberty sets a 0.04 ns input slew limit on these pins that no cell
+# of the kit meets. The constraints hold them to 0.75 ns instead.
+[[timing.macro_pin]]
+name = ["g_bank*.u_bank.u_sram.u_macro/addr0*", "g_bank*.u_bank.u_sram.u_macro/addr1*", "g_bank*.u_bank.u_sram.u_macro/wmask0*"]
+reason = "the kit's typical-only SRAM view limits input slew to 0.04 ns, which no driver meets; the SDC's 0.75 ns limit holds them"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and the scan outputs are tied low in the RTL until then"
+
+# Resets from the chip
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from the chip, each through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the resets around their synchronizers, and they are held inactive while the chains shift"
