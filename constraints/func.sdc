@@ -29,6 +29,10 @@ set_clock_uncertainty -hold 0.15 -from [get_clocks axil_clk] -to [get_clocks clk
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is static in both modes and constant in each of sign-off's,
+    # so the flow does not repair its own paths at the functional clock.
+    set_false_path -from [get_ports scan_en]
 }
 
 # On-chip variation

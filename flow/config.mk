@@ -91,7 +91,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 # Clock tree
 # Timing repair runs in the hook, after the constraints are read again
 # against the tree, so that port delays count from its mean arrival.
-export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
