@@ -42,6 +42,8 @@ check-floorplan: place
 	$(FLOW) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
 	! $(FLOW) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_case \
 		FLOORPLAN_CASE=$(ROOT)/tests/cases/floorplan_faults.tcl run
+	! $(FLOW) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_scan_case \
+		FLOORPLAN_CASE=$(ROOT)/tests/cases/scan_faults.tcl run
 
 check-cells: place
 	tclsh scripts/check_cells.tcl build/flow/views/allowed.txt $(RESULTS)/1_2_yosys.v -macro $(SRAM)
