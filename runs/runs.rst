@@ -46,5 +46,16 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not routed
      - 0.82
 
-Clocks are ideal at global placement, and the wires are estimated from the
+   * - place-4
+     - 56daaa2
+     - global placement, scan stitched
+     - +0.13
+     - 0.00
+     - not recorded
+     - not routed
+     - not routed
+     - 0.82
+
+place-4 is the flow of ``make ci`` at 4 threads on a fresh clone, with the
+scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
 placement. Hold is not repaired before the clock tree.

@@ -9,8 +9,8 @@ term of its neighbors' doses, and applies a gain and a level. Registers sit
 behind AXI4-Lite on a clock of half the core rate. The block is built flat as
 `ouzel_bdp` on sky130hd in an L-shaped outline.
 
-**The design is not signed off.** It is placed on its floorplan. Scan, clock
-tree, routing and the layout checks are still open, and the cell count misses
+**The design is not signed off.** It is placed on its floorplan with eight scan
+chains. The clock tree, routing and the layout checks are still open, and the cell count misses
 the estimate. `signoff/pending` lists every open item.
 
 ![Placed layout](runs/placed.png)
@@ -20,14 +20,14 @@ the estimate. `signoff/pending` lists every open item.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Throughput | 1,360 Mpixel/s | 1,360.1 Mpixel/s (RTL, 16 beams) | `make bench`, run `workload`, commit 5c9db2d |
-| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.34 ns after global placement, ideal clocks | place-3, `runs/placement.rst` |
+| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.13 ns after global placement with scan, ideal clocks | place-4, `runs/runs.rst` |
 | Hold at ff | slack >= 0 | open, no clock tree yet | |
 | Cells | about 38,000 | 74,795 logic cells and 3,925 buffers (first synthesis: 132,366 logic cells); `BEAMS` stays 16 | synthesis of b2d7fc6 and 325d48f, `runs/synthesis_sizing.rst` |
 | Cell list | only listed cells | synthesized netlist clean | `make check-cells` |
-| Outline | L, 46% utilization | 45.0% of the L, 2.50 x 2.79 mm | place-3 |
+| Outline | L, 46% utilization | 45.0% of the L, 2.50 x 2.79 mm | place-4 |
 | Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | `make check-floorplan` |
 | Signal layers | met1 to met4 | set in the flow | `make check-floorplan` |
-| Scan | 8 chains at 20 MHz | open, not stitched | |
+| Scan | 8 chains at 20 MHz | 8 chains stitched (1,373 to 1,406 flops), shift simulation passed on place-3's netlist | `make check-floorplan`, `scripts/scan_shift.py` |
 | Static IR drop | at most 3% per rail | open, not routed | |
 | Latency, window to pins | at most 6 cycles | 6 cycles, `L0` = 17 | `doc/plan.rst` |
 | Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% lines, 99.5% branches; 26 of 30 and 20 of 20 | `make bench`, commit 5c9db2d |
