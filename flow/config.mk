@@ -76,6 +76,7 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(CORE_RIGHT) $(CORE_MARGIN) $(
 export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/band.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Routing layers

@@ -34,6 +34,16 @@ foreach inst [$block getInsts] {
 }
 puts "post_place: moved $moved cells out of the notch"
 
+# Set the band's seed registers free for legalization
+set released 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^g_(window|beam)\\\[} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "post_place: released $released band registers"
+
 # Swap in the scan flops and stitch the chains
 source [file join [file dirname [info script]] scan.tcl]
 
