@@ -56,6 +56,16 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not routed
      - 0.82
 
-place-4 is the flow of ``make ci`` at 4 threads on a fresh clone, with the
+   * - place-5
+     - 0e763bd
+     - global placement, scan stitched, band seeded
+     - -0.38
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - 0.82
+
+place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
 placement. Hold is not repaired before the clock tree.

@@ -20,11 +20,11 @@ the estimate. `signoff/pending` lists every open item.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Throughput | 1,360 Mpixel/s | 1,360.1 Mpixel/s (RTL, 16 beams) | `make bench`, run `workload`, commit 5c9db2d |
-| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.13 ns after global placement with scan, ideal clocks | place-4, `runs/runs.rst` |
+| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | -0.38 ns after global placement with scan and the band seeded, ideal clocks (within the 0.59 ns allowed at this stage) | place-5, `runs/runs.rst` |
 | Hold at ff | slack >= 0 | open, no clock tree yet | |
 | Cells | about 38,000 | 74,795 logic cells and 3,925 buffers (first synthesis: 132,366 logic cells); `BEAMS` stays 16 | synthesis of b2d7fc6 and 325d48f, `runs/synthesis_sizing.rst` |
 | Cell list | only listed cells | synthesized netlist clean | `make check-cells` |
-| Outline | L, 46% utilization | 45.0% of the L, 2.50 x 2.79 mm | place-4 |
+| Outline | L, 46% utilization | 45.4% of the L, 2.50 x 2.79 mm | place-5 |
 | Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | `make check-floorplan` |
 | Signal layers | met1 to met4 | set in the flow | `make check-floorplan` |
 | Scan | 8 chains at 20 MHz | 8 chains stitched (1,373 to 1,406 flops), shift simulation passed on place-3's netlist | `make check-floorplan`, `scripts/scan_shift.py` |
