@@ -100,7 +100,6 @@ puts "scan: scan enables hang from net [$scan_enable getName]"
 
 # Sort the scan flops by clock domain
 set flops [dict create clk {} axil_clk {}]
-set first_stages {}
 set second_stage {}
 foreach inst [$block getInsts] {
     if {![string match ${prefix}sdf* [[$inst getMaster] getName]]} {
@@ -237,8 +236,8 @@ close $report
 
 # Buffer the scan enables by location
 # Consecutive flops of a chain lie close together, so each run of 40 gets
-# a leaf buffer and each run of 16 leaves a branch buffer. repair_design
-# spends many minutes on one net of 11,000 pins, and finishes this tree.
+# a leaf buffer and each run of 16 leaves a branch buffer. Left as one net
+# of 11,000 pins, the enable held repair_design for many minutes.
 # The buffer starts on the load nearest the loads' center, since the center
 # itself can fall on a macro or in the notch. Legalization moves it aside.
 proc centered_buffer {block master name insts} {
