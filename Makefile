@@ -10,7 +10,7 @@ SIGNOFF = signoff run signoff/ouzel_bdp.toml
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
 .PHONY: ci bench beams synth floorplan place check-placed check-floorplan \
-	check-cells four-state scan-shift image early signoff clean
+	check-cells four-state scan-shift image early route layout clean
 
 # Continuous integration
 ci: bench beams place check-placed check-floorplan check-cells four-state early image
@@ -31,6 +31,16 @@ floorplan:
 
 place:
 	$(FLOW) $(ROOT)/$(PLACED)
+
+cts:
+	$(FLOW) cts
+
+route:
+	$(FLOW) route
+
+layout:
+	$(FLOW) finish
+	$(PYTHON_EXE) flow/route_image.py $(RESULTS)/6_final.gds runs/layout.png
 
 # Own checks on the placed design, each also run on a bad input that must fail
 check-placed: place

@@ -102,3 +102,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# Skip the repair inside global routing, which stops with DRT-9419 on a
+# design whose clock is missed by far, and repair after the tree instead.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -65,7 +65,31 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not routed
      - not routed
      - 0.82
+   * - route-1
+     - 56daaa2
+     - clock tree, global routing stopped
+     - -0.10
+     - not recorded
+     - +0.05
+     - over 51,000
+     - not routed
+     - 0.82
+   * - route-2
+     - 0e763bd
+     - clock tree, global routing stopped
+     - -0.38
+     - -7.93
+     - +0.03
+     - 35,000 to 64,000
+     - not routed
+     - 0.84
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
 placement. Hold is not repaired before the clock tree.
+
+route-1 ran the flow files that commit 56daaa2 then took in. route-1 and
+route-2 are placements P1 and P2 of ``runs/clock_tree_and_routing.rst``.
+Their slack is after the tree and repair, with both corners loaded in the
+flow, and the overflow is the global router's summed overflow of the listed
+tiles when it was stopped.

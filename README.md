@@ -10,7 +10,8 @@ behind AXI4-Lite on a clock of half the core rate. The block is built flat as
 `ouzel_bdp` on sky130hd in an L-shaped outline.
 
 **The design is not signed off.** It is placed on its floorplan with eight scan
-chains. The clock tree, routing and the layout checks are still open, and the cell count misses
+chains and has a clock tree, but global routing does not converge yet, so
+routing, the GDS and the layout checks are still open, and the cell count misses
 the estimate. `signoff/pending` lists every open item.
 
 ![Placed layout](runs/placed.png)
@@ -21,13 +22,14 @@ the estimate. `signoff/pending` lists every open item.
 |---|---|---|---|
 | Throughput | 1,360 Mpixel/s | 1,360.1 Mpixel/s (RTL, 16 beams) | `make bench`, run `workload`, commit 5c9db2d |
 | Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | -0.38 ns after global placement with scan and the band seeded, ideal clocks (within the 0.59 ns allowed at this stage) | place-5, `runs/runs.rst` |
-| Hold at ff | slack >= 0 | open, no clock tree yet | |
+| Hold at ff | slack >= 0 | +0.03 ns after the clock tree and repair, flow report; not signed off | route-2, `runs/clock_tree_and_routing.rst` |
 | Cells | about 38,000 | 74,795 logic cells and 3,925 buffers (first synthesis: 132,366 logic cells); `BEAMS` stays 16 | synthesis of b2d7fc6 and 325d48f, `runs/synthesis_sizing.rst` |
 | Cell list | only listed cells | synthesized netlist clean | `make check-cells` |
 | Outline | L, 46% utilization | 45.4% of the L, 2.50 x 2.79 mm | place-5 |
 | Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | `make check-floorplan` |
 | Signal layers | met1 to met4 | set in the flow | `make check-floorplan` |
 | Scan | 8 chains at 20 MHz | 8 chains stitched (1,373 to 1,406 flops), shift simulation passed on place-3's netlist | `make check-floorplan`, `scripts/scan_shift.py` |
+| Routing on met1 to met4 | no overflow, clean detailed route | open: global routing stopped with summed overflow 35,000 to 64,000 | route-2, `runs/clock_tree_and_routing.rst` |
 | Static IR drop | at most 3% per rail | open, not routed | |
 | Latency, window to pins | at most 6 cycles | 6 cycles, `L0` = 17 | `doc/plan.rst` |
 | Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% lines, 99.5% branches; 26 of 30 and 20 of 20 | `make bench`, commit 5c9db2d |
