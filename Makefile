@@ -10,7 +10,7 @@ SIGNOFF = signoff run signoff/ouzel_bdp.toml
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
 .PHONY: ci bench beams synth floorplan place check-placed check-floorplan \
-	check-cells four-state scan-shift image early route layout clean
+	check-cells four-state scan-shift image early cts route layout clean
 
 # Continuous integration
 ci: bench beams place check-placed check-floorplan check-cells four-state early image
