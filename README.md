@@ -12,7 +12,9 @@ behind AXI4-Lite on a clock of half the core rate. The block is built flat as
 **The design is not signed off.** It is placed on its floorplan with eight scan
 chains and has a clock tree, but global routing does not converge yet, so
 routing, the GDS and the layout checks are still open, and the cell count misses
-the estimate. `signoff/pending` lists every open item.
+the estimate. `signoff/pending` lists every open item. The figures below
+name the run that made them; `make ci` passed on a fresh clone of commit
+2288a1e.
 
 ![Placed layout](runs/placed.png)
 
