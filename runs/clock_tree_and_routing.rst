@@ -82,3 +82,20 @@ placement density in the band, routability-driven placement, padding on the
 crossbar's select logic, a narrower register write bus into the band, and
 moving part of the crossbar into the upper arm's free area. Detailed routing,
 antenna repair, fill, the GDS and the layout sign-off checks did not run.
+
+Routability-driven placement
+----------------------------
+
+A trial (route-3) repeated P2 with ``GPL_ROUTABILITY_DRIVEN = 1``, at 6
+threads in a separate work area. The placer spread and inflated the cells,
+and worst setup after global placement fell from -0.38 ns to -4.92 ns.
+After the tree, before repair, the flow read:
+
+::
+
+    worst slack max -5.27
+    worst slack min -1.94
+
+Repair had not ended after 20 minutes, and the trial was stopped before
+global routing, so its effect on the overflow was not measured. At this
+cost in setup it was not taken into the flow.

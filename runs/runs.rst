@@ -83,11 +83,21 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 35,000 to 64,000
      - not routed
      - 0.84
+   * - route-3
+     - 4396505
+     - clock tree repair, stopped
+     - -5.27 (before repair)
+     - not recorded
+     - -1.94 (before repair)
+     - not reached
+     - not routed
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
 placement. Hold is not repaired before the clock tree.
 
+route-3 is P2 with routability-driven placement, at 6 threads.
 route-1 ran the flow files that commit 56daaa2 then took in. route-1 and
 route-2 are placements P1 and P2 of ``runs/clock_tree_and_routing.rst``.
 Their slack is after the tree and repair, with both corners loaded in the
