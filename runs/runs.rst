@@ -84,7 +84,7 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not routed
      - 0.84
    * - route-3
-     - 4396505
+     - 2288a1e
      - clock tree repair, stopped
      - -5.27 (before repair)
      - not recorded
