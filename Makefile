@@ -10,7 +10,8 @@ SIGNOFF = signoff run signoff/ouzel_bdp.toml
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
 .PHONY: ci bench beams synth floorplan place check-placed check-floorplan \
-	check-cells four-state scan-shift image early cts route layout clean
+	check-cells four-state scan-shift image early cts route layout views \
+	final-checks clock-tree signoff clean
 
 # Continuous integration
 ci: bench beams place check-placed check-floorplan check-cells four-state early image
@@ -40,7 +41,19 @@ route:
 
 layout:
 	$(FLOW) finish
-	$(PYTHON_EXE) flow/route_image.py $(RESULTS)/6_final.gds runs/layout.png
+	$(PYTHON_EXE) flow/route_image.py $(RESULTS)/6_final.gds build/layout.png
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, since with
+# both corners loaded the fast view takes the slow clock-to-output delays.
+VIEWS = build/views
+views: layout
+	$(FLOW) do-generate_abstract CORNERS=slow
+	$(FLOW) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(RESULTS)/ouzel_bdp.lef $(RESULTS)/ouzel_bdp_slow.lib $(RESULTS)/ouzel_bdp_fast.lib $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
 # Own checks on the placed design, each also run on a bad input that must fail
 check-placed: place
@@ -73,6 +86,32 @@ scan-shift:
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.v
 	python3 tests/cases/scan_shift_faults.py $(RESULTS)/6_final.v build/own/cases/scan_shift.v
 	! python3 scripts/scan_shift.py build/own/cases/scan_shift.v --work build/own/scan_shift_case
+
+# Own checks on the final layout, each also run on a bad input that must fail
+FINAL = $(ROOT)/$(RESULTS)/6_final
+CLOCK_TREE = CHECK_ODB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(ROOT)/constraints/func.sdc \
+	VIEW_DIR=$(ROOT)/build/flow/views openroad -no_init -exit scripts/clock_tree.tcl
+
+clock-tree:
+	CORNER=slow $(CLOCK_TREE)
+	CORNER=fast $(CLOCK_TREE)
+	! CORNER=slow CLOCK_CASE=tests/cases/clock_tree_faults.tcl $(CLOCK_TREE)
+
+final-checks:
+	tclsh scripts/check_cells.tcl build/flow/views/allowed.txt $(RESULTS)/6_final.v -macro $(SRAM)
+	$(FLOW) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+		CHECK_ODB=$(FINAL).odb run
+	python3 scripts/four_state.py $(RESULTS)/6_final.v --work build/own/four_state_final
+
+# Whole sign-off: the layout, the views, the command and the own checks
+# Every step runs, and the target fails at the end if any of them failed.
+signoff: views
+	status=0; \
+	$(SIGNOFF) --out build/signoff/ouzel_bdp || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory clock-tree || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	exit $$status
 
 # Constraints and taps on the placed database
 early: place

@@ -235,6 +235,23 @@ multiplexers of registers that load seldom. A register group's gate opens on
 its write strobe or on the synchronized register reset, so a register reset
 reaches registers whose gates are otherwise closed.
 
+Each tree is built from the subset's clock buffers, with the gates moved onto
+their registers and upsized to ``sdlclkp_4`` before the tree is built, and a
+``clkbuf_16`` root at each clock port. The trees must meet these targets on
+the routed layout:
+
+=============================== ============ ============
+Figure, ``clk`` and ``axil_clk`` ss, 1.60 V   ff, 1.95 V
+=============================== ============ ============
+insertion delay, every sink      5.88 ns      2.94 ns
+skew between any two sinks       2.94 ns      1.47 ns
+=============================== ============ ============
+
+Half a period of insertion keeps the 5% derate on the tree, about 0.3 ns,
+below the setup uncertainty. The fast-corner targets are half the slow ones,
+since the kit's cells are about twice as fast there. ``make clock-tree``
+measures both corners.
+
 Resets
 ------
 
@@ -348,16 +365,27 @@ The outline is fixed at RTL freeze from the cell area then.
 =================== ==========================================================
 Region              Content
 =================== ==========================================================
-beam band           the bottom 300 um of the core, under bank row A, with the
+beam band           the bottom 330 um of the core, under bank row A, with the
                     beam pins in beam order along the bottom edge
 bank row A          banks 0 to 2, mirrored (MX) so that port 1 faces the band
-bank row B          banks 3 to 5, 60 um above row A, also MX
+bank row B          banks 3 to 5, 280 um above row A, also MX
+row channel         the 280 um between the rows, for the scheduler, the
+                    address unit and the bank read registers
 left channel        250 um between the left edge and the macros, for the
-                    address unit, scheduler and the wires between the upper
-                    arm and the band
+                    register file and the wires between the upper arm and
+                    the band
 upper arm           packer and stream input at the notch's inner edge, the
                     AXI4-Lite slave at the left edge
 =================== ==========================================================
+
+The heights of the band and the row channel take up the lower part of the
+L. Row B's top edge stays at least 60 um below the notch's lower edge, which
+leaves about 620 um for the band and the channel together. With a 60 um
+channel, the scheduler split between the channel and the space above row B,
+and several hundred of its nets crossed row B. In a channel of 280 um it
+sits between the ports that it drives, and global routing overflow fell
+from 66,892 to 49,743 after five iterations (runs ``grt-base`` and
+``grt-f1`` in the runs table).
 
 Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its
 pins on a track pattern that global routing can reach. No macro side touches

@@ -102,6 +102,17 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+
+# Let a congested global route hand its guides to the detailed router
+# The beam band's horizontal tracks stay overfull at every floorplan that
+# the lower part of the L allows, so the first full pass continues to the
+# GDS and the router's own count of violations. The overflow is reported
+# in the global routing log and listed as open.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Bound the detailed router on the congested first pass
+export DETAILED_ROUTE_END_ITERATION = 12
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Skip the repair inside global routing, which stops with DRT-9419 on a
 # design whose clock is missed by far, and repair after the tree instead.
 export SKIP_INCREMENTAL_REPAIR = 1

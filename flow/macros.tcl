@@ -4,8 +4,8 @@
 # Every bank is mirrored (MX) so that port 1, the read port, faces the band.
 set left_channel 250.0
 set macro_gap 60.0
-set band_height 300.0
-set row_gap 60.0
+set band_height 330.0
+set row_gap 280.0
 
 # Top edges sit 0.8 um above a multiple of 6.9 um, an offset that is known
 # to route around these SRAMs, where others overflowed in global routing.

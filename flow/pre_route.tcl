@@ -2,10 +2,8 @@
 
 source [file join [file dirname [info script]] tie_padding.tcl]
 
-# Derate the routing layers
-# met1 carries the rails and most pin access, and met2 the short hops
-# between rows, so both keep a larger share free for the detailed router.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Derate every routing layer by the platform's 20%
+# With 45% and 35% held back on met1 and met2, the band's overflow pushed
+# the router over the SRAMs, where no track exists. At 20% the overflow on
+# the same placement halved (24,147 against 54,493 after five iterations).
+set_global_routing_layer_adjustment met1-met4 0.2

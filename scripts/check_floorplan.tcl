@@ -1,6 +1,9 @@
 # Floorplan and scan check
 
 set placed $::env(RESULTS_DIR)/3_3_place_gp.odb
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+    set placed $::env(CHECK_ODB)
+}
 set failures {}
 
 proc fail {item text} {
