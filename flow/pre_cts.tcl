@@ -43,7 +43,7 @@ foreach port {clk axil_clk} {
     set bterm [$block findBTerm $port]
     set port_net [$bterm getNet]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set buffer [odb::dbInst_create $block $root_master ${port}_root]
+    set buffer [odb::dbInst_create $block $root_master ${port}_root_buffer]
     $buffer setLocation [expr {[$box xMax] + 20000}] [$box yMin]
     $buffer setPlacementStatus PLACED
     set root_net [odb::dbNet_create $block ${port}_root]
@@ -53,6 +53,6 @@ foreach port {clk axil_clk} {
     }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm X] connect $root_net
-    puts "pre_cts: $port drives [llength [$root_net getITerms]] pins through ${port}_root"
+    puts "pre_cts: $port drives [llength [$root_net getITerms]] pins through ${port}_root_buffer"
 }
 global_connect

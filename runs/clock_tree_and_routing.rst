@@ -99,3 +99,95 @@ After the tree, before repair, the flow read:
 Repair had not ended after 20 minutes, and the trial was stopped before
 global routing, so its effect on the overflow was not measured. At this
 cost in setup it was not taken into the flow.
+
+First full pass (route-4)
+-------------------------
+
+route-4 is the committed flow at 8 threads, from the synthesized netlist of
+5c9db2d, with the 330 um band, the 280 um channel between the bank rows and
+every routing layer derated by 20% (``runs/global_routing.rst``).
+
+Placement and the tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree and repair, with both corners loaded in the flow:
+
+::
+
+    worst slack max -0.67      (before repair)
+    worst slack min -1.00      (before repair)
+    [INFO RSZ-0040] Inserted 12 buffers.
+    [INFO RSZ-0032] Inserted 167 hold buffers.
+    worst slack max -0.04
+    worst slack min 0.05
+    tns max -0.08
+
+The tree is shallower than route-2's, since the scheduler no longer spreads
+over both sides of row B. ``scripts/clock_tree.tcl`` on the tree database,
+with wires estimated from the placement:
+
+============ ======= ================ ========= =========
+Clock        Corner  Insertion (ns)   Mean (ns) Skew (ns)
+============ ======= ================ ========= =========
+``clk``      ss      3.29 to 5.81     5.13      2.52
+``axil_clk`` ss      3.75 to 5.02     4.54      1.27
+``clk``      ff      1.30 to 2.28     2.05      0.98
+``axil_clk`` ff      1.45 to 1.98     1.79      0.53
+============ ======= ================ ========= =========
+
+Of the 360 registers on port paths, 18 stream input registers
+(``u_stream_in.column_data``) arrive 0.5 to 0.75 ns after sign-off's mean
+``clk`` arrival at ss, and two ``axil_clk`` clock gates of the register file
+arrive 0.75 to 1.0 ns before the mean. The rest lie within 0.5 ns. The
+sign-off item for port registers allows 0.5 ns with macros, so these 20 are
+expected to fail it.
+
+Global routing
+~~~~~~~~~~~~~~
+
+The router took the non-default rule off about 30 clock nets at a time and
+started its 20 iterations again, four rounds in 40 minutes, before the run
+was stopped. ``flow/pre_route.tcl`` now clears the tree's rule on all 458
+clock nets before routing. The flow's last incremental route, after power
+recovery, has no ``-allow_congestion`` and stopped the stage with
+``GRT-0116``, so the hook adds the flag to the incremental routes. The
+congestion after 20 iterations, after the tree:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            933735        408460           43.74%            13 /  2 / 60794
+    met2            824068        418931           50.84%             2 / 16 / 71290
+    met3            619456        214595           34.64%            13 /  4 / 21376
+    met4            384619        129010           33.54%             2 /  9 / 16590
+    Total          2761878       1170996           42.40%            30 / 31 / 170050
+
+The five-iteration probe of the same floorplan before the tree (grt-e2s)
+had 24,147. Of the 20,000 tiles that the report lists, 44,000 of 58,000
+units of overflow lie over the SRAMs, where no track exists. Antenna repair
+on these routes found 2,903 violations, inserted 4,915 diodes in its first
+round and then rerouted on one thread for over ten minutes, and the run was
+stopped.
+
+Five iterations on the same tree database (probe i1) gave far less:
+
+::
+
+    met1            933735        287142           30.75%             6 /  1 / 11213
+    met2            824068        301545           36.59%             1 / 10 / 14782
+    met3            619456        202900           32.75%             7 /  1 / 6828
+    met4            384619         91061           23.68%             1 /  5 / 3779
+    Total          2761878        882648           31.96%            15 / 17 / 36602
+
+The router's later iterations spread detours over the SRAMs instead of
+removing overflow, so the flow stops global routing after five iterations
+and lets the detailed router start from those guides. Antenna repair runs
+two rounds on the congested pass.
+
+The post-tree netlist also showed that the clock hook named each root
+buffer after its net, which a written netlist cannot hold (Icarus:
+``'clk_root' has already been declared in this scope``). The hook now names
+the buffers ``clk_root_buffer`` and ``axil_clk_root_buffer``, and a hook
+before detailed routing renames any instance that shares a net's name.
+With that, ``scripts/scan_shift.py`` passed all eight chains (11,213 flops)
+and ``scripts/four_state.py`` passed on the post-tree netlist.

@@ -92,12 +92,98 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not reached
      - not routed
      - not recorded
+   * - grt-base
+     - 0e763bd
+     - global placement, five global-route iterations
+     - not measured
+     - not measured
+     - not measured
+     - 66,892
+     - not routed
+     - not recorded
+   * - grt-c1
+     - 0e763bd
+     - same, band 500 um, density 0.40
+     - not measured
+     - not measured
+     - not measured
+     - 96,276
+     - not routed
+     - not recorded
+   * - grt-d1
+     - 0e763bd
+     - same, control registers seeded
+     - not measured
+     - not measured
+     - not measured
+     - 454,688
+     - not routed
+     - not recorded
+   * - grt-d2
+     - 0e763bd
+     - same, band 500 um, channel 100 um
+     - not measured
+     - not measured
+     - not measured
+     - 125,905
+     - not routed
+     - not recorded
+   * - grt-e1
+     - 0e763bd
+     - same, band 360 um, channel 220 um
+     - not measured
+     - not measured
+     - not measured
+     - 58,188
+     - not routed
+     - not recorded
+   * - grt-e2
+     - 0e763bd
+     - same, band 300 um, channel 280 um
+     - not measured
+     - not measured
+     - not measured
+     - 54,493
+     - not routed
+     - not recorded
+   * - grt-e2s
+     - 0e763bd
+     - grt-e2 with layers derated 20%
+     - not measured
+     - not measured
+     - not measured
+     - 24,147
+     - not routed
+     - not recorded
+   * - grt-f1
+     - 0e763bd
+     - same, band 330 um, channel 300 um
+     - not measured
+     - not measured
+     - not measured
+     - 49,743
+     - not routed
+     - not recorded
+   * - grt-f2
+     - 0e763bd
+     - grt-e2 with one site of padding
+     - not measured
+     - not measured
+     - not measured
+     - 132,144
+     - not routed
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
 placement. Hold is not repaired before the clock tree.
 
 route-3 is P2 with routability-driven placement, at 6 threads.
+The grt probes ran the RTL of 0e763bd (unchanged since) through global
+placement at 4 or 7 threads and five global-route iterations without a
+tree. Their overflow is the router's total from its final congestion
+report, which is not the same measure as route-2's. ``runs/global_routing.rst``
+describes them.
 route-1 ran the flow files that commit 56daaa2 then took in. route-1 and
 route-2 are placements P1 and P2 of ``runs/clock_tree_and_routing.rst``.
 Their slack is after the tree and repair, with both corners loaded in the
