@@ -119,6 +119,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # repair after routing is left to the global route's repair.
 export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl
 # Skip the repair inside global routing, which stops with DRT-9419 on a
 # design whose clock is missed by far, and repair after the tree instead.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -181,8 +181,11 @@ Five iterations on the same tree database (probe i1) gave far less:
 
 The router's later iterations spread detours over the SRAMs instead of
 removing overflow, so the flow stops global routing after five iterations
-and lets the detailed router start from those guides. Antenna repair runs
-two rounds on the congested pass.
+and lets the detailed router start from those guides (37,289 in route-4,
+after the flow's power recovery). Antenna repair then found 2,404
+violations and inserted 4,609 diodes, but its incremental reroute ran over
+15 minutes on one thread without ending. The first pass therefore only
+checks antennas after global routing, and the antenna item stays open.
 
 The post-tree netlist also showed that the clock hook named each root
 buffer after its net, which a written netlist cannot hold (Icarus:

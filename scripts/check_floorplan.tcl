@@ -87,11 +87,15 @@ if {[llength $outline] != 14} {
 
 # Utilization of the L
 # Cells, taps and macros over the core polygon, for a starting figure of 46%.
+# Fill and decap cells, which the routed layout adds, do not count.
 set core_area [polygon_area [vertices [$block getCoreAreaPolygon]]]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {__(fill|decap)_} [$master getName]]} {
+        continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master getType] eq "BLOCK"} {
         set macro_area [expr {$macro_area + $area}]

@@ -31,15 +31,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and the scan outputs are tied low in the RTL until then"
 
+# The slave answers OKAY or SLVERR only, so bit 0 of each response is 0
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the responses are OKAY (00) or SLVERR (10), so bit 0 is always 0"
+
+# Registers are 32-bit words, so the byte offset is not decoded
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word on a word address, so the byte offset is not decoded"
+
 # Resets from the chip
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets from the chip, each through a two-stage synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "test mode takes the resets around their synchronizers, and they are held inactive while the chains shift"
