@@ -194,3 +194,28 @@ the buffers ``clk_root_buffer`` and ``axil_clk_root_buffer``, and a hook
 before detailed routing renames any instance that shares a net's name.
 With that, ``scripts/scan_shift.py`` passed all eight chains (11,213 flops)
 and ``scripts/four_state.py`` passed on the post-tree netlist.
+
+Detailed routing and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router's first iteration ended with 246,932 violations and the
+second with 225,980, most of them met1 and met2 shorts (27 minutes at 8
+threads). The final report then stopped on the notch's reserved obstructions
+(``ODB-1111``), which ``flow/pre_final.tcl`` now keeps. The GDS, DEF,
+netlist and SPEF of route-4 were written from commit 9241097's flow.
+
+``signoff run`` of the whole design (both modes, every corner, 38 minutes)
+ended in ``SIGNOFF FAIL``: 20 groups passed (among them gatesim, equiv,
+rtl, bench, coverage, mutants, placement, macros, grid, power, ir, corners,
+parasitics, sdc, constrained and exceptions). Structure and crossings failed
+on the configuration, and pass in a run of those two groups after the
+AXI4-Lite allowances and the crossing entry were fixed. Electrical, routing,
+antenna, drc, lvs, slack and clocks fail on the congested route, with the
+figures in ``signoff/pending``. ``runs/signoff.csv`` holds the run's
+figures.
+
+The own checks on the final layout: the cell list (93,513 instances, all
+listed), the floorplan check (46.9% of the L without fill), the four-state
+simulation and the scan shift (eight chains, 11,213 flops) pass.
+``scripts/clock_tree.tcl`` fails at ss (``clk`` insertion 3.76 to 7.00 ns,
+skew 3.24 ns) and passes at ff. Each also failed on its bad input.
