@@ -202,7 +202,7 @@ The detailed router's first iteration ended with 246,932 violations and the
 second with 225,980, most of them met1 and met2 shorts (27 minutes at 8
 threads). The final report then stopped on the notch's reserved obstructions
 (``ODB-1111``), which ``flow/pre_final.tcl`` now keeps. The GDS, DEF,
-netlist and SPEF of route-4 were written from commit 9241097's flow.
+netlist and SPEF of route-4 were written by the flow as committed in 84c3be0.
 
 ``signoff run`` of the whole design (both modes, every corner, 38 minutes)
 ended in ``SIGNOFF FAIL``: 20 groups passed (among them gatesim, equiv,

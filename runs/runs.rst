@@ -174,13 +174,13 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not routed
      - not recorded
    * - route-4
-     - 46c9b38
+     - 84c3be0
      - clock tree, global routing (5 iterations), one detailed-routing pass
      - -0.04 (after the tree)
      - -0.08 (after the tree)
      - +0.05 (after the tree)
      - 37,289 (total)
-     - 246,932 after iteration 0
+     - 225,980 (router), 24,075 m1.2 at sign-off
      - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
