@@ -10,7 +10,7 @@ SIGNOFF = signoff run signoff/ouzel_bdp.toml
 STAGES = python3 scripts/stages.py
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
-.PHONY: ci bench beams synth floorplan place check-placed check-floorplan \
+.PHONY: ci bench beams lockstep synth floorplan place check-placed check-floorplan \
 	check-cells four-state scan-shift image early cts route layout views \
 	final-checks clock-tree signoff unit-sizes clean
 
@@ -23,6 +23,25 @@ bench:
 
 beams:
 	tests/run_beams.sh
+
+# RTL against the base commit in lockstep, every output port in every cycle.
+# Each retiming fault of tests/cases must then show a mismatch.
+LOCKSTEP_FAULTS = build/tb/lockstep_faults
+
+lockstep:
+	tests/run_lockstep.sh
+	LOCKSTEP_BEAMS=12 LOCKSTEP_SEEDS="1 2" LOCKSTEP_WORK=build/tb/lockstep12 tests/run_lockstep.sh
+	LOCKSTEP_BEAMS=20 LOCKSTEP_SEEDS="1 2" LOCKSTEP_WORK=build/tb/lockstep20 tests/run_lockstep.sh
+	python3 tests/cases/lockstep_faults.py rtl $(LOCKSTEP_FAULTS)
+	for fault in spare bow drain; do \
+		LOCKSTEP_WORK=build/tb/lockstep_$$fault LOCKSTEP_SEEDS=3 LOCKSTEP_CYCLES=40000 \
+			tests/run_lockstep.sh $(LOCKSTEP_FAULTS)/$$fault > $(LOCKSTEP_FAULTS)/$$fault.log 2>&1; \
+		if grep -q "^LOCKSTEP FAIL" $(LOCKSTEP_FAULTS)/$$fault.log && grep -q "^MISMATCH" $(LOCKSTEP_FAULTS)/$$fault.log; then \
+			echo "lockstep: $$fault fault shows a mismatch, as it must"; \
+		else \
+			echo "lockstep: $$fault fault was not caught, see $(LOCKSTEP_FAULTS)/$$fault.log"; exit 1; \
+		fi; \
+	done
 
 # Implementation
 synth:

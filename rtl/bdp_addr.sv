@@ -22,6 +22,9 @@ module bdp_addr #(
     input  logic [WINDOWS-1:0][9:0]       delay,
     input  logic [WINDOWS-1:0][7:0]       offset,
     input  logic [63:0][7:0]              bow,
+    input  logic [15:0]                   bow_load_group,
+    input  logic [3:0]                    bow_load_strobe,
+    input  logic [31:0]                   bow_load_value,
     input  logic [3:0]                    bow_shift,
 
     output logic [WINDOWS-1:0][1:0]       request_valid,
@@ -494,13 +497,25 @@ module bdp_addr #(
         assign index_step = 6'(position_step >> shift);
         assign position_next = flag ? 15'd0 : position_step;
 
+        // Look the bow entry up for the second stage, as the table will stand
+        // then. Both candidates are formed before the line-start flag arrives.
+        logic       load_step;
+        logic       load_first;
+        logic [7:0] bow_step;
+        logic [7:0] bow_first;
+
+        assign load_step = bow_load_group[index_step[5:2]] && bow_load_strobe[index_step[1:0]];
+        assign load_first = bow_load_group[0] && bow_load_strobe[0];
+        assign bow_step = load_step ? bow_load_value[8 * index_step[1:0] +: 8] : bow_entry_at(bow, index_step);
+        assign bow_first = load_first ? bow_load_value[7:0] : bow[0];
+
         logic        visit;
         logic [2:0]  visit_step;
         logic [6:0]  visit_word;
         logic        visit_flag;
         logic        visit_waiting;
         logic [14:0] visit_position;
-        logic [5:0]  visit_index;
+        logic [7:0]  visit_bow;
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -513,13 +528,12 @@ module bdp_addr #(
             visit_flag <= flag;
             visit_waiting <= waiting_in;
             visit_position <= position_next;
-            visit_index <= flag ? 6'd0 : index_step;
+            visit_bow <= flag ? bow_first : bow_step;
         end
 
         // Place the window across the rows
         logic [STEPS-1:0] visit_select;
         logic [10:0] base_entry;
-        logic [7:0]  bow_entry;
         logic [10:0] position_y;
         logic        in_range;
         logic        go;
@@ -536,8 +550,7 @@ module bdp_addr #(
             end
         end
 
-        assign bow_entry = bow_entry_at(bow, visit_index);
-        assign position_y = base_entry + {{3{bow_entry[7]}}, bow_entry};
+        assign position_y = base_entry + {{3{visit_bow[7]}}, visit_bow};
         assign in_range = !position_y[10] && position_y[9:5] <= 5'(ROWS - 2);
         assign go = !visit_waiting || visit_flag;
         assign row_0 = position_y[9:5];

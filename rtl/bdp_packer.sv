@@ -14,7 +14,6 @@ module bdp_packer #(
     input  logic [9:0]              column_number,
 
     output logic [127:0]            word_line_start,
-    output logic [BANKS-1:0]        write_next,
 
     output logic [BANKS-1:0]        bank_write_enable,
     output logic [BANKS-1:0][8:0]   bank_write_address,
@@ -32,6 +31,7 @@ module bdp_packer #(
     logic                           drain_active;
     logic [2:0]                     drain_phase;
     logic [6:0]                     drain_word;
+    logic [BANKS-1:0]               write_next;
 
     // Write each pixel into its nibble of the row word
     for (genvar nibble = 0; nibble < 8; nibble++) begin : g_nibble

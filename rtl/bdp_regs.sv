@@ -9,6 +9,7 @@ module bdp_regs #(
     input  logic                        clk,
     input  logic                        core_reset,
     input  logic                        scan_en,
+    input  logic                        test_mode,
 
     input  logic [11:0]                 s_axil_awaddr,
     input  logic                        s_axil_awvalid,
@@ -38,6 +39,9 @@ module bdp_regs #(
     output logic [WINDOWS-1:0][9:0]     delay,
     output logic [WINDOWS-1:0][7:0]     offset,
     output logic [63:0][7:0]            bow,
+    output logic [15:0]                 bow_load_group,
+    output logic [3:0]                  bow_load_strobe,
+    output logic [31:0]                 bow_load_value,
 
     output logic                        coefficient_write,
     output logic [4:0]                  coefficient_beam,
@@ -218,6 +222,29 @@ module bdp_regs #(
 
         assign bow[entry] = bow_entry;
     end
+
+    // Name the bow entries that load at the next clk edge
+    // The address unit looks an entry up one cycle before it uses it, so in
+    // the clk cycle that ends at a write's axil_clk edge it takes the written
+    // value from here. write_ready lasts two clk cycles, and only the second
+    // ends at that edge. A reset loads zero at its first axil_clk edge, so
+    // announcing zero in every later cycle of it changes nothing. In
+    // test_mode every clk edge is an axil_clk edge.
+    logic ready_seen;
+    logic reset_seen;
+    logic bow_write_due;
+    logic bow_reset_due;
+
+    always_ff @(posedge clk) begin
+        ready_seen <= write_ready;
+        reset_seen <= reset;
+    end
+
+    assign bow_write_due = write_ready && (ready_seen || test_mode);
+    assign bow_reset_due = reset && (reset_seen || test_mode);
+    assign bow_load_group = ({16{bow_write_due}} & write_bow) | {16{bow_reset_due}};
+    assign bow_load_strobe = write_strobe | {4{bow_reset_due}};
+    assign bow_load_value = write_value;
 
     // Beam coefficient bus
     assign coefficient_write = write_ready && write_beam;

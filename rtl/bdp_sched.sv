@@ -14,7 +14,8 @@ module bdp_sched #(
     input  logic [WINDOWS-1:0][1:0][8:0]  request_address,
     input  logic [WINDOWS-1:0]            request_cancel,
 
-    input  logic [BANKS-1:0]              write_next,
+    input  logic                          column_valid,
+    input  logic [2:0]                    column_phase,
 
     output logic [BANKS-1:0]              bank_read_enable,
     output logic [BANKS-1:0][8:0]         bank_read_address,
@@ -80,6 +81,34 @@ module bdp_sched #(
     logic [BANKS-1:0][CLASSES-1:0]   candidate_class;
 
     assign incoming = request_valid;
+
+    // Follow the packer's drain, which writes bank b in the drain cycles of
+    // its parity that have a row for it. The one-hot copy keeps the packer's
+    // counter out of the pick, and its coding keeps synthesis from merging it
+    // with the packer's.
+    logic [7:0]                      drain_slot;
+    logic [BANKS-1:0]                write_next;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            drain_slot <= '0;
+        end else if (column_valid && column_phase == 3'd7) begin
+            drain_slot <= 8'd1;
+        end else begin
+            drain_slot <= drain_slot << 1;
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            write_next[b] = 1'b0;
+            for (int j = 0; j < 8; j++) begin
+                if (j % 2 == b % 2 && b + BANKS * (j / 2) < ROWS) begin
+                    write_next[b] = write_next[b] || drain_slot[j];
+                end
+            end
+        end
+    end
 
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
@@ -349,7 +378,6 @@ module bdp_sched #(
     // Follow each read to the windows
     logic [ENTRIES-1:0]      granted;
     logic [ENTRIES-1:0][2:0] source;
-    logic [2:0]              spare_bank_late;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -368,8 +396,7 @@ module bdp_sched #(
                 end
             end
         end
-        spare_bank_late <= spare_bank_last;
-        spare_bank <= spare_bank_late;
+        spare_bank <= spare_bank_last;
     end
 
     // Tag each bank's read and the spare read with the window and row slot.

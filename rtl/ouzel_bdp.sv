@@ -74,6 +74,9 @@ module ouzel_bdp #(
     logic [WINDOWS-1:0][9:0]        delay;
     logic [WINDOWS-1:0][7:0]        offset;
     logic [63:0][7:0]               bow;
+    logic [15:0]                    bow_load_group;
+    logic [3:0]                     bow_load_strobe;
+    logic [31:0]                    bow_load_value;
     logic                           coefficient_write;
     logic [4:0]                     coefficient_beam;
     logic [26:0]                    coefficient_data;
@@ -93,6 +96,7 @@ module ouzel_bdp #(
         .clk                   (clk),
         .core_reset            (core_reset),
         .scan_en               (scan_en),
+        .test_mode             (test_mode),
         .s_axil_awaddr         (s_axil_awaddr),
         .s_axil_awvalid        (s_axil_awvalid),
         .s_axil_awready        (s_axil_awready),
@@ -119,6 +123,9 @@ module ouzel_bdp #(
         .delay                 (delay),
         .offset                (offset),
         .bow                   (bow),
+        .bow_load_group        (bow_load_group),
+        .bow_load_strobe       (bow_load_strobe),
+        .bow_load_value        (bow_load_value),
         .coefficient_write     (coefficient_write),
         .coefficient_beam      (coefficient_beam),
         .coefficient_data      (coefficient_data),
@@ -156,7 +163,6 @@ module ouzel_bdp #(
 
     // Packer
     logic [127:0]                   word_line_start;
-    logic [BANKS-1:0]               write_next;
     logic [BANKS-1:0]               bank_write_enable;
     logic [BANKS-1:0][8:0]          bank_write_address;
     logic [BANKS-1:0][31:0]         bank_write_data;
@@ -173,7 +179,6 @@ module ouzel_bdp #(
         .column_data        (column_data),
         .column_number      (column_number),
         .word_line_start    (word_line_start),
-        .write_next         (write_next),
         .bank_write_enable  (bank_write_enable),
         .bank_write_address (bank_write_address),
         .bank_write_data    (bank_write_data)
@@ -237,6 +242,9 @@ module ouzel_bdp #(
         .delay           (delay),
         .offset          (offset),
         .bow             (bow),
+        .bow_load_group  (bow_load_group),
+        .bow_load_strobe (bow_load_strobe),
+        .bow_load_value  (bow_load_value),
         .bow_shift       (bow_shift),
         .request_valid   (request_valid),
         .request_bank    (request_bank),
@@ -278,7 +286,8 @@ module ouzel_bdp #(
         .request_bank       (request_bank),
         .request_address    (request_address),
         .request_cancel     (request_cancel),
-        .write_next         (write_next),
+        .column_valid       (column_valid),
+        .column_phase       (column_number[2:0]),
         .bank_read_enable   (bank_read_enable),
         .bank_read_address  (bank_read_address),
         .bank_spare_enable  (bank_spare_enable),
@@ -299,6 +308,7 @@ module ouzel_bdp #(
     bdp_xbar #(
         .BEAMS (BEAMS)
     ) u_xbar (
+        .clk             (clk),
         .bank_spare_data (bank_spare_data),
         .spare_bank      (spare_bank),
         .spare_word      (spare_word)

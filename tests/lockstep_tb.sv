@@ -1,0 +1,453 @@
+// Lockstep comparison against the base RTL
+
+module lockstep_tb #(
+    parameter int BEAMS = 16
+);
+
+    localparam int ROWS = BEAMS + 8;
+    localparam int WINDOWS = BEAMS + 2;
+    localparam real PERIOD_NS = 11.764;
+
+    logic clk;
+    logic axil_clk;
+    logic rst_n;
+    logic axil_rst_n;
+
+    logic [4*ROWS-1:0] s_axis_tdata;
+    logic              s_axis_tvalid;
+    logic              s_axis_tuser;
+    logic              s_axis_tlast;
+    logic [11:0]       s_axil_awaddr;
+    logic              s_axil_awvalid;
+    logic [31:0]       s_axil_wdata;
+    logic [3:0]        s_axil_wstrb;
+    logic              s_axil_wvalid;
+    logic              s_axil_bready;
+    logic [11:0]       s_axil_araddr;
+    logic              s_axil_arvalid;
+    logic              s_axil_rready;
+
+    // Outputs of both designs, in the same order
+    typedef struct packed {
+        logic               s_axis_tready;
+        logic [8*BEAMS-1:0] beam_data;
+        logic               beam_valid;
+        logic               beam_line_start;
+        logic               s_axil_awready;
+        logic               s_axil_wready;
+        logic [1:0]         s_axil_bresp;
+        logic               s_axil_bvalid;
+        logic               s_axil_arready;
+        logic [31:0]        s_axil_rdata;
+        logic [1:0]         s_axil_rresp;
+        logic               s_axil_rvalid;
+        logic [7:0]         scan_out;
+    } ports_t;
+
+    ports_t now;
+    ports_t base;
+
+    ouzel_bdp #(
+        .BEAMS (BEAMS)
+    ) dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .axil_clk        (axil_clk),
+        .axil_rst_n      (axil_rst_n),
+        .s_axis_tdata    (s_axis_tdata),
+        .s_axis_tvalid   (s_axis_tvalid),
+        .s_axis_tready   (now.s_axis_tready),
+        .s_axis_tuser    (s_axis_tuser),
+        .s_axis_tlast    (s_axis_tlast),
+        .beam_data       (now.beam_data),
+        .beam_valid      (now.beam_valid),
+        .beam_line_start (now.beam_line_start),
+        .s_axil_awaddr   (s_axil_awaddr),
+        .s_axil_awvalid  (s_axil_awvalid),
+        .s_axil_awready  (now.s_axil_awready),
+        .s_axil_wdata    (s_axil_wdata),
+        .s_axil_wstrb    (s_axil_wstrb),
+        .s_axil_wvalid   (s_axil_wvalid),
+        .s_axil_wready   (now.s_axil_wready),
+        .s_axil_bresp    (now.s_axil_bresp),
+        .s_axil_bvalid   (now.s_axil_bvalid),
+        .s_axil_bready   (s_axil_bready),
+        .s_axil_araddr   (s_axil_araddr),
+        .s_axil_arvalid  (s_axil_arvalid),
+        .s_axil_arready  (now.s_axil_arready),
+        .s_axil_rdata    (now.s_axil_rdata),
+        .s_axil_rresp    (now.s_axil_rresp),
+        .s_axil_rvalid   (now.s_axil_rvalid),
+        .s_axil_rready   (s_axil_rready),
+        .scan_en         (1'b0),
+        .test_mode       (1'b0),
+        .scan_in         (8'h00),
+        .scan_out        (now.scan_out)
+    );
+
+    base_ouzel_bdp #(
+        .BEAMS (BEAMS)
+    ) reference (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .axil_clk        (axil_clk),
+        .axil_rst_n      (axil_rst_n),
+        .s_axis_tdata    (s_axis_tdata),
+        .s_axis_tvalid   (s_axis_tvalid),
+        .s_axis_tready   (base.s_axis_tready),
+        .s_axis_tuser    (s_axis_tuser),
+        .s_axis_tlast    (s_axis_tlast),
+        .beam_data       (base.beam_data),
+        .beam_valid      (base.beam_valid),
+        .beam_line_start (base.beam_line_start),
+        .s_axil_awaddr   (s_axil_awaddr),
+        .s_axil_awvalid  (s_axil_awvalid),
+        .s_axil_awready  (base.s_axil_awready),
+        .s_axil_wdata    (s_axil_wdata),
+        .s_axil_wstrb    (s_axil_wstrb),
+        .s_axil_wvalid   (s_axil_wvalid),
+        .s_axil_wready   (base.s_axil_wready),
+        .s_axil_bresp    (base.s_axil_bresp),
+        .s_axil_bvalid   (base.s_axil_bvalid),
+        .s_axil_bready   (s_axil_bready),
+        .s_axil_araddr   (s_axil_araddr),
+        .s_axil_arvalid  (s_axil_arvalid),
+        .s_axil_arready  (base.s_axil_arready),
+        .s_axil_rdata    (base.s_axil_rdata),
+        .s_axil_rresp    (base.s_axil_rresp),
+        .s_axil_rvalid   (base.s_axil_rvalid),
+        .s_axil_rready   (s_axil_rready),
+        .scan_en         (1'b0),
+        .test_mode       (1'b0),
+        .scan_in         (8'h00),
+        .scan_out        (base.scan_out)
+    );
+
+    // Clocks, axil_clk rising with every other clk edge
+    initial begin
+        clk = 0;
+        axil_clk = 0;
+        forever begin
+            #(PERIOD_NS / 2.0);
+            clk = 1;
+            axil_clk = !axil_clk;
+            #(PERIOD_NS / 2.0);
+            clk = 0;
+        end
+    end
+
+    // Run settings
+    int unsigned seed;
+    int          cycles;
+    int          compare_from;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("cycles=%d", cycles))
+            cycles = 100000;
+        compare_from = 12;
+    end
+
+    // Random numbers, one generator for each stimulus process
+    function automatic int unsigned shuffle(inout int unsigned state);
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        return state;
+    endfunction
+
+    function automatic int pick(inout int unsigned state, input int low, input int high);
+        return low + int'(shuffle(state) % (high - low + 1));
+    endfunction
+
+    // Compare every output port in every cycle
+    int cycle;
+    int compared;
+    int mismatches;
+    int valid_cycles;
+    int lit_cycles;
+
+    always @(negedge clk) begin
+        cycle++;
+        if (cycle >= compare_from) begin
+            compared++;
+            if (now !== base) begin
+                mismatches++;
+                if (mismatches <= 10) begin
+                    $display("MISMATCH cycle %0d at %0t ns", cycle, $time);
+                    if (now.s_axis_tready !== base.s_axis_tready)
+                        $display("  s_axis_tready %b, base %b", now.s_axis_tready, base.s_axis_tready);
+                    if (now.beam_valid !== base.beam_valid || now.beam_line_start !== base.beam_line_start)
+                        $display("  beam_valid %b line_start %b, base %b %b", now.beam_valid,
+                                 now.beam_line_start, base.beam_valid, base.beam_line_start);
+                    if (now.beam_data !== base.beam_data)
+                        $display("  beam_data %h\n       base %h", now.beam_data, base.beam_data);
+                    if (now[48:0] !== base[48:0])
+                        $display("  AXI4-Lite and scan %h, base %h", now[48:0], base[48:0]);
+                end
+            end
+            if (now.beam_valid)
+                valid_cycles++;
+            if (|now.beam_data)
+                lit_cycles++;
+        end
+    end
+
+    // Stream: lines of whole words with blank overscan, pauses and stalls
+    int unsigned stream_state;
+    int          lines;
+    int          pause_percent;
+
+    task automatic send_column(input logic first, input logic last, input logic blank);
+        bit accepted;
+        for (int r = 0; r < ROWS; r++)
+            s_axis_tdata[4*r +: 4] = blank ? 4'h0 : 4'(shuffle(stream_state));
+        s_axis_tuser = first;
+        s_axis_tlast = last;
+        s_axis_tvalid = 1;
+        do begin
+            @(posedge clk);
+            accepted = now.s_axis_tready;
+            #1;
+        end while (!accepted);
+        s_axis_tvalid = 0;
+        if (pick(stream_state, 0, 99) < pause_percent) begin
+            repeat (pick(stream_state, 1, 12)) @(posedge clk);
+            #1;
+        end
+    endtask
+
+    initial begin
+        int length;
+        int blank;
+        s_axis_tdata = '0;
+        s_axis_tvalid = 0;
+        s_axis_tuser = 0;
+        s_axis_tlast = 0;
+        stream_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101);
+        repeat (20) @(posedge clk);
+        #1;
+        forever begin
+            pause_percent = pick(stream_state, 0, 3) == 0 ? 20 : 0;
+            length = 8 * pick(stream_state, 24, 160);
+            blank = pick(stream_state, 0, 3) == 0 ? length / 2 : length / 8;
+            for (int position = 0; position < length; position++)
+                send_column(position == 0, position == length - 1, position >= length - blank);
+            lines++;
+            if (pick(stream_state, 0, 9) == 0) begin
+                repeat (pick(stream_state, 1, 40)) @(posedge clk);
+                #1;
+            end
+        end
+    end
+
+    // Register traffic at the pins: writes and reads of every group
+    int unsigned axil_state;
+    int          writes;
+    int          bow_writes;
+    int          reads;
+    int          underrun_reads;
+
+    // Sample at an axil edge, then drive 1 ns later
+    task automatic axil_step();
+        @(posedge axil_clk);
+        #1;
+    endtask
+
+    task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+        int wait_cycles;
+        s_axil_awaddr = address;
+        s_axil_wdata = data;
+        s_axil_wstrb = strobe;
+        s_axil_awvalid = 1;
+        s_axil_wvalid = 1;
+        wait_cycles = 0;
+        do begin
+            @(posedge axil_clk);
+            wait_cycles++;
+        end while (!(now.s_axil_awready && now.s_axil_wready) && wait_cycles < 64);
+        #1;
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+        s_axil_bready = pick(axil_state, 0, 3) != 0;
+        wait_cycles = 0;
+        while (wait_cycles < 64) begin
+            @(posedge axil_clk);
+            wait_cycles++;
+            if (now.s_axil_bvalid && s_axil_bready)
+                break;
+            #1;
+            s_axil_bready = pick(axil_state, 0, 2) != 0;
+        end
+        #1;
+        s_axil_bready = 0;
+        writes++;
+    endtask
+
+    task automatic read_register(input logic [11:0] address);
+        int wait_cycles;
+        s_axil_araddr = address;
+        s_axil_arvalid = 1;
+        wait_cycles = 0;
+        do begin
+            @(posedge axil_clk);
+            wait_cycles++;
+        end while (!now.s_axil_arready && wait_cycles < 64);
+        #1;
+        s_axil_arvalid = 0;
+        s_axil_rready = pick(axil_state, 0, 3) != 0;
+        wait_cycles = 0;
+        while (wait_cycles < 64) begin
+            @(posedge axil_clk);
+            wait_cycles++;
+            if (now.s_axil_rvalid && s_axil_rready) begin
+                if (address == 12'h004 && now.s_axil_rdata[0])
+                    underrun_reads++;
+                break;
+            end
+            #1;
+            s_axil_rready = pick(axil_state, 0, 2) != 0;
+        end
+        #1;
+        s_axil_rready = 0;
+        reads++;
+    endtask
+
+    function automatic logic [31:0] window_word(input int delay, input int offset);
+        return {8'h0, 8'(offset), 6'h0, 10'(delay)};
+    endfunction
+
+    // Load a whole configuration. Plan 0 puts nine row streams on bank 0
+    // (windows 4, 10 and 16 at -1/32 row), plan 1 grants both rows of every
+    // window in one cycle (delay w, offset 0), plan 2 is random within one row,
+    // and plan 3 spreads the offsets over three rows to overload the banks.
+    task automatic configure(input int plan);
+        int base_delay;
+        int base_offset;
+        base_delay = pick(axil_state, 0, 200);
+        base_offset = pick(axil_state, -40, 40);
+        for (int w = 0; w < WINDOWS; w++) begin
+            case (plan)
+                0: write_register(12'h100 + 12'(4 * w), window_word(base_delay, (w % 6 == 4) ? -1 : 0), 4'hf);
+                1: write_register(12'h100 + 12'(4 * w), window_word(w, 0), 4'hf);
+                3: write_register(12'h100 + 12'(4 * w), window_word(8 * w, pick(axil_state, -48, 48)), 4'hf);
+                default: write_register(12'h100 + 12'(4 * w),
+                                        window_word(pick(axil_state, 0, 300), base_offset + pick(axil_state, 0, 31)),
+                                        4'hf);
+            endcase
+        end
+        for (int g = 0; g < 16; g++)
+            write_register(12'h300 + 12'(4 * g), plan >= 2 ? shuffle(axil_state) & 32'h0f0f_0f0f : 32'h0, 4'hf);
+        write_register(12'h000, {24'h0, 4'(pick(axil_state, 3, 8)), 4'h1}, 4'hf);
+    endtask
+
+    initial begin
+        int choice;
+        logic [11:0] address;
+        logic [31:0] data;
+        s_axil_awaddr = '0;
+        s_axil_awvalid = 0;
+        s_axil_wdata = '0;
+        s_axil_wstrb = '0;
+        s_axil_wvalid = 0;
+        s_axil_bready = 0;
+        s_axil_araddr = '0;
+        s_axil_arvalid = 0;
+        s_axil_rready = 0;
+        axil_state = 32'h85eb_ca6b ^ (seed * 32'h0001_0003);
+        repeat (12) axil_step();
+        configure(seed % 4);
+        forever begin
+            repeat (pick(axil_state, 0, 20)) axil_step();
+            choice = pick(axil_state, 0, 99);
+            if (choice < 35) begin
+                write_register(12'h300 + 12'(4 * pick(axil_state, 0, 15)), shuffle(axil_state) & 32'h1f1f_1f1f,
+                               4'(pick(axil_state, 1, 15)));
+                bow_writes++;
+            end else if (choice < 45) begin
+                write_register(12'h100 + 12'(4 * pick(axil_state, 0, WINDOWS - 1)),
+                               window_word(pick(axil_state, 0, 300), pick(axil_state, -8, 8)), 4'(pick(axil_state, 1, 15)));
+            end else if (choice < 52) begin
+                write_register(12'h200 + 12'(4 * pick(axil_state, 0, BEAMS - 1)), shuffle(axil_state),
+                               4'(pick(axil_state, 1, 15)));
+            end else if (choice < 56) begin
+                write_register(12'h000, {24'h0, 4'(pick(axil_state, 0, 15)), 3'h0,
+                                         1'(pick(axil_state, 0, 9) != 0)}, 4'(pick(axil_state, 1, 3)));
+            end else if (choice < 60) begin
+                write_register(12'h004, 32'(pick(axil_state, 0, 7)), 4'hf);
+            end else if (choice < 62) begin
+                configure(pick(axil_state, 0, 3));
+            end else if (choice < 64) begin
+                address = 12'(pick(axil_state, 0, 4095));
+                data = shuffle(axil_state);
+
+                // Keep a window's delay within the specification's 976 columns
+                if (address[11:8] == 4'h1 && data[9:0] > 10'd976)
+                    data[9:0] = data[9:0] - 10'd976;
+                write_register(address, data, 4'hf);
+            end else if (choice < 80) begin
+                read_register(12'h004);
+            end else begin
+                read_register(12'(4 * pick(axil_state, 0, 1023)));
+            end
+        end
+    end
+
+    // Resets, alone and together, in mid-traffic
+    int unsigned reset_state;
+    int          core_resets;
+    int          register_resets;
+
+    initial begin
+        int kind;
+        rst_n = 0;
+        axil_rst_n = 0;
+        reset_state = 32'hc2b2_ae35 ^ (seed * 32'h0100_0001);
+        repeat (8) @(posedge clk);
+        #1;
+        rst_n = 1;
+        axil_rst_n = 1;
+        forever begin
+            repeat (pick(reset_state, 2000, 12000)) @(posedge clk);
+            kind = pick(reset_state, 0, 2);
+            if (kind == 1) begin
+                @(posedge axil_clk);
+            end
+            #1;
+            if (kind != 1)
+                rst_n = 0;
+            if (kind != 0)
+                axil_rst_n = 0;
+            repeat (pick(reset_state, 6, 10)) @(posedge clk);
+            #1;
+            rst_n = 1;
+            axil_rst_n = 1;
+            if (kind != 1)
+                core_resets++;
+            if (kind != 0)
+                register_resets++;
+        end
+    end
+
+    // Report progress and the verdict
+    initial begin
+        #1;
+        $display("lockstep: seed %0d, %0d cycles, %0d beams", seed, cycles, BEAMS);
+        for (int step = 1; step <= 10; step++) begin
+            repeat (cycles / 10) @(posedge clk);
+            $display("lockstep: %0d cycles compared, %0d mismatches, %0d lines, %0d writes (%0d bow), %0d reads",
+                     compared, mismatches, lines, writes, bow_writes, reads);
+            if (mismatches > 10)
+                break;
+        end
+        $display("lockstep: %0d valid and %0d nonzero beam cycles, %0d core and %0d register resets, %0d underrun reads",
+                 valid_cycles, lit_cycles, core_resets, register_resets, underrun_reads);
+        if (mismatches == 0 && valid_cycles > cycles / 4 && lit_cycles > cycles / 8)
+            $display("LOCKSTEP PASS seed %0d", seed);
+        else
+            $display("LOCKSTEP FAIL seed %0d", seed);
+        $finish;
+    end
+
+endmodule
