@@ -57,7 +57,8 @@ t+9..t+16 scheduler may grant the request (port 1 address and enable
 G+1       SRAM captures the address of a grant made at G and reads at the
           falling edge. The grant bus names the window.
 G+2       bank read register (or the bank's port 0 read register for a spare
-          read) captures the word. The window registers its load and source.
+          read) captures the word. The window registers its load and source,
+          and the crossbar registers the spare select beside each bank.
 G+3       window selects the word from the read buses into its next-word
           register
 t+11      stage 0, window words for column ``c``
@@ -114,9 +115,10 @@ Module              Function
                     deadline first, and one spare read per cycle over all
                     banks on a free port 0. Each read serves one request.
                     Names each read's window on a grant bus, and reports
-                    underruns.
-``bdp_xbar``        Forms the spare bus from the port 0 read register of the
-                    bank that made the spare read.
+                    underruns. Follows the packer's drain to find the free
+                    port 0 cycles.
+``bdp_xbar``        Forms the spare bus from the port 0 read registers of the
+                    banks, each gated by a select register beside its bank.
 ``bdp_window``      Decodes its own reads from the grant buses and selects its
                     words from the read buses. Two row slots, each with a
                     current and a next word, pixel count and select, and
@@ -146,9 +148,18 @@ reset.
 Three lookup lanes compute the requests, each visiting six windows in a fixed
 rotation, so that a window's boundary at ``t`` is visited 0 to 5 cycles later
 and the request is ready at ``t + 7``. The first lane stage forms the word,
-looks up its line-start flag and the bow index, and the second adds the bow
-entry to the window's base position and reads the bank and block of both row
-slots from a table indexed by the lower row.
+looks up its line-start flag, the bow index and the bow entry. The second adds
+the registered entry to the window's base position and reads the bank and
+block of both row slots from a table indexed by the lower row.
+
+The entry is looked up one cycle before the second stage uses it, but it must
+be the value that the table holds in that second cycle. A bow write or a
+register reset that loads the table at the edge between the two stages is
+therefore taken from the slave's write bus. The slave names the entries that
+load at the next ``clk`` edge (``bow_load_group``, ``bow_load_strobe``) and
+their value. A write holds ``write_ready`` for two ``clk`` cycles, and only the
+second ends at an ``axil_clk`` edge, which the slave finds by sampling
+``write_ready`` and its reset on ``clk``.
 
 Each window follows its shown column ``s``. At a word boundary
 (``s mod 8 = 0``) it requests the next word, ``s / 8 + 1``. The word's bow
@@ -189,6 +200,12 @@ class. The port 1 pick leaves the table at once. One cycle later the second
 stage loads the port 1 address registers and gives the spare read to the
 oldest candidate among the banks whose port 0 the packer leaves free at the
 next edge. Grants therefore stay at edges ``t + 9`` to ``t + 16``.
+
+The scheduler needs to know which banks the packer writes at the next edge.
+It keeps its own one-hot copy of the packer's drain counter, started by a
+column in phase 7, so that the packer's counter does not feed the pick over
+the length of the bank column. The copy is coded differently from the
+packer's so that synthesis does not merge the two.
 
 The first stage sees a spare issue one cycle late. It holds back the previous
 spare candidate while that bank's port 0 is free, except at the last chance,
@@ -346,9 +363,9 @@ Signal                          From, to     Meaning
 ``word_line_start[127:0]``      packer, addr set for a word whose first
                                              column has ``s_axis_tuser``, from
                                              ``t + 1`` of that column
-``write_next[B]``               packer,      combinational: the packer loads
-                                sched        a write for the bank at the next
-                                             edge
+``column_valid``,               stream_in,   the column flags from which the
+``column_number[2:0]``          sched        scheduler follows the packer's
+                                             drain
 ``bank_write_*``                packer, bank enable, address, data
 ``bank_read_*``,                sched, bank  enable and address
 ``bank_spare_*``
@@ -367,7 +384,8 @@ Signal                          From, to     Meaning
 ``spare_window[4:0]``,                       from ``G + 1``, with its window
 ``spare_slot``                               and row slot
 ``spare_bank``                  sched, xbar  bank of the spare read, from
-                                             ``G + 2``
+                                             ``G + 1``, decoded into one select
+                                             register a bank at ``G + 2``
 ``spare_word[31:0]``            xbar, window combinational, the spare bus
 ``track_valid``,                addr, window column valid and ``c mod 8`` at
 ``track_phase[2:0]``                         ``t + 1``
@@ -393,6 +411,9 @@ Signal                          From, to     Meaning
 ``line_length_event``           regs
 ``written_count[31:0]``         stream_in,   ``COLUMNS``
                                 regs
+``bow_load_group[15:0]``,       regs, addr   combinational: the bow entries
+``bow_load_strobe[3:0]``,                    that load at the next ``clk``
+``bow_load_value[31:0]``                     edge, and their value
 =============================== ============ ================================
 
 The registers of the ``axil_clk`` domain reach the ``clk`` domain as plain
@@ -404,6 +425,64 @@ beam. ``bdp_regs`` drives them over a shared write bus (``coefficient_write``,
 and reads them back over a chain (``coefficient_read_beam``,
 ``coefficient_read_in``, ``coefficient_read_out``) in which each beam passes on
 the word of the addressed beam or its own.
+
+Control paths across the band
+-----------------------------
+
+Only the path from a bank read register to a window is bound to one cycle,
+over the read buses and the spare bus. Every other control path between units
+that can lie more than about 1 mm apart starts and ends at a register with
+only a select or a decode between. Grants are known two edges before their
+words arrive, so the spare select is decoded at ``G + 1`` and registered
+beside each bank at ``G + 2``, and the spare bus is an AND-OR of registers.
+
+=============================== ===================================================
+Path                            Between the registers
+=============================== ===================================================
+bank to window                  AND-OR of the read registers and the window's
+                                source registers (the one-cycle path)
+spare bus to window             AND-OR of the spare read registers and the
+                                select registers beside the banks, then the
+                                window's source select
+scheduler to windows            grant and spare tags, decoded in each window
+address unit to windows         lane results, decoded by step, and the column
+                                flags, compared with the line's delay bits
+scheduler to banks              port enables and addresses, the port 0
+                                address select and the clock gates
+packer to banks                 write enable, address and data, the same
+stream input to packer          column decode into the nibble and load gates
+stream input to scheduler       the phase-7 decode that starts the drain copy
+register slave to address unit  delays and offsets registered on arrival, the
+                                64:1 bow select and the write bypass
+register slave to beams         write decode and strobe selects
+window 0 to the beams           column valid down the output pipeline, the
+                                select in each beam's output register
+=============================== ===================================================
+
+These paths still carry more than a select or a decode:
+
+================================ ==================================================
+Path                             Logic, and why it stays
+================================ ==================================================
+stream input to address lanes    the word subtraction, the 128:1 line-start
+                                 select and the bow index of a boundary visited
+                                 in its own column's cycle. A local copy of the
+                                 column would arrive a cycle late and move every
+                                 request by one cycle.
+address unit to scheduler        the first pick stage over the requests that
+                                 arrive at ``t + 7``. The two units share the
+                                 region under the notch, and a register before
+                                 the pick would move every grant.
+address lanes, second stage      the 11-bit sum of base position and bow entry,
+                                 the range check and the request. It stays
+                                 inside the address unit, which is kept compact.
+address unit to windows          the 3-bit pixel index, the column phase less
+                                 the line's delay bits. A local copy of the
+                                 phase would be merged across the 18 windows.
+beam coefficient read chain      16 selects in series along the band, in
+                                 ``axil_clk`` (23.5 ns). A register in the chain
+                                 would change the read latency.
+================================ ==================================================
 
 Size
 ----

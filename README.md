@@ -56,7 +56,7 @@ clone of commit 1a19f39, and later commits change only records.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model, cycle-accurate at the beam bus |
 | `tb/` | self-checking testbench |
-| `tests/` | beam-count test at 12, 16 and 20 beams, and the bad inputs of the project's own checks |
+| `tests/` | beam-count test at 12, 16 and 20 beams, the lockstep comparison with the RTL before the retiming of the band's control paths, and the bad inputs of the project's own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hooks |
 | `scripts/` | the project's own checks |
@@ -82,6 +82,15 @@ design, the floorplan and the cell list, the four-state reset simulation
 (each of these also against a bad input that must fail), `signoff run
 --early` on the placed database, and the layout picture.
 `.ci/run` installs what it needs and calls it.
+
+    make lockstep
+
+runs the RTL and the RTL of commit 6f2bbc1 side by side on the same random
+stream, register traffic and resets, and compares every output port in every
+cycle, over eight seeds and one random start at 16 beams and two seeds each
+at 12 and 20 beams. Three retiming faults in copies of the RTL
+(`tests/cases/lockstep_faults.py`) must then each show a mismatch. It runs
+outside CI.
 
     make signoff
 
