@@ -41,6 +41,16 @@ export ADDER_MAP_FILE = $(PLATFORM_DIR)/cells_adders_hd.v
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
+# Keep the Kogge-Stone carry networks, which the flow adds by default. With
+# Yosys's own Brent-Kung networks the beam's overlap stage loses 0.9 ns.
+export SYNTH_OPERATIONS_ARGS = -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Map the partial products before ABC
+# ABC's area script maps a lone AND as a NAND and an inverter, two cells for
+# each partial product. The project's script maps them to and2_1 first, and
+# otherwise runs the flow's flat synthesis unchanged.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+
 # Corners
 # Every step reads the filtered Liberty, so no step can pick a removed cell.
 # The platform sets LIB_FILES to its typical corner, which override replaces.
@@ -48,6 +58,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(VIEW_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 export FAST_LIB_FILES = $(VIEW_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Wire parasitics of the estimates, at the slow corner those of sign-off's
+# extraction rules
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(VIEW_DIR)/$(SRAM).lef
@@ -59,9 +73,11 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 # width, 45% of the height) removed. The core is the same L, 10 um inside.
 # The upper arm holds two banks side by side with 60 um at each side
 # (3 x 60 + 2 x 683.1 um, plus the margins), which sets the width. The
-# height sets the utilization of the L to 46% for the placed netlist.
+# height is the lowest that keeps the 954 um band and 80 um of rows above
+# the top bank row, and gives a starting utilization of 44.6%. The plan's
+# Floorplan section derives it.
 export DIE_WIDTH = 2620
-export DIE_HEIGHT = 2670
+export DIE_HEIGHT = 2620
 export CORE_MARGIN = 10
 NOTCH_X := $(shell echo "$(DIE_WIDTH) * 0.6" | bc)
 NOTCH_Y := $(shell echo "$(DIE_HEIGHT) * 0.55" | bc)
@@ -99,14 +115,14 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 # against the tree, so that port delays count from its mean arrival.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
-# Build the tree without the builder's latency balancing
-# The balancing put six delay buffers ahead of the clock gates but did not
-# count the gates and their own subtrees, so gated registers were clocked
-# up to 1.7 ns after free ones and scan paths between them missed hold by
-# 0.50 ns at ss after repair. The hooks balance the trees instead: the one
-# before the tree clones the gates onto compact groups, and the one after it
-# lifts late gates and pads early branches with delay buffers at ss.
+# Clock trees
+# The hook before the tree builds both trees itself: leaf groups under the
+# clock gates and leaf buffers, a tree of equal depth over them, and a
+# trunk from each pin. The tree builder is pointed at the trunks' last
+# nets, which have one sink each, so it adds nothing. The hook after the
+# tree trims early branches with delay buffers at ss.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+	-clk_nets {clk_trunk axil_clk_trunk} \
 	-buf_list {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -115,6 +131,7 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 
 # Global routing

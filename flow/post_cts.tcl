@@ -80,8 +80,12 @@ proc ::latest_below {inst} {
 }
 
 # Choose delay buffers for a delay
-proc ::delay_chain {need} {
+proc ::delay_chain {need {limit ""}} {
     set chain {}
+    if {$limit eq ""} {
+        set limit $::pad_limit
+    }
+    set need [expr {min($need, $limit)}]
     while {$need >= 0.10} {
         set pick ""
         foreach {name delay} $::delay_cells {
@@ -131,7 +135,8 @@ proc ::pad_subtree {inst target added} {
     if {$latest($inst) < -1e8} {
         return
     }
-    set chain [::delay_chain [expr {$target - $latest($inst) - $added}]]
+    set limit [expr {[regexp {_root_buffer$|_top$} [$inst getName]] ? 1e9 : $::pad_limit}]
+    set chain [::delay_chain [expr {$target - $latest($inst) - $added}] $limit]
     if {[llength $chain]} {
         set input [::tree_input $inst]
         lassign [$inst getLocation] x y
@@ -164,6 +169,13 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::delay_count 0
 
+# Trim at most 0.6 ns on any branch below a region's top
+# The tree is balanced by its construction, so a branch that lacks more
+# than that has a cause that padding would only hide. The smaller axil_clk
+# tree takes its offset to clk in one chain at its root, and the earlier
+# region of each clock in one chain at its top.
+set ::pad_limit 0.6
+
 # Delays at ss as measured on the first trees, taken a tenth above the mean
 # so that a pass rarely overshoots and the next one adds what is missing
 set ::delay_cells {
@@ -174,71 +186,150 @@ set ::delay_cells {
     sky130_fd_sc_hd__clkbuf_1 0.25
 }
 
-# Lift the late clock gates
-# A gate fed by a leaf buffer of the main tree clocks its registers a gate
-# delay and its own subtree after the free registers. Such a gate moves up
-# to the input of its leaf buffer, one level per pass, while its registers
-# stay later than the clock's median sink by more than 0.3 ns.
-foreach pass {1 2 3} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach clock {clk axil_clk} {
-        set times {}
-        foreach pin [all_registers -clock $clock -clock_pins -rise_clock $clock] {
-            set arrival [get_property $pin arrival_max_rise]
-            if {$arrival ne ""} {
-                lappend times $arrival
-            }
-        }
-        set times [lsort -real $times]
-        dict set arrivals $clock [lindex $times [expr {[llength $times] / 2}]]
-    }
-    set lifted 0
-    foreach inst [$block getInsts] {
-        if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set driver [::tree_driver $inst]
-        if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]
-            || [string match *_root_buffer [$driver getName]]} {
-            continue
-        }
-        set clock [expr {[[::tree_root $inst] getName] eq "axil_clk_root_buffer" ? "axil_clk" : "clk"}]
-        set worst [::latest_below $inst]
-        if {$worst - [dict get $arrivals $clock] > 0.3} {
-            set clock_iterm [$inst findITerm CLK]
-            $clock_iterm disconnect
-            $clock_iterm connect [[::tree_input $driver] getNet]
-            incr lifted
-        }
-    }
-    puts "post_cts: pass $pass lifted $lifted clock gates"
-}
-
-# Balance both trees to the latest sink
-# Both clocks share the target, since transfers between them are timed in
-# one clk period. The target is set once, before any delay is added.
+# Balance both trees to a common target
+# The target is the arrival that all but the latest 0.5% of the registers
+# reach, so that a few late leaves do not pad every other branch.
 set roots [list [$block findInst clk_root_buffer] [$block findInst axil_clk_root_buffer]]
 estimate_parasitics -placement
-set target -1e9
-foreach root $roots {
-    set target [expr {max($target, [::latest_below $root])}]
-}
-foreach pass {1 2 3} {
-    if {$pass > 1} {
-        estimate_parasitics -placement
-        foreach root $roots {
-            ::latest_below $root
+
+# Report the register arrivals of each clock
+proc ::arrivals {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins -rise_clock $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && abs($arrival) < 1e3} {
+            lappend times $arrival
         }
     }
-    set before $::delay_count
-    foreach root $roots {
-        ::pad_subtree $root $target 0.0
-    }
-    puts [format "post_cts: pass %d padded to %.3f ns with %d delay buffers" \
-        $pass $target [expr {$::delay_count - $before}]]
+    return [lsort -real $times]
 }
+
+proc ::report_arrivals {label} {
+    foreach clock {clk axil_clk} {
+        set times [::arrivals $clock]
+        set count [llength $times]
+        puts [format "post_cts: %s %s %d sinks, arrival %.3f / %.3f / %.3f / %.3f ns (min, 5%%, median, max)" \
+            $label $clock $count [lindex $times 0] [lindex $times [expr {$count / 20}]] \
+            [lindex $times [expr {$count / 2}]] [lindex $times end]]
+    }
+}
+
+::report_arrivals "built"
+
+# Collect the sink arrivals below a node
+proc ::arrivals_below {inst} {
+    upvar #0 ::tree_children children ::tree_sinks direct
+    set times {}
+    foreach sink $direct($inst) {
+        lappend times [lindex $sink 1]
+    }
+    foreach child $children($inst) {
+        lappend times {*}[::arrivals_below $child]
+    }
+    return [lsort -real $times]
+}
+
+proc ::percentile {times share} {
+    return [lindex $times [expr {int($share * ([llength $times] - 1))}]]
+}
+
+# Offset the regions and the smaller clock at their tops
+# Each region's top takes one chain that brings the 99.5th percentile of
+# its sinks to that of the latest region. Both clocks share the target,
+# since transfers between them are timed in one clk period.
+foreach root $roots {
+    ::latest_below $root
+}
+set tops {}
+foreach name {clk_band_top clk_arm_top axil_clk_band_top axil_clk_arm_top} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        dict set tops $inst [::percentile [::arrivals_below $inst] 0.995]
+    }
+}
+set target [tcl::mathfunc::max {*}[dict values $tops]]
+dict for {inst late} $tops {
+    set chain [::delay_chain [expr {$target - $late}] 1e9]
+    if {[llength $chain]} {
+        set input [::tree_input $inst]
+        lassign [$inst getLocation] x y
+        ::insert_delay [$input getNet] [list $input] $chain $x $y
+    }
+    puts [format "post_cts: %s offset by %d delay buffers" [$inst getName] [llength $chain]]
+}
+estimate_parasitics -placement
+set times [lsort -real [concat [::arrivals clk] [::arrivals axil_clk]]]
+set target [::percentile $times 0.995]
+
+# Trim the branches by their drive
+# Each level-one buffer, and then each leaf driver, takes the weakest size
+# that keeps its latest sink 0.1 ns before the target, since the weaker
+# drive also slows the slew below it. Sizing adds no cell, so delay
+# buffers are left for what it cannot reach.
+set ::families {
+    clkbuf {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    sdlclkp {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+}
+
+proc ::output_arrival {inst} {
+    set output [::tree_output $inst]
+    return [::pin_arrival $output]
+}
+
+proc ::trim_by_size {inst target} {
+    set master [[$inst getMaster] getName]
+    set family [expr {[string match *sdlclkp* $master] ? "sdlclkp" : "clkbuf"}]
+    set sizes [dict get $::families $family]
+    set current [lsearch $sizes $master]
+    if {$current <= 0} {
+        return 0
+    }
+    set after [expr {$::tree_latest($inst) - [::output_arrival $inst]}]
+    foreach size [lrange $sizes 0 [expr {$current - 1}]] {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[::output_arrival $inst] + $after <= $target - 0.1} {
+            return 1
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    return 0
+}
+
+proc ::leaf_driver {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match *sdlclkp* $master] || [string match *_leaf_* [$inst getName]]}]
+}
+
+foreach pass {level_one leaf} {
+    foreach root $roots {
+        ::latest_below $root
+    }
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {![::is_tree_node $inst] || ![info exists ::tree_latest($inst)] || $::tree_latest($inst) < -1e8} {
+            continue
+        }
+        set level_one [expr {[llength $::tree_children($inst)] > 0 && [::leaf_driver [lindex $::tree_children($inst) 0]]}]
+        if {($pass eq "leaf" && [::leaf_driver $inst]) || ($pass eq "level_one" && $level_one)} {
+            incr resized [::trim_by_size $inst $target]
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "post_cts: %d %s drivers downsized towards %.3f ns" $resized $pass $target]
+}
+
+# Pad what sizing left early
+foreach root $roots {
+    ::latest_below $root
+}
+set before $::delay_count
+foreach root $roots {
+    ::pad_subtree $root $target 0.0
+}
+puts [format "post_cts: padded to %.3f ns with %d delay buffers" $target [expr {$::delay_count - $before}]]
 detailed_placement
+estimate_parasitics -placement
+::report_arrivals "trimmed"
 
 # Read the constraints again against the built tree
 # Port delays then count from the mean clock arrival at the registers, as

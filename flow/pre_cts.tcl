@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] tie_padding.tcl]
 
-# Split a gate's sinks into compact groups
-# Halves the group across its longer side until each part has at most
+# Split sinks into compact groups
+# Halves a group across its longer side until each part has at most
 # max_sinks sinks within a half perimeter of max_span microns.
 proc ::split_sinks {sinks max_sinks max_span} {
     set xs {}
@@ -26,14 +26,56 @@ proc ::split_sinks {sinks max_sinks max_span} {
         [::split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
-# Clone each clock gate onto compact groups of its registers
-# Placement spreads some gated groups over the whole bank column (the
-# packer's row words) or the band (window words), and one gate then drives
-# a subtree of its own that is 1 to 2 ns deeper than the free registers'.
-# Each clone is an sdlclkp_4 on the centre of one group, fed by the main
-# tree near its registers, and shares the gate's enable and test enable.
+proc ::sink_list {net skip} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $skip || ![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [expr {round($x)}] [expr {round($y)}]]
+    }
+    return $sinks
+}
+
+proc ::centre {group} {
+    set x 0
+    set y 0
+    foreach sink $group {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc ::move_sinks {group net} {
+    foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc ::place_at {inst xy} {
+    $inst setLocation {*}$xy
+    $inst setPlacementStatus PLACED
+}
+
+# Leaf groups
+# Every register and macro clock pin hangs on a leaf driver, either a clock
+# gate or a leaf buffer, that drives at most 16 sinks within 60 um. Such a
+# gate and such a buffer have about the same delay and slew, so the tree
+# builder can take every leaf driver as a plain sink and the tree is
+# balanced without delay buffers under it.
+set leaf_sinks 16
+set leaf_span 60
 set block [ord::get_db_block]
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set db [ord::get_db]
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+
+# Clone each clock gate onto leaf groups of its registers
+# A clone shares the gate's enable and test enable.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
@@ -43,23 +85,15 @@ foreach inst [$block getInsts] {
 set clones 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm getInst] ne $gate} {
-            lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $iterm [expr {round($x)}] [expr {round($y)}]]
-        }
-    }
+    set sinks [::sink_list $gated_net $gate]
     $gate swapMaster $gate_master
     if {[llength $sinks] == 0} {
         continue
     }
-    set groups [::split_sinks $sinks 64 200]
     set index 0
-    foreach group $groups {
+    foreach group [::split_sinks $sinks $leaf_sinks $leaf_span] {
         if {$index == 0} {
             set clone $gate
-            set net $gated_net
         } else {
             set clone [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
             set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
@@ -68,47 +102,250 @@ foreach gate $gates {
                 [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
             [$clone findITerm GCLK] connect $net
-            foreach sink $group {
-                set iterm [lindex $sink 0]
-                $iterm disconnect
-                $iterm connect $net
-            }
+            ::move_sinks $group $net
             incr clones
         }
-        set x 0
-        set y 0
-        foreach sink $group {
-            incr x [lindex $sink 1]
-            incr y [lindex $sink 2]
-        }
-        $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $clone setPlacementStatus PLACED
+        ::place_at $clone [::centre $group]
         incr index
     }
 }
-global_connect
-detailed_placement
 puts "pre_cts: [llength $gates] clock gates upsized, $clones clones added"
 
-# Buffer each clock port at the pin
-# Sign-off drives every port from a buf_2, which cannot drive the tree's
-# first level across the die. A clkbuf_16 beside the pin becomes the root,
-# and the tree builder continues from its output.
-set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# Drive the free registers from leaf buffers
+# The builder's own clustering would put these registers one gate delay
+# ahead of the gated ones.
+foreach port {clk axil_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set free {}
+    foreach sink [::sink_list $port_net ""] {
+        set master [[[lindex $sink 0] getInst] getMaster]
+        if {![string match *sdlclkp* [$master getName]]} {
+            lappend free $sink
+        }
+    }
+    set leaves 0
+    foreach group [::split_sinks $free $leaf_sinks $leaf_span] {
+        incr leaves
+        set buffer [odb::dbInst_create $block $leaf_master "${port}_leaf_$leaves"]
+        set net [odb::dbNet_create $block "${port}_leaf_net_$leaves"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $net
+        ::move_sinks $group $net
+        ::place_at $buffer [::centre $group]
+    }
+    puts "pre_cts: $port drives [llength $free] free sinks through $leaves leaf buffers"
+}
+
+# Build each clock's tree over its leaf drivers
+# Level one puts a clkbuf_16 over every group of at most 8 leaf drivers
+# within 120 um. Above it, each clkbuf_16 drives the four quarters of its
+# nodes, split across the longer side and then each half across its own,
+# so that every leaf driver sits at the same depth. On a level where some
+# child lies more than 400 um from its node, every node drives each child
+# through a repeater halfway, which keeps the depth equal and the slew
+# within the limit.
+set ::tree_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::tree_count 0
+
+proc ::tree_buffer {port xy} {
+    set block [ord::get_db_block]
+    incr ::tree_count
+    set buffer [odb::dbInst_create $block $::tree_master "${port}_tree_$::tree_count"]
+    set net [odb::dbNet_create $block "${port}_tree_net_$::tree_count"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    ::place_at $buffer $xy
+    return [list $buffer $net]
+}
+
+proc ::tree_node {port children {repeat 0}} {
+    lassign [::centre $children] x y
+    if {$repeat} {
+        set repeated {}
+        foreach child $children {
+            set xy [list [expr {($x + [lindex $child 1]) / 2}] [expr {($y + [lindex $child 2]) / 2}]]
+            lassign [::tree_buffer $port $xy] buffer net
+            ::move_sinks [list $child] $net
+            lappend repeated [list [$buffer findITerm A] {*}$xy]
+        }
+        set children $repeated
+    }
+    lassign [::tree_buffer $port [list $x $y]] buffer net
+    ::move_sinks $children $net
+    return [list [$buffer findITerm A] $x $y]
+}
+
+proc ::halves {nodes} {
+    if {[llength $nodes] < 2} {
+        return [list $nodes]
+    }
+    set xs {}
+    set ys {}
+    foreach node $nodes {
+        lappend xs [lindex $node 1]
+        lappend ys [lindex $node 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $nodes]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Plan the quarters first, as nested lists of position and children, and
+# note each level's farthest child
+proc ::plan {nodes depth} {
+    if {$depth == 0} {
+        return [list leaf [lindex $nodes 0]]
+    }
+    set children {}
+    foreach half [::halves $nodes] {
+        foreach part [::halves $half] {
+            if {[llength $part]} {
+                lappend children [::plan $part [expr {$depth - 1}]]
+            }
+        }
+    }
+    set points {}
+    foreach child $children {
+        lappend points [::plan_point $child]
+    }
+    lassign [::centre $points] x y
+    foreach point $points {
+        set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+        if {![dict exists $::farthest $depth] || [dict get $::farthest $depth] < $distance} {
+            dict set ::farthest $depth $distance
+        }
+    }
+    return [list node $depth $children]
+}
+
+proc ::plan_point {plan} {
+    if {[lindex $plan 0] eq "leaf"} {
+        return [lindex $plan 1]
+    }
+    set points {}
+    foreach child [lindex $plan 2] {
+        lappend points [::plan_point $child]
+    }
+    return [list "" {*}[::centre $points]]
+}
+
+# Build a plan, with repeaters on every branch of a level whose farthest
+# child lies more than 400 um away
+proc ::build {port plan} {
+    if {[lindex $plan 0] eq "leaf"} {
+        return [lindex $plan 1]
+    }
+    lassign $plan kind depth children
+    set built {}
+    foreach child $children {
+        lappend built [::build $port $child]
+    }
+    return [::tree_node $port $built [expr {[dict get $::farthest $depth] > 400000}]]
+}
+
+# Build the band and the arm apart
+# The arm's registers sit around the banks, up to 1.8 mm from the band's
+# centre, and in one tree with the band they came out 1.2 ns late. Each
+# region gets a tree of its own, and the earlier one takes a delay chain
+# at its top after the tree is built.
+set arm_bottom [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set arm_bottom [expr {min($arm_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+foreach port {clk axil_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set regions [dict create band {} arm {}]
+    foreach sink [::sink_list $port_net ""] {
+        dict lappend regions [expr {[lindex $sink 2] >= $arm_bottom ? "arm" : "band"}] $sink
+    }
+    set tops {}
+    dict for {region sinks} $regions {
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set level {}
+        foreach group [::split_sinks $sinks 8 120] {
+            lappend level [::tree_node $port $group]
+        }
+        set depth [expr {int(ceil(log([llength $level]) / log(4) - 1e-9))}]
+        set ::farthest [dict create]
+        set top [::build $port [::plan $level $depth]]
+        [[lindex $top 0] getInst] rename "${port}_${region}_top"
+        lappend tops $top
+        puts "pre_cts: $port $region tree with [llength $level] buffers at level one and [expr {$depth + 1}] levels"
+    }
+    if {[llength $tops] > 1} {
+        set tops [list [::tree_node $port $tops 1]]
+    }
+    [lindex $tops 0 0] disconnect
+    [lindex $tops 0 0] connect $port_net
+}
+
+# Run a trunk from each clock pin to the top of its tree
+# Sign-off drives every port from a buf_2, so a clkbuf_16 beside the pin
+# takes the port. Further clkbuf_16 stand every 400 um along the trunk on
+# met3 and met4. The tree builder then sees a finished tree on the trunk's
+# last net.
+set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_step 400000
 foreach port {clk axil_clk} {
     set bterm [$block findBTerm $port]
     set port_net [$bterm getNet]
+    set leaves [::sink_list $port_net ""]
+    lassign [::centre $leaves] centre_x centre_y
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set buffer [odb::dbInst_create $block $root_master ${port}_root_buffer]
-    $buffer setLocation [expr {[$box xMax] + 20000}] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set root_net [odb::dbNet_create $block ${port}_root]
-    $root_net setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
-        $iterm connect $root_net
+    set x [expr {[$box xMax] + 20000}]
+    set y [$box yMin]
+
+    # Walk across, then along, to the centre
+    set points [list [list $x $y]]
+    while {abs($centre_x - $x) + abs($centre_y - $y) > $trunk_step} {
+        set step $trunk_step
+        set dx [expr {$centre_x - $x}]
+        if {abs($dx) > 0} {
+            set move [expr {min(abs($dx), $step)}]
+            set x [expr {$x + ($dx > 0 ? $move : -$move)}]
+            set step [expr {$step - $move}]
+        }
+        set dy [expr {$centre_y - $y}]
+        if {$step > 0 && abs($dy) > 0} {
+            set move [expr {min(abs($dy), $step)}]
+            set y [expr {$y + ($dy > 0 ? $move : -$move)}]
+        }
+        lappend points [list $x $y]
     }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $root_net
-    puts "pre_cts: $port drives [llength [$root_net getITerms]] pins through ${port}_root_buffer"
+
+    set upstream $port_net
+    set index 0
+    foreach point $points {
+        set name [expr {$index == 0 ? "${port}_root_buffer" : "${port}_trunk_buffer_$index"}]
+        set buffer [odb::dbInst_create $block $trunk_master $name]
+        set net [odb::dbNet_create $block [expr {$index == [llength $points] - 1 ? "${port}_trunk" : "${port}_trunk_net_$index"}]]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm X] connect $net
+        ::place_at $buffer $point
+        set upstream $net
+        incr index
+    }
+    foreach sink $leaves {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $upstream
+    }
+    puts [format "pre_cts: %s trunk of %d buffers to (%.0f, %.0f) um" \
+        $port [llength $points] [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}]]
 }
 global_connect
+detailed_placement
+
+# Buffer the clock gates' enables
+# A gate's enable now reaches every clone. Without repair the widest
+# enable drove 54 clones with 18 ns of slew at ss.
+estimate_parasitics -placement
+repair_design
+detailed_placement

@@ -14,14 +14,32 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Route the clock nets at default width and spacing
-# On the congested band the router takes the tree's rule off about 30 clock
-# nets at a time and starts its iterations again, four rounds and more.
-set cleared 0
+# Keep the clock nets on met3 and met4
+# The tree was built and timed with met3's resistance, and its upper levels
+# keep the builder's spacing rule.
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Double the spacing of the tree's long nets
+# The trunk and the upper levels run up to a millimetre side by side with
+# signal wires, and their coupling would add to the delay that the tree was
+# balanced with. Leaf nets stay at the default rule.
+create_ndr -name clock_spacing -spacing {met3:2x met4:2x}
+set spaced 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr cleared
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span >= 200000} {
+        assign_ndr -ndr clock_spacing -net [$net getName]
+        incr spaced
     }
 }
-puts "pre_route: default rule on $cleared clock nets"
+puts "pre_route: double spacing on $spaced clock nets"

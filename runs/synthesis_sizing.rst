@@ -267,3 +267,128 @@ now hold the 36 word selects (576 cells remain in the crossbar against
 against 244 before with unchanged RTL, which shows how far a small unit's
 share moves between runs. The recoveries above are not taken yet, so
 ``cell_estimate`` stays open.
+
+Partial products and carry networks
+-----------------------------------
+
+Each partial product of a beam multiplier reached the netlist as a
+``nand2_1`` and an ``inv_1`` ahead of the adder that takes it, 250 pairs in
+each beam. The cause is ABC's area script (``ABC_AREA = 1``), which maps with
+``map -B 0.9``. With that delay bias ABC maps a lone AND gate as a NAND and an
+inverter even where it has slack. A test network of two AND gates mapped to
+``nand2_1`` and ``clkinv_1`` with the script's command, and to one AND cell
+each with ``map`` alone. Taking ``and2_2`` and ``and2_4`` out of ABC's
+library changed nothing. ABC's other script (``ABC_AREA = 0``) maps the
+partial products to ``and2_1`` but maps the address unit's control logic
+2 ns slower.
+
+The flow now runs the project's synthesis script (``SYNTH_SCRIPT`` set to
+``flow/synth.tcl``). It is the flow's flat synthesis with one added step:
+once the full and half adders are mapped, every AND gate that drives an
+adder input is mapped to ``and2_1`` (``flow/partial_product.v``), so ABC
+never sees it. The fan-in of one beam's stage-5 registers (its two gain
+multipliers) then holds 554 cells against 806. It has 184 ``and2_1`` cells
+in place of as many NAND and inverter pairs, and no buffers against 39.
+
+The Kogge-Stone carry networks stay, now set explicitly in
+``SYNTH_OPERATIONS_ARGS``. With Yosys's own Brent-Kung networks the beam's
+overlap stage, the slowest path, loses 0.9 ns, which leaves 0.20 ns of slack
+at the floorplan against the 1 ns that the pipeline must keep ahead of
+placement and routing. The floorplan stage's report for the new setting:
+
+.. code-block:: text
+
+   worst slack max 1.29
+   Startpoint: g_beam[10].u_beam.coefficient[10]$_SDFFE_PP0P_
+   Endpoint: g_beam[10].u_beam.product_low[22]$_DFF_P_
+
+.. list-table:: Flat synthesis of 6f2bbc1 (RTL as in b92a2fb). Area is of the
+   standard cells. Slack is that of the slowest register-to-register path at
+   ss after the floorplan stage. Where that stage repaired setup, the figure
+   before repair is in parentheses.
+   :header-rows: 1
+
+   * - Setting
+     - Cells
+     - Area (um2)
+     - Flops
+     - Buffers
+     - Slack (ns)
+   * - Kogge-Stone, area script (before)
+     - 80,376
+     - 605,004
+     - 11,337
+     - 3,954
+     - 1.10
+   * - Brent-Kung (``SYNTH_OPERATIONS_ARGS = -noabc``)
+     - 77,470
+     - 598,839
+     - 11,343
+     - 3,955
+     - 0.20
+   * - Kogge-Stone, ``ABC_AREA = 0``
+     - 68,005
+     - 594,370
+     - 11,337
+     - 3,908
+     - 0.01 (-1.99)
+   * - Brent-Kung, ``ABC_AREA = 0``
+     - 66,093
+     - 592,611
+     - 11,343
+     - 3,979
+     - -0.87 (-2.33)
+   * - Booth, Kogge-Stone
+     - 80,984
+     - 631,430
+     - 11,337
+     - 3,764
+     - -0.24 (-1.56)
+   * - Booth, Brent-Kung
+     - 79,021
+     - 629,797
+     - 11,343
+     - 3,773
+     - -0.38 (-2.50)
+   * - Booth, Kogge-Stone, ``ABC_AREA = 0``
+     - 81,035
+     - 657,490
+     - 11,337
+     - 5,467
+     - -0.25 (-2.24)
+   * - Kogge-Stone, ``map`` without ``-B``
+     - 76,598
+     - 598,030
+     - 11,337
+     - 3,561
+     - 1.16
+   * - Partial products, Brent-Kung
+     - 72,802
+     - 592,198
+     - 11,343
+     - 3,071
+     - 0.30
+   * - Partial products, Kogge-Stone, ``map`` without ``-B``
+     - 75,885
+     - 606,468
+     - 11,337
+     - 3,377
+     - 1.42
+   * - Partial products, Kogge-Stone (now)
+     - 75,191
+     - 595,948
+     - 11,337
+     - 3,042
+     - 1.29
+
+``make unit-sizes`` with the new setting gives the beam 1,301 cells
+(1,645 before), 12,581 um2 (13,298) and 116 flops, which is 20,821 cells for
+the 16 beams against 26,316. The flat design has 75,185 cells. The beam is
+still 1.5 times its estimate, mostly in the Kogge-Stone networks and 139
+inverters. The shares of the packer (3,408 against 4,061) and the scheduler
+(12,650 against 13,167) also fell with unchanged RTL, since ABC maps the
+whole design at once.
+
+Not checked: equivalence of the new netlist (the ``design`` checks of
+``signoff``), placement and routing with it, and the design's timing after
+the tree.

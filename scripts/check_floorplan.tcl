@@ -86,10 +86,15 @@ if {[llength $outline] != 14} {
 }
 
 # Utilization of the L
-# Cells, taps and macros over the core polygon, for a starting figure of 46%.
-# Fill and decap cells, which the routed layout adds, do not count.
+# The starting figure counts the netlist that enters placement, scan flops
+# included, with taps and macros over the core polygon, and must lie within
+# 2 points of 46%. The buffers of placement's own repair (place*) do not
+# count, nor on the routed layout the fill and decap cells. A routed layout
+# is reported against its core without a limit, since the tree, repair,
+# hold and diode cells add to it.
 set core_area [polygon_area [vertices [$block getCoreAreaPolygon]]]
 set cell_area 0.0
+set repair_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -101,13 +106,23 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^place[0-9]+$} [$inst getName]]} {
+            set repair_area [expr {$repair_area + $area}]
+        }
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "check_floorplan: core %.0f um2, cells and taps %.0f um2, macros %.0f um2, utilization %.1f%%" \
-    $core_area $cell_area $macro_area $utilization]
-if {abs($utilization - 46.0) > 2.0} {
-    fail utilization [format "%.1f%% of the L, target 46%% within 2 points" $utilization]
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+    puts [format "check_floorplan: core %.0f um2, cells and taps %.0f um2, macros %.0f um2, routed utilization %.1f%% (no limit)" \
+        $core_area $cell_area $macro_area $utilization]
+} else {
+    set starting [expr {100.0 * ($cell_area - $repair_area + $macro_area) / $core_area}]
+    puts [format "check_floorplan: core %.0f um2, cells and taps %.0f um2 (%.0f um2 of placement repair), macros %.0f um2" \
+        $core_area $cell_area $repair_area $macro_area]
+    puts [format "check_floorplan: starting utilization %.1f%%, with placement repair %.1f%%" $starting $utilization]
+    if {abs($starting - 46.0) > 2.0} {
+        fail utilization [format "starting utilization %.1f%% of the L, target 46%% within 2 points" $starting]
+    }
 }
 
 # Nothing in the notch

@@ -31,13 +31,14 @@ def design_files():
 # Stage, its own inputs, and the prefixes of what it writes
 STAGES = [
     ("views", ["flow/cell_list.tcl", "flow/sram_views.tcl"], None),
-    ("synth", design_files() + ["constraints/func.sdc", "flow/config.mk"],
+    ("synth", design_files() + ["constraints/func.sdc", "flow/config.mk", "flow/synth.tcl",
+                                "flow/partial_product.v"],
      ["1_", "clock_period.txt", "mem.json"]),
-    ("floorplan", ["flow/footprint.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
+    ("floorplan", ["flow/layer_rc.tcl", "flow/footprint.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
                    "flow/band.tcl", "flow/pdn.tcl"], ["2_"]),
     ("place", ["flow/post_place.tcl", "flow/scan.tcl", "flow/tie_padding.tcl"], ["3_"]),
     ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl"], ["4_", "cts_"]),
-    ("grt", ["flow/pre_route.tcl"],
+    ("grt", ["flow/pre_route.tcl", "flow/post_grt.tcl"],
      ["5_1_", "route.guide", "congestion", "5_global_route", "grt_"]),
     ("detail", ["flow/pre_detail_route.tcl"], ["5_2_", "5_3_", "maze.log", "5_route_drc", "drt_"]),
     ("eco", ["flow/eco.tcl"], ["5_4_", "5_route."]),

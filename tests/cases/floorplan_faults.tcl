@@ -40,3 +40,9 @@ odb::dbBox_create $bpin $layer 0 [expr {1600 * $dbu}] [expr {1 * $dbu}] [expr {r
 
 # Route signals on met5
 set ::env(MAX_ROUTING_LAYER) met5
+
+# Add 10,000 unplaced buffers, about 4 points of starting utilization
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+for {set index 0} {$index < 10000} {incr index} {
+    odb::dbInst_create $block $buffer "fault_buffer_$index"
+}
