@@ -9,7 +9,10 @@ pass through routing. The floorplan that it changed was reviewed in the
 same way, by a reviewer who had only the requirements and the plan, which
 gave rows R18 to R21. Rows R22 to R28 come from reading the route of the
 column floorplan. The change of the unit boundaries that R23 made was
-reviewed in the same way, which gave rows R29 to R34. The table gives each failing case,
+reviewed in the same way, which gave rows R29 to R34. Rows R35 to R41 come
+from reading route-7, and the retiming of the control paths across the band
+that R38 made was reviewed in the same way, by one reviewer with only the
+requirements and the plan, which gave rows R42 to R47. The table gives each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -299,3 +302,106 @@ covers it. Bench runs are named by their ``+test`` value.
      - low
      - ``make unit-sizes`` is run again on the new RTL.
      - ``make unit-sizes``
+   * - R35
+     - The clock trees were balanced after the fact: gates cloned onto
+       groups of up to 64 registers over 200 um, then 1,812 delay buffers.
+       ``clk`` skew read 1.09 ns after the tree and 2.15 ns routed.
+     - high
+     - The trees are built by the flow's own hook: leaf groups of at most
+       16 sinks under gates and leaf buffers, a tree of equal depth for the
+       band and for the arm, a trunk from each pin, and trimming by size
+       before any delay buffer (Clocking).
+     - ``make clock-tree`` on ``route-8``
+   * - R36
+     - The flow's estimates took the platform's wire resistance, 1.5 to 1.9
+       times below that of the max rules that sign-off extracts the slow
+       corner with, so routed setup at ss read 0.86 ns below the figure at
+       global routing.
+     - high
+     - The flow's layer parasitics at ss are those of the max rules.
+     - ``scripts/timing_gap.tcl``, run record of ``route-7``
+   * - R37
+     - Slew was repaired once, before timing repair, the incremental routes
+       and antenna repair, and 2,530 pins were over the limit after routing.
+     - medium
+     - Repair of slew and capacitance runs again after global routing, and
+       the ECO stage repairs them on the routed database.
+     - global route and ECO stage of ``route-8``
+   * - R38
+     - The worst path of ``route-7`` ran from the scheduler's spare bank
+       register through the spare multiplexer to window 17, the width of the
+       band, and ``route-6``'s through the lane's bow lookup and add.
+     - high
+     - The spare bank is decoded a cycle earlier into a select register for
+       each bank, the lane registers its looked-up bow entry, and the
+       scheduler keeps its own copy of the packer's drain slot. Nothing seen
+       at the ports changes (Control paths across the band).
+     - ``make lockstep``, every bench run
+   * - R39
+     - The beams' partial products were mapped as a NAND and an inverter.
+     - medium
+     - Synthesis maps every AND that drives an adder to ``and2_1`` before
+       ABC: 75,191 cells against 80,376. The Kogge-Stone carry networks stay,
+       since without them the beam's overlap stage keeps 0.20 ns.
+     - run record Synthesis and sizing
+   * - R40
+     - The plan held the routed layout to the 46% starting utilization.
+     - medium
+     - 46% is the starting figure of the netlist that enters placement. The
+       die is 2.62 mm high, the lowest that keeps the 954 um band and rows
+       above the top bank row, for a starting utilization of 44.7%
+       (Floorplan).
+     - ``make check-floorplan``
+   * - R41
+     - Placement spreads the address unit over about 0.7 mm2 across the
+       band's middle.
+     - medium
+     - Not taken in ``route-8``: a region for the address unit and the
+       scheduler needs a placement study of its own, and ``route-8`` was
+       spent on the trees and the control paths. It stays open.
+     - none yet
+   * - R42
+     - The lane's first stage now ends in the 64:1 bow select, the bypass
+       selects and the write bypass. After placement of ``route-8`` the
+       ``visit_bow`` endpoints read -1.31 ns at ss with ideal clocks,
+       against +1.21 ns at ``request_address``.
+     - medium
+     - Open. The stage split should move part of the select behind a
+       register. ``route-8`` carries the split as reviewed.
+     - placement of ``route-8``
+   * - R43
+     - The lockstep harness tied ``test_mode`` to 0, so the test-mode terms
+       of the register slave's bow announcement were never compared.
+     - medium
+     - A lockstep run in test mode, with ``clk`` passed to ``axil_clk``, and
+       a fault that removes those terms.
+     - ``make lockstep``
+   * - R44
+     - The lockstep faults covered only the write bypass, and two faults of
+       the reset bypass passed at the seed that the target runs.
+     - medium
+     - Faults of the reset bypass, of entry 0 on line starts and of the
+       second ``clk`` cycle's choice, each caught by the target.
+     - ``make lockstep``
+   * - R45
+     - The plan did not say that in test mode the slave announces in every
+       cycle of a write or a reset, nor list the announcement among the
+       ``axil_clk`` to ``clk`` transfers.
+     - low
+     - The plan's text is corrected.
+     - reading
+   * - R46
+     - The spare select registers sit in the crossbar, which no script
+       places beside its bank.
+     - low
+     - None: their paths keep 8.6 ns of setup slack after placement of
+       ``route-8``.
+     - placement of ``route-8``
+   * - R47
+     - The lockstep stimulus leaves out short and misaligned lines,
+       overlapping AXI traffic, resets at their minimum length and partly
+       overlapping resets, and starts comparing at cycle 12.
+     - low
+     - Cases that the specification allows are added where the harness can
+       drive them; the rest are listed in the plan.
+     - ``make lockstep``

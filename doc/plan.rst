@@ -159,7 +159,10 @@ therefore taken from the slave's write bus. The slave names the entries that
 load at the next ``clk`` edge (``bow_load_group``, ``bow_load_strobe``) and
 their value. A write holds ``write_ready`` for two ``clk`` cycles, and only the
 second ends at an ``axil_clk`` edge, which the slave finds by sampling
-``write_ready`` and its reset on ``clk``.
+``write_ready`` and its reset on ``clk``. In test mode the chip's clock
+generator passes ``clk`` straight to ``axil_clk``, every ``clk`` edge is an
+``axil_clk`` edge, and the slave names the loading entries in every cycle of
+a write or a reset.
 
 Each window follows its shown column ``s``. At a word boundary
 (``s mod 8 = 0``) it requests the next word, ``s / 8 + 1``. The word's bow
@@ -298,23 +301,41 @@ since the timing checks carry the derates themselves. The mean is taken
 over the registers alone. ``make clock-tree`` measures both corners on the
 routed layout, and with estimated wires on a placed tree.
 
-The trees are built from the subset's clock buffers, with a ``clkbuf_16``
-root at each clock port, in four steps:
+The trees are balanced by construction. The hook before the tree builder
+(``flow/pre_cts.tcl``) builds them from the subset's clock buffers in four
+steps, and the builder itself then has nothing left to do:
 
-1. Each clock gate is upsized to ``sdlclkp_4`` and cloned, so that every
-   copy drives a compact group of at most 64 registers within 200 um (half
-   perimeter) and sits on its centre. Placement spreads some gated groups
-   over the bank column or the band, and one gate would then need a subtree
-   of its own 1 to 2 ns deeper than the free registers'.
-2. The tree builder runs without its latency balancing, which did not count
-   the gates' own delay.
-3. A gate whose registers are more than 0.3 ns later than its clock's
-   median sink moves up to the input of the buffer that feeds it, one level
-   at a time. Its own delay then takes the place of that buffer's.
-4. Delay buffers are added from the root down, each as high in the tree as
-   the early sinks below it allow, until every sink of both clocks is within
-   one delay step of the latest. Both clocks share that target, since
-   transfers between them are timed in one ``clk`` period.
+1. Every register and SRAM clock pin hangs on a leaf driver that drives at
+   most 16 sinks within 60 um (half perimeter) and sits on their centre.
+   Gated sinks hang on copies of their gate, upsized to ``sdlclkp_4``, and
+   free sinks on ``clkbuf_4`` leaf buffers. A gate and a leaf buffer with
+   such a group have about the same delay (0.35 and 0.29 ns at ss).
+2. A ``clkbuf_16`` drives each group of at most 8 leaf drivers within
+   120 um. Above that level each ``clkbuf_16`` drives the four quarters of
+   its nodes, so that every leaf driver lies at the same depth. On a level
+   where some child lies more than 400 um from its node, every node of the
+   level drives each child through a repeater halfway.
+3. The band and the arm above it each get such a tree, since the arm's
+   registers around the banks lie up to 1.8 mm from the band's centre.
+4. A trunk of ``clkbuf_16`` every 400 um runs from a root buffer beside
+   each clock pin to the node over the two region tops.
+
+The hook after the tree (``flow/post_cts.tcl``) trims the trees at ss to a
+common target, the arrival that all but the latest 0.5% of the sinks of
+both clocks reach. Both clocks share it, since transfers between them are
+timed in one ``clk`` period. The earlier region and the smaller
+``axil_clk`` tree take one delay chain at their tops. Level-one buffers
+and then leaf drivers take the weakest size that keeps their latest sink
+0.1 ns before the target, and delay buffers of at most 0.6 ns a branch pad
+what sizing cannot reach. The nets of the trunk and of the tree's upper
+levels route on met3 and met4 with double spacing, and every clock net
+stays on met3 and met4.
+
+Every estimate of the flow takes, at ss, the wire resistance of the kit's
+max extraction rules, which sign-off extracts that corner with
+(``flow/layer_rc.tcl``). The platform's figures are 1.5 to 1.9 times lower,
+and with them route-7 lost 0.86 ns of setup from global routing to
+sign-off.
 
 Resets
 ------
@@ -419,7 +440,10 @@ Signal                          From, to     Meaning
 The registers of the ``axil_clk`` domain reach the ``clk`` domain as plain
 wires over a timed one-cycle transfer. ``bdp_regs`` drives ``delay[W]``,
 ``offset[W]``, ``bow[64]``, ``bow_shift`` and ``enable`` to the address unit
-and stream input. The beam coefficients live in ``bdp_beam``, beside each
+and stream input, and the bow announcement (``bow_load_group``,
+``bow_load_strobe``, ``bow_load_value``) to the address lanes, which the
+slave forms from ``axil_clk`` registers and from two ``clk`` flops that
+sample ``write_ready`` and the register reset. The beam coefficients live in ``bdp_beam``, beside each
 beam. ``bdp_regs`` drives them over a shared write bus (``coefficient_write``,
 ``coefficient_beam``, ``coefficient_data[26:0]``, ``coefficient_strobe[3:0]``),
 and reads them back over a chain (``coefficient_read_beam``,
@@ -563,19 +587,32 @@ saving.
 Floorplan
 ---------
 
-The outline is an L, a rectangle of 2.62 mm by 2.67 mm with its upper-right
-corner of 1.05 mm by 1.20 mm (40% of the width by 45% of the height) removed
-for the decompressor. The core is the same L, 10 um inside the die. The die
-and core are polygons in the database, and the notch holds no row, cell,
-wire or strap.
+The outline is an L, a square of 2.62 mm by 2.62 mm (a bounding box of
+6,864,400 um2) with its upper-right corner of 1.05 mm by 1.18 mm (40% of the
+width by 45% of the height) removed for the decompressor. The core is the
+same L, 10 um inside the die, with 5,521,056 um2. The die and core are
+polygons in the database, and the notch holds no row, cell, wire or strap.
 
 The width follows from the upper arm, which holds two macros side by side.
 Two macros of 683.1 um with 60 um at each side and between them take
 1,546 um, which is 60% of a 2.62 mm die less the core margins. The height
-follows from the utilization. With 0.83 mm2 of cells and taps and 1.71 mm2
-of macros in the first placement, a height of 2.67 mm gives an L core of
-5.63 mm2 and a utilization of 45.0%, close to the starting 46%. The outline
-is fixed at RTL freeze from the cell area then.
+follows from the utilization, counted on the netlist that enters placement
+(scan flops included) with taps and macros over the L's core. For a width
+W and height H in um the core is
+
+  A = (W - 20)(H - 20) - 0.4 W x 0.45 H = 2128.4 H - 52,000 um2
+
+at W = 2,620. The frozen RTL gives 759,802 um2 of cells and taps and
+1,707,231 um2 of macros, so 46% needs A = 5,362,986 um2 and H = 2,544 um.
+At that height the top bank row, which the 954 um band and the two row
+channels place at 2,526.5 um, would end 7.5 um below the core's top and
+leave no rows for the stream input and the packer. The height is therefore
+2,620 um, the lowest that keeps about 80 um of rows above the top row,
+and the starting utilization is 44.7%, within the two points that the plan
+allows. A 46% outline would need a band of about 830 um, and a band of
+600 um did not route. The tree, repair, hold and diode cells add to the
+starting figure, and ``make final-checks`` reports the routed figure
+beside it.
 
 =================== ==========================================================
 Region              Content
@@ -591,7 +628,7 @@ vertical channels   60 um at the left of each bank row, between its banks
                     between the band and the upper rows
 lower right         the region under the notch, right of the banks, which
                     the scheduler and the address unit share with the band
-top of the arm      134 um above the top row, the stream input and the
+top of the arm      84 um above the top row, the stream input and the
                     packer at the notch's inner edge
 =================== ==========================================================
 

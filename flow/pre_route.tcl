@@ -8,11 +8,23 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 # 39,928 met1 shorts of its 57,053 violations, among the cells' pins and
 # rails. The band now has room on the upper layers. On one placement,
 # 40% and 30% on met1 and met2 left 1 overflow after 20 iterations without
-# the clock nets (probe place-b4), and 45% and 35% left 15.
+# the clock nets (probe place-b4), and 45% and 35% left 15. met3 keeps 95%
+# of its tracks, since it also carries the clock nets.
 set_global_routing_layer_adjustment met1 0.4
 set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.1
+
+# Give the router 50 congestion iterations in place of the 30 that the
+# flow's settings name
+# With the clock nets on met3 and met4, route-8's first global route fell
+# from 3,112 congestion reports after 5 iterations to 5 after 30, and stopped
+# with 14 overflows, 9 of them on met3, at the foot of the bank column. The
+# hook is read just before the router starts, so the change stays in this
+# stage.
+if {![regsub -- {-congestion_iterations \d+} $::env(GLOBAL_ROUTE_ARGS) {-congestion_iterations 50} ::env(GLOBAL_ROUTE_ARGS)]} {
+    error "pre_route: GLOBAL_ROUTE_ARGS names no -congestion_iterations"
+}
 
 # Keep the clock nets on met3 and met4
 # The tree was built and timed with met3's resistance, and its upper levels
