@@ -25,23 +25,25 @@ beams:
 	tests/run_beams.sh
 
 # RTL against the base commit in lockstep, every output port in every cycle.
-# Each retiming fault of tests/cases must then show a mismatch.
+# Each retiming fault of tests/cases must then show a mismatch. The faults
+# build three at a time on one thread each.
 LOCKSTEP_FAULTS = build/tb/lockstep_faults
 
 lockstep:
 	tests/run_lockstep.sh
-	LOCKSTEP_BEAMS=12 LOCKSTEP_SEEDS="1 2" LOCKSTEP_WORK=build/tb/lockstep12 tests/run_lockstep.sh
-	LOCKSTEP_BEAMS=20 LOCKSTEP_SEEDS="1 2" LOCKSTEP_WORK=build/tb/lockstep20 tests/run_lockstep.sh
+	LOCKSTEP_BEAMS=12 LOCKSTEP_SEEDS="1 2" LOCKSTEP_TEST_SEEDS=1 LOCKSTEP_WORK=build/tb/lockstep12 tests/run_lockstep.sh
+	LOCKSTEP_BEAMS=20 LOCKSTEP_SEEDS="1 2" LOCKSTEP_TEST_SEEDS=1 LOCKSTEP_WORK=build/tb/lockstep20 tests/run_lockstep.sh
+	rm -rf $(LOCKSTEP_FAULTS)
 	python3 tests/cases/lockstep_faults.py rtl $(LOCKSTEP_FAULTS)
-	for fault in spare bow drain; do \
-		LOCKSTEP_WORK=build/tb/lockstep_$$fault LOCKSTEP_SEEDS=3 LOCKSTEP_CYCLES=40000 \
-			tests/run_lockstep.sh $(LOCKSTEP_FAULTS)/$$fault > $(LOCKSTEP_FAULTS)/$$fault.log 2>&1; \
-		if grep -q "^LOCKSTEP FAIL" $(LOCKSTEP_FAULTS)/$$fault.log && grep -q "^MISMATCH" $(LOCKSTEP_FAULTS)/$$fault.log; then \
-			echo "lockstep: $$fault fault shows a mismatch, as it must"; \
+	ls $(LOCKSTEP_FAULTS) | xargs -P 3 -I {} sh -c ' \
+		log=$(LOCKSTEP_FAULTS)/{}.log; \
+		LOCKSTEP_WORK=build/tb/lockstep_{} LOCKSTEP_SEEDS=3 LOCKSTEP_TEST_SEEDS=3 LOCKSTEP_CYCLES=40000 \
+			LOCKSTEP_RANDOM_START=0 LOCKSTEP_JOBS=1 tests/run_lockstep.sh $(LOCKSTEP_FAULTS)/{} > $$log 2>&1; \
+		if grep -q "^LOCKSTEP FAIL" $$log && grep -q "^MISMATCH" $$log; then \
+			echo "lockstep: {} fault shows a mismatch, as it must, in" $$(sed -n "s/^lockstep: case \(.*\) failed/\1/p" $$log); \
 		else \
-			echo "lockstep: $$fault fault was not caught, see $(LOCKSTEP_FAULTS)/$$fault.log"; exit 1; \
-		fi; \
-	done
+			echo "lockstep: {} fault was not caught, see $$log"; exit 1; \
+		fi'
 
 # Implementation
 synth:

@@ -6,12 +6,36 @@ module lockstep_tb #(
 
     localparam int ROWS = BEAMS + 8;
     localparam int WINDOWS = BEAMS + 2;
-    localparam real PERIOD_NS = 11.764;
+    localparam int LANES = (WINDOWS + 5) / 6;
+
+    // Run settings
+    // A random start sets every flop at random in both designs, so the ports
+    // agree only once both resets act inside, at the third axil_clk edge
+    // (clk edge 5) at the latest.
+    bit          test_run = $test$plusargs("test_mode") != 0;
+    bit          directed = $test$plusargs("directed") != 0;
+    bit          random_start = $test$plusargs("random_start") != 0;
+    bit          odd_lines = $test$plusargs("odd_lines") != 0;
+    real         period = test_run ? 50.0 : 11.764;
+    int unsigned seed;
+    int          cycles;
+    int          compare_from;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("cycles=%d", cycles))
+            cycles = 100000;
+        compare_from = random_start ? 5 : 1;
+    end
 
     logic clk;
     logic axil_clk;
     logic rst_n;
     logic axil_rst_n;
+    logic test_mode;
+
+    assign test_mode = test_run;
 
     logic [4*ROWS-1:0] s_axis_tdata;
     logic              s_axis_tvalid;
@@ -80,7 +104,7 @@ module lockstep_tb #(
         .s_axil_rvalid   (now.s_axil_rvalid),
         .s_axil_rready   (s_axil_rready),
         .scan_en         (1'b0),
-        .test_mode       (1'b0),
+        .test_mode       (test_mode),
         .scan_in         (8'h00),
         .scan_out        (now.scan_out)
     );
@@ -118,35 +142,24 @@ module lockstep_tb #(
         .s_axil_rvalid   (base.s_axil_rvalid),
         .s_axil_rready   (s_axil_rready),
         .scan_en         (1'b0),
-        .test_mode       (1'b0),
+        .test_mode       (test_mode),
         .scan_in         (8'h00),
         .scan_out        (base.scan_out)
     );
 
-    // Clocks, axil_clk rising with every other clk edge
+    // Clocks, axil_clk rising with every other clk edge, or with every edge in test mode
     initial begin
         clk = 0;
         axil_clk = 0;
         forever begin
-            #(PERIOD_NS / 2.0);
+            #(period / 2.0);
             clk = 1;
-            axil_clk = !axil_clk;
-            #(PERIOD_NS / 2.0);
+            axil_clk = test_run ? 1'b1 : !axil_clk;
+            #(period / 2.0);
             clk = 0;
+            if (test_run)
+                axil_clk = 0;
         end
-    end
-
-    // Run settings
-    int unsigned seed;
-    int          cycles;
-    int          compare_from;
-
-    initial begin
-        if (!$value$plusargs("seed=%d", seed))
-            seed = 1;
-        if (!$value$plusargs("cycles=%d", cycles))
-            cycles = 100000;
-        compare_from = 12;
     end
 
     // Random numbers, one generator for each stimulus process
@@ -194,23 +207,68 @@ module lockstep_tb #(
         end
     end
 
-    // Stream: lines of whole words with blank overscan, pauses and stalls
+    // Count bow lookups that meet a table load
+    // A lookup meets a load when the entry it reads changes at the end of its
+    // cycle. An early meet falls in the first clk cycle of a write or a
+    // register reset, where the table keeps its value.
+    int write_meets;
+    int early_write_meets;
+    int first_meets;
+    int reset_meets;
+    int early_reset_meets;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_probe
+        always @(negedge clk) begin
+            int index;
+            if (|dut.u_addr.g_lane[l].age) begin
+                index = dut.u_addr.g_lane[l].flag ? 0 : int'(dut.u_addr.g_lane[l].index_step);
+                if (dut.u_regs.reset) begin
+                    if (dut.bow[index] != 0) begin
+                        if (dut.u_regs.reset_seen || test_mode)
+                            reset_meets++;
+                        else
+                            early_reset_meets++;
+                    end
+                end else if (dut.u_regs.write_ready && dut.u_regs.write_bow[index / 4]
+                             && dut.u_regs.write_strobe[index % 4]
+                             && dut.u_regs.write_data[8 * (index % 4) +: 8] != dut.bow[index]) begin
+                    if (dut.u_regs.ready_seen || test_mode) begin
+                        write_meets++;
+                        if (dut.u_addr.g_lane[l].flag)
+                            first_meets++;
+                    end else begin
+                        early_write_meets++;
+                    end
+                end
+            end
+        end
+    end
+
+    // Stream, at full rate in the directed case
+    // Random lines are long or short, with blank overscan, pauses and stalls,
+    // and in one case some end off a word boundary.
     int unsigned stream_state;
     int          lines;
+    int          short_lines;
+    int          odd_count;
     int          pause_percent;
+    int          accepted;
+    int          line_position[1024];
 
-    task automatic send_column(input logic first, input logic last, input logic blank);
-        bit accepted;
+    task automatic send_column(input int position, input int length, input int blank);
+        bit ready;
         for (int r = 0; r < ROWS; r++)
-            s_axis_tdata[4*r +: 4] = blank ? 4'h0 : 4'(shuffle(stream_state));
-        s_axis_tuser = first;
-        s_axis_tlast = last;
+            s_axis_tdata[4*r +: 4] = position >= length - blank ? 4'h0 : 4'(shuffle(stream_state));
+        s_axis_tuser = position == 0;
+        s_axis_tlast = position == length - 1;
         s_axis_tvalid = 1;
         do begin
             @(posedge clk);
-            accepted = now.s_axis_tready;
-            #1;
-        end while (!accepted);
+            ready = now.s_axis_tready;
+        end while (!ready);
+        line_position[accepted % 1024] = position;
+        accepted++;
+        #1;
         s_axis_tvalid = 0;
         if (pick(stream_state, 0, 99) < pause_percent) begin
             repeat (pick(stream_state, 1, 12)) @(posedge clk);
@@ -219,6 +277,7 @@ module lockstep_tb #(
     endtask
 
     initial begin
+        int kind;
         int length;
         int blank;
         s_axis_tdata = '0;
@@ -229,25 +288,42 @@ module lockstep_tb #(
         repeat (20) @(posedge clk);
         #1;
         forever begin
-            pause_percent = pick(stream_state, 0, 3) == 0 ? 20 : 0;
-            length = 8 * pick(stream_state, 24, 160);
-            blank = pick(stream_state, 0, 3) == 0 ? length / 2 : length / 8;
+            kind = pick(stream_state, 0, 19);
+            pause_percent = !directed && pick(stream_state, 0, 3) == 0 ? 20 : 0;
+            if (directed) begin
+                length = 8 * pick(stream_state, 4, 16);
+                blank = 16;
+            end else if (kind < 3) begin
+                length = 8 * pick(stream_state, 1, 8);
+                blank = length / 2;
+                short_lines++;
+            end else if (kind < 5 && odd_lines) begin
+                length = pick(stream_state, 1, 320);
+                blank = length / 2;
+                if (length % 8 != 0)
+                    odd_count++;
+            end else begin
+                length = 8 * pick(stream_state, 24, 160);
+                blank = pick(stream_state, 0, 3) == 0 ? length / 2 : length / 8;
+            end
             for (int position = 0; position < length; position++)
-                send_column(position == 0, position == length - 1, position >= length - blank);
+                send_column(position, length, blank);
             lines++;
-            if (pick(stream_state, 0, 9) == 0) begin
+            if (!directed && pick(stream_state, 0, 9) == 0) begin
                 repeat (pick(stream_state, 1, 40)) @(posedge clk);
                 #1;
             end
         end
     end
 
-    // Register traffic at the pins: writes and reads of every group
+    // Register traffic at the pins: writes in one process, reads in another
     int unsigned axil_state;
+    int unsigned read_state;
     int          writes;
     int          bow_writes;
     int          reads;
     int          underrun_reads;
+    logic [11:0] last_written;
 
     // Sample at an axil edge, then drive 1 ns later
     task automatic axil_step();
@@ -262,6 +338,7 @@ module lockstep_tb #(
         s_axil_wstrb = strobe;
         s_axil_awvalid = 1;
         s_axil_wvalid = 1;
+        last_written = address;
         wait_cycles = 0;
         do begin
             @(posedge axil_clk);
@@ -270,7 +347,7 @@ module lockstep_tb #(
         #1;
         s_axil_awvalid = 0;
         s_axil_wvalid = 0;
-        s_axil_bready = pick(axil_state, 0, 3) != 0;
+        s_axil_bready = directed || pick(axil_state, 0, 3) != 0;
         wait_cycles = 0;
         while (wait_cycles < 64) begin
             @(posedge axil_clk);
@@ -278,7 +355,7 @@ module lockstep_tb #(
             if (now.s_axil_bvalid && s_axil_bready)
                 break;
             #1;
-            s_axil_bready = pick(axil_state, 0, 2) != 0;
+            s_axil_bready = directed || pick(axil_state, 0, 2) != 0;
         end
         #1;
         s_axil_bready = 0;
@@ -296,7 +373,7 @@ module lockstep_tb #(
         end while (!now.s_axil_arready && wait_cycles < 64);
         #1;
         s_axil_arvalid = 0;
-        s_axil_rready = pick(axil_state, 0, 3) != 0;
+        s_axil_rready = pick(read_state, 0, 3) != 0;
         wait_cycles = 0;
         while (wait_cycles < 64) begin
             @(posedge axil_clk);
@@ -307,7 +384,7 @@ module lockstep_tb #(
                 break;
             end
             #1;
-            s_axil_rready = pick(axil_state, 0, 2) != 0;
+            s_axil_rready = pick(read_state, 0, 2) != 0;
         end
         #1;
         s_axil_rready = 0;
@@ -342,6 +419,60 @@ module lockstep_tb #(
         write_register(12'h000, {24'h0, 4'(pick(axil_state, 3, 8)), 4'h1}, 4'hf);
     endtask
 
+    // Directed case: bow writes and register resets that land while the
+    // lanes look the changed entries up. Every window keeps delay 0 and
+    // offset 0, the defaults, so a register reset changes only the bow table.
+    logic [63:0][7:0] bow_shadow;
+    int               directed_resets;
+
+    task automatic write_bow_group(input int group);
+        logic [31:0] data;
+        for (int j = 0; j < 4; j++) begin
+            data[8*j +: 8] = 8'(1 + (int'(bow_shadow[4 * group + j]) + pick(axil_state, 0, 29)) % 31);
+            bow_shadow[4 * group + j] = data[8*j +: 8];
+        end
+        write_register(12'h300 + 12'(4 * group), data, 4'hf);
+        bow_writes++;
+    endtask
+
+    // Find the group that the lanes read when a write started now lands. A
+    // write lands 2 axil_clk edges after it starts, and a lane reads the
+    // entry of the word after its window's boundary 1 to 6 cycles after the
+    // boundary column is accepted.
+    function automatic int landing_group();
+        int landing;
+        int column;
+        int next_word;
+        landing = test_run ? 2 : 4;
+        column = accepted + landing - pick(axil_state, 2, 7) - 16;
+        if (column < 0)
+            return 0;
+        next_word = column - line_position[column % 1024] % 8 + 8;
+        return (line_position[next_word % 1024] / 8) % 64 / 4;
+    endfunction
+
+    task automatic run_directed();
+        for (int g = 0; g < 16; g++)
+            write_bow_group(g);
+        forever begin
+            repeat (24)
+                write_bow_group(landing_group());
+
+            // Reset the registers at a random clk phase, then fill the table again
+            repeat (pick(axil_state, 0, 1)) @(posedge clk);
+            #1;
+            axil_rst_n = 0;
+            repeat ((test_run ? 1 : 2) * pick(axil_state, 3, 4)) @(posedge clk);
+            #1;
+            axil_rst_n = 1;
+            directed_resets++;
+            bow_shadow = '0;
+            repeat (4) axil_step();
+            for (int g = 0; g < 16; g++)
+                write_bow_group(g);
+        end
+    endtask
+
     initial begin
         int choice;
         logic [11:0] address;
@@ -352,33 +483,34 @@ module lockstep_tb #(
         s_axil_wstrb = '0;
         s_axil_wvalid = 0;
         s_axil_bready = 0;
-        s_axil_araddr = '0;
-        s_axil_arvalid = 0;
-        s_axil_rready = 0;
+        last_written = '0;
+        bow_shadow = '0;
         axil_state = 32'h85eb_ca6b ^ (seed * 32'h0001_0003);
         repeat (12) axil_step();
+        if (directed)
+            run_directed();
         configure(seed % 4);
         forever begin
             repeat (pick(axil_state, 0, 20)) axil_step();
             choice = pick(axil_state, 0, 99);
-            if (choice < 35) begin
+            if (choice < 45) begin
                 write_register(12'h300 + 12'(4 * pick(axil_state, 0, 15)), shuffle(axil_state) & 32'h1f1f_1f1f,
                                4'(pick(axil_state, 1, 15)));
                 bow_writes++;
-            end else if (choice < 45) begin
+            end else if (choice < 60) begin
                 write_register(12'h100 + 12'(4 * pick(axil_state, 0, WINDOWS - 1)),
                                window_word(pick(axil_state, 0, 300), pick(axil_state, -8, 8)), 4'(pick(axil_state, 1, 15)));
-            end else if (choice < 52) begin
+            end else if (choice < 72) begin
                 write_register(12'h200 + 12'(4 * pick(axil_state, 0, BEAMS - 1)), shuffle(axil_state),
                                4'(pick(axil_state, 1, 15)));
-            end else if (choice < 56) begin
+            end else if (choice < 80) begin
                 write_register(12'h000, {24'h0, 4'(pick(axil_state, 0, 15)), 3'h0,
                                          1'(pick(axil_state, 0, 9) != 0)}, 4'(pick(axil_state, 1, 3)));
-            end else if (choice < 60) begin
+            end else if (choice < 88) begin
                 write_register(12'h004, 32'(pick(axil_state, 0, 7)), 4'hf);
-            end else if (choice < 62) begin
+            end else if (choice < 92) begin
                 configure(pick(axil_state, 0, 3));
-            end else if (choice < 64) begin
+            end else begin
                 address = 12'(pick(axil_state, 0, 4095));
                 data = shuffle(axil_state);
 
@@ -386,21 +518,69 @@ module lockstep_tb #(
                 if (address[11:8] == 4'h1 && data[9:0] > 10'd976)
                     data[9:0] = data[9:0] - 10'd976;
                 write_register(address, data, 4'hf);
-            end else if (choice < 80) begin
-                read_register(12'h004);
-            end else begin
-                read_register(12'(4 * pick(axil_state, 0, 1023)));
             end
         end
     end
 
-    // Resets, alone and together, in mid-traffic
+    // Reads beside the writes, often of the register just written
+    initial begin
+        int choice;
+        s_axil_araddr = '0;
+        s_axil_arvalid = 0;
+        s_axil_rready = 0;
+        read_state = 32'h27d4_eb2f ^ (seed * 32'h0001_0101);
+        repeat (12) axil_step();
+        forever begin
+            repeat (pick(read_state, 0, 12)) axil_step();
+            choice = pick(read_state, 0, 99);
+            if (choice < 30)
+                read_register(12'h004);
+            else if (choice < 60)
+                read_register(last_written);
+            else
+                read_register(12'(4 * pick(read_state, 0, 1023)));
+        end
+    end
+
+    // Resets, alone, together and partly overlapped, from the minimum length
+    // up, in mid-traffic. A register reset lasts a whole number of axil_clk
+    // cycles, 3 at least.
     int unsigned reset_state;
     int          core_resets;
     int          register_resets;
+    int          short_resets;
+    int          overlapped_resets;
+
+    task automatic pulse_core(input int start, input int length);
+        if (length > 0) begin
+            repeat (start) @(posedge clk);
+            #1;
+            rst_n = 0;
+            repeat (length) @(posedge clk);
+            #1;
+            rst_n = 1;
+            core_resets++;
+        end
+    endtask
+
+    task automatic pulse_register(input int start, input int length);
+        if (length > 0) begin
+            repeat (start) @(posedge clk);
+            #1;
+            axil_rst_n = 0;
+            repeat (length) @(posedge clk);
+            #1;
+            axil_rst_n = 1;
+            register_resets++;
+        end
+    endtask
 
     initial begin
         int kind;
+        int core_start;
+        int core_length;
+        int register_start;
+        int register_length;
         rst_n = 0;
         axil_rst_n = 0;
         reset_state = 32'hc2b2_ae35 ^ (seed * 32'h0100_0001);
@@ -408,32 +588,48 @@ module lockstep_tb #(
         #1;
         rst_n = 1;
         axil_rst_n = 1;
-        forever begin
+        while (!directed) begin
             repeat (pick(reset_state, 2000, 12000)) @(posedge clk);
-            kind = pick(reset_state, 0, 2);
-            if (kind == 1) begin
-                @(posedge axil_clk);
+            kind = pick(reset_state, 0, 3);
+            core_length = pick(reset_state, 0, 2) == 0 ? 3 : pick(reset_state, 3, 12);
+            register_length = (test_run ? 1 : 2) * (pick(reset_state, 0, 2) == 0 ? 3 : pick(reset_state, 3, 6));
+            core_start = 0;
+            register_start = 0;
+            if (kind == 0)
+                register_length = 0;
+            if (kind == 1)
+                core_length = 0;
+            if (kind == 3) begin
+                if (pick(reset_state, 0, 1) == 0)
+                    register_start = pick(reset_state, 1, core_length + 2);
+                else
+                    core_start = pick(reset_state, 1, register_length + 2);
+                overlapped_resets++;
             end
-            #1;
-            if (kind != 1)
-                rst_n = 0;
-            if (kind != 0)
-                axil_rst_n = 0;
-            repeat (pick(reset_state, 6, 10)) @(posedge clk);
-            #1;
-            rst_n = 1;
-            axil_rst_n = 1;
-            if (kind != 1)
-                core_resets++;
-            if (kind != 0)
-                register_resets++;
+            if (core_length == 3 || register_length == (test_run ? 3 : 6))
+                short_resets++;
+            fork
+                pulse_core(core_start, core_length);
+                pulse_register(register_start, register_length);
+            join
         end
     end
 
     // Report progress and the verdict
     initial begin
+        bit covered;
+        string mode;
         #1;
-        $display("lockstep: seed %0d, %0d cycles, %0d beams", seed, cycles, BEAMS);
+        mode = "";
+        if (test_run)
+            mode = {mode, ", test mode"};
+        if (directed)
+            mode = {mode, ", directed"};
+        if (random_start)
+            mode = {mode, ", random start"};
+        if (odd_lines)
+            mode = {mode, ", lines off word boundaries"};
+        $display("lockstep: seed %0d, %0d cycles, %0d beams%s", seed, cycles, BEAMS, mode);
         for (int step = 1; step <= 10; step++) begin
             repeat (cycles / 10) @(posedge clk);
             $display("lockstep: %0d cycles compared, %0d mismatches, %0d lines, %0d writes (%0d bow), %0d reads",
@@ -441,9 +637,20 @@ module lockstep_tb #(
             if (mismatches > 10)
                 break;
         end
-        $display("lockstep: %0d valid and %0d nonzero beam cycles, %0d core and %0d register resets, %0d underrun reads",
-                 valid_cycles, lit_cycles, core_resets, register_resets, underrun_reads);
-        if (mismatches == 0 && valid_cycles > cycles / 4 && lit_cycles > cycles / 8)
+        $display("lockstep: %0d valid and %0d nonzero beam cycles, %0d short and %0d odd lines, %0d underrun reads",
+                 valid_cycles, lit_cycles, short_lines, odd_count, underrun_reads);
+        $display("lockstep: %0d core and %0d register resets (%0d at the minimum length, %0d overlapped)",
+                 core_resets, register_resets + directed_resets, short_resets, overlapped_resets);
+        $display("lockstep: bow lookups meeting a load: %0d by write (%0d in the first cycle, %0d on line starts), %0d by reset (%0d in the first cycle)",
+                 write_meets, early_write_meets, first_meets, reset_meets, early_reset_meets);
+
+        // The directed case must meet every load it aims at
+        covered = write_meets > 0 && first_meets > 0 && reset_meets > 0;
+        if (!test_run)
+            covered = covered && early_write_meets > 0 && early_reset_meets > 0;
+        if (directed && !covered)
+            $display("lockstep: the directed case met too few table loads");
+        if (mismatches == 0 && valid_cycles > cycles / 4 && lit_cycles > cycles / 8 && (covered || !directed))
             $display("LOCKSTEP PASS seed %0d", seed);
         else
             $display("LOCKSTEP FAIL seed %0d", seed);

@@ -22,6 +22,30 @@ FAULTS = {
     "bow": ("bdp_addr.sv",
             "assign bow_step = load_step ? bow_load_value[8 * index_step[1:0] +: 8] : bow_entry_at(bow, index_step);",
             "assign bow_step = bow_entry_at(bow, index_step);"),
+    # Look entry 0 up for a line-start word without the write that lands
+    "first": ("bdp_addr.sv",
+              "assign bow_first = load_first ? bow_load_value[7:0] : bow[0];",
+              "assign bow_first = bow[0];"),
+    # Announce no load when a register reset clears the table
+    "reset": ("bdp_regs.sv",
+              "assign bow_reset_due = reset && (reset_seen || test_mode);",
+              "assign bow_reset_due = 1'b0;"),
+    # Announce a write in its first clk cycle instead of the second
+    "ready_seen": ("bdp_regs.sv",
+                   "assign bow_write_due = write_ready && (ready_seen || test_mode);",
+                   "assign bow_write_due = write_ready && (!ready_seen || test_mode);"),
+    # Announce a register reset in its first clk cycle instead of the second
+    "reset_seen": ("bdp_regs.sv",
+                   "assign bow_reset_due = reset && (reset_seen || test_mode);",
+                   "assign bow_reset_due = reset && (!reset_seen || test_mode);"),
+    # Wait for the second clk cycle of a write in test mode too
+    "test_write": ("bdp_regs.sv",
+                   "assign bow_write_due = write_ready && (ready_seen || test_mode);",
+                   "assign bow_write_due = write_ready && ready_seen;"),
+    # Wait for the second clk cycle of a register reset in test mode too
+    "test_reset": ("bdp_regs.sv",
+                   "assign bow_reset_due = reset && (reset_seen || test_mode);",
+                   "assign bow_reset_due = reset && reset_seen;"),
     # Start the scheduler's copy of the drain one column early
     "drain": ("bdp_sched.sv",
               "end else if (column_valid && column_phase == 3'd7) begin",
