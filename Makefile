@@ -81,7 +81,7 @@ route:
 	cp -p $(ECO) $(RESULTS)/5_route.odb
 	$(STAGES) record eco
 
-$(ECO): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(ECO): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_timing.tcl
 	$(FLOW) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 layout: route
@@ -174,14 +174,17 @@ scan-shift:
 	! python3 scripts/scan_shift.py build/own/cases/scan_shift.v --work build/own/scan_shift_case
 
 # Own checks on the final layout, each also run on a bad input that must fail
+# The clock trees are timed on sign-off's extraction of each corner, which
+# the whole sign-off run leaves in its folder.
 FINAL = $(ROOT)/$(RESULTS)/6_final
-CLOCK_TREE = CHECK_ODB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(ROOT)/constraints/func.sdc \
+EXTRACTION = $(ROOT)/build/signoff/ouzel_bdp/parasitics
+CLOCK_TREE = CHECK_ODB=$(FINAL).odb CHECK_SDC=$(ROOT)/constraints/func.sdc \
 	VIEW_DIR=$(ROOT)/build/flow/views openroad -no_init -exit scripts/clock_tree.tcl
 
 clock-tree:
-	CORNER=slow $(CLOCK_TREE)
-	CORNER=fast $(CLOCK_TREE)
-	! CORNER=slow CLOCK_CASE=tests/cases/clock_tree_faults.tcl $(CLOCK_TREE)
+	CORNER=slow CHECK_SPEF=$(EXTRACTION)/ss_100C_1v60.spef $(CLOCK_TREE)
+	CORNER=fast CHECK_SPEF=$(EXTRACTION)/ff_n40C_1v95.spef $(CLOCK_TREE)
+	! CORNER=slow CHECK_SPEF=$(EXTRACTION)/ss_100C_1v60.spef CLOCK_CASE=tests/cases/clock_tree_faults.tcl $(CLOCK_TREE)
 
 final-checks:
 	tclsh scripts/check_cells.tcl build/flow/views/allowed.txt $(RESULTS)/6_final.v -macro $(SRAM)

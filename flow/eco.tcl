@@ -2,43 +2,55 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
+set flow_dir [file dirname [file normalize [info script]]]
+set result $::env(RESULTS_DIR)/5_4_eco.odb
+file delete $result
 
-# Time the routed layout from its own extraction
-# Port delays count from the mean clock arrival, as after the tree.
+# Time a routed database in a session of its own
+# Extraction reorders the wires that it reads, and the detailed router of
+# this OpenROAD then misreads about 1,600 of the reordered nets as diagonal
+# wires (DRT-1010). The session that routes therefore never extracts.
+proc time_routed {odb spef label stem} {
+    set ::env(TIMING_ODB) $odb
+    set ::env(TIMING_SPEF) $spef
+    set ::env(TIMING_LABEL) $label
+    set ::env(TIMING_STEM) $stem
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::flow_dir/eco_timing.tcl >@ stdout 2>@ stderr
+}
+
+proc print_slack {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco: %s, setup %.3f ns, hold %.3f ns, %d slew violations" \
+        $label $setup $hold [sta::max_slew_violation_count]]
+}
+
+# Time the routed layout
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+time_routed 5_3_fillcell.odb $spef "routed" before
+
+# Annotate each corner with its extraction
+# Port delays count from the mean clock arrival, as after the tree. Nets
+# that the repairs change are estimated from the placement.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
-
-# Estimate new nets from the placement and time the rest from the extraction
 estimate_parasitics -placement
-read_spef $spef
-
-proc eco_slacks {label} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "eco: %s setup %.3f ns, hold %.3f ns" $label $setup $hold]
-    return [list $setup $hold]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
-
-lassign [eco_slacks "routed"] setup hold
-
-# Leave a clean layout as it is
-if {$setup >= 0 && $hold >= 0} {
-    puts "eco: no endpoint misses, database unchanged"
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-    exit
-}
+print_slack "extracted"
 
 # Open the routed nets for edits
+# The layer adjustments of the routing stage give the incremental global
+# route the capacities that the layout was routed with.
 remove_fillers
+source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
-# Note every net's pins, since repair also removes buffers and swaps pins
+
+# Note every net's pins
 proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
@@ -55,29 +67,43 @@ proc net_pins {block} {
 }
 
 set pins_before [net_pins $block]
-set before [dict create]
+
+# Lock the placed cells and note their masters and places
+set cells_before [dict create]
+set locked {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getMaster]
+    dict set cells_before [$inst getName] \
+        [list [$inst getMaster] [$inst getOrigin] [$inst getOrient]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
     }
 }
 
-# Resize for setup and buffer for hold
-# Rebuffering for setup builds its trees from the global routes, which the
-# antenna repair after detailed routing left out of date (RSZ-0074), so
-# setup is repaired by sizing alone.
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+# Repair slew and capacitance
+repair_design_helper
+print_slack "after repair_design"
 
-# Mend the hold endpoints that repair left with a delay cell each
-set delay_cell [get_lib_cells */sky130_fd_sc_hd__dlygate4sd3_1]
+# Repair setup by sizing alone
+# Buffers that setup repair added were timed from placement estimates, and
+# once routed their nets were slower: on route-7 such repair took setup at
+# ss from -1.41 to -2.32 ns.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+print_slack "after setup repair"
+
+# Repair hold at both corners
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Mend the hold endpoints that repair left
+# Each gets a delay cell ahead of its pin where the setup slack there can
+# take the cell's delay.
+set delay_cell [lindex [get_lib_cells */sky130_fd_sc_hd__dlygate4sd1_1] 0]
 set mended 0
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} {
-        puts "eco: hold miss at port [get_full_name $pin] left as it is"
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
+        puts "eco: hold miss at $name left as it is"
         continue
     }
     incr mended
@@ -85,35 +111,46 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2
         -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
 }
 puts "eco: $mended hold endpoints mended with a delay cell"
+print_slack "after hold repair"
 
 # Place the new and resized cells only
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getMaster]} {
-        lappend changed $inst
+    if {![dict exists $cells_before $name]
+        || [lindex [dict get $cells_before $name] 0] ne [$inst getMaster]} {
+        incr changed
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
     }
 }
-puts "eco: [llength $changed] cells new or resized"
+puts "eco: $changed cells new or resized"
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source_step_tcl PRE DETAIL_PLACE
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
 check_placement -verbose
 
-# Tear up the wires of every net whose pins changed or moved
-set pins_after [net_pins $block]
+# Remove the wires of every net whose pins changed or moved
 set moved [dict create]
-foreach inst $changed {
-    dict set moved [$inst getName] 1
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [dict get $cells_before $name] ne [list [$inst getMaster] [$inst getOrigin] [$inst getOrient]]} {
+        dict set moved $name 1
+    }
 }
 set torn 0
-dict for {name pins} $pins_after {
+dict for {name pins} [net_pins $block] {
     set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
     foreach pin $pins {
         if {[dict exists $moved [lindex $pin 0]]} {
@@ -121,25 +158,81 @@ dict for {name pins} $pins_after {
             break
         }
     }
-    set net [$block findNet $name]
-    if {$touched && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set wire [[$block findNet $name] getWire]
+    if {$touched && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
         incr torn
     }
 }
-puts "eco: $torn nets torn up"
-# Pass the incremental route on the congestion that the routed design's own
-# wires show on the global grid, which stopped the first ECO of route-6
-# (GRT-0116). The detailed router judges the torn nets.
+puts "eco: [dict size $moved] cells moved, $torn more nets torn up"
+
+# Route the changed nets globally
+# The routed layout fills parts of the global grid beyond the incremental
+# router's capacity (GRT-0116), so the detailed router judges them.
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Route in detail with the routing stage's settings
+source_step_tcl PRE DETAIL_ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+
+# Make congested guides plain again before each detailed route
+# On the routed layout the global grid reads as overfilled, so the global
+# router marks the guides of nets that it routes there as congested, and
+# the detailed router refuses them (DRT-0352). It judges them instead.
+proc route_in_detail {block route_args} {
+    set marked {}
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                lappend marked $net $guide
+            }
+        }
+    }
+    foreach {net guide} $marked {
+        set plain [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $plain setIsJumper [$guide isJumper]
+        $plain setIsConnectedToTerm [$guide isConnectedToTerm]
+        odb::dbGuide_destroy $guide
+    }
+    puts "eco: [expr {[llength $marked] / 2}] congested guides made plain"
+    detailed_route {*}$route_args
+}
+
+route_in_detail $block $route_args
+
+# Repair antennas until none is left
+set round 0
+while {[check_antennas] > 0 && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    incr round
+    puts "eco: antenna round $round"
+    repair_antennas
+    route_in_detail $block $route_args
+}
+
+# Stop on a routing violation, an antenna or an open net
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+set open [expr {![design_is_routed]}]
+puts "eco: $violations routing violations, $antennas antenna nets"
+if {$violations > 0 || $antennas > 0 || $open} {
+    write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+    error "eco: routing left $violations violations, $antennas antenna nets, open nets $open"
+}
+
+# Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+write_db $result
 
-# Report the result from a fresh extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-eco_slacks "after the ECO"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# Time the result
+time_routed 5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco_after.spef "after the ECO" after

@@ -87,10 +87,12 @@ design, the floorplan and the cell list, the four-state reset simulation
 
 runs the RTL and the RTL of commit 6f2bbc1 side by side on the same random
 stream, register traffic and resets, and compares every output port in every
-cycle, over eight seeds and one random start at 16 beams and two seeds each
-at 12 and 20 beams. Three retiming faults in copies of the RTL
-(`tests/cases/lockstep_faults.py`) must then each show a mismatch. It runs
-outside CI.
+cycle. At 16 beams it runs eight seeds, two in test mode (`clk` passed
+straight to `axil_clk`), one with lines off a word boundary, one random start
+and two directed runs that time bow writes and register resets to land on a
+lane's lookup; at 12 and 20 beams a smaller set. Nine faults in copies of the
+RTL (`tests/cases/lockstep_faults.py`) must then each show a mismatch. It
+takes about 9 minutes and runs outside CI.
 
     make signoff
 
