@@ -44,10 +44,15 @@ foreach corner $::env(CORNERS) {
 print_slack "extracted"
 
 # Open the routed nets for edits
-# The layer adjustments of the routing stage give the incremental global
-# route the capacities that the layout was routed with.
+# The layer adjustments and clock layers of the routing stage give the
+# incremental global route the capacities that the layout was routed with.
+# They are set here, since the routing stage's hook would also create the
+# clock nets' spacing rule, which the database already holds (ODB-1005).
 remove_fillers
-source_step_tcl PRE GLOBAL_ROUTE
+foreach {layer share} {met1 0.4 met2 0.3 met3 0.05 met4 0.1} {
+    set_global_routing_layer_adjustment $layer $share
+}
+set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -start_incremental
 
 # Note every net's pins
