@@ -132,10 +132,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new or resized"
 
-# The cells around a new buffer are locked, so the flow's global padding
-# cannot be kept beside it (DPL-0033 on route-8). Only the tie cells keep
-# theirs, from the placement hook.
-set_placement_padding -global -left 0 -right 0
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source_step_tcl PRE DETAIL_PLACE
 detailed_placement
 foreach name $locked {
