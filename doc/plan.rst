@@ -511,19 +511,23 @@ beam coefficient read chain      16 selects in series along the band, in
 Size
 ----
 
-At 16 beams the flow's flat synthesis of the RTL gives 80,370 standard
-cells, of which 3,954 are buffers, and 11,337 flops, with 225 clock gates and
-605,010 um2 of standard cells beside the six SRAMs. This measured count is
-the planned size, and ``BEAMS`` stays 16.
+At 16 beams the flow's flat synthesis of the frozen RTL gives 76,152
+standard cells, of which 3,121 are buffers, and 11,356 flops, with 225 clock
+gates and 601,224 um2 of standard cells beside the six SRAMs. This measured
+count is the planned size, and ``BEAMS`` stays 16. It is twice the estimate
+of about 38,000 cells in the requirements. The units' functions, counted as
+the table's last column counts them, need 59,930 cells, and every unit lies
+within 1.65 times its own count.
 
 ``make unit-sizes`` gives each unit's share. It synthesizes the design with
 the flow's settings once flat and once with each unit as a black box, and a
 unit's cells are the difference. Its flops are counted by name in the flat
-netlist. The shares cover 80,716 cells, 100.4% of the flat count. The
-difference comes from constants that pass between units. With the address unit as a
-black box, for example, the scheduler keeps 270 flops and the stream input
-11 that the flat design drops. A share below about 300 cells can also move
-by about 150 cells between runs, because ABC maps the whole design at once.
+netlist. The shares cover 74,944 cells, 98.4% of the flat count. The
+difference comes from constants that pass between units. With the address
+unit as a black box, for example, the scheduler keeps 270 flops and the
+stream input 11 that the flat design drops. A share below about 300 cells
+can also move by about 150 cells between runs, because ABC maps the whole
+design at once.
 
 The estimate in the last column counts one cell for a flop, an AND, or a
 full or half adder, two cells for a 2:1 select and 1.25 cells a bit for
@@ -533,56 +537,54 @@ each input of an AND-OR select, with ripple-carry adders.
 Unit           Count Cells   Flops  Cells in What sets the size                Estimate
                      each    each   all                                        each
 ============== ===== ======= ====== ======== ================================= ========
-stream input   1     698     144    698      column register (4 bits a row),   280
+stream input   1     354     144    354      column register (4 bits a row),   280
                                              column number and count
-packer         1     4,061   1,350  4,061    8 x rows x 4 pixel bits, 336      3,750
+packer         1     3,581   1,350  3,581    8 x rows x 4 pixel bits, 336      3,750
                                              kept nibbles, 128 line-start
                                              flags, six write registers, an
                                              8:1 drain select of 6 x 32 bits
-bank wrapper   6     156     66     935      two 32-bit read registers, four   100
+bank wrapper   6     137     66     821      two 32-bit read registers, four   100
                                              clock gates
-address unit   1     13,451  2,172  13,451   104 flops a window, 52 a lane,    12,800
+address unit   1     14,010  2,178  14,010   104 flops a window, 52 a lane,    12,800
                                              972 register copies; in each of
                                              3 lanes a 64:1 bow select of 8
                                              bits, a 128:1 flag select and a
                                              6:1 gather of 67 bits; hold
                                              selects on about 1,800 bits
-scheduler      1     13,167  896    13,167   36 entries of 21 bits, the grant  11,400
+scheduler      1     13,537  901    13,537   36 entries of 21 bits, the grant  11,400
                                              pipeline, a pick in each bank
                                              over 18 entries x 8 age classes,
                                              the address selects
-crossbar       1     576     0      576      the spare bus, a 6:1 AND-OR of    240
+crossbar       1     392     6      392      the spare bus, a 6:1 AND-OR of    240
                                              32 bits
-window         18    1,030   198    18,533   2 x (32 + 28) word bits, 78       820
+window         18    999     198    17,985   2 x (32 + 28) word bits, 78       820
                                              pipeline and settings bits, two
                                              32-bit AND-OR word selects of 4
                                              sources, the grant and lane tag
                                              compares, two 4-bit 8:1 pixel
                                              selects, a 5 x 5 multiplier
-beam           16    1,645   116    26,316   27 coefficient and 94 pipeline    850
+beam           16    1,324   116    21,189   27 coefficient and 94 pipeline    850
                                              bits, 8 x 10 and two 19 x 5
                                              multipliers (270 partial
                                              products, 360 adder cells), a
                                              30-bit three-input sum, the
                                              coefficient selects
-register slave 1     2,658   943    2,658    18 x 18 window bits, 64 x 8 bow   2,300
+register slave 1     2,754   945    2,754    18 x 18 window bits, 64 x 8 bow   2,300
                                              bits, 122 clock gates, a 32-bit
                                              read select over 40 words
 top level      1     321     12     321      reset synchronizers, valid        200
                                              pipeline, beam bus gating
 ============== ===== ======= ====== ======== ================================= ========
 
-The address unit, the scheduler, the packer and the window lie within 1.3
-times their estimates. The stream input, the bank wrapper and the crossbar
-read 1.5 to 2.5 times theirs, but they are small, and a small unit's share
-moves by several hundred cells between runs: the stream input, whose RTL
-did not change, read 244 cells on the previous RTL. The beam is 1.9 times
-its estimate, and the beams hold a third of the design. The
-difference lies mostly in how the multipliers are mapped. Most of the 270
-partial products of a beam become a NAND and an inverter in front of the
-kit's full or half adder, and every adder has a Kogge-Stone carry network.
-The run record Synthesis and sizing gives the recovery for each unit and its
-saving.
+The address unit, the scheduler, the packer, the window and the register
+slave lie within 1.25 times their estimates. The stream input, the bank
+wrapper and the crossbar read 1.3 to 1.65 times theirs, but they are small.
+The beam is 1.6 times its estimate and holds 28% of the design. Synthesis
+maps each partial product to an ``and2_1`` ahead of ABC, which took the beam
+from 1,645 to 1,324 cells, and the rest of the difference is the
+Kogge-Stone carry networks, which the beam's overlap stage needs at
+11.764 ns (without them it keeps 0.20 ns of slack after the floorplan). The
+run record Synthesis and sizing gives the figures.
 
 Floorplan
 ---------
@@ -613,6 +615,14 @@ allows. A 46% outline would need a band of about 830 um, and a band of
 600 um did not route. The tree, repair, hold and diode cells add to the
 starting figure, and ``make final-checks`` reports the routed figure
 beside it.
+
+The RTL is frozen as of commit 7411b9e, the retiming of the band's control
+paths, together with this outline (2.62 mm by 2.62 mm, 44.7% starting
+utilization). An RTL change now needs a reason from a report, a review or a
+failing test. Two such reasons are open: the lane's first stage after the
+retiming (review row R42), and a bank word that is read and written in the
+same cycle after a register reset when a line starts off a word boundary
+(found by the lockstep comparison, and listed in ``signoff/pending``).
 
 =================== ==========================================================
 Region              Content

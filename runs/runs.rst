@@ -263,6 +263,24 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0 (with every net)
      - 0 (router and sign-off DRC)
      - 1.06 (with taps, routed)
+   * - route-8-grt1
+     - 51e49b2
+     - global routing, stopped on 14 overflows after 30 iterations
+     - -0.21 (after the tree)
+     - -0.98 (after the tree)
+     - +0.05 (after the tree)
+     - 14
+     - not routed
+     - not recorded
+   * - route-8
+     - 51e49b2 (RTL of 7411b9e), global routing of beff74b
+     - detailed routing, final stage; whole sign-off; ECO stage stopped
+     - -1.91 (sign-off, ss)
+     - see ``runs/route_8.rst``
+     - -0.07 at ff (sign-off)
+     - 0 (50 iterations)
+     - 0 (router)
+     - see ``runs/route_8.rst``
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -293,3 +311,9 @@ settings named. route-6 continued from grt-b3's placement with the flow of
 43b5c8a from synthesis at 8 threads, with the shared window buses, the
 band register lattice, the derived clock trees and the new layer
 adjustments.
+
+route-8 is the flow of 51e49b2 from synthesis at 8 threads on the frozen
+RTL, with the trees built by the flow's hook and the slow corner's wire
+resistance; route-8-grt1 is its first global route, and route-8 continued
+from the same tree with the global-route settings of beff74b and detailed
+routing at 14 threads.
