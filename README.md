@@ -23,8 +23,8 @@ route-8 it stopped on the placement padding check of three new buffers
 (`eco_stage` in `signoff/pending`). No `make signoff` from
 a clean checkout has been run. `signoff/pending` lists every open item with
 its figure. The figures below name the run that made them; `make ci` passed
-on a fresh clone of commit 4622e84, and later commits change only the ECO
-stage and records.
+on a fresh clone of commit 5d452c8 (1,109 s at 8 threads), and later
+commits change only records.
 
 ![Routed layout of route-8](runs/layout.png)
 
