@@ -85,6 +85,41 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Free the tie cells that a neighbour abuts
+# Antenna repair places its diodes without the tie cells' padding, so the
+# placement check after the ECO stopped on three such tie cells beside SRAM
+# pins (DPL-0033 on route-8). Legalization moves them clear; their nets are
+# rerouted with the others that moved.
+set tie_master sky130_fd_sc_hd__conb_1
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ties_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tie_master} {
+        set box [$inst getBBox]
+        dict lappend ties_by_row [$box yMin] [list $inst [$box xMin] [$box xMax]]
+    }
+}
+set freed {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getName] eq $tie_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $ties_by_row [$box yMin]]} {
+        continue
+    }
+    foreach tie [dict get $ties_by_row [$box yMin]] {
+        lassign $tie tie_inst tie_left tie_right
+        if {[$box xMax] > $tie_left - $site_width && [$box xMin] < $tie_right + $site_width
+            && [$tie_inst getPlacementStatus] eq "LOCKED"} {
+            $tie_inst setPlacementStatus PLACED
+            lappend freed [$tie_inst getName]
+        }
+    }
+}
+puts "eco: [llength $freed] tie cells freed from their neighbours: $freed"
+
 # Repair slew and capacitance
 repair_design_helper
 print_slack "after repair_design"
