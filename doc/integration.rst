@@ -86,8 +86,8 @@ and highest strap for the supplies. In a bus, "First" is bit 0 (or the lowest
 bit of the beam byte) and "Last" the highest bit, and the bits lie in index
 order between them.
 
-The table was generated from the database of route-6 (commit 911ca3d)
-with ``CHECK_STEP=pin_map`` of ``scripts/check_views.tcl``.
+The table was generated from the final database of route-8 after its ECO
+stage with ``CHECK_STEP=pin_map`` of ``scripts/check_views.tcl``.
 ``make views`` generates it again from the final layout into
 ``build/own/views/pin_map.rst`` and fails if this table differs.
 
@@ -112,11 +112,11 @@ beam_data[103:96]  bottom met2  8    1951.09    1979.15
 beam_data[111:104] bottom met2  8    2096.45    2124.51
 beam_data[119:112] bottom met2  8    2242.27    2270.33
 beam_data[127:120] bottom met2  8    2387.63    2415.69
-s_axis_tdata       notch  met3  96   2245.70    2625.82
-s_axis_tlast       notch  met3  1    2242.30    2242.30
-s_axis_tuser       notch  met3  1    2238.22    2238.22
-s_axis_tready      notch  met3  1    2234.14    2234.14
-s_axis_tvalid      notch  met3  1    2230.06    2230.06
+s_axis_tdata       notch  met3  96   2196.06    2576.18
+s_axis_tlast       notch  met3  1    2191.98    2191.98
+s_axis_tuser       notch  met3  1    2187.90    2187.90
+s_axis_tready      notch  met3  1    2183.82    2183.82
+s_axis_tvalid      notch  met3  1    2179.74    2179.74
 s_axil_rready      left   met3  1    740.18     740.18
 s_axil_rvalid      left   met3  1    736.10     736.10
 s_axil_rresp       left   met3  2    727.94     732.02
@@ -142,8 +142,8 @@ scan_out           left   met3  8    160.14     188.02
 scan_in            left   met3  8    128.18     156.06
 test_mode          left   met3  1    124.10     124.10
 scan_en            left   met3  1    120.02     120.02
-VDD                core   met5  97   38.08      2649.28
-VSS                core   met5  97   24.48      2635.68
+VDD                core   met5  95   38.08      2594.88
+VSS                core   met5  96   24.48      2608.48
 ================== ====== ===== ==== ========== =========
 
 Supply
