@@ -112,11 +112,36 @@ adjustments itself. The next two stopped on the placement check:
    [ERROR DPL-0033] detailed placement checks failed.
 
 Setting the global padding to zero (e56ca1e, since reverted) did not
-change it, so the padding that the three buffers at SRAM pins break is not
-the global one, and the cause is not found. The figures after repair are the stage's estimate with the
-changed nets estimated from the placement; on route-7 such an estimate
-read -0.17 ns and the routed result -2.32 ns when setup repair also added
-buffers.
+change it. The three names are not buffers but tie cells (``conb_1``) that
+the SRAM wrappers hold, and the same check failed on the routed database
+before any ECO edit. Antenna repair had placed diodes (and placement repair
+two buffers) against them, inside the tie cells' padding of one site, and
+the ECO stage locks every unchanged cell, so legalization could not clear
+them. The stage now leaves such tie cells free (9503603), legalization moved
+them clear, and their nets were routed again with the others.
+
+The fourth run, at 6 threads, finished in 52 minutes. It changed 887 cells,
+moved 890, tore up 2,275 more nets, and routed clean after one antenna
+round:
+
+::
+
+   eco: 3 tie cells freed from their neighbours
+   eco: 0 routing violations, 0 antenna nets
+   timing: after the ECO, slow setup, WNS -2.265 ns, TNS -43.98 ns
+   timing: after the ECO, fast hold, WNS 0.040 ns, TNS 0.00 ns
+   timing: after the ECO, 594 slew and 3 capacitance violations
+
+Hold closed at every corner and the slew misses fell from 1,775 to 594, but
+the worst setup path grew from -1.911 to -2.265 ns. Its last two stages are
+a ``nand2_1`` and a ``nand4`` that setup repair resized and that
+legalization moved one row; the net between them was routed again with a
+detour, 215 fF against 18.7 fF before, and the ``nand2_1`` takes 2.67 ns to
+drive it. The same net is the worst slew (3.5 ns) and capacitance
+(219 fF) miss. The stage's own estimate, taken before routing, read
+-0.63 ns. The ECO's incremental global route sees the routed layout as
+full, so a torn net goes where capacity is left; the stage does not yet
+time its result and repair such a net again.
 
 Detailed routing
 ----------------
@@ -209,3 +234,50 @@ slew bar at tt (worst 512 ps at ``u_sched.source[67]``), against 98 on
 route-7. The trimming downsized 3,168 leaf drivers and 935 level-one
 buffers, as far as ``clkbuf_1`` and ``sdlclkp_1``, and judged only their
 arrival. The next run limits it to sizes whose slew meets the bar at tt.
+
+Sign-off after the ECO stage
+----------------------------
+
+``make signoff`` ran on a checkout of 9503603 with the locked limits
+(383a50a) and route-8's results after the ECO stage, at 6 threads. The
+whole ``signoff run`` took 28 minutes:
+
+::
+
+   SIGNOFF FAIL ouzel_bdp (not signed off): 24 passed; failed: goals, record;
+   open: mutants, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+   fail die_area_um2: 6.8644e+06 (at most 6.67e+06)
+   fail setup/func/ss_100C_1v60: -2.2652 ns, u_xbar.g_bank[0].spare_select$_DFF_P_/Q to
+        g_window[11].u_window.g_slot[1].word[21]$_DFF_P_/D; 87 of 25293 endpoints miss, by 34.49 ns in all
+   fail output_setup/func/ss_100C_1v60: -0.33332 ns, u_core_reset.stage[1]$_DFF_P_/Q to
+        beam_valid; 14 of 178 endpoints miss
+   fail slew/func/ss_100C_1v60: 594 pins over; worst _078278_/A 3.497 ns (at most 0.75)
+   fail capacitance/func/ss_100C_1v60: 3 pins over; worst _078274_/Y 219.4 fF (at most 93.39)
+   fail port_skew/func/ss_100C_1v60/clk: 0.83671 ns (at most 0.5)
+   fail slew/func/tt_025C_1v80: 513.37 ps (at most 150); 2493 of 11356 pins over
+
+========================== ================ ================
+Figure                     before the ECO   after the ECO
+========================== ================ ================
+setup at ss                -1.911 ns        -2.265 ns
+endpoints missing setup    123              87
+setup TNS at ss            -78.8 ns         -34.5 ns
+beam outputs missing       37               14
+hold, worst corner         -0.069 ns (ff)   +0.040 ns (ff)
+pins over slew at ss       1,775            594
+pins over capacitance, ss  4                3
+power on the workload      158.1 mW         158.4 mW
+========================== ================ ================
+
+The die area goal of the locked limits (at most 6,670,000 um2, the 46%
+outline) fails on route-8's 2.62 mm square; route-9 takes the 2,582 um
+square. The record group failed on the setup figure that the ECO moved.
+LVS, DRC, antennas, routing, IR drop (0.042%), power, equivalence,
+crossings, gate-level simulation and coverage pass. Of the own checks, scan
+shift (8 chains, 11,356 flops), four-state and the floorplan check pass;
+the clock-tree check fails as before the ECO (clk insertion up to 7.96 ns
+and skew 1.27 ns at ss, axil_clk 7.11 ns and 0.56 ns), and the view check
+failed on the pin map in the integration notes, which was from route-6 and
+is now the layout's.
+
+This is the baseline that route-9 must beat and the layout of release 1.0.

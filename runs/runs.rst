@@ -281,6 +281,15 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0 (50 iterations)
      - 0 (router)
      - see ``runs/route_8.rst``
+   * - route-8-eco
+     - 9503603, limits of 383a50a (route-8's results)
+     - ECO stage, final stage, views; whole sign-off
+     - -2.27 (sign-off, ss)
+     - -34.5 (sign-off, ss)
+     - +0.04 at ff (sign-off)
+     - not rerun
+     - 0 (router), 0 (sign-off)
+     - see ``runs/route_8.rst``
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -316,4 +325,6 @@ route-8 is the flow of 51e49b2 from synthesis at 8 threads on the frozen
 RTL, with the trees built by the flow's hook and the slow corner's wire
 resistance; route-8-grt1 is its first global route, and route-8 continued
 from the same tree with the global-route settings of beff74b and detailed
-routing at 14 threads.
+routing at 14 threads. route-8-eco is
+route-8's routed database after the ECO stage of 9503603 at 6 threads; it is
+the layout of release 1.0.
