@@ -9,49 +9,46 @@ term of its neighbors' doses, and applies a gain and a level. Registers sit
 behind AXI4-Lite on a clock of half the core rate. The block is built flat as
 `ouzel_bdp` on sky130hd in an L-shaped outline.
 
-**The design is not signed off.** route-8, the third attempt at closure,
-is the recorded layout: the flow of 51e49b2 with the global-route settings
-of beff74b on the RTL frozen as of 7411b9e, in an outline of 2.62 x 2.62 mm
-(starting utilization 44.7% of the L). It routed with no global-route
-overflow and no detailed-route violation or antenna net. Its whole `signoff
-run`, on the routed database before the ECO stage, reads setup -1.91 ns at
-ss (the lane's bow lookup and the spare bus across the band) and hold
--0.07 ns at ff. The clock trees, now built by the flow's own hook, hold
-clk skew to 0.57 ns at ss and 0.24 ns at ff after the tree, against
-2.15 ns routed on route-7. The ECO stage routes clean on route-7, but on
-route-8 it stopped on the placement padding check of three new buffers
-(`eco_stage` in `signoff/pending`). No `make signoff` from
-a clean checkout has been run. `signoff/pending` lists every open item with
-its figure. The figures below name the run that made them; `make ci` passed
-on a fresh clone of commit 5d452c8 (1,109 s at 8 threads), and later
-commits change only records.
+**The design is not signed off.** This is release 1.0 (see Release below):
+the layout of route-8 after its ECO stage, the third attempt at closure,
+built by the flow of this commit on the RTL frozen as of 7411b9e in an
+outline of 2.62 x 2.62 mm (starting utilization 44.7% of the L). It routes
+with no violation and no antenna net, and LVS, DRC, antennas, IR drop,
+power, equivalence, crossings and gate-level simulation pass. Its whole
+`signoff run` reads setup -2.265 ns at ss (87 endpoints, TNS -34.5 ns) and
+hold +0.040 ns at ff; it fails on the die-area goal of the 46% outline and
+on the record, and slack, clocks, electrical and mutants are open.
+`signoff/pending` lists every open item with its figure. The figures below
+name the run that made them.
 
-![Routed layout of route-8](runs/layout.png)
+![Routed layout of route-8 after its ECO stage](runs/layout.png)
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput | 1,360 Mpixel/s | 1,360.1 Mpixel/s (RTL, 16 beams) | `signoff run`, bench run `workload`, route-8 |
-| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | -1.91 ns, on the lane's bow lookup (`visit_bow`) and the spare bus to window 17 (route-7: -2.01 ns) | route-8, `signoff run`, `runs/route_8.rst` |
-| Hold at ff and ss | slack >= 0 | -0.07 ns at ff and -0.06 ns at ss at the packer's `complete` registers (route-7: -0.43 ns) | route-8, `signoff run` |
-| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | after the tree: clk skew 0.57 ns at ss and 0.24 ns at ff, insertion up to 7.01 and 2.79 ns; routed: clk skew 1.26 ns at ss and 0.43 ns at ff, insertion up to 7.93 and 2.87 ns, one port register 0.82 ns from the mean; axil_clk skew 0.55 and 0.19 ns | route-8, `scripts/clock_tree.tcl` |
-| Clock slew at tt | 150 ps at every clock pin | 2,501 of 11,356 clock pins over (worst 512 ps), from the trimming that downsizes leaf drivers (route-7: 98) | route-8, `signoff run` |
-| Port registers from the clock's mean | at most 0.5 ns | clk one register at 0.82 ns at ss (route-7: 1.48 ns, 89 registers); axil_clk passes | route-8, `signoff run` |
+| Throughput | 1,360 Mpixel/s | 1,360.1 Mpixel/s (RTL, 16 beams) | `signoff run`, bench run `workload`, route-8-eco |
+| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | -2.265 ns (87 endpoints, TNS -34.5 ns), through one net that the ECO routed with a detour; -1.911 ns before the ECO stage | route-8-eco, `signoff run`, `runs/route_8.rst` |
+| Hold at every corner | slack >= 0 | +0.040 ns at ff, +0.086 ns at tt, +0.263 ns at ss | route-8-eco, `signoff run` |
+| Beam and stream ports | port budgets of the interface | beam outputs -0.333 ns at `beam_valid` (14 of 178), from the core reset synchronizer | route-8-eco, `signoff run` |
+| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | routed: clk skew 1.27 ns at ss, insertion up to 7.96 ns; axil_clk 0.56 ns and 7.11 ns; after the tree clk skew read 0.57 ns at ss and 0.24 ns at ff | route-8-eco, `scripts/clock_tree.tcl` |
+| Clock slew at tt | 150 ps at every clock pin | 2,493 of 11,356 clock pins over (worst 513 ps), from the trimming that downsizes leaf drivers | route-8-eco, `signoff run` |
+| Port registers from the clock's mean | at most 0.5 ns | clk one register at 0.84 ns at ss; axil_clk passes | route-8-eco, `signoff run` |
 | Cells | about 38,000 | 76,152 cells and 11,356 flops; `BEAMS` stays 16; per unit in the plan's Size section | `make unit-sizes` on the frozen RTL of 7411b9e |
-| Outline | L, 46% starting utilization | 44.7% starting, 46.9% with placement's repair; 2.62 x 2.62 mm; frozen with the RTL | route-8, floorplan check |
-| Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | route-8, floorplan check |
-| Signal layers | met1 to met4 | met | route-8, `signoff run` |
-| Routing on met1 to met4 | no overflow, clean detailed route | 0 overflow after 50 iterations; 0 violations and no antenna net after four antenna rounds | route-8, `runs/route_8.rst` |
-| Antennas | none over the rule | none | route-8, `signoff run` |
-| DRC and LVS | clean | clean (LVS with the SRAMs as black boxes) | route-8, `signoff run` |
-| Slew and capacitance | within limits | 1,775 pins over slew at ss (worst 1.03 ns) and 4 SRAM data outputs over capacitance, before the ECO stage (route-7: 2,530 and 14) | route-8, `signoff run` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass, including DRC, LVS, antennas, routing, IR drop (0.04%) and power (158.1 mW); record failed only on route-7's figures (now updated); slack, clocks, electrical and mutants are open | route-8 before the ECO, `runs/route_8.rst` |
-| Scan | 8 chains at 20 MHz | 8 chains (1,373 to 1,427 flops, 11,356 in all) shifted at 20 MHz on the routed netlist | route-8, `scripts/scan_shift.py` |
-| Four-state after both resets | no unknown control output | passed on the routed netlist | route-8, `scripts/four_state.py` |
-| Cell list | only listed cells | routed netlist clean | route-8, `scripts/check_cells.tcl` |
+| Outline | L, 46% starting utilization | 44.7% starting on 2.62 x 2.62 mm, die area 6,864,400 um2 against the goal of at most 6,670,000 | route-8, floorplan check, `signoff run` goals |
+| Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | route-8-eco, floorplan check |
+| Signal layers | met1 to met4 | met | route-8-eco, `signoff run` |
+| Routing on met1 to met4 | no overflow, clean detailed route | 0 overflow after 50 iterations; 0 violations and no antenna net after the ECO stage's reroute | route-8-eco, `runs/route_8.rst` |
+| Antennas | none over the rule | none | route-8-eco, `signoff run` |
+| DRC and LVS | clean | clean (LVS with the SRAMs as black boxes) | route-8-eco, `signoff run` |
+| Slew and capacitance | within limits | 594 pins over slew at ss and 3 over capacitance, most on one rerouted net (before the ECO 1,775 and 4) | route-8-eco, `signoff run` |
+| Power and IR drop | IR drop within 3% | 158.4 mW on the workload at tt; static drop 0.042% | route-8-eco, `signoff run` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 groups pass; goals and record fail; slack, clocks, electrical and mutants are open | route-8-eco, `runs/route_8.rst` |
+| Scan | 8 chains at 20 MHz | 8 chains (1,373 to 1,427 flops, 11,356 in all) shifted at 20 MHz on the final netlist | route-8-eco, `scripts/scan_shift.py` |
+| Four-state after both resets | no unknown control output | passed on the final netlist | route-8-eco, `scripts/four_state.py` |
+| Cell list | only listed cells | final netlist clean | route-8-eco, `scripts/check_cells.tcl` |
 | Latency, window to pins | at most 6 cycles | 6 cycles, `L0` = 17 | `doc/plan.rst` |
-| Testbench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16 bench items; 100% lines, 99.5% branches; 25 of 30 (open) and 19 of 20 | route-8, `signoff run` |
+| Testbench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16 bench items; 100% lines, 99.6% branches; 25 of 30 (open) and 19 of 20 | route-8-eco, `signoff run` |
 
 ## Layout of the repository
 
@@ -107,6 +104,18 @@ modes), runs `signoff run` on the whole design and then the own checks of
 the final layout. It takes about five hours at 8 to 14 threads and runs
 outside CI. Every step runs, and the target fails if any of them failed.
 
+## Release
+
+Release 1.0 is the layout of route-8 after its ECO stage, made from this
+commit's flow on the RTL frozen as of 7411b9e. The release does not wait for
+SIGNOFF PASS. `signoff run signoff/ouzel_bdp.toml --release` on it fails
+while any item is pending, and every open item stands in `signoff/pending`
+with its best figure. The release layout was built stage by stage, each
+stage kept by the content of its inputs (`scripts/stages.py`), and its ECO
+stage ran on the recorded routed database; no `make signoff` from a clean
+checkout has been run on it (`clean_signoff`). The hand-off views and their
+use are described in the integration notes (`doc/integration.rst`).
+
 ## Own checks
 
 `signoff` does not trace scan chains or simulate four-state values, so two
@@ -130,23 +139,23 @@ layers and scan chains. An item that `signoff/pending` lists as
 
 ## Known weaknesses
 
-Setup misses by 1.91 ns at ss on route-8 (123 endpoints). The retiming of
-the address lanes moved the 64:1 bow lookup into the lane's first stage,
-which already ran from the stream register through the boundary compare
-and the index shift, and its `visit_bow` registers are now the worst
-endpoints (review row R42). The spare bus from a bank in the arm to window
-17 at the band's far end spans about 3.4 mm in the one cycle that the
-requirements give the bank read register to the window, and it misses by
-1.86 ns; the arm's registers are clocked later than the band's. Neither
-can be closed after routing.
+Setup misses by 2.265 ns at ss on the release layout (87 endpoints). Before
+the ECO stage the worst paths were the lane's first stage, which ends in
+the 64:1 bow lookup (review row R42), and the spare bus from a bank in the
+arm to window 17 at the band's far end, about 3.4 mm in the one cycle that
+the requirements give the bank read register to the window, with the arm's
+registers clocked later than the band's. The ECO stage repaired setup by
+sizing and closed hold, but it routes the nets that it tears up where the
+full layout leaves capacity, and one of them came back with a detour (18.7
+to 215 fF), which is now the worst path and the worst slew and capacitance
+miss. The stage does not yet time its routed result and repair such nets
+again.
 
 The clock trees are built by construction and met their targets at ff and
 came within 0.07 ns of the skew target at ss after the tree, but the arm's
-tree routed late: clk skew grew from 0.57 to 1.26 ns at ss. The ECO stage
-routes clean and closes hold on route-7's routed database; on route-8 it
-stopped on a spacing rule that it created twice (fixed) and then on the
-padding check of three repair buffers at SRAM pins, whose cause is not yet
-found, so route-8's recorded figures are those before the ECO.
+tree routed late: clk skew grew from 0.57 to 1.27 ns at ss. The trimming
+downsized leaf drivers without a slew limit, so 2,493 clock pins are over
+150 ps at tt.
 
 Counted as whole signals across the band after global placement, the long
 wires did not fall: 540 signals of 500 um or more cross the band's middle
@@ -155,8 +164,8 @@ placement region of their own yet (review row R41).
 
 The lockstep comparison found a bank word read and written in the same
 cycle after a register reset, when a line starts off a word boundary
-(`bank_read_write` in `signoff/pending`). It is in the frozen RTL and in
-the RTL before the retiming.
+(`bank_read_write` in `signoff/pending`). It is in the frozen RTL of this
+release.
 
 The design has about twice the 38,000 cells of the requirements' estimate;
 the plan's Size section shows each unit within 1.65 times what its function
