@@ -96,12 +96,19 @@ VIEWS = build/views
 VIEW_CASES = build/own/cases/views
 KIT_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 WRITE_VIEWS = FINAL_ODB=$(ROOT)/$(RESULTS)/6_final.odb VIEWS=$(ROOT)/$(VIEWS) VIEW_DIR=$(ROOT)/build/flow/views \
-	FUNC_SDC=$(ROOT)/constraints/func.sdc openroad -no_init -threads $(THREADS) -exit flow/write_views.tcl
+	FUNC_SDC=$(ROOT)/constraints/func.sdc CONSTRAINTS=$(ROOT)/constraints \
+	openroad -no_init -threads $(THREADS) -exit flow/write_views.tcl
 CHECK_VIEWS = CHECK_ODB=$(ROOT)/$(RESULTS)/6_final.odb CHECK_WORK=$(ROOT)/build/own/views \
+	VIEW_DIR=$(ROOT)/build/flow/views CONSTRAINTS=$(ROOT)/constraints \
 	TECH_LEF=$(KIT_LEF)/sky130_fd_sc_hd.tlef \
 	KIT_LEFS="$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(ROOT)/build/flow/views/$(SRAM).lef" \
 	KIT_LIBS="$(ROOT)/build/flow/views/sky130_fd_sc_hd__ss_100C_1v60.lib $(ROOT)/build/flow/views/$(SRAM)_TT_1p8V_25C.lib" \
 	openroad -no_init -threads $(THREADS) -exit scripts/check_views.tcl
+
+# The hand-off constraints are read back in OpenSTA alone, without the
+# sign-off tool's Tcl that the project's constraints source.
+CHECK_SDC = CHECK_WORK=$(ROOT)/build/own/views VIEW_DIR=$(ROOT)/build/flow/views \
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_views.tcl
 
 .PHONY: write-views check-views
 
@@ -114,10 +121,13 @@ write-views:
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ouzel_bdp.gds
 	cp $(RESULTS)/6_final.def $(VIEWS)/ouzel_bdp.def
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	VIEW_CORNER=slow $(WRITE_VIEWS)
 	VIEW_CORNER=fast $(WRITE_VIEWS)
 	VIEW_CORNER=nominal $(WRITE_VIEWS)
+	VIEW_CORNER=slow VIEW_MODE=func $(WRITE_VIEWS)
+	VIEW_CORNER=fast VIEW_MODE=func $(WRITE_VIEWS)
+	VIEW_CORNER=slow VIEW_MODE=shift $(WRITE_VIEWS)
+	VIEW_CORNER=fast VIEW_MODE=shift $(WRITE_VIEWS)
 
 # Read every view back, then run each check on its bad input, which must
 # fail with the check's own verdict, not on a missing file or a crash
@@ -127,6 +137,14 @@ check-views:
 	CHECK_STEP=netlist CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_NETLIST=ouzel_bdp.v CHECK_SUPPLIES=0 $(CHECK_VIEWS)
 	CHECK_STEP=netlist CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_NETLIST=ouzel_bdp_lvs.v CHECK_SUPPLIES=1 $(CHECK_VIEWS)
 	$(PYTHON_EXE) scripts/check_views.py $(VIEWS)/ouzel_bdp.gds $(VIEWS)/ouzel_bdp.lef
+	CHECK_STEP=port_slacks CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_MODE=func CHECK_CORNER=slow $(CHECK_VIEWS)
+	CHECK_STEP=sdc CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_MODE=func CHECK_CORNER=slow $(CHECK_SDC)
+	CHECK_STEP=port_slacks CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_MODE=func CHECK_CORNER=fast $(CHECK_VIEWS)
+	CHECK_STEP=sdc CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_MODE=func CHECK_CORNER=fast $(CHECK_SDC)
+	CHECK_STEP=port_slacks CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_MODE=shift CHECK_CORNER=slow $(CHECK_VIEWS)
+	CHECK_STEP=sdc CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_MODE=shift CHECK_CORNER=slow $(CHECK_SDC)
+	CHECK_STEP=port_slacks CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_MODE=shift CHECK_CORNER=fast $(CHECK_VIEWS)
+	CHECK_STEP=sdc CHECK_VIEWS=$(ROOT)/$(VIEWS) CHECK_MODE=shift CHECK_CORNER=fast $(CHECK_SDC)
 	$(PYTHON_EXE) tests/cases/views_faults.py $(VIEWS) $(VIEW_CASES)
 	set -o pipefail; ! CHECK_STEP=abstract CHECK_VIEWS=$(ROOT)/$(VIEW_CASES)/abstract \
 		CHECK_DOC=$(ROOT)/$(VIEW_CASES)/abstract/integration.rst $(CHECK_VIEWS) \
@@ -140,6 +158,8 @@ check-views:
 		CHECK_SUPPLIES=1 $(CHECK_VIEWS) 2>&1 | tee $(VIEW_CASES)/lvs.log; grep -q "check_views: FAIL ([0-9]* found)" $(VIEW_CASES)/lvs.log
 	set -o pipefail; ! $(PYTHON_EXE) scripts/check_views.py $(VIEW_CASES)/gds/ouzel_bdp.gds $(VIEW_CASES)/gds/ouzel_bdp.lef \
 		2>&1 | tee $(VIEW_CASES)/gds.log; grep -q "check_views: FAIL ([0-9]* found)" $(VIEW_CASES)/gds.log
+	set -o pipefail; ! CHECK_STEP=sdc CHECK_VIEWS=$(ROOT)/$(VIEW_CASES)/sdc CHECK_MODE=func CHECK_CORNER=slow $(CHECK_SDC) \
+		2>&1 | tee $(VIEW_CASES)/sdc.log; grep -q "check_views: FAIL ([0-9]* found)" $(VIEW_CASES)/sdc.log
 
 # Own checks on the placed design, each also run on a bad input that must fail
 check-placed: place

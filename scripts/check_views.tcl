@@ -199,6 +199,62 @@ proc pin_map {block notch_x} {
     return [join $lines \n]
 }
 
+# Corners of the hand-off constraints
+set corner_settings {
+    slow {rc max liberty sky130_fd_sc_hd__ss_100C_1v60 suffix ss}
+    fast {rc min liberty sky130_fd_sc_hd__ff_n40C_1v95 suffix ff}
+}
+
+proc corner_setting {corner key} {
+    global corner_settings
+    if {![dict exists $corner_settings $corner]} {
+        puts "check_views: FAIL, unknown corner $corner"
+        exit 1
+    }
+    return [dict get $corner_settings $corner $key]
+}
+
+# Interface and direction of a port, for the slack table
+proc port_group {name direction} {
+    switch -regexp -- $name {
+        {^s_axis_} {set interface stream}
+        {^beam_} {set interface beam}
+        {^s_axil_} {set interface register}
+        {rst_n$} {set interface reset}
+        default {set interface test}
+    }
+    return "$interface [expr {$direction eq "input" ? "inputs" : "outputs"}]"
+}
+
+# Worst setup and hold slack of the paths from each input and to each
+# output, but the clocks and the layout's supply ports. A port without a
+# timed path reads none.
+proc port_slacks {} {
+    global clocks
+    set slacks {}
+    foreach port [get_ports *] {
+        set name [get_name $port]
+        if {$name in $clocks || $name in {VDD VSS}} {
+            continue
+        }
+        set direction [get_property $port direction]
+        set row [list $direction]
+        foreach side {max min} {
+            set worst none
+            set end [expr {$direction eq "input" ? "-from" : "-to"}]
+            foreach path [find_timing_paths $end $port -path_delay $side] {
+                set slack [get_property $path slack]
+                if {$worst eq "none" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            lappend row $worst
+        }
+        dict set slacks $name $row
+    }
+    return $slacks
+}
+
 switch $step {
     abstract {
         # Read the layout, then the abstract as a library beside it
@@ -566,6 +622,183 @@ switch $step {
         set macros [llength [lsearch -all -exact [dict values $expected] sky130_sram_2kbyte_1rw1r_32x512_8]]
         puts "check_views: [file tail $netlist], [dict size $found] of [dict size $expected] instances, $macros SRAMs"
         finish [file tail $netlist]
+    }
+
+    port_slacks {
+        # Read the layout and the project's constraints as sign-off does
+        set mode $::env(CHECK_MODE)
+        set corner $::env(CHECK_CORNER)
+        set liberty $::env(VIEW_DIR)/[corner_setting $corner liberty].lib
+        set sram_liberty $::env(VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+        set spef $views/${design}_[corner_setting $corner rc].spef
+        set constraints $::env(CONSTRAINTS)/$mode.sdc
+        need [list $::env(CHECK_ODB) $liberty $sram_liberty $spef $constraints]
+        read_liberty $liberty
+        read_liberty $sram_liberty
+        read_db $::env(CHECK_ODB)
+        read_spef $spef
+        set ::clock_tree_built 1
+        read_sdc $constraints
+        read_spef $spef
+
+        # Write the reference slacks
+        file mkdir $::env(CHECK_WORK)
+        set table $::env(CHECK_WORK)/port_slacks_${mode}_$corner.txt
+        set slacks [port_slacks]
+        set file [open $table w]
+        dict for {name row} $slacks {
+            puts $file "$name $row"
+        }
+        close $file
+        puts "check_views: [dict size $slacks] port slacks of $mode.sdc at the $corner corner in [file tail $table]"
+        exit 0
+    }
+
+    sdc {
+        # Read the hand-off views in a plain STA session
+        # The hand-off constraints must read without the sign-off tool's own
+        # Tcl, so this step runs in OpenSTA and sources nothing else.
+        set mode $::env(CHECK_MODE)
+        set corner $::env(CHECK_CORNER)
+        set tolerance 0.005
+        set liberty $::env(VIEW_DIR)/[corner_setting $corner liberty].lib
+        set sram_liberty $::env(VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+        set spef $views/${design}_[corner_setting $corner rc].spef
+        set netlist $views/$design.v
+        set constraints $views/${design}_${mode}_[corner_setting $corner suffix].sdc
+        set table $::env(CHECK_WORK)/port_slacks_${mode}_$corner.txt
+        need [list $liberty $sram_liberty $spef $netlist $constraints $table]
+        read_liberty $liberty
+        read_liberty $sram_liberty
+        read_verilog $netlist
+        link_design $design
+        read_sdc $constraints
+        read_spef $spef
+        puts "check_views: read [file tail $constraints] with [file tail $netlist] and [file tail $spef]"
+        if {[info procs ::at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
+            fail "[file tail $constraints] brings in the sign-off tool's Tcl"
+        }
+
+        # Collect the port delays of the file
+        set file [open $constraints]
+        set text [read $file]
+        close $file
+        set delays {}
+        set number 0
+        foreach line [split $text \n] {
+            incr number
+            if {[regexp {^\s*source\s} $line]} {
+                fail "line $number sources another file"
+            }
+            if {![regexp {^\s*(set_input_delay|set_output_delay)\s} $line -> command]} {
+                continue
+            }
+            if {[string match *-reference_pin* $line]} {
+                fail "line $number gives a delay against a reference pin"
+                continue
+            }
+            if {![regexp {^\S+ -?[0-9.]+ -clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+                fail "line $number gives no plain value against a clock"
+                continue
+            }
+            if {![regexp {\[get_ports (\{[^\}]+\}|\S+)\]\s*$} $line -> pattern]} {
+                fail "line $number names no ports"
+                continue
+            }
+            set sides [expr {[regexp -- { -max( |$)} $line] ? "max" : [regexp -- { -min( |$)} $line] ? "min" : "max min"}]
+            set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
+            set ports [get_ports -quiet [lindex $pattern 0]]
+            if {![llength $ports]} {
+                fail "line $number names no port of the netlist"
+            }
+            foreach port $ports {
+                set name [get_name $port]
+                if {[get_property $port direction] ne $direction} {
+                    fail "line $number gives the [get_property $port direction] $name an $command"
+                }
+                foreach side $sides {
+                    dict set delays $name $side $clock
+                }
+            }
+        }
+
+        # Find a -max and a -min delay at every port but the clocks
+        set undelayed {}
+        foreach port [get_ports *] {
+            set name [get_name $port]
+            if {$name in $clocks} {
+                continue
+            }
+            foreach side {max min} {
+                if {![dict exists $delays $name $side]} {
+                    lappend undelayed "$name -$side"
+                }
+            }
+        }
+        fail_names $undelayed "port delays are missing"
+        puts "check_views: [dict size $delays] ports have delays, and the clock ports [join $clocks { and }] none, since they carry the clocks"
+
+        # Compare the slacks with those of the project's constraints
+        set reference {}
+        set file [open $table]
+        foreach line [split [string trim [read $file]] \n] {
+            dict set reference [lindex $line 0] [lrange $line 1 end]
+        }
+        close $file
+        set slacks [port_slacks]
+        set differing {}
+        set groups {}
+        set largest 0.0
+        foreach name [lsort -dictionary [dict keys $reference]] {
+            if {![dict exists $slacks $name]} {
+                lappend differing "$name (not in the netlist)"
+                continue
+            }
+            lassign [dict get $reference $name] direction
+            set group [port_group $name $direction]
+            foreach side {max min} index {1 2} {
+                set own [lindex [dict get $reference $name] $index]
+                set handed [lindex [dict get $slacks $name] $index]
+                if {($own eq "none") != ($handed eq "none")} {
+                    lappend differing "$name -$side ($handed against $own ns)"
+                } elseif {$own ne "none"} {
+                    set largest [expr {max($largest, abs($own - $handed))}]
+                    if {abs($own - $handed) > $tolerance} {
+                        lappend differing "$name -$side ($handed against $own ns)"
+                    }
+                }
+                foreach value [list $own $handed] which {own handed} {
+                    if {$value eq "none"} {
+                        continue
+                    }
+                    if {![dict exists $groups $group $side $which] || $value < [dict get $groups $group $side $which]} {
+                        dict set groups $group $side $which $value
+                    }
+                }
+            }
+        }
+        fail_names $differing "port slacks differ from the project's constraints by more than $tolerance ns"
+
+        # Print the worst slack of each port group
+        puts [format "check_views: %-18s %-23s %-23s" "$mode $corner" "setup (project/hand-off)" "hold (project/hand-off)"]
+        foreach group [lsort [dict keys $groups]] {
+            set cells {}
+            foreach side {max min} {
+                set pair {}
+                foreach which {own handed} {
+                    if {[dict exists $groups $group $side $which]} {
+                        lappend pair [format %.4f [dict get $groups $group $side $which]]
+                    } else {
+                        lappend pair none
+                    }
+                }
+                lappend cells [join $pair " / "]
+            }
+            puts [format "check_views: %-18s %-23s %-23s" $group {*}$cells]
+        }
+        puts "check_views: [dict size $reference] ports compared within $tolerance ns, [llength $differing] differ,\
+            largest difference [format %.1f [expr {$largest * 1000}]] ps"
+        finish "[file tail $constraints] at the $corner corner"
     }
 
     pin_map {

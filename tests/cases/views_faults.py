@@ -9,7 +9,9 @@ import klayout.db as kdb
 
 views, cases = sys.argv[1], sys.argv[2]
 design = "ouzel_bdp"
-files = [f"{design}.lef", f"{design}_ss.lib", f"{design}_ff.lib", f"{design}.v", f"{design}_lvs.v", f"{design}.gds"]
+files = [f"{design}.lef", f"{design}_ss.lib", f"{design}_ff.lib", f"{design}.v", f"{design}_lvs.v", f"{design}.gds",
+         f"{design}_max.spef", f"{design}_min.spef"]
+files += [f"{design}_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in ("ss", "ff")]
 
 
 def case(name, changed):
@@ -94,3 +96,14 @@ top.shapes(layout.layer(72, 20)).insert(kdb.Box(100000, 100000, 110000, 101000))
 top.shapes(layout.layer(68, 20)).insert(kdb.Box(box.right - 20000, box.top - 20000, box.right - 10000, box.top - 10000))
 layout.write(os.path.join(folder, f"{design}.gds"))
 print("views_faults: GDS with s_axis_tvalid's label renamed, met5 off the straps and met1 in the notch")
+
+# Move one stream input's setup delay by 0.2 ns and drop a beam output's
+# hold delay in the functional constraints of the slow corner
+folder = case("sdc", [f"{design}_func_ss.sdc"])
+edit(os.path.join(views, f"{design}_func_ss.sdc"), os.path.join(folder, f"{design}_func_ss.sdc"), [
+    (r"(?m)^set_input_delay (-?[0-9.]+)( -clock \[get_clocks \{clk\}\] -max .*\[get_ports \{s_axis_tvalid\}\])$",
+     lambda match: f"set_input_delay {float(match.group(1)) + 0.2:.4f}{match.group(2)}", 1),
+    (r"(?m)^set_output_delay \S+ -clock \[get_clocks \{clk\}\] -min .*\[get_ports \{beam_valid\}\]\n", "", 1),
+])
+print("views_faults: functional constraints of the slow corner with s_axis_tvalid's setup delay 0.2 ns later "
+      "and no hold delay at beam_valid")
