@@ -99,8 +99,8 @@ takes about 9 minutes and runs outside CI.
 
 rebuilds the layout to the GDS, writes the hand-off views to `build/views`
 (GDS, DEF, LEF, Liberty for the slow and fast corners, each written in a
-session of its own, the scan-inserted netlist, SPEF and the SDC of both
-modes), runs `signoff run` on the whole design and then the own checks of
+session of its own, the scan-inserted netlist, SPEF, and constraints for
+each mode and corner that read in a plain STA session), runs `signoff run` on the whole design and then the own checks of
 the final layout. It takes about five hours at 8 to 14 threads and runs
 outside CI. Every step runs, and the target fails if any of them failed.
 
