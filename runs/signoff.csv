@@ -3,14 +3,14 @@ ouzel_bdp,bench_beams,16
 ouzel_bdp,bench_cycles,6552
 ouzel_bdp,bench_mpixel_per_s,1360.1
 ouzel_bdp,cell_area_um2,985853
-ouzel_bdp,core_area_um2,6752357
-ouzel_bdp,die_area_um2,6864400
+ouzel_bdp,core_area_um2,6.75236e+06
+ouzel_bdp,die_area_um2,6.8644e+06
 ouzel_bdp,excepted_endpoints,0
 ouzel_bdp,exceptions,3
-ouzel_bdp,hold_slack_ns,-0.0693
+ouzel_bdp,hold_slack_ns,0.03959
 ouzel_bdp,period_ns,11.764
-ouzel_bdp,power_mw,158.1142
-ouzel_bdp,setup_slack_ns,-1.9109
+ouzel_bdp,power_mw,158.114
+ouzel_bdp,setup_slack_ns,-2.26519
 ouzel_bdp,synth_cells,76152
 ouzel_bdp,timed_endpoints,50942
-ouzel_bdp,wire_length_um,7263449
+ouzel_bdp,wire_length_um,7.26345e+06
