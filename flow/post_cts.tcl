@@ -241,7 +241,7 @@ foreach root $roots {
     ::latest_below $root
 }
 set tops {}
-foreach name {clk_band_top clk_arm_top axil_clk_band_top axil_clk_arm_top} {
+foreach name {clk_band_top clk_arm_top clk_crown_top axil_clk_band_top axil_clk_arm_top axil_clk_crown_top} {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         dict set tops $inst [::percentile [::arrivals_below $inst] 0.995]
@@ -265,7 +265,10 @@ set target [::percentile $times 0.995]
 # Each level-one buffer, and then each leaf driver, takes the weakest size
 # that keeps its latest sink 0.1 ns before the target, since the weaker
 # drive also slows the slew below it. Sizing adds no cell, so delay
-# buffers are left for what it cannot reach.
+# buffers are left for what it cannot reach. A size must also keep its
+# output within 0.22 ns at ss, which is the 150 ps bar at typical for these
+# drivers' loads (the slow tables run 1.6 times the typical ones there).
+set ::trim_slew 0.22
 set ::families {
     clkbuf {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
     sdlclkp {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
@@ -287,7 +290,9 @@ proc ::trim_by_size {inst target} {
     set after [expr {$::tree_latest($inst) - [::output_arrival $inst]}]
     foreach size [lrange $sizes 0 [expr {$current - 1}]] {
         $inst swapMaster [[ord::get_db] findMaster $size]
-        if {[::output_arrival $inst] + $after <= $target - 0.1} {
+        set output [::tree_output $inst]
+        set slew [get_property [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"] slew_max]
+        if {[::output_arrival $inst] + $after <= $target - 0.1 && $slew <= $::trim_slew} {
             return 1
         }
     }

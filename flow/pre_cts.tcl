@@ -246,22 +246,67 @@ proc ::build {port plan} {
     return [::tree_node $port $built [expr {[dict get $::farthest $depth] > 400000}]]
 }
 
-# Build the band and the arm apart
+# Build the band, the arm and the crown apart
 # The arm's registers sit around the banks, up to 1.8 mm from the band's
 # centre, and in one tree with the band they came out 1.2 ns late. Each
-# region gets a tree of its own, and the earlier one takes a delay chain
-# at its top after the tree is built.
+# region gets a tree of its own, and the earlier ones take a delay chain
+# at their tops after the tree is built. The crown is the part of the arm
+# above the top bank row.
 set arm_bottom [[$block getCoreArea] yMax]
+set crown_bottom 0
+set column_right 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set arm_bottom [expr {min($arm_bottom, [[$inst getBBox] yMin])}]
+        set box [$inst getBBox]
+        set arm_bottom [expr {min($arm_bottom, [$box yMin])}]
+        set crown_bottom [expr {max($crown_bottom, [$box yMax])}]
+        set column_right [expr {max($column_right, [$box xMax])}]
     }
 }
+
+# Find the notch corner, the outline vertex inside the die's bounding box
+set die [$block getDieArea]
+set outline [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$outline size]} {incr i} {
+    set point [$outline get $i]
+    if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] && [$point getY] > [$die yMin] && [$point getY] < [$die yMax]} {
+        set notch_x [$point getX]
+    }
+}
+set channel_x [expr {($column_right + $notch_x) / 2}]
+
+# Bring the crown's tree down the channel right of the bank column
+# The registers above the top bank row are reached around the banks. Left
+# to the router, their branch detoured past the macros and routed 0.7 ns
+# later than its estimate on route-8. A chain of clkbuf_16 at most 400 um
+# apart runs up the channel and then across to the crown's tree, so that
+# the route follows the estimate.
+proc ::channel_trunk {port top x y} {
+    lassign $top iterm top_x top_y
+    set points [list [list $x $y]]
+    while {$top_y - $y > 400000} {
+        set y [expr {$y + 400000}]
+        lappend points [list $x $y]
+    }
+    while {abs($top_x - $x) > 400000} {
+        set x [expr {$x + ($top_x > $x ? 400000 : -400000)}]
+        lappend points [list $x $top_y]
+    }
+    set downstream [list $top]
+    foreach point [lreverse $points] {
+        lassign [::tree_buffer $port $point] buffer net
+        ::move_sinks $downstream $net
+        set downstream [list [list [$buffer findITerm A] {*}$point]]
+    }
+    return [lindex $downstream 0]
+}
+
 foreach port {clk axil_clk} {
     set port_net [[$block findBTerm $port] getNet]
-    set regions [dict create band {} arm {}]
+    set regions [dict create band {} arm {} crown {}]
     foreach sink [::sink_list $port_net ""] {
-        dict lappend regions [expr {[lindex $sink 2] >= $arm_bottom ? "arm" : "band"}] $sink
+        set y [lindex $sink 2]
+        dict lappend regions [expr {$y >= $crown_bottom ? "crown" : ($y >= $arm_bottom ? "arm" : "band")}] $sink
     }
     set tops {}
     dict for {region sinks} $regions {
@@ -276,6 +321,9 @@ foreach port {clk axil_clk} {
         set ::farthest [dict create]
         set top [::build $port [::plan $level $depth]]
         [[lindex $top 0] getInst] rename "${port}_${region}_top"
+        if {$region eq "crown"} {
+            set top [::channel_trunk $port $top $channel_x $arm_bottom]
+        }
         lappend tops $top
         puts "pre_cts: $port $region tree with [llength $level] buffers at level one and [expr {$depth + 1}] levels"
     }
