@@ -71,13 +71,12 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 # Floorplan
 # The outline is an L, a rectangle with its upper right corner (40% of the
 # width, 45% of the height) removed. The core is the same L, 10 um inside.
-# The upper arm holds two banks side by side with 60 um at each side
-# (3 x 60 + 2 x 683.1 um, plus the margins), which sets the width. The
-# height is the lowest that keeps the 954 um band and 80 um of rows above
-# the top bank row, and gives a starting utilization of 44.6%. The plan's
-# Floorplan section derives it.
-export DIE_WIDTH = 2620
-export DIE_HEIGHT = 2620
+# The die is the square that gives 46% starting utilization. The upper arm
+# holds two banks side by side with 54 um channels at each side, and the
+# band and the gaps between the bank rows take the rest of the height. The
+# plan's Floorplan section derives it.
+export DIE_WIDTH = 2582
+export DIE_HEIGHT = 2582
 export CORE_MARGIN = 10
 NOTCH_X := $(shell echo "$(DIE_WIDTH) * 0.6" | bc)
 NOTCH_Y := $(shell echo "$(DIE_HEIGHT) * 0.55" | bc)

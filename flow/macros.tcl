@@ -5,12 +5,12 @@
 # region under the notch is left to the address unit and the scheduler.
 # Banks 0 and 1 form the lowest row, next to the band. Every bank is
 # mirrored (MX) so that port 1, the read port, faces down towards the band.
-# The band takes what the arm can spare: the top row ends 134 um below the
-# core's top, which leaves room for the packer and the stream input.
-set edge_margin 60.0
-set macro_gap 60.0
-set band_height 950.0
-set row_gap 150.0
+# The top row ends 87 um below the core's top, which leaves room for the
+# packer and the stream input.
+set edge_margin 54.0
+set macro_gap 54.0
+set band_height 940.0
+set row_gap 138.0
 
 # Top edges sit 0.8 um above a multiple of 6.9 um, an offset that is known
 # to route around these SRAMs, where others overflowed in global routing.

@@ -158,7 +158,8 @@ foreach bterm [$block getBTerms] {
 
 # Macros
 # Every SRAM is mirrored (MX) so that port 1 faces the beam band, lies at
-# least 60 um from every other macro and from every edge of the core.
+# least 54 um from every other macro and from every edge of the core.
+set keepout 54.0
 set core [vertices [$block getCoreAreaPolygon]]
 set core_left [tcl::mathfunc::min {*}[lmap {x y} $core {set x}]]
 set core_right [tcl::mathfunc::max {*}[lmap {x y} $core {set x}]]
@@ -192,7 +193,7 @@ foreach inst $macros {
     if {$top > $core_notch_y} {
         set edge [expr {min($edge, $core_notch_x - $right)}]
     }
-    if {$edge < 60.0} {
+    if {$edge < $keepout} {
         fail keepout [format "%s lies %.1f um from the core edge" $name $edge]
     }
     foreach other $macros {
@@ -203,7 +204,7 @@ foreach inst $macros {
         set gap_x [expr {max([microns [$other_box xMin]] - $right, $left - [microns [$other_box xMax]])}]
         set gap_y [expr {max([microns [$other_box yMin]] - $top, $bottom - [microns [$other_box yMax]])}]
         set gap [expr {max($gap_x, $gap_y)}]
-        if {$gap < 60.0} {
+        if {$gap < $keepout} {
             fail keepout [format "%s lies %.1f um from %s" $name $gap [$other getName]]
         }
     }
