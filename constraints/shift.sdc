@@ -31,10 +31,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their delays take 10% either way.
+# The SRAMs have a typical view only. Their late delays take the ratio of a
+# flop's clock-to-output at ss to that at typical (2.1), their early delays
+# 10% off, as in functional mode.
 set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram
-set_timing_derate -late 1.10 -cell_delay $sram
+set_timing_derate -late 2.10 -cell_delay $sram
 
 # Design rules
 set_max_transition 0.75 [current_design]

@@ -44,6 +44,32 @@ foreach inst [$block getInsts] {
 }
 puts "post_place: released $released band registers"
 
+# Buffer every SRAM output beside its pin
+# A data output drives one buffer at its pin, so its load is the buffer
+# alone and the wire to the read register is driven from the core's cells.
+# The buffers are kept from removal by later repair.
+set sram_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
+set buffered 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        incr buffered
+        set buffer [insert_buffer -net [get_nets -of_objects [get_pins $name]] -buffer_cell $sram_buffer \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name sram_out -net_name sram_out_net]
+        set_dont_touch $buffer
+    }
+}
+puts "post_place: $buffered SRAM outputs buffered at their pins"
+
 # Swap in the scan flops and stitch the chains
 source [file join [file dirname [info script]] scan.tcl]
 
