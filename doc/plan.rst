@@ -315,19 +315,26 @@ steps, and the builder itself then has nothing left to do:
    its nodes, so that every leaf driver lies at the same depth. On a level
    where some child lies more than 400 um from its node, every node of the
    level drives each child through a repeater halfway.
-3. The band and the arm above it each get such a tree, since the arm's
-   registers around the banks lie up to 1.8 mm from the band's centre.
+3. The band, the arm around the banks and the crown above the top bank row
+   each get such a tree, since the arm's registers lie up to 1.8 mm from
+   the band's centre. The crown's tree hangs on a chain of ``clkbuf_16`` at
+   most 400 um apart that runs up the vertical channel right of the bank
+   column and then across, so that its route follows the estimate. On
+   route-8, without it, the crown's branch was reached around the banks
+   and routed 0.7 ns later than its estimate.
 4. A trunk of ``clkbuf_16`` every 400 um runs from a root buffer beside
-   each clock pin to the node over the two region tops.
+   each clock pin to the node over the region tops.
 
 The hook after the tree (``flow/post_cts.tcl``) trims the trees at ss to a
 common target, the arrival that all but the latest 0.5% of the sinks of
 both clocks reach. Both clocks share it, since transfers between them are
-timed in one ``clk`` period. The earlier region and the smaller
+timed in one ``clk`` period. The earlier regions and the smaller
 ``axil_clk`` tree take one delay chain at their tops. Level-one buffers
 and then leaf drivers take the weakest size that keeps their latest sink
-0.1 ns before the target, and delay buffers of at most 0.6 ns a branch pad
-what sizing cannot reach. The nets of the trunk and of the tree's upper
+0.1 ns before the target and their output within 0.22 ns at ss, which is
+the 150 ps bar at typical for such loads (the slow tables run about 1.6
+times the typical ones there). Delay buffers of at most 0.6 ns a branch
+pad what sizing cannot reach. The nets of the trunk and of the tree's upper
 levels route on met3 and met4 with double spacing, and every clock net
 stays on met3 and met4.
 
@@ -336,6 +343,15 @@ max extraction rules, which sign-off extracts that corner with
 (``flow/layer_rc.tcl``). The platform's figures are 1.5 to 1.9 times lower,
 and with them route-7 lost 0.86 ns of setup from global routing to
 sign-off.
+
+The SRAMs drive their read data after the falling edge of their port clock,
+so the path from an SRAM output to the register that takes it has half a
+period, 5.88 ns. The SRAM view is typical only (0.38 to 0.53 ns from the
+falling edge to the data), so the constraints give the SRAMs' late delays
+2.1 times their typical figure, the ratio of a flop's clock-to-output at ss
+to typical in the cell library, and 0.9 times for the early ones. Each
+SRAM output drives one ``buf_8`` beside its pin, which the flow places and
+keeps from removal, so the output's own load is that buffer alone.
 
 Resets
 ------
@@ -589,56 +605,55 @@ run record Synthesis and sizing gives the figures.
 Floorplan
 ---------
 
-The outline is an L, a square of 2.62 mm by 2.62 mm (a bounding box of
-6,864,400 um2) with its upper-right corner of 1.05 mm by 1.18 mm (40% of the
+The outline is an L, a square of 2.582 mm by 2.582 mm (a bounding box of
+6,666,724 um2) with its upper-right corner of 1.03 mm by 1.16 mm (40% of the
 width by 45% of the height) removed for the decompressor. The core is the
-same L, 10 um inside the die, with 5,521,056 um2. The die and core are
+same L, 10 um inside the die, with 5,363,834 um2. The die and core are
 polygons in the database, and the notch holds no row, cell, wire or strap.
 
-The width follows from the upper arm, which holds two macros side by side.
-Two macros of 683.1 um with 60 um at each side and between them take
-1,546 um, which is 60% of a 2.62 mm die less the core margins. The height
-follows from the utilization, counted on the netlist that enters placement
-(scan flops included) with taps and macros over the L's core. For a width
-W and height H in um the core is
+The outline follows from the starting utilization of 46%, counted on the
+netlist that enters placement (scan flops included) with taps and macros
+over the L's core. For a die of W by H um the core is
 
-  A = (W - 20)(H - 20) - 0.4 W x 0.45 H = 2128.4 H - 52,000 um2
+  A = (W - 20)(H - 20) - 0.4 W x 0.45 H
 
-at W = 2,620. The frozen RTL gives 759,802 um2 of cells and taps and
-1,707,231 um2 of macros, so 46% needs A = 5,362,986 um2 and H = 2,544 um.
-At that height the top bank row, which the 954 um band and the two row
-channels place at 2,526.5 um, would end 7.5 um below the core's top and
-leave no rows for the stream input and the packer. The height is therefore
-2,620 um, the lowest that keeps about 80 um of rows above the top row,
-and the starting utilization is 44.7%, within the two points that the plan
-allows. A 46% outline would need a band of about 830 um, and a band of
-600 um did not route. The tree, repair, hold and diode cells add to the
-starting figure, and ``make final-checks`` reports the routed figure
-beside it.
+The frozen RTL gives 759,802 um2 of cells and taps and 1,707,231 um2 of
+macros, so 46% needs A = 5,363,115 um2, which a square die of 2,582 um
+gives (46.0%). Against the 2.62 mm square of route-8, that takes 38 um from
+each side:
 
-The RTL is frozen as of commit 7411b9e, the retiming of the band's control
-paths, together with this outline (2.62 mm by 2.62 mm, 44.7% starting
-utilization). An RTL change now needs a reason from a report, a review or a
-failing test. Two such reasons are open: the lane's first stage after the
-retiming (review row R42), and a bank word that is read and written in the
-same cycle after a register reset when a line starts off a word boundary
-(found by the lockstep comparison, and listed in ``signoff/pending``).
+- The width comes out of the upper arm, which holds two macros of 683.1 um
+  side by side. At 60% of 2,582 um less the core margins it leaves three
+  vertical channels of 54 um, at the left, between the banks and at the
+  right (60 um before).
+- The height comes out of the band (930 um, 944 um before) and the two row
+  channels (142 um, 150 um before), which the read registers leave once the
+  spare select acts ahead of the spare read register and the port 1 read
+  registers move toward the windows. The top bank row then ends 87 um below
+  the core's top, which keeps the rows for the stream input and the packer.
+
+The tree, repair, hold and diode cells add to the starting figure, and
+``make final-checks`` reports the routed figure beside it.
+
+The RTL was frozen as of commit 7411b9e, the retiming of the band's control
+paths. An RTL change after it cites the report, review row or failing test
+behind it, and ``make lockstep`` compares every port with the frozen RTL.
 
 =================== ==========================================================
 Region              Content
 =================== ==========================================================
-beam band           the bottom 954 um of the core across the whole width,
+beam band           the bottom 930 um of the core across the whole width,
                     with the beam pins in beam order along the bottom edge
 bank column         banks 0 to 5 in three rows of two at the left, above the
                     band, each mirrored (MX) so that port 1 faces down
-row channels        150 um between the rows, for the bank read registers
+row channels        142 um between the rows, for the SRAM output buffers
                     and the buses of both ports
-vertical channels   60 um at the left of each bank row, between its banks
+vertical channels   54 um at the left of each bank row, between its banks
                     and at its right, kept free of cells for the wires
                     between the band and the upper rows
 lower right         the region under the notch, right of the banks, which
                     the scheduler and the address unit share with the band
-top of the arm      84 um above the top row, the stream input and the
+top of the arm      87 um above the top row, the stream input and the
                     packer at the notch's inner edge
 =================== ==========================================================
 
