@@ -13,27 +13,6 @@ for {set i 0} {$i < [$outline size]} {incr i} {
     }
 }
 
-# Move cells out of the notch
-# The placer treats the notch's blockage as density only and leaves a few
-# repair buffers in it. Each moves to the nearer edge of the notch, and
-# detailed placement legalizes it with the rest.
-set moved 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isFixed] || [$box xMax] <= $notch_x || [$box yMax] <= $notch_y} {
-        continue
-    }
-    set left [expr {$notch_x - [$box getDX]}]
-    set down [expr {$notch_y - [$box getDY]}]
-    if {[$box xMin] - $left < [$box yMin] - $down} {
-        $inst setLocation $left [$box yMin]
-    } else {
-        $inst setLocation [$box xMin] $down
-    }
-    incr moved
-}
-puts "post_place: moved $moved cells out of the notch"
-
 # Set the band's seed registers free for legalization
 set released 0
 foreach inst [$block getInsts] {
@@ -72,6 +51,28 @@ puts "post_place: $buffered SRAM outputs buffered at their pins"
 
 # Swap in the scan flops and stitch the chains
 source [file join [file dirname [info script]] scan.tcl]
+
+# Move cells out of the notch
+# The placer treats the notch's blockage as density only and leaves a few
+# repair buffers in it, and a scan flop is wider than the flop it replaces.
+# Each cell in the notch moves to its nearer edge, and detailed placement
+# legalizes it with the rest.
+set moved 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] || [$box xMax] <= $notch_x || [$box yMax] <= $notch_y} {
+        continue
+    }
+    set left [expr {$notch_x - [$box getDX]}]
+    set down [expr {$notch_y - [$box getDY]}]
+    if {[$box xMin] - $left < [$box yMin] - $down} {
+        $inst setLocation $left [$box yMin]
+    } else {
+        $inst setLocation [$box xMin] $down
+    }
+    incr moved
+}
+puts "post_place: moved $moved cells out of the notch"
 
 # Connect the supply pins of the buffers that placement repair added
 global_connect
