@@ -10,6 +10,7 @@ module bdp_bank (
 
     input  logic        spare_enable,
     input  logic [8:0]  spare_address,
+    output logic        spare_pending,
     output logic [31:0] spare_data,
 
     input  logic        read_enable,
@@ -53,10 +54,8 @@ module bdp_bank (
         .dout1 (port1_dout)
     );
 
-    // Capture read data one cycle after each access
-    logic spare_pending;
+    // Track the reads in flight
     logic read_pending;
-    logic spare_clk;
     logic read_clk;
 
     always_ff @(posedge clk) begin
@@ -64,23 +63,18 @@ module bdp_bank (
         read_pending <= read_enable;
     end
 
-    bdp_clock_gate u_spare_gate (
-        .clk         (clk),
-        .enable      (spare_pending),
-        .test_enable (scan_en),
-        .gated_clk   (spare_clk)
-    );
+    // Gate the port 0 word at the SRAM pins
+    // Select here and not at the bus, so the select takes the SRAM's half
+    // cycle and the one spare read register can sit toward the windows.
+    assign spare_data = {32{spare_pending}} & port0_dout;
 
+    // Capture port 1 one cycle after each read
     bdp_clock_gate u_read_gate (
         .clk         (clk),
         .enable      (read_pending),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
-
-    always_ff @(posedge spare_clk) begin
-        spare_data <= port0_dout;
-    end
 
     always_ff @(posedge read_clk) begin
         read_data <= port1_dout;

@@ -6,32 +6,38 @@ module bdp_xbar #(
     localparam int BANKS = (ROWS + 3) / 4
 ) (
     input  logic                   clk,
+    input  logic                   scan_en,
+    input  logic [BANKS-1:0]       bank_spare_pending,
     input  logic [BANKS-1:0][31:0] bank_spare_data,
-    input  logic [2:0]             spare_bank,
     output logic [31:0]            spare_word
 );
 
-    // Register one select beside each bank's spare read register
-    // spare_bank is known one edge before the bank's register takes the
-    // word, so the bus across the band is an AND-OR of registers alone.
-    logic [BANKS-1:0][31:0] bank_word;
+    // Merge the gated port 0 words
+    // Only the bank that made the spare read passes its word, so an OR
+    // selects it.
+    logic        spare_capture;
+    logic [31:0] merged_word;
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-        logic spare_select;
-
-        always_ff @(posedge clk) begin
-            spare_select <= spare_bank == 3'(bank);
+    always_comb begin
+        spare_capture = |bank_spare_pending;
+        merged_word = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            merged_word = merged_word | bank_spare_data[b];
         end
-
-        assign bank_word[bank] = {32{spare_select}} & bank_spare_data[bank];
     end
 
-    // Take the word of the bank that made the spare read
-    always_comb begin
-        spare_word = '0;
-        for (int b = 0; b < BANKS; b++) begin
-            spare_word = spare_word | bank_word[b];
-        end
+    // Capture the spare read register
+    logic spare_clk;
+
+    bdp_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (spare_capture),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+        spare_word <= merged_word;
     end
 
 endmodule

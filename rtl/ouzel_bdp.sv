@@ -187,6 +187,7 @@ module ouzel_bdp #(
     // Line-buffer banks
     logic [BANKS-1:0]       bank_spare_enable;
     logic [BANKS-1:0][8:0]  bank_spare_address;
+    logic [BANKS-1:0]       bank_spare_pending;
     logic [BANKS-1:0][31:0] bank_spare_data;
     logic [BANKS-1:0]       bank_read_enable;
     logic [BANKS-1:0][8:0]  bank_read_address;
@@ -201,6 +202,7 @@ module ouzel_bdp #(
             .write_data    (bank_write_data[bank]),
             .spare_enable  (bank_spare_enable[bank]),
             .spare_address (bank_spare_address[bank]),
+            .spare_pending (bank_spare_pending[bank]),
             .spare_data    (bank_spare_data[bank]),
             .read_enable   (bank_read_enable[bank]),
             .read_address  (bank_read_address[bank]),
@@ -275,7 +277,6 @@ module ouzel_bdp #(
     logic                           spare_valid;
     logic [4:0]                     spare_window;
     logic                           spare_slot;
-    logic [2:0]                     spare_bank;
 
     bdp_sched #(
         .BEAMS (BEAMS)
@@ -298,7 +299,7 @@ module ouzel_bdp #(
         .spare_valid        (spare_valid),
         .spare_window       (spare_window),
         .spare_slot         (spare_slot),
-        .spare_bank         (spare_bank),
+        .spare_bank         (),
         .underrun_event     (underrun_event)
     );
 
@@ -308,10 +309,11 @@ module ouzel_bdp #(
     bdp_xbar #(
         .BEAMS (BEAMS)
     ) u_xbar (
-        .clk             (clk),
-        .bank_spare_data (bank_spare_data),
-        .spare_bank      (spare_bank),
-        .spare_word      (spare_word)
+        .clk                (clk),
+        .scan_en            (scan_en),
+        .bank_spare_pending (bank_spare_pending),
+        .bank_spare_data    (bank_spare_data),
+        .spare_word         (spare_word)
     );
 
     // Windows

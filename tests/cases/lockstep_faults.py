@@ -11,13 +11,12 @@ source, target = sys.argv[1:]
 
 # Each fault is one edit of one file, which must match exactly once
 FAULTS = {
-    # Decode the spare select without its register, so the spare bus shows
-    # the word of the bank whose read is one cycle younger
-    "spare": ("bdp_xbar.sv",
-              "        always_ff @(posedge clk) begin\n"
-              "            spare_select <= spare_bank == 3'(bank);\n"
-              "        end\n",
-              "        assign spare_select = spare_bank == 3'(bank);\n"),
+    # Gate the port 0 word with the spare request instead of the read in
+    # flight, so the spare read register takes a word only when the next
+    # spare read falls in the same bank
+    "spare": ("bdp_bank.sv",
+              "assign spare_data = {32{spare_pending}} & port0_dout;",
+              "assign spare_data = {32{spare_enable}} & port0_dout;"),
     # Look the bow entry up without the write that lands at the next edge
     "bow": ("bdp_addr.sv",
             "assign bow_step = load_step ? bow_load_value[8 * index_step[1:0] +: 8] : bow_entry_at(bow, index_step);",
