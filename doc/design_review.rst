@@ -12,7 +12,10 @@ column floorplan. The change of the unit boundaries that R23 made was
 reviewed in the same way, which gave rows R29 to R34. Rows R35 to R41 come
 from reading route-7, and the retiming of the control paths across the band
 that R38 made was reviewed in the same way, by one reviewer with only the
-requirements and the plan, which gave rows R42 to R47. The table gives each failing case,
+requirements and the plan, which gave rows R42 to R47. Row R48 comes from
+reading route-8. The revisions after route-8 were reviewed in the same way,
+by one reviewer who also had that layout's record, and row R49 is its
+finding on the spare bus. The table gives each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -405,3 +408,32 @@ covers it. Bench runs are named by their ``+test`` value.
      - Cases that the specification allows are added where the harness can
        drive them; the rest are listed in the plan.
      - ``make lockstep``
+   * - R48
+     - The worst path of ``route-8`` at global routing ran from bank 2's
+       spare select register in the arm through the 6:1 AND-OR of the
+       per-bank spare read registers and the spare bus to window 17 at the
+       band's far right, 11.2 ns of data path. The read registers sat beside
+       the SRAMs, so the cycle before them carried a few microns and the
+       bound cycle about 3.4 mm (run record of ``route-8``, Global routing
+       and Sign-off).
+     - high
+     - Each bank gates its port 0 output with its own pending spare read,
+       registered at ``G + 1``, and the six gated words are ORed into one
+       spare read register that captures at ``G + 2`` and can be placed
+       toward the windows. The crossbar's select registers of R38 and R46
+       are removed. Port 1's read register takes ``dout1`` with nothing
+       between (Floorplan, Control paths across the band).
+     - ``make lockstep`` against 7411b9e, every bench run, and the timing of
+       the next layout
+   * - R49
+     - A select ahead of the spare read register taken from the crossbar's
+       select registers, which load ``spare_bank`` at ``G + 2``, the edge at
+       which the read register captures, takes every spare word with the
+       bank of the previous spare read.
+     - high
+     - The select is the bank's own pending spare read, valid from
+       ``G + 1``. The path from the SRAM's falling edge through the AND and
+       the OR to the read register is half a period, which the constraints
+       must budget with a margin for the slow corner.
+     - ``make lockstep`` and its spare fault, which gates with the request a
+       cycle early

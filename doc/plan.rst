@@ -55,10 +55,10 @@ t+1..t+8  address unit computes, for each window, the shown column
 t+9..t+16 scheduler may grant the request (port 1 address and enable
           registered). At t+16 an ungranted request is dropped as an underrun.
 G+1       SRAM captures the address of a grant made at G and reads at the
-          falling edge. The grant bus names the window.
-G+2       bank read register (or the bank's port 0 read register for a spare
-          read) captures the word. The window registers its load and source,
-          and the crossbar registers the spare select beside each bank.
+          falling edge. The grant bus names the window. A bank with a spare
+          read registers it as pending, which gates the bank's port 0 word.
+G+2       bank read register (or the spare read register for a spare read)
+          captures the word. The window registers its load and source.
 G+3       window selects the word from the read buses into its next-word
           register
 t+11      stage 0, window words for column ``c``
@@ -105,8 +105,9 @@ Module              Function
                     banks ``k`` with ``k mod 2 = j mod 2``, row
                     ``k + banks * (j div 2)``. It also keeps the line-start
                     flag of each word of the ring.
-``bdp_bank``        SRAM wrapper with a clock gate on each port, the bank read
-                    register on port 1 and the spare read register on port 0.
+``bdp_bank``        SRAM wrapper with a clock gate on each port and the bank
+                    read register on port 1. Gates the port 0 word with the
+                    bank's pending spare read.
 ``bdp_addr``        Keeps the delays and offsets in use for the current line,
                     follows each window's shown column and bow position, and
                     makes the word requests. Sends the column and the lanes'
@@ -117,8 +118,8 @@ Module              Function
                     Names each read's window on a grant bus, and reports
                     underruns. Follows the packer's drain to find the free
                     port 0 cycles.
-``bdp_xbar``        Forms the spare bus from the port 0 read registers of the
-                    banks, each gated by a select register beside its bank.
+``bdp_xbar``        ORs the banks' gated port 0 words into the spare read
+                    register, which drives the spare bus.
 ``bdp_window``      Decodes its own reads from the grant buses and selects its
                     words from the read buses. Two row slots, each with a
                     current and a next word, pixel count and select, and
@@ -391,7 +392,11 @@ Signal                          From, to     Meaning
 ``bank_read_*``,                sched, bank  enable and address
 ``bank_spare_*``
 ``bank_read_data[B]``           bank, window port 1 read registers
-``bank_spare_data[B]``          bank, xbar   port 0 read registers
+``bank_spare_pending[B]``       bank, xbar   spare read in flight, from
+                                             ``G + 1``
+``bank_spare_data[B]``                       combinational: the port 0 word,
+                                             zero unless the bank's spare
+                                             read is pending
 ``request_valid[W][2]``         addr, sched  one pulse at ``t + 8`` per
                                              request
 ``request_bank[W][2]``,                      bank and SRAM address of the
@@ -404,10 +409,10 @@ Signal                          From, to     Meaning
 ``spare_valid``,                             the spare read granted at ``G``,
 ``spare_window[4:0]``,                       from ``G + 1``, with its window
 ``spare_slot``                               and row slot
-``spare_bank``                  sched, xbar  bank of the spare read, from
-                                             ``G + 1``, decoded into one select
-                                             register a bank at ``G + 2``
-``spare_word[31:0]``            xbar, window combinational, the spare bus
+``spare_bank``                  sched        bank of the spare read, from
+                                             ``G + 1``, left open at the top
+``spare_word[31:0]``            xbar, window the spare read register, from
+                                             ``G + 2``
 ``track_valid``,                addr, window column valid and ``c mod 8`` at
 ``track_phase[2:0]``                         ``t + 1``
 ``phase_load``                               line start at ``t + 9``
@@ -456,18 +461,22 @@ Control paths across the band
 Only the path from a bank read register to a window is bound to one cycle,
 over the read buses and the spare bus. Every other control path between units
 that can lie more than about 1 mm apart starts and ends at a register with
-only a select or a decode between. Grants are known two edges before their
-words arrive, so the spare select is decoded at ``G + 1`` and registered
-beside each bank at ``G + 2``, and the spare bus is an AND-OR of registers.
+only a select or a decode between. The spare bus starts at one register.
+Each bank registers its own spare read as pending at ``G + 1``, while the
+SRAM read is in flight, and that bit gates the bank's port 0 output beside
+the SRAM pins. The six gated words are ORed into the spare read register,
+which captures at ``G + 2``. The select therefore acts in the SRAM cycle and
+not in the cycle across the band. The pending bit is the bank's own, because
+a select registered from ``spare_bank`` beside the banks would load at
+``G + 2``, a cycle late.
 
 =============================== ===================================================
 Path                            Between the registers
 =============================== ===================================================
 bank to window                  AND-OR of the read registers and the window's
                                 source registers (the one-cycle path)
-spare bus to window             AND-OR of the spare read registers and the
-                                select registers beside the banks, then the
-                                window's source select
+spare bus to window             the spare read register, then the window's
+                                source select
 scheduler to windows            grant and spare tags, decoded in each window
 address unit to windows         lane results, decoded by step, and the column
                                 flags, compared with the line's delay bits
@@ -631,7 +640,7 @@ beam band           the bottom 954 um of the core across the whole width,
                     with the beam pins in beam order along the bottom edge
 bank column         banks 0 to 5 in three rows of two at the left, above the
                     band, each mirrored (MX) so that port 1 faces down
-row channels        150 um between the rows, for the bank read registers
+row channels        150 um between the rows, for the port 1 read registers
                     and the buses of both ports
 vertical channels   60 um at the left of each bank row, between its banks
                     and at its right, kept free of cells for the wires
@@ -673,9 +682,28 @@ clocks, resets and test ports, take the left edge beside the band. At the
 top of the edge its 115 wires crossed every bank row. Every other wire
 between the band and the upper rows passes the lower rows in the vertical
 channels, which soft blockages keep free of cells: the read buses and
-addresses of the four upper banks, the spare read data of all six, and the
-packer's line-start flags. The stream pins take the top 400 um of the
+addresses of the four upper banks, the gated port 0 words of all six, and
+the packer's line-start flags. The stream pins take the top 400 um of the
 notch's inner edge, beside the stream input.
+
+The read registers divide the span from the bank column to the band's far
+end between two cycles. The SRAM outputs change after the falling edge, so
+the cycle from an SRAM pin to its read register is half a period, and the
+requirements bind the read register to the window to one period. Each read
+register can therefore be placed between its SRAM and the windows, where
+both cycles keep their margin. The spare bus has one read register for the
+whole band. Its clock gate opens on the OR of the banks' pending spare
+reads, and in test mode like every other gate.
+
+=========================================== ==================================== =====
+Path                                        Logic                                Cycle
+=========================================== ==================================== =====
+SRAM ``dout0`` to the spare read register   AND with the bank's pending spare    half
+                                            read beside the pins, then OR of six
+SRAM ``dout1`` to its port 1 read register  none                                 half
+spare read register to window               the window's source select           one
+port 1 read register to window              the window's source select           one
+=========================================== ==================================== =====
 
 Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its
 pins on a track pattern that global routing can reach. No macro side touches
