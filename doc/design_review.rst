@@ -12,7 +12,8 @@ column floorplan. The change of the unit boundaries that R23 made was
 reviewed in the same way, which gave rows R29 to R34. Rows R35 to R41 come
 from reading route-7, and the retiming of the control paths across the band
 that R38 made was reviewed in the same way, by one reviewer with only the
-requirements and the plan, which gave rows R42 to R47. The table gives each failing case,
+requirements and the plan, which gave rows R42 to R47. Row R48 comes from
+the sign-off of route-8. The table gives each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -405,3 +406,17 @@ covers it. Bench runs are named by their ``+test`` value.
      - Cases that the specification allows are added where the harness can
        drive them; the rest are listed in the plan.
      - ``make lockstep``
+   * - R48
+     - The beam outputs were forced to zero by the core reset through gates
+       after the output registers, so all 130 beam pins waited on one
+       synchronizer flop in the middle of the die. In the sign-off run of
+       route-8 (run record route-8, section Sign-off) 37 of them missed by
+       up to 0.36 ns at ss, from ``u_core_reset.stage[1]`` to
+       ``beam_data[19]``.
+     - high
+     - Every beam pin is driven by a register, cleared one edge ahead of the
+       core from the second stage of a three-stage core synchronizer, with
+       the test-mode path kept. The core reset moves one ``clk`` cycle later
+       against ``rst_n`` (Resets, and the interface document).
+     - ``make lockstep`` against the frozen RTL with its ``rst_n`` one cycle
+       late, and its ``port_clear`` fault; runs ``resets`` and ``core_reset``

@@ -34,8 +34,9 @@ Port           Dir   Description
 ``axil_rst_n`` in    Register reset, active low, asynchronous to the block
 ============== ===== ========================================================
 
-Each reset passes a two-stage synchronizer in its own clock domain and then
-acts synchronously. ``rst_n`` must be held low for at least 3 ``clk``
+Each reset passes a synchronizer in its own clock domain and then acts
+synchronously. The core reset has three stages and the register reset two.
+``rst_n`` must be held low for at least 3 ``clk``
 cycles and ``axil_rst_n`` for at least 3 ``axil_clk`` cycles. One cycle can be
 lost while the synchronizer samples the asynchronous edge. Of the two cycles
 that remain, the first clears every control register and opens the clock
@@ -50,11 +51,17 @@ follows:
 * The status flags and the written-column count are cleared.
 * The registers keep their values.
 
-The core reset is asserted inside the block 2 or 3 ``clk`` edges after
+The core reset is asserted inside the block 3 or 4 ``clk`` edges after
 ``rst_n`` falls, depending on where the asynchronous edge falls, and released
-2 or 3 edges after ``rst_n`` rises. Until it is asserted, the ports can still
+3 or 4 edges after ``rst_n`` rises. Until it is asserted, the ports can still
 show the running state. ``s_axis_tready`` rises in the first cycle after it is
 released.
+
+The beam outputs come straight from registers. They are cleared at the edge
+at which the core reset is asserted inside the block, so the beam bus is zero
+in every cycle of the core reset. In test mode the core reset follows
+``rst_n`` without a synchronizer, and the beam bus is zero from the first
+``clk`` edge at which ``rst_n`` is low.
 
 While the register reset is asserted inside the block, the AXI4-Lite slave
 holds every ``READY`` and ``VALID`` output low, and every register returns to

@@ -129,7 +129,8 @@ Module              Function
                     beam coefficient write bus and read chain, status flags.
 ``bdp_sram``        Wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
 ``bdp_clock_gate``  Wrapper of ``sky130_fd_sc_hd__sdlclkp_1``
-``bdp_reset_sync``  Two-stage reset synchronizer
+``bdp_reset_sync``  Reset synchronizer, three stages for the core reset and
+                    two for the register reset
 ``ouzel_bdp``       Top level
 =================== ==========================================================
 
@@ -340,12 +341,24 @@ sign-off.
 Resets
 ------
 
-Each reset has a two-stage synchronizer in its own domain and acts
-synchronously. A core reset clears the stream input, the packer, the address
-unit, the scheduler, the windows' word flags, the beam pipeline's valid bits
-and the status flags. It keeps the registers. A register reset returns every
+Each reset has a synchronizer in its own domain and acts synchronously. A
+core reset clears the stream input, the packer, the address unit, the
+scheduler, the windows' word flags, the beam pipeline's valid bits and the
+status flags. It keeps the registers. A register reset returns every
 register to its default and holds the slave idle. The interface document gives
 the minimum lengths and what the ports show.
+
+Every beam port is driven by its own register in the band above its pin:
+``beam_data`` from each beam's output register, ``beam_valid`` and
+``beam_line_start`` from two registers at the top level. Nothing lies between
+these registers and the pins. The bus must be idle in every cycle of a core
+reset, so the registers clear one edge ahead of the core. The core reset
+therefore has a third synchronizer stage, and the port registers clear from
+the second, which is already synchronized. In test mode both follow
+``rst_n`` directly. A port register that sampled the first stage could
+resolve a metastable value differently from its neighbors and from the core.
+The extra stage moves the core reset one ``clk`` cycle later against
+``rst_n`` than in the frozen RTL.
 
 Modes
 -----
@@ -622,7 +635,9 @@ utilization). An RTL change now needs a reason from a report, a review or a
 failing test. Two such reasons are open: the lane's first stage after the
 retiming (review row R42), and a bank word that is read and written in the
 same cycle after a register reset when a line starts off a word boundary
-(found by the lockstep comparison, and listed in ``signoff/pending``).
+(found by the lockstep comparison, and listed in ``signoff/pending``). The
+beam port registers (review row R48) come from the port budget of route-8,
+where 37 ``beam_data`` outputs missed by up to 0.36 ns.
 
 =================== ==========================================================
 Region              Content

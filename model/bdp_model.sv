@@ -365,9 +365,9 @@ module bdp_model #(
 
     // Core reset
     task automatic core_reset_entry(longint first_low);
-        while (pipeline.size() > 0 && pipeline[pipeline.size()-1].out_edge >= first_low + 2)
+        while (pipeline.size() > 0 && pipeline[pipeline.size()-1].out_edge >= first_low + 3)
             void'(pipeline.pop_back());
-        idle_allowed_until = first_low + 1;
+        idle_allowed_until = first_low + 2;
         discarding = 1;
         next_column = 0;
         have_line = 0;
@@ -376,11 +376,11 @@ module bdp_model #(
         written = 0;
         for (int k = 0; k < 64; k++)
             written_at[k] = 0;
-        columns_free_until = first_low + 12;
+        columns_free_until = first_low + 13;
         for (int f = 0; f < 3; f++) begin
             cause_count[f] = 0;
-            flag_clear[f] = first_low + 3;
-            flag_free_until[f] = first_low + 3;
+            flag_clear[f] = first_low + 4;
+            flag_free_until[f] = first_low + 4;
         end
         for (int w = 0; w < WINDOWS; w++) begin
             current_word[w] = '0;
@@ -745,10 +745,10 @@ module bdp_model #(
         if (!core_known) begin
             expect_ready = 0;
             expect_ready_free = 1;
-        end else if (core_low[3] && core_low[2]) begin
+        end else if (core_low[4] && core_low[3]) begin
             expect_ready = 0;
             expect_ready_free = 0;
-        end else if (|core_low[3:0]) begin
+        end else if (|core_low[4:0]) begin
             expect_ready = 0;
             expect_ready_free = 1;
         end else begin
@@ -838,7 +838,7 @@ module bdp_model #(
             core_in_reset = 1;
             core_reset_entry(edge_number);
         end
-        if (core_in_reset && !core_low[0] && !(core_low[3] && core_low[2]) && core_low[2:0] == 3'b000) begin
+        if (core_in_reset && core_low[3:0] == 4'b0000) begin
             core_in_reset = 0;
             core_known = 1;
         end

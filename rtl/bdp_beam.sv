@@ -12,6 +12,7 @@ module bdp_beam #(
     input  logic [8:0]  dose_center,
     input  logic [8:0]  dose_right,
     input  logic        output_valid,
+    input  logic        output_clear,
     output logic [7:0]  beam_data,
 
     input  logic        coefficient_write,
@@ -106,8 +107,13 @@ module bdp_beam #(
         end
     end
 
+    // Drive the pins from the output register, cleared for a core reset
     always_ff @(posedge clk) begin
-        beam_data <= output_valid ? saturated : 8'd0;
+        if (output_clear) begin
+            beam_data <= 8'd0;
+        end else begin
+            beam_data <= output_valid ? saturated : 8'd0;
+        end
     end
 
 endmodule

@@ -51,21 +51,29 @@ module ouzel_bdp #(
     assign scan_out = '0;
 
     // Resets
+    // The core reset takes a third stage, so that the beam port registers
+    // can clear from the second stage in step with the core and none of them
+    // samples the first.
     logic core_reset;
+    logic core_reset_next;
     logic register_reset;
 
-    bdp_reset_sync u_core_reset (
+    bdp_reset_sync #(
+        .STAGES (3)
+    ) u_core_reset (
         .clk        (clk),
         .reset_in_n (rst_n),
         .test_mode  (test_mode),
-        .reset      (core_reset)
+        .reset      (core_reset),
+        .reset_next (core_reset_next)
     );
 
     bdp_reset_sync u_register_reset (
         .clk        (axil_clk),
         .reset_in_n (axil_rst_n),
         .test_mode  (test_mode),
-        .reset      (register_reset)
+        .reset      (register_reset),
+        .reset_next ()
     );
 
     // Registers
@@ -358,28 +366,32 @@ module ouzel_bdp #(
     end
 
     // Column valid and line start, stages 3 to 6
+    // The output registers drive the beam pins. They clear with the reset of
+    // the coming cycle, so the bus is idle in every cycle of a core reset.
     logic [5:3] valid_pipe;
     logic [5:3] first_pipe;
-    logic       output_valid;
-    logic       output_first;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             valid_pipe <= '0;
             first_pipe <= '0;
-            output_valid <= 1'b0;
-            output_first <= 1'b0;
         end else begin
             valid_pipe <= {valid_pipe[4:3], window_dose_valid[0]};
             first_pipe <= {first_pipe[4:3], window_dose_first[0]};
-            output_valid <= valid_pipe[5];
-            output_first <= first_pipe[5];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset_next) begin
+            beam_valid <= 1'b0;
+            beam_line_start <= 1'b0;
+        end else begin
+            beam_valid <= valid_pipe[5];
+            beam_line_start <= first_pipe[5];
         end
     end
 
     // Beams
-    logic [BEAMS-1:0][7:0] beam_output;
-
     assign coefficient_chain[0] = '0;
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
@@ -394,7 +406,8 @@ module ouzel_bdp #(
             .dose_center           (dose[beam + 1]),
             .dose_right            (dose[beam + 2]),
             .output_valid          (valid_pipe[5]),
-            .beam_data             (beam_output[beam]),
+            .output_clear          (core_reset_next),
+            .beam_data             (beam_data[8*beam +: 8]),
             .coefficient_write     (coefficient_write),
             .coefficient_beam      (coefficient_beam),
             .coefficient_data      (coefficient_data),
@@ -404,12 +417,5 @@ module ouzel_bdp #(
             .coefficient_read_out  (coefficient_chain[beam + 1])
         );
     end
-
-    // Hold the beam bus idle from the first cycle of a core reset
-    // The output registers clear one edge after the reset is asserted, so
-    // the bus is gated with the reset itself.
-    assign beam_valid = output_valid && !core_reset;
-    assign beam_line_start = output_first && !core_reset;
-    assign beam_data = core_reset ? '0 : beam_output;
 
 endmodule

@@ -46,6 +46,11 @@ FAULTS = {
     "test_reset": ("bdp_regs.sv",
                    "assign bow_reset_due = reset && (reset_seen || test_mode);",
                    "assign bow_reset_due = reset && reset_seen;"),
+    # Clear the beam port registers from the core reset itself, one edge
+    # late, so the beam data shows the running state in a reset's first cycle
+    "port_clear": ("ouzel_bdp.sv",
+                   ".output_clear          (core_reset_next),",
+                   ".output_clear          (core_reset),"),
     # Start the scheduler's copy of the drain one column early
     "drain": ("bdp_sched.sv",
               "end else if (column_valid && column_phase == 3'd7) begin",
