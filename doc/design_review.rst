@@ -13,7 +13,8 @@ reviewed in the same way, which gave rows R29 to R34. Rows R35 to R41 come
 from reading route-7, and the retiming of the control paths across the band
 that R38 made was reviewed in the same way, by one reviewer with only the
 requirements and the plan, which gave rows R42 to R47. Row R48 comes from
-the sign-off of route-8. The table gives each failing case,
+the sign-off of route-8 and row R49 from the lockstep comparison with the
+frozen RTL. The table gives each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -420,3 +421,19 @@ covers it. Bench runs are named by their ``+test`` value.
        against ``rst_n`` (Resets, and the interface document).
      - ``make lockstep`` against the frozen RTL with its ``rst_n`` one cycle
        late, and its ``port_clear`` fault; runs ``resets`` and ``core_reset``
+   * - R49
+     - A window whose delay changes at a line that starts off a word boundary
+       can have the old line's last boundary and the new line's first in
+       flight together. The lane serves only the younger, but the older
+       still sends its request at ``t + 7`` with the younger's word, the one
+       that holds the line start, before the packer has written it. The
+       lockstep comparison with such lines read and wrote one bank word in
+       the same cycle (bank 4, word 267, at seed 6 with the two-stage core
+       synchronizer, and three words each at seeds 12 and 14 with three
+       stages). The other row slot of that request can read the previous
+       lap's word. In these runs the window's restart discarded both words
+       before they were shown.
+     - high
+     - Open in the RTL. The address unit must drop the older boundaries of a
+       visit that serves a younger one, so that they make no request.
+     - lockstep case ``odd`` at seeds 12 and 14
