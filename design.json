@@ -30,7 +30,7 @@
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=resets", "+test=core_reset", "+test=register_reset",
                  "+test=registers", "+test=bank_load", "+test=short_delay", "+test=bow_lines",
-                 "+test=edges", "+test=stagger", "+test=underrun", "+test=random +seed=7"]
+                 "+test=edges", "+test=read_write", "+test=underrun", "+test=random +seed=7"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bdp_model.sv",
