@@ -12,7 +12,10 @@ column floorplan. The change of the unit boundaries that R23 made was
 reviewed in the same way, which gave rows R29 to R34. Rows R35 to R41 come
 from reading route-7, and the retiming of the control paths across the band
 that R38 made was reviewed in the same way, by one reviewer with only the
-requirements and the plan, which gave rows R42 to R47. The table gives each failing case,
+requirements and the plan, which gave rows R42 to R47. Rows R48 to R51
+come from the lockstep comparison, the review of the lane's retiming and the
+mutants that survived route-8's sign-off run, and record the bench runs that
+answer them. The table gives each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -62,7 +65,7 @@ covers it. Bench runs are named by their ``+test`` value.
        in one cycle, but the window had one select.
      - high
      - Two row slots per window, each with its own select.
-     - run ``stagger``
+     - run ``bank_load``, which runs the stagger test after its own
    * - R6
      - An asynchronous register reset changes ``delay[5]`` between ``clk``
        edges, inside an untimed path.
@@ -405,3 +408,64 @@ covers it. Bench runs are named by their ``+test`` value.
      - Cases that the specification allows are added where the harness can
        drive them; the rest are listed in the plan.
      - ``make lockstep``
+   * - R48
+     - The lockstep comparison with lines off a word boundary read and wrote
+       bank 4's word 267 in one cycle at seed 6, after a register reset had
+       changed the delays, although the interface document says that this
+       never occurs. A window whose delay changes at such a line start meets
+       the old line's last boundary 1 to 5 columns before the new line's
+       first. Its last request of the old line then goes out with the
+       address of the word that holds the line start, four cycles before
+       that word's own request and in the cycle that the packer writes it.
+     - medium
+     - Open in the frozen RTL. The bench run ``read_write`` repeats the case
+       at the ports: delays of 11 to 14 drop to 0 by window writes or by a
+       register reset during a first line of 164 to 167 columns, at six
+       starting cycles. On the frozen RTL the bank's assertion fails in 2 of
+       the 36 rounds. The beams of a misaligned line are not specified, so
+       the run fails only through the assertion, in RTL simulation, and a
+       netlist simulation cannot show it.
+     - run ``read_write``
+   * - R49
+     - A boundary that its lane visits at age 5 writes its result at the
+       edge at which the request goes out, and no bench run landed a bow
+       write or a register reset on a lane's lookup at a known age.
+     - medium
+     - Every window takes one delay, so the six windows of a lane meet each
+       boundary together and are visited at ages 0 to 5. The start of a bow
+       write moves one cycle a line over 24 cycles across the lookups of one
+       boundary, at four delays: the entry rewritten with its own value, so
+       that every beam word is checked, the entry changed, and a register
+       reset. It passes on the frozen RTL.
+     - run ``bow_lines``
+   * - R50
+     - Mutants 17, 19 and 20 of the all-logic draw (run record route-8,
+       Sign-off) survive. They change the spare pick of window 7's even slot
+       in bank 2 at age 2 and of window 6's odd slot in banks 3 and 5 at
+       age 3, and each costs at most one port 1 read or one spare candidate
+       of that bank.
+     - low
+     - None found. The ``bank_load`` run now puts nine row streams on banks
+       2, 3 and 5 in turn, with windows 6 and 7 among them, at all eight
+       column phases of the delays, half of them with pauses, and no word is
+       late with any of the three mutants. Each window has one even and one
+       odd row, so at most two banks of one parity carry nine streams and
+       need one spare read each in 8 cycles, while that parity has port 0
+       free in at least 4 of the 8. That margin takes up the lost read,
+       which is reasoning and not a proof. The mutants stay open.
+     - run ``bank_load``
+   * - R51
+     - Mutant 18 takes bit 4 of window 6's delay as 0 at a line's first
+       column, and mutant 14 holds lane 1's go flag at 1 for windows 1, 4,
+       7, 10, 13 and 16. Both survive.
+     - low
+     - None. With mutant 18 the word asked for at the line start lies two
+       words later in the previous line's blank tail, which is zero by the
+       overscan rule like the right one. It cannot hold a line start, since
+       that line is at least the delay plus 16 columns long, and window 6
+       cannot leave the guard rows. With mutant 14 a word that makes no
+       request is never loaded, and a window shows a word only once it is
+       loaded, so the empty mark changes nothing seen at the ports. Not
+       checked is a word granted at its last chance that is followed by a
+       word without a request. Both mutants stay open.
+     - none

@@ -156,7 +156,9 @@ placement region of their own yet (review row R41).
 The lockstep comparison found a bank word read and written in the same
 cycle after a register reset, when a line starts off a word boundary
 (`bank_read_write` in `signoff/pending`). It is in the frozen RTL and in
-the RTL before the retiming.
+the RTL before the retiming. The bench run `read_write` repeats it at the
+ports and fails on the frozen RTL through the bank's assertion, so `make
+bench` fails its bench check until the RTL is fixed (review row R48).
 
 The design has about twice the 38,000 cells of the requirements' estimate;
 the plan's Size section shows each unit within 1.65 times what its function
