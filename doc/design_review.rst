@@ -17,7 +17,9 @@ reading route-8 (the spare bus), row R50 from the sign-off of route-8 (the
 beam outputs) and row R51 from the lockstep comparison with the frozen RTL.
 The revisions after route-8 were reviewed in the same way, by one reviewer
 who also had that layout's record, and row R49 is its finding on the spare
-bus. The table gives each failing case,
+bus. Rows R52 to R54 come from the review of the lane's lookup and the
+mutants that survived route-8's sign-off run, and record the bench runs that
+answer them. The table gives each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -67,7 +69,7 @@ covers it. Bench runs are named by their ``+test`` value.
        in one cycle, but the window had one select.
      - high
      - Two row slots per window, each with its own select.
-     - run ``stagger``
+     - run ``bank_load``, which runs the stagger test after its own
    * - R6
      - An asynchronous register reset changes ``delay[5]`` between ``clk``
        edges, inside an untimed path.
@@ -467,5 +469,55 @@ covers it. Bench runs are named by their ``+test`` value.
        before they were shown.
      - high
      - Open in the RTL. The address unit must drop the older boundaries of a
-       visit that serves a younger one, so that they make no request.
-     - lockstep case ``odd`` at seeds 12 and 14
+       visit that serves a younger one, so that they make no request. The
+       bench run ``read_write`` repeats the case at the ports: delays of 11
+       to 14 drop to 0 by window writes or by a register reset during a
+       first line of 164 to 167 columns, at six starting cycles. On the
+       frozen RTL the bank's assertion fails in 2 of the 36 rounds. The
+       beams of a misaligned line are not specified, so the run fails only
+       through the assertion, in RTL simulation, and a netlist simulation
+       cannot show it.
+     - run ``read_write``, lockstep case ``odd`` at seeds 12 and 14
+   * - R52
+     - A boundary that its lane visits at age 5 writes its result at the
+       edge at which the request goes out, and no bench run landed a bow
+       write or a register reset on a lane's lookup at a known age.
+     - medium
+     - Every window takes one delay, so the six windows of a lane meet each
+       boundary together and are visited at ages 0 to 5. The start of a bow
+       write moves one cycle a line over 24 cycles across the lookups of one
+       boundary, at four delays: the entry rewritten with its own value, so
+       that every beam word is checked, the entry changed, and a register
+       reset. It passes on the frozen RTL.
+     - run ``bow_lines``
+   * - R53
+     - Mutants 17, 19 and 20 of the all-logic draw (run record route-8,
+       Sign-off) survive. They change the spare pick of window 7's even slot
+       in bank 2 at age 2 and of window 6's odd slot in banks 3 and 5 at
+       age 3, and each costs at most one port 1 read or one spare candidate
+       of that bank.
+     - low
+     - None found. The ``bank_load`` run now puts nine row streams on banks
+       2, 3 and 5 in turn, with windows 6 and 7 among them, at all eight
+       column phases of the delays, half of them with pauses, and no word is
+       late with any of the three mutants. Each window has one even and one
+       odd row, so at most two banks of one parity carry nine streams and
+       need one spare read each in 8 cycles, while that parity has port 0
+       free in at least 4 of the 8. That margin takes up the lost read,
+       which is reasoning and not a proof. The mutants stay open.
+     - run ``bank_load``
+   * - R54
+     - Mutant 18 takes bit 4 of window 6's delay as 0 at a line's first
+       column, and mutant 14 holds lane 1's go flag at 1 for windows 1, 4,
+       7, 10, 13 and 16. Both survive.
+     - low
+     - None. With mutant 18 the word asked for at the line start lies two
+       words later in the previous line's blank tail, which is zero by the
+       overscan rule like the right one. It cannot hold a line start, since
+       that line is at least the delay plus 16 columns long, and window 6
+       cannot leave the guard rows. With mutant 14 a word that makes no
+       request is never loaded, and a window shows a word only once it is
+       loaded, so the empty mark changes nothing seen at the ports. Not
+       checked is a word granted at its last chance that is followed by a
+       word without a request. Both mutants stay open.
+     - none
