@@ -197,8 +197,10 @@ Port           Clock        Minimum length, asserted
 ============== ============ ========================
 
 Both resets are active low and asynchronous at the ports, and each passes a
-two-stage synchronizer in its own domain. Hold each one for at least its
-minimum length, with the clocks running.
+synchronizer in its own domain, of three stages for ``rst_n`` and two for
+``axil_rst_n``. The beam bus is idle in every cycle in which the core is in
+reset, since the beam port registers clear one edge ahead of the core. Hold
+each reset for at least its minimum length, with the clocks running.
 
 At power-up the register reset must act before the core reset ends, because
 the core uses the register values from its first cycle. Assert both resets,

@@ -48,4 +48,4 @@ reason = "every register is a 32-bit word on a word address, so the byte offset 
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets from the chip, each through a two-stage synchronizer in its own domain"
+reason = "asynchronous resets from the chip, each through a synchronizer in its own domain (three stages for rst_n, two for axil_rst_n)"
