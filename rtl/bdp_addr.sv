@@ -150,24 +150,30 @@ module bdp_addr #(
     // a register write still takes the old value.
     logic [WINDOWS-1:0][9:0] delay_sample;
     logic [WINDOWS-1:0][7:0] offset_sample;
+    logic [3:0]              shift_clamped;
     logic [3:0]              shift_sample;
+
+    always_comb begin
+        if (bow_shift < 4'd3) begin
+            shift_clamped = 4'd0;
+        end else if (bow_shift > 4'd12) begin
+            shift_clamped = 4'd9;
+        end else begin
+            shift_clamped = bow_shift - 4'd3;
+        end
+    end
 
     always_ff @(posedge clk) begin
         delay_sample <= delay;
         offset_sample <= offset;
-        if (bow_shift < 4'd3) begin
-            shift_sample <= 4'd0;
-        end else if (bow_shift > 4'd12) begin
-            shift_sample <= 4'd9;
-        end else begin
-            shift_sample <= bow_shift - 4'd3;
-        end
+        shift_sample <= shift_clamped;
     end
 
     // Copy the line's settings at its first column
     logic [WINDOWS-1:0][9:0] delay_active;
     logic [WINDOWS-1:0][7:0] offset_line;
     logic [3:0]              shift_line;
+    logic [3:0]              shift_line_next;
     logic [3:0]              shift_now;
 
     always_ff @(posedge clk) begin
@@ -183,6 +189,7 @@ module bdp_addr #(
     end
 
     assign shift_now = column_first ? shift_sample : shift_line;
+    assign shift_line_next = line_start ? shift_sample : shift_line;
 
     // Lookup rotation
     logic [2:0] step;
@@ -356,14 +363,16 @@ module bdp_addr #(
         logic [STEPS-1:0][5:0]  age_by_step;
         logic [STEPS-1:0][6:0]  column_by_step;
         logic [STEPS-1:0][6:0]  delay_by_step;
-        logic [STEPS-1:0][6:0]  sample_by_step;
-        logic [STEPS-1:0][6:0]  active_by_step;
         logic [STEPS-1:0][3:0]  shift_by_step;
         logic [STEPS-1:0][14:0] position_by_step;
         logic [STEPS-1:0]       waiting_by_step;
         logic [STEPS-1:0]       pending_by_step;
         logic [STEPS-1:0]       restart_by_step;
         logic [STEPS-1:0][10:0] base_by_step;
+        logic [STEPS-1:0]       present_by_step;
+        logic [STEPS-1:0][9:0]  input_by_step;
+        logic [STEPS-1:0][9:0]  sample_by_step;
+        logic [STEPS-1:0][9:0]  active_by_step;
 
         always_comb begin
             for (int k = 0; k < STEPS; k++) begin
@@ -371,26 +380,30 @@ module bdp_addr #(
                     age_by_step[k] = boundary_age[l + LANES * k];
                     column_by_step[k] = column_word[l + LANES * k];
                     delay_by_step[k] = delay_word[l + LANES * k];
-                    sample_by_step[k] = delay_sample[l + LANES * k][9:3];
-                    active_by_step[k] = delay_active[l + LANES * k][9:3];
                     shift_by_step[k] = shift_use[l + LANES * k];
                     position_by_step[k] = position[l + LANES * k];
                     waiting_by_step[k] = waiting[l + LANES * k];
                     pending_by_step[k] = restart_pending[l + LANES * k];
                     restart_by_step[k] = restart_now[l + LANES * k];
                     base_by_step[k] = base_use[l + LANES * k];
+                    present_by_step[k] = 1'b1;
+                    input_by_step[k] = delay[l + LANES * k];
+                    sample_by_step[k] = delay_sample[l + LANES * k];
+                    active_by_step[k] = delay_active[l + LANES * k];
                 end else begin
                     age_by_step[k] = '0;
                     column_by_step[k] = '0;
                     delay_by_step[k] = '0;
-                    sample_by_step[k] = '0;
-                    active_by_step[k] = '0;
                     shift_by_step[k] = '0;
                     position_by_step[k] = '0;
                     waiting_by_step[k] = 1'b0;
                     pending_by_step[k] = 1'b0;
                     restart_by_step[k] = 1'b0;
                     base_by_step[k] = '0;
+                    present_by_step[k] = 1'b0;
+                    input_by_step[k] = '0;
+                    sample_by_step[k] = '0;
+                    active_by_step[k] = '0;
                 end
             end
         end
@@ -398,7 +411,6 @@ module bdp_addr #(
         logic [5:0]  age_all;
         logic [5:0]  age;
         logic        fresh;
-        logic [3:0]  shift;
         logic        new_line;
         logic        waiting_in;
         logic [6:0]  word;
@@ -406,8 +418,9 @@ module bdp_addr #(
         logic [14:0] position_next;
 
         // Keep two one-hot copies of the step in each lane, rotated to
-        // different phases so that synthesis does not merge them. Each drives
-        // half of the lane's selects, which keeps their buffer trees short.
+        // different phases so that synthesis does not merge them. One drives
+        // the visit's gather and the other the state and look-ahead selects,
+        // which keeps their buffer trees short.
         localparam int GATHER_PHASE = l % STEPS;
         localparam int STATE_PHASE = (l + LANES) % STEPS;
 
@@ -415,6 +428,7 @@ module bdp_addr #(
         logic [STEPS-1:0] state_phase;
         logic [STEPS-1:0] gather_select;
         logic [STEPS-1:0] step_select;
+        logic [STEPS-1:0] ahead_select;
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -426,46 +440,123 @@ module bdp_addr #(
             end
         end
 
+        // Decode the steps, and the step of the next cycle. In the last cycle
+        // of a reset the next step is one too far, since the rotation restarts.
+        // That is harmless because the reset also clears the stream register,
+        // so the lane visits no boundary in the first cycle after it.
         always_comb begin
             for (int k = 0; k < STEPS; k++) begin
                 gather_select[k] = gather_phase[(k + GATHER_PHASE) % STEPS];
                 step_select[k] = state_phase[(k + STATE_PHASE) % STEPS];
+                ahead_select[k] = state_phase[(k + STATE_PHASE + STEPS - 1) % STEPS];
             end
         end
 
+        // Form the bow index a cycle ahead of the visit, from the window of the
+        // next step. Its position only changes two edges after its visit, so
+        // it is the same in both cycles. The shift is still open between the
+        // held one and the two that a boundary in the visit's own column can
+        // take, so the index is registered for each of the three.
+        logic [14:0] position_ahead;
+        logic        boundary_ahead;
+        logic [3:0]  shift_ahead;
+        logic [3:0]  shift_held;
+        logic [14:0] position_ahead_step;
+
+        always_comb begin
+            position_ahead = '0;
+            boundary_ahead = 1'b0;
+            shift_ahead = '0;
+            for (int k = 0; k < STEPS; k++) begin
+                position_ahead = position_ahead | ({15{ahead_select[k]}} & position_by_step[k]);
+                boundary_ahead = boundary_ahead || (ahead_select[k] && age_by_step[k][0]);
+                shift_ahead = shift_ahead | ({4{ahead_select[k]}} & shift_by_step[k]);
+            end
+        end
+
+        assign shift_held = boundary_ahead ? shift_now : shift_ahead;
+        assign position_ahead_step = position_ahead + 15'd1;
+
+        logic [14:0] position_step;
+        logic [5:0]  index_held;
+        logic [5:0]  index_first;
+        logic [5:0]  index_line;
+
+        always_ff @(posedge clk) begin
+            position_step <= position_ahead_step;
+            index_held <= 6'(position_ahead_step >> shift_held);
+            index_first <= 6'(position_ahead_step >> shift_clamped);
+            index_line <= 6'(position_ahead_step >> shift_line_next);
+        end
+
+        // Copy the next window's delays a cycle ahead as well, so that a
+        // boundary in the visit's own column and its word are found without
+        // the gather. The copies take the values that the window's sampled and
+        // active delays will hold in the visit.
+        logic       present_ahead;
+        logic [9:0] input_ahead;
+        logic [9:0] sample_ahead;
+        logic [9:0] active_ahead;
+
+        always_comb begin
+            present_ahead = 1'b0;
+            input_ahead = '0;
+            sample_ahead = '0;
+            active_ahead = '0;
+            for (int k = 0; k < STEPS; k++) begin
+                present_ahead = present_ahead || (ahead_select[k] && present_by_step[k]);
+                input_ahead = input_ahead | ({10{ahead_select[k]}} & input_by_step[k]);
+                sample_ahead = sample_ahead | ({10{ahead_select[k]}} & sample_by_step[k]);
+                active_ahead = active_ahead | ({10{ahead_select[k]}} & active_by_step[k]);
+            end
+        end
+
+        logic       window_present;
+        logic [9:0] window_sample;
+        logic [9:0] window_active;
+
+        always_ff @(posedge clk) begin
+            window_present <= present_ahead;
+            window_sample <= input_ahead;
+            if (reset) begin
+                window_active <= '0;
+            end else if (line_start) begin
+                window_active <= sample_ahead;
+            end else begin
+                window_active <= active_ahead;
+            end
+        end
+
+        // Find a boundary in the visit's own column, on a first column or not
+        logic boundary_first;
+        logic boundary_line;
+        logic boundary_visit;
+
+        assign boundary_first = window_present && line_start && column_number[2:0] == window_sample[2:0];
+        assign boundary_line = window_present && column_valid && !column_first
+                            && column_number[2:0] == window_active[2:0];
+        assign boundary_visit = boundary_first || boundary_line;
+
         // Select the visited window
-        logic [5:0]  age_visit;
+        logic [5:1]  age_visit;
         logic [6:0]  column_visit;
         logic [6:0]  delay_visit;
-        logic [6:0]  sample_visit;
-        logic [6:0]  active_visit;
-        logic [3:0]  shift_visit;
-        logic [14:0] position_visit;
         logic        waiting_visit;
         logic        pending_visit;
         logic        restart_visit;
-        logic [14:0] position_step;
         logic [5:0]  index_step;
 
         always_comb begin
             age_visit = '0;
             column_visit = '0;
             delay_visit = '0;
-            sample_visit = '0;
-            active_visit = '0;
-            shift_visit = '0;
-            position_visit = '0;
             waiting_visit = 1'b0;
             pending_visit = 1'b0;
             restart_visit = 1'b0;
             for (int k = 0; k < STEPS; k++) begin
-                age_visit = age_visit | ({6{gather_select[k]}} & age_by_step[k]);
+                age_visit = age_visit | ({5{gather_select[k]}} & age_by_step[k][5:1]);
                 column_visit = column_visit | ({7{gather_select[k]}} & column_by_step[k]);
                 delay_visit = delay_visit | ({7{gather_select[k]}} & delay_by_step[k]);
-                sample_visit = sample_visit | ({7{gather_select[k]}} & sample_by_step[k]);
-                active_visit = active_visit | ({7{gather_select[k]}} & active_by_step[k]);
-                shift_visit = shift_visit | ({4{gather_select[k]}} & shift_by_step[k]);
-                position_visit = position_visit | ({15{step_select[k]}} & position_by_step[k]);
                 waiting_visit = waiting_visit || (step_select[k] && waiting_by_step[k]);
                 pending_visit = pending_visit || (step_select[k] && pending_by_step[k]);
                 restart_visit = restart_visit || (step_select[k] && restart_by_step[k]);
@@ -473,10 +564,9 @@ module bdp_addr #(
         end
 
         // Serve the youngest boundary if a restart has put two in flight
-        assign age_all = age_visit;
+        assign age_all = {age_visit, boundary_visit};
         assign age = age_all & ~(age_all - 6'd1);
         assign fresh = age[0];
-        assign shift = fresh ? shift_now : shift_visit;
         assign new_line = !(|(age & younger_first));
         assign waiting_in = waiting_visit
                          || (pending_visit && new_line)
@@ -485,17 +575,30 @@ module bdp_addr #(
 
         // Look up the line start of the word. Both words are formed before the
         // age decides between them, and the flag only clears the position, so
-        // it is applied after the increment and shift.
+        // it is applied last.
+        logic [6:0] word_first;
+        logic [6:0] word_line;
         logic [6:0] word_fresh;
         logic [6:0] word_held;
 
-        assign word_fresh = column_number[9:3] - (column_first ? sample_visit : active_visit) - 7'd1;
+        assign word_first = column_number[9:3] - window_sample[9:3] - 7'd1;
+        assign word_line = column_number[9:3] - window_active[9:3] - 7'd1;
+        assign word_fresh = column_first ? word_first : word_line;
         assign word_held = column_visit - delay_visit - 7'd1;
         assign word = fresh ? word_fresh : word_held;
         assign flag = line_start_at(word_line_start, word);
-        assign position_step = position_visit + 15'd1;
-        assign index_step = 6'(position_step >> shift);
         assign position_next = flag ? 15'd0 : position_step;
+
+        // Take the index of the shift that the boundary uses
+        always_comb begin
+            if (boundary_first) begin
+                index_step = index_first;
+            end else if (boundary_line) begin
+                index_step = index_line;
+            end else begin
+                index_step = index_held;
+            end
+        end
 
         // Look the bow entry up for the second stage, as the table will stand
         // then. Both candidates are formed before the line-start flag arrives.

@@ -6,7 +6,7 @@
 set -e
 cd "$(dirname "$0")/.."
 rtl=${1:-rtl}
-base=${LOCKSTEP_BASE:-6f2bbc1}
+base=${LOCKSTEP_BASE:-7411b9e}
 seeds=${LOCKSTEP_SEEDS-1 2 3 4 5 6 7 8}
 test_seeds=${LOCKSTEP_TEST_SEEDS-1 2}
 cycles=${LOCKSTEP_CYCLES:-150000}
