@@ -251,11 +251,20 @@ module bdp_addr #(
         assign restart_now[w] = line_start && delay_sample[w] != delay_active[w];
         assign boundary_age[w] = {boundary_pipe[5:1], boundary_now[w]};
 
+        // Drop the older boundaries of a visit that serves a younger one.
+        // They were never looked up, and their requests at t+7 would carry
+        // the younger boundary's word before the packer has written it.
+        logic [5:0] older;
+        logic [5:1] skipped;
+
+        assign older = boundary_age[w] & (boundary_age[w] - 6'd1);
+        assign skipped = step == 3'(SLOT) ? older[5:1] : '0;
+
         always_ff @(posedge clk) begin
             if (reset) begin
                 boundary_pipe <= '0;
             end else begin
-                boundary_pipe <= {boundary_pipe[6:1], boundary_now[w]};
+                boundary_pipe <= {boundary_pipe[6], boundary_pipe[5:1] & ~skipped, boundary_now[w]};
             end
         end
 
