@@ -171,6 +171,7 @@ module bdp_addr #(
 
     // Copy the line's settings at its first column
     logic [WINDOWS-1:0][9:0] delay_active;
+    logic [WINDOWS-1:0][9:0] delay_active_next;
     logic [WINDOWS-1:0][7:0] offset_line;
     logic [3:0]              shift_line;
     logic [3:0]              shift_line_next;
@@ -187,6 +188,9 @@ module bdp_addr #(
             shift_line <= shift_sample;
         end
     end
+
+    // Name the active delays of the next cycle for the lanes' look-ahead
+    assign delay_active_next = reset ? '0 : line_start ? delay_sample : delay_active;
 
     assign shift_now = column_first ? shift_sample : shift_line;
     assign shift_line_next = line_start ? shift_sample : shift_line;
@@ -369,9 +373,7 @@ module bdp_addr #(
         logic [STEPS-1:0]       pending_by_step;
         logic [STEPS-1:0]       restart_by_step;
         logic [STEPS-1:0][10:0] base_by_step;
-        logic [STEPS-1:0]       present_by_step;
         logic [STEPS-1:0][9:0]  input_by_step;
-        logic [STEPS-1:0][9:0]  sample_by_step;
         logic [STEPS-1:0][9:0]  active_by_step;
 
         always_comb begin
@@ -386,10 +388,8 @@ module bdp_addr #(
                     pending_by_step[k] = restart_pending[l + LANES * k];
                     restart_by_step[k] = restart_now[l + LANES * k];
                     base_by_step[k] = base_use[l + LANES * k];
-                    present_by_step[k] = 1'b1;
                     input_by_step[k] = delay[l + LANES * k];
-                    sample_by_step[k] = delay_sample[l + LANES * k];
-                    active_by_step[k] = delay_active[l + LANES * k];
+                    active_by_step[k] = delay_active_next[l + LANES * k];
                 end else begin
                     age_by_step[k] = '0;
                     column_by_step[k] = '0;
@@ -400,9 +400,7 @@ module bdp_addr #(
                     pending_by_step[k] = 1'b0;
                     restart_by_step[k] = 1'b0;
                     base_by_step[k] = '0;
-                    present_by_step[k] = 1'b0;
                     input_by_step[k] = '0;
-                    sample_by_step[k] = '0;
                     active_by_step[k] = '0;
                 end
             end
@@ -493,48 +491,35 @@ module bdp_addr #(
         // boundary in the visit's own column and its word are found without
         // the gather. The copies take the values that the window's sampled and
         // active delays will hold in the visit.
-        logic       present_ahead;
         logic [9:0] input_ahead;
-        logic [9:0] sample_ahead;
         logic [9:0] active_ahead;
 
         always_comb begin
-            present_ahead = 1'b0;
             input_ahead = '0;
-            sample_ahead = '0;
             active_ahead = '0;
             for (int k = 0; k < STEPS; k++) begin
-                present_ahead = present_ahead || (ahead_select[k] && present_by_step[k]);
                 input_ahead = input_ahead | ({10{ahead_select[k]}} & input_by_step[k]);
-                sample_ahead = sample_ahead | ({10{ahead_select[k]}} & sample_by_step[k]);
                 active_ahead = active_ahead | ({10{ahead_select[k]}} & active_by_step[k]);
             end
         end
 
-        logic       window_present;
         logic [9:0] window_sample;
         logic [9:0] window_active;
 
         always_ff @(posedge clk) begin
-            window_present <= present_ahead;
             window_sample <= input_ahead;
-            if (reset) begin
-                window_active <= '0;
-            end else if (line_start) begin
-                window_active <= sample_ahead;
-            end else begin
-                window_active <= active_ahead;
-            end
+            window_active <= active_ahead;
         end
 
-        // Find a boundary in the visit's own column, on a first column or not
+        // Find a boundary in the visit's own column, on a first column or not.
+        // A step without a window can show one here, but no window takes a
+        // result of that step.
         logic boundary_first;
         logic boundary_line;
         logic boundary_visit;
 
-        assign boundary_first = window_present && line_start && column_number[2:0] == window_sample[2:0];
-        assign boundary_line = window_present && column_valid && !column_first
-                            && column_number[2:0] == window_active[2:0];
+        assign boundary_first = line_start && column_number[2:0] == window_sample[2:0];
+        assign boundary_line = column_valid && !column_first && column_number[2:0] == window_active[2:0];
         assign boundary_visit = boundary_first || boundary_line;
 
         // Select the visited window
