@@ -12,7 +12,8 @@ column floorplan. The change of the unit boundaries that R23 made was
 reviewed in the same way, which gave rows R29 to R34. Rows R35 to R41 come
 from reading route-7, and the retiming of the control paths across the band
 that R38 made was reviewed in the same way, by one reviewer with only the
-requirements and the plan, which gave rows R42 to R47. The table gives each failing case,
+requirements and the plan, which gave rows R42 to R47. Row R48 comes from
+reading route-8's placement and sign-off. The table gives each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -366,9 +367,11 @@ covers it. Bench runs are named by their ``+test`` value.
        ``visit_bow`` endpoints read -1.31 ns at ss with ideal clocks,
        against +1.21 ns at ``request_address``.
      - medium
-     - Open. The stage split should move part of the select behind a
-       register. ``route-8`` carries the split as reviewed.
-     - placement of ``route-8``
+     - Closed by R48. The bow select now starts from a registered index,
+       and after global placement of fdb8f20 the path from the index
+       registers to ``visit_bow`` keeps 3.30 ns. The endpoint still reads
+       -0.44 ns through the line-start flag, which R48 leaves open.
+     - placement of ``route-8`` and of the RTL of R48
    * - R43
      - The lockstep harness tied ``test_mode`` to 0, so the test-mode terms
        of the register slave's bow announcement were never compared.
@@ -405,3 +408,28 @@ covers it. Bench runs are named by their ``+test`` value.
      - Cases that the specification allows are added where the harness can
        drive them; the rest are listed in the plan.
      - ``make lockstep``
+   * - R48
+     - The lane's first stage formed the bow index and looked it up in the
+       same cycle: the gather of the window's position, the increment, the
+       shift and the 64:1 select with its write bypass, behind the stream
+       register for a boundary in the visit's own column. ``visit_bow`` was
+       the worst endpoint of the design, -1.31 ns at ss after placement and
+       -1.91 ns routed (route-8: trees built by construction, slow-corner
+       estimates, retimed control paths, sections Synthesis and placement,
+       and Sign-off). A third stage would send a boundary visited at age 5
+       with the previous word's bank and address.
+     - high
+     - The lane forms the index of the window that it visits next one cycle
+       ahead, for each of the three shifts that the visit can use, and the
+       visit picks one registered index (Address unit). The lane also
+       copies the window's delays ahead, so that a boundary in its own
+       column and that boundary's word need no gather. Rotation, stages,
+       lanes and ports are unchanged. At ss with ideal clocks and no wires
+       the select runs 15 cells (4.56 ns) from the index registers, against
+       28 cells (6.27 ns) from the window's position before. After global
+       placement of fdb8f20, whose look-ahead differs only in how it copies
+       the active delay, ``visit_bow`` reads -0.44 ns, now through the
+       128:1 line-start select of a boundary in the visit's own column,
+       which is not changed and stays open. The look-ahead keeps 0.82 ns.
+       Synthesis adds 159 flops and 7,167 um2 (0.31%).
+     - ``make lockstep`` against 7411b9e, placement of the lane's RTL

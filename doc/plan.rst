@@ -148,9 +148,27 @@ reset.
 Three lookup lanes compute the requests, each visiting six windows in a fixed
 rotation, so that a window's boundary at ``t`` is visited 0 to 5 cycles later
 and the request is ready at ``t + 7``. The first lane stage forms the word,
-looks up its line-start flag, the bow index and the bow entry. The second adds
-the registered entry to the window's base position and reads the bank and
-block of both row slots from a table indexed by the lower row.
+looks up its line-start flag, and looks up the bow entry from a registered
+index. The second adds the registered entry to the window's base position and
+reads the bank and block of both row slots from a table indexed by the lower
+row. A boundary visited at age 5 is written back at ``t + 7``, the edge at
+which its request goes out, so the lane cannot take a third stage.
+
+The bow index is therefore formed in the cycle before the visit, from the
+window that the lane visits next. The lane adds one to that window's position
+and shifts the sum by each shift that the visit can use: the shift held from
+the window's last boundary, and, for a boundary in the visit's own column, the
+sampled ``bow_shift`` on a line's first column or the line's own shift on any
+other column. All three indices are registered, and the visit picks one by
+whether its own column is a boundary and a first column. The lane finds that
+boundary, and its word, from copies of the window's sampled and active delays,
+which are also taken a cycle ahead. At 12 and 20 beams a step of the rotation
+has no window in some lanes, and such a step can show a boundary and put a
+result on the lane bus, which no window takes. A window's position is written
+back two edges after its visit and read again six cycles later, so it is the
+same in both cycles. In the last cycle of a core reset the copies are taken
+for the wrong window, because the rotation restarts, but the reset also clears
+the stream register, so no boundary is visited in the cycle after it.
 
 The entry is looked up one cycle before the second stage uses it, but it must
 be the value that the table holds in that second cycle. A bow write or a
@@ -489,9 +507,10 @@ These paths still carry more than a select or a decode:
 Path                             Logic, and why it stays
 ================================ ==================================================
 stream input to address lanes    the word subtraction, the 128:1 line-start
-                                 select and the bow index of a boundary visited
-                                 in its own column's cycle. A local copy of the
-                                 column would arrive a cycle late and move every
+                                 select and the choice of the registered bow
+                                 index for a boundary visited in its own
+                                 column's cycle. A local copy of the column
+                                 would arrive a cycle late and move every
                                  request by one cycle.
 address unit to scheduler        the first pick stage over the requests that
                                  arrive at ``t + 7``. The two units share the
@@ -619,10 +638,11 @@ beside it.
 The RTL is frozen as of commit 7411b9e, the retiming of the band's control
 paths, together with this outline (2.62 mm by 2.62 mm, 44.7% starting
 utilization). An RTL change now needs a reason from a report, a review or a
-failing test. Two such reasons are open: the lane's first stage after the
-retiming (review row R42), and a bank word that is read and written in the
-same cycle after a register reset when a line starts off a word boundary
-(found by the lockstep comparison, and listed in ``signoff/pending``).
+failing test. The lane's first stage after the retiming (review row R42) was
+one, and the bow index registered a cycle ahead answers it (R48). One reason
+stays open: a bank word that is read and written in the same cycle after a
+register reset when a line starts off a word boundary (found by the lockstep
+comparison, and listed in ``signoff/pending``).
 
 =================== ==========================================================
 Region              Content
