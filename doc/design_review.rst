@@ -471,15 +471,16 @@ covers it. Bench runs are named by their ``+test`` value.
        lap's word. In these runs the window's restart discarded both words
        before they were shown.
      - high
-     - Open in the RTL. The address unit must drop the older boundaries of a
-       visit that serves a younger one, so that they make no request. The
+     - A visit that serves a younger boundary clears the older boundaries
+       from the window's pipeline, so that they make no request. The
        bench run ``read_write`` repeats the case at the ports: delays of 11
        to 14 drop to 0 by window writes or by a register reset during a
        first line of 164 to 167 columns, at six starting cycles. On the
        frozen RTL the bank's assertion fails in 2 of the 36 rounds. The
        beams of a misaligned line are not specified, so the run fails only
        through the assertion, in RTL simulation, and a netlist simulation
-       cannot show it.
+       cannot show it. It passes on the fixed RTL, and the lockstep
+       comparison shows no port changed.
      - run ``read_write``, lockstep case ``odd`` at seeds 12 and 14
    * - R52
      - A boundary that its lane visits at age 5 writes its result at the
