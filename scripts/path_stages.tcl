@@ -228,7 +228,7 @@ foreach inst [$block getInsts] {
     if {![string match *__*df* [[$inst getMaster] getName]]} {
         continue
     }
-    if {[regexp {^(u_xbar\.g_bank\[\d+\]\.spare_select|g_bank\[\d+\]\.u_bank\.spare_data\[)} $name]} {
+    if {[regexp {^(u_xbar\.g_bank\[\d+\]\.spare_select|g_bank\[\d+\]\.u_bank\.spare_data\[|u_xbar\.spare_word\[)} $name]} {
         lappend spare_starts [sta::find_instance $name]
     } elseif {[regexp {^g_bank\[\d+\]\.u_bank\.read_data\[} $name]} {
         lappend port_starts [sta::find_instance $name]
