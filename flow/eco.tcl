@@ -49,7 +49,7 @@ print_slack "extracted"
 # They are set here, since the routing stage's hook would also create the
 # clock nets' spacing rule, which the database already holds (ODB-1005).
 remove_fillers
-foreach {layer share} {met1 0.4 met2 0.3 met3 0.05 met4 0.05} {
+foreach {layer share} {met1 0.4 met2 0.3 met3 0.05 met4 0.0} {
     set_global_routing_layer_adjustment $layer $share
 }
 set_routing_layers -signal met1-met4 -clock met3-met4

@@ -8,15 +8,16 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 # 39,928 met1 shorts of its 57,053 violations, among the cells' pins and
 # rails. The band now has room on the upper layers. On one placement,
 # 40% and 30% on met1 and met2 left 1 overflow after 20 iterations without
-# the clock nets (probe place-b4), and 45% and 35% left 15. met3 and met4
-# keep 95% of their tracks, since they also carry the clock nets. On the
-# 2,582 um outline, with met4 at 90%, the incremental route after repair
-# stopped on one vertical overflow in the band (route-9), while met4 was 29%
-# used.
+# the clock nets (probe place-b4), and 45% and 35% left 15. met3 keeps 95%
+# of its tracks, since it also carries the clock nets, and met4 all of them.
+# A 6.9 um tile holds 7.5 met4 tracks, which the router rounds down after
+# the adjustment, so 10% and 5% both left 6. With 6, the incremental route
+# after repair on the 2,582 um outline stopped on one vertical overflow in
+# the band (route-9), while met4 was 29% used.
 set_global_routing_layer_adjustment met1 0.4
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met4 0.0
 
 # Give the router 50 congestion iterations in place of the 30 that the
 # flow's settings name
