@@ -19,6 +19,19 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.0
 
+# Set the SRAM output buffers free for repair
+# They were kept from removal through placement and the tree. On route-9
+# the repair after global routing stopped when it had to drive one of them
+# through a buffer of its own (RSZ-3006 at bank 5's dout0[30]).
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sram_out* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr freed
+    }
+}
+puts "pre_route: $freed SRAM output buffers set free for repair"
+
 # Give the router 50 congestion iterations in place of the 30 that the
 # flow's settings name
 # With the clock nets on met3 and met4, route-8's first global route fell
