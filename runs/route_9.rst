@@ -1,0 +1,142 @@
+route-9
+=======
+
+route-9 is the fourth attempt at closure. Each change answers a cause read
+in route-8's own reports, and the run started from a clean checkout of its
+commit with an empty build folder (``make signoff`` at 10 threads). This
+record gives the stages that it reached.
+
+What changed
+------------
+
+========================== ===================================================
+Change                     Cause on route-8
+========================== ===================================================
+spare read register after  spare bus of 11.2 ns from a select register in the
+the OR of the six banks'   arm, an AND-OR across the bank column and 3.4 mm
+gated port 0 outputs       to window 17 (review rows R48, R49)
+lane's bow index           ``visit_bow`` the worst endpoint, -1.91 ns routed
+registered a cycle ahead   (R42, R55)
+beam ports driven by       37 beam outputs -0.36 ns from one synchronizer
+flops, third core reset    flop (R50)
+stage
+older boundaries dropped   bank word read and written in one cycle (R51)
+by a visit
+2,582 um square outline    44.7% starting utilization against 46%
+crown tree with its own    arm's top routed 0.7 ns later than its estimate
+trunk; trim within a       and set every insertion; 2,501 clock pins over
+slew limit                 150 ps at tt from trimming to ``clkbuf_1``
+``buf_8`` at every SRAM    4 SRAM outputs over capacitance
+output
+SRAM late delay 2.1 times  SRAM cycle of half a period on a typical-only view
+its typical view
+tie cells freed in the     ECO stage stopped on DPL-0033
+ECO stage
+========================== ===================================================
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 76,978 cells with 11,344 flops and 220 clock gates
+(route-8: 76,158 and 11,356). The floorplan check on the database that
+enters placement read a starting utilization of 46.1% of the L's
+5,360,215 um2 core, and 48.2% with placement's repair buffers; the macros
+keep 54 um from each other and from the core's edges.
+
+Clock tree
+----------
+
+The hook built a crown tree of 33 level-one buffers above the top bank row
+beside the band's 641 and the arm's, and hung it on a chain up the channel
+right of the bank column. The crown now comes out early and takes one delay
+buffer at its top. After trimming at ss, with the estimates of placement (the hook's own
+report of the register arrivals):
+
+=========================== ================ ================
+Figure                      route-8          route-9
+=========================== ================ ================
+clk arrival, min to max     6.92 to 7.54 ns  6.48 to 6.90 ns
+clk latest before trimming  7.49 ns          6.92 ns
+axil_clk arrival            6.89 to 7.50 ns  6.54 to 6.95 ns
+delay buffers               555              861
+setup after the tree repair -0.21 ns         -0.18 ns
+hold after the tree repair  +0.05 ns         +0.05 ns
+=========================== ================ ================
+
+The spread fell from 0.62 to 0.42 ns and the latest arrival by 0.64 ns. The
+slew limit of the trim (0.22 ns at ss) left more branches to delay
+buffers, 861 against 555. Insertion still reaches 6.90 ns against the
+6.8 ns budget.
+
+Global routing
+--------------
+
+The first global route of route-9 ended without overflow after 25
+iterations, but the incremental route after repair stopped on one vertical
+overflow in the band (capacity 12, usage 13 at x = 1,035 um, y = 600 um):
+
+::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+met4 was 29% used. A 6.9 um tile holds 7.5 met4 tracks, which the router
+rounds down after the adjustment, so holding back 5% instead of 10% gave
+the same 6 tracks and the same stop. With met4 unadjusted (6b72118) each
+tile has 7, and the route passed, but the repair then stopped on an SRAM
+output buffer that was kept from change (RSZ-3006); the buffers are set
+free at global routing (eb2cc32). The third attempt ran through:
+
+============================== ================ ================
+Figure                         route-8          route-9
+============================== ================ ================
+overflow after the first route 14 (30 iter.)    0 (25 iter.)
+setup after repair             -0.88 ns         -0.26 ns
+setup after the second repair  -1.87 ns         -0.41 ns
+hold                           +0.05 ns         +0.05 ns
+pins over slew / capacitance   not recorded     9 / 3
+antenna diodes                 3,007            3,566
+============================== ================ ================
+
+The worst path after global routing is inside the scheduler, from
+``u_sched.drain_slot[2]`` to ``u_sched.spare_candidate[20]``: about thirty
+gates of the spare pick in one cycle, with short wires.
+
+The bound cycle and the SRAM cycle
+----------------------------------
+
+``scripts/path_stages.tcl`` times the bound cycle (bank read and spare
+read registers to the windows) on each database. The spare bus now starts
+at one register, placed at (892, 2014) um between the upper bank rows:
+
+============================= =============== =============== ==============
+Path, slack at ss             route-8, GRT    route-9, tree   route-9, GRT
+============================= =============== =============== ==============
+spare bus to a window         -1.87 ns        +4.08 ns        +2.88 ns
+port 1 bus to a window        not listed      +4.79 ns        +4.22 ns
+SRAM to the spare register    in one cell     +0.83 ns        +0.25 ns
+SRAM to a port 1 register     in one cell     +2.13 ns        +1.13 ns
+============================= =============== =============== ==============
+
+The aim of 1 ns in both cycles after global routing is met for port 1 and
+for the bound cycle of the spare bus, and missed by 0.75 ns for the SRAM
+cycle of the spare read: the placer put the spare read register close to
+the upper banks rather than between the column and the windows, and the
+SRAMs are clocked 0.8 ns later than that register (6.81 against 5.98 ns
+after the tree). The 20 worst bound-cycle paths are launched at 6.59 to
+6.73 ns in the arm and captured at 5.88 to 6.02 ns in the band after global
+routing (6.61 to 6.81 against 6.06 to 6.20 ns after the tree), so the arm
+is still clocked 0.6 to 0.8 ns after the band, against the aim that it be
+no later. The 5% derates take 0.75 ns of the worst spare-bus path, of which
+0.31 ns on each clock branch.
+
+Not done and open
+-----------------
+
+- The clock nets' spacing rule is not applied: ``create_ndr -spacing
+  {met3:2x met4:2x}`` is not a form that this OpenROAD reads (ODB-1009,
+  "Layer 2x not found"), so the rule carries the default width and spacing.
+  It was so on route-8 as well.
+- The trim still works from placement estimates, not from the clock nets'
+  global routes, and the arm is not clocked ahead of the band.
+- Detailed routing, the ECO stage and the whole sign-off of route-9 had not
+  ended when this record was written.
