@@ -12,7 +12,15 @@ column floorplan. The change of the unit boundaries that R23 made was
 reviewed in the same way, which gave rows R29 to R34. Rows R35 to R41 come
 from reading route-7, and the retiming of the control paths across the band
 that R38 made was reviewed in the same way, by one reviewer with only the
-requirements and the plan, which gave rows R42 to R47. The table gives each failing case,
+requirements and the plan, which gave rows R42 to R47. Row R48 comes from
+reading route-8 (the spare bus), row R50 from the sign-off of route-8 (the
+beam outputs) and row R51 from the lockstep comparison with the frozen RTL.
+The revisions after route-8 were reviewed in the same way, by one reviewer
+who also had that layout's record, and row R49 is its finding on the spare
+bus. Row R55 comes from reading route-8's placement (the lane), and rows R52
+to R54 come from the review of the lane's lookup and the
+mutants that survived route-8's sign-off run, and record the bench runs that
+answer them. The table gives each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -62,7 +70,7 @@ covers it. Bench runs are named by their ``+test`` value.
        in one cycle, but the window had one select.
      - high
      - Two row slots per window, each with its own select.
-     - run ``stagger``
+     - run ``bank_load``, which runs the stagger test after its own
    * - R6
      - An asynchronous register reset changes ``delay[5]`` between ``clk``
        edges, inside an untimed path.
@@ -366,9 +374,11 @@ covers it. Bench runs are named by their ``+test`` value.
        ``visit_bow`` endpoints read -1.31 ns at ss with ideal clocks,
        against +1.21 ns at ``request_address``.
      - medium
-     - Open. The stage split should move part of the select behind a
-       register. ``route-8`` carries the split as reviewed.
-     - placement of ``route-8``
+     - Closed by R55. The bow select now starts from a registered index,
+       and after global placement of fdb8f20 the path from the index
+       registers to ``visit_bow`` keeps 3.30 ns. The endpoint still reads
+       -0.44 ns through the line-start flag, which R55 leaves open.
+     - placement of ``route-8`` and of the RTL of R55
    * - R43
      - The lockstep harness tied ``test_mode`` to 0, so the test-mode terms
        of the register slave's bow announcement were never compared.
@@ -405,3 +415,138 @@ covers it. Bench runs are named by their ``+test`` value.
      - Cases that the specification allows are added where the harness can
        drive them; the rest are listed in the plan.
      - ``make lockstep``
+   * - R48
+     - The worst path of ``route-8`` at global routing ran from bank 2's
+       spare select register in the arm through the 6:1 AND-OR of the
+       per-bank spare read registers and the spare bus to window 17 at the
+       band's far right, 11.2 ns of data path. The read registers sat beside
+       the SRAMs, so the cycle before them carried a few microns and the
+       bound cycle about 3.4 mm (run record of ``route-8``, Global routing
+       and Sign-off).
+     - high
+     - Each bank gates its port 0 output with its own pending spare read,
+       registered at ``G + 1``, and the six gated words are ORed into one
+       spare read register that captures at ``G + 2`` and can be placed
+       toward the windows. The crossbar's select registers of R38 and R46
+       are removed. Port 1's read register takes ``dout1`` with nothing
+       between (Floorplan, Control paths across the band).
+     - ``make lockstep`` against 7411b9e, every bench run, and the timing of
+       the next layout
+   * - R49
+     - A select ahead of the spare read register taken from the crossbar's
+       select registers, which load ``spare_bank`` at ``G + 2``, the edge at
+       which the read register captures, takes every spare word with the
+       bank of the previous spare read.
+     - high
+     - The select is the bank's own pending spare read, valid from
+       ``G + 1``. The path from the SRAM's falling edge through the AND and
+       the OR to the read register is half a period, which the constraints
+       must budget with a margin for the slow corner.
+     - ``make lockstep`` and its spare fault, which gates with the request a
+       cycle early
+   * - R50
+     - The beam outputs were forced to zero by the core reset through gates
+       after the output registers, so all 130 beam pins waited on one
+       synchronizer flop in the middle of the die. In the sign-off run of
+       route-8 (run record route-8, section Sign-off) 37 of them missed by
+       up to 0.36 ns at ss, from ``u_core_reset.stage[1]`` to
+       ``beam_data[19]``.
+     - high
+     - Every beam pin is driven by a register, cleared one edge ahead of the
+       core from the second stage of a three-stage core synchronizer, with
+       the test-mode path kept. The core reset moves one ``clk`` cycle later
+       against ``rst_n`` (Resets, and the interface document).
+     - ``make lockstep`` against the frozen RTL with its ``rst_n`` one cycle
+       late, and its ``port_clear`` fault; runs ``resets`` and ``core_reset``
+   * - R51
+     - A window whose delay changes at a line that starts off a word boundary
+       can have the old line's last boundary and the new line's first in
+       flight together. The lane serves only the younger, but the older
+       still sends its request at ``t + 7`` with the younger's word, the one
+       that holds the line start, before the packer has written it. The
+       lockstep comparison with such lines read and wrote one bank word in
+       the same cycle (bank 4, word 267, at seed 6 with the two-stage core
+       synchronizer, and three words each at seeds 12 and 14 with three
+       stages). The other row slot of that request can read the previous
+       lap's word. In these runs the window's restart discarded both words
+       before they were shown.
+     - high
+     - A visit that serves a younger boundary clears the older boundaries
+       from the window's pipeline, so that they make no request. The
+       bench run ``read_write`` repeats the case at the ports: delays of 11
+       to 14 drop to 0 by window writes or by a register reset during a
+       first line of 164 to 167 columns, at six starting cycles. On the
+       frozen RTL the bank's assertion fails in 2 of the 36 rounds. The
+       beams of a misaligned line are not specified, so the run fails only
+       through the assertion, in RTL simulation, and a netlist simulation
+       cannot show it. It passes on the fixed RTL, and the lockstep
+       comparison shows no port changed.
+     - run ``read_write``, lockstep case ``odd`` at seeds 12 and 14
+   * - R52
+     - A boundary that its lane visits at age 5 writes its result at the
+       edge at which the request goes out, and no bench run landed a bow
+       write or a register reset on a lane's lookup at a known age.
+     - medium
+     - Every window takes one delay, so the six windows of a lane meet each
+       boundary together and are visited at ages 0 to 5. The start of a bow
+       write moves one cycle a line over 24 cycles across the lookups of one
+       boundary, at four delays: the entry rewritten with its own value, so
+       that every beam word is checked, the entry changed, and a register
+       reset. It passes on the frozen RTL.
+     - run ``bow_lines``
+   * - R53
+     - Mutants 17, 19 and 20 of the all-logic draw (run record route-8,
+       Sign-off) survive. They change the spare pick of window 7's even slot
+       in bank 2 at age 2 and of window 6's odd slot in banks 3 and 5 at
+       age 3, and each costs at most one port 1 read or one spare candidate
+       of that bank.
+     - low
+     - None found. The ``bank_load`` run now puts nine row streams on banks
+       2, 3 and 5 in turn, with windows 6 and 7 among them, at all eight
+       column phases of the delays, half of them with pauses, and no word is
+       late with any of the three mutants. Each window has one even and one
+       odd row, so at most two banks of one parity carry nine streams and
+       need one spare read each in 8 cycles, while that parity has port 0
+       free in at least 4 of the 8. That margin takes up the lost read,
+       which is reasoning and not a proof. The mutants stay open.
+     - run ``bank_load``
+   * - R54
+     - Mutant 18 takes bit 4 of window 6's delay as 0 at a line's first
+       column, and mutant 14 holds lane 1's go flag at 1 for windows 1, 4,
+       7, 10, 13 and 16. Both survive.
+     - low
+     - None. With mutant 18 the word asked for at the line start lies two
+       words later in the previous line's blank tail, which is zero by the
+       overscan rule like the right one. It cannot hold a line start, since
+       that line is at least the delay plus 16 columns long, and window 6
+       cannot leave the guard rows. With mutant 14 a word that makes no
+       request is never loaded, and a window shows a word only once it is
+       loaded, so the empty mark changes nothing seen at the ports. Not
+       checked is a word granted at its last chance that is followed by a
+       word without a request. Both mutants stay open.
+     - none
+   * - R55
+     - The lane's first stage formed the bow index and looked it up in the
+       same cycle: the gather of the window's position, the increment, the
+       shift and the 64:1 select with its write bypass, behind the stream
+       register for a boundary in the visit's own column. ``visit_bow`` was
+       the worst endpoint of the design, -1.31 ns at ss after placement and
+       -1.91 ns routed (route-8: trees built by construction, slow-corner
+       estimates, retimed control paths, sections Synthesis and placement,
+       and Sign-off). A third stage would send a boundary visited at age 5
+       with the previous word's bank and address.
+     - high
+     - The lane forms the index of the window that it visits next one cycle
+       ahead, for each of the three shifts that the visit can use, and the
+       visit picks one registered index (Address unit). The lane also
+       copies the window's delays ahead, so that a boundary in its own
+       column and that boundary's word need no gather. Rotation, stages,
+       lanes and ports are unchanged. At ss with ideal clocks and no wires
+       the select runs 15 cells (4.56 ns) from the index registers, against
+       28 cells (6.27 ns) from the window's position before. After global
+       placement of fdb8f20, whose look-ahead differs only in how it copies
+       the active delay, ``visit_bow`` reads -0.44 ns, now through the
+       128:1 line-start select of a boundary in the visit's own column,
+       which is not changed and stays open. The look-ahead keeps 0.82 ns.
+       Synthesis adds 159 flops and 7,167 um2 (0.31%).
+     - ``make lockstep`` against 7411b9e, placement of the lane's RTL

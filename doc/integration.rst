@@ -249,6 +249,13 @@ While the register reset is asserted inside the block, the AXI4-Lite slave
 holds the ``READY`` and ``VALID`` outputs low and returns each register to
 its default. The core runs on.
 
+The RTL after release 1.0 changes this. The core reset passes a third
+synchronizer stage, so it acts one ``clk`` edge later against ``rst_n``,
+and every beam pin is driven by a register that clears one edge ahead of
+the core, so the bus is idle in every cycle of core reset and no gate lies
+between a register and a beam pin. The next layout's notes will give its
+figures.
+
 At power-up the register reset must act before the core reset ends, because
 the core uses the register values from its first cycle. Assert both resets,
 and release ``rst_n`` only after ``axil_rst_n`` has been low for at least 3

@@ -55,10 +55,10 @@ t+1..t+8  address unit computes, for each window, the shown column
 t+9..t+16 scheduler may grant the request (port 1 address and enable
           registered). At t+16 an ungranted request is dropped as an underrun.
 G+1       SRAM captures the address of a grant made at G and reads at the
-          falling edge. The grant bus names the window.
-G+2       bank read register (or the bank's port 0 read register for a spare
-          read) captures the word. The window registers its load and source,
-          and the crossbar registers the spare select beside each bank.
+          falling edge. The grant bus names the window. A bank with a spare
+          read registers it as pending, which gates the bank's port 0 word.
+G+2       bank read register (or the spare read register for a spare read)
+          captures the word. The window registers its load and source.
 G+3       window selects the word from the read buses into its next-word
           register
 t+11      stage 0, window words for column ``c``
@@ -105,8 +105,9 @@ Module              Function
                     banks ``k`` with ``k mod 2 = j mod 2``, row
                     ``k + banks * (j div 2)``. It also keeps the line-start
                     flag of each word of the ring.
-``bdp_bank``        SRAM wrapper with a clock gate on each port, the bank read
-                    register on port 1 and the spare read register on port 0.
+``bdp_bank``        SRAM wrapper with a clock gate on each port and the bank
+                    read register on port 1. Gates the port 0 word with the
+                    bank's pending spare read.
 ``bdp_addr``        Keeps the delays and offsets in use for the current line,
                     follows each window's shown column and bow position, and
                     makes the word requests. Sends the column and the lanes'
@@ -117,8 +118,8 @@ Module              Function
                     Names each read's window on a grant bus, and reports
                     underruns. Follows the packer's drain to find the free
                     port 0 cycles.
-``bdp_xbar``        Forms the spare bus from the port 0 read registers of the
-                    banks, each gated by a select register beside its bank.
+``bdp_xbar``        ORs the banks' gated port 0 words into the spare read
+                    register, which drives the spare bus.
 ``bdp_window``      Decodes its own reads from the grant buses and selects its
                     words from the read buses. Two row slots, each with a
                     current and a next word, pixel count and select, and
@@ -129,7 +130,8 @@ Module              Function
                     beam coefficient write bus and read chain, status flags.
 ``bdp_sram``        Wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
 ``bdp_clock_gate``  Wrapper of ``sky130_fd_sc_hd__sdlclkp_1``
-``bdp_reset_sync``  Two-stage reset synchronizer
+``bdp_reset_sync``  Reset synchronizer, three stages for the core reset and
+                    two for the register reset
 ``ouzel_bdp``       Top level
 =================== ==========================================================
 
@@ -148,9 +150,27 @@ reset.
 Three lookup lanes compute the requests, each visiting six windows in a fixed
 rotation, so that a window's boundary at ``t`` is visited 0 to 5 cycles later
 and the request is ready at ``t + 7``. The first lane stage forms the word,
-looks up its line-start flag, the bow index and the bow entry. The second adds
-the registered entry to the window's base position and reads the bank and
-block of both row slots from a table indexed by the lower row.
+looks up its line-start flag, and looks up the bow entry from a registered
+index. The second adds the registered entry to the window's base position and
+reads the bank and block of both row slots from a table indexed by the lower
+row. A boundary visited at age 5 is written back at ``t + 7``, the edge at
+which its request goes out, so the lane cannot take a third stage.
+
+The bow index is therefore formed in the cycle before the visit, from the
+window that the lane visits next. The lane adds one to that window's position
+and shifts the sum by each shift that the visit can use: the shift held from
+the window's last boundary, and, for a boundary in the visit's own column, the
+sampled ``bow_shift`` on a line's first column or the line's own shift on any
+other column. All three indices are registered, and the visit picks one by
+whether its own column is a boundary and a first column. The lane finds that
+boundary, and its word, from copies of the window's sampled and active delays,
+which are also taken a cycle ahead. At 12 and 20 beams a step of the rotation
+has no window in some lanes, and such a step can show a boundary and put a
+result on the lane bus, which no window takes. A window's position is written
+back two edges after its visit and read again six cycles later, so it is the
+same in both cycles. In the last cycle of a core reset the copies are taken
+for the wrong window, because the rotation restarts, but the reset also clears
+the stream register, so no boundary is visited in the cycle after it.
 
 The entry is looked up one cycle before the second stage uses it, but it must
 be the value that the table holds in that second cycle. A bow write or a
@@ -315,19 +335,26 @@ steps, and the builder itself then has nothing left to do:
    its nodes, so that every leaf driver lies at the same depth. On a level
    where some child lies more than 400 um from its node, every node of the
    level drives each child through a repeater halfway.
-3. The band and the arm above it each get such a tree, since the arm's
-   registers around the banks lie up to 1.8 mm from the band's centre.
+3. The band, the arm around the banks and the crown above the top bank row
+   each get such a tree, since the arm's registers lie up to 1.8 mm from
+   the band's centre. The crown's tree hangs on a chain of ``clkbuf_16`` at
+   most 400 um apart that runs up the vertical channel right of the bank
+   column and then across, so that its route follows the estimate. On
+   route-8, without it, the crown's branch was reached around the banks
+   and routed 0.7 ns later than its estimate.
 4. A trunk of ``clkbuf_16`` every 400 um runs from a root buffer beside
-   each clock pin to the node over the two region tops.
+   each clock pin to the node over the region tops.
 
 The hook after the tree (``flow/post_cts.tcl``) trims the trees at ss to a
 common target, the arrival that all but the latest 0.5% of the sinks of
 both clocks reach. Both clocks share it, since transfers between them are
-timed in one ``clk`` period. The earlier region and the smaller
+timed in one ``clk`` period. The earlier regions and the smaller
 ``axil_clk`` tree take one delay chain at their tops. Level-one buffers
 and then leaf drivers take the weakest size that keeps their latest sink
-0.1 ns before the target, and delay buffers of at most 0.6 ns a branch pad
-what sizing cannot reach. The nets of the trunk and of the tree's upper
+0.1 ns before the target and their output within 0.22 ns at ss, which is
+the 150 ps bar at typical for such loads (the slow tables run about 1.6
+times the typical ones there). Delay buffers of at most 0.6 ns a branch
+pad what sizing cannot reach. The nets of the trunk and of the tree's upper
 levels route on met3 and met4 with double spacing, and every clock net
 stays on met3 and met4.
 
@@ -337,15 +364,36 @@ max extraction rules, which sign-off extracts that corner with
 and with them route-7 lost 0.86 ns of setup from global routing to
 sign-off.
 
+The SRAMs drive their read data after the falling edge of their port clock,
+so the path from an SRAM output to the register that takes it has half a
+period, 5.88 ns. The SRAM view is typical only (0.38 to 0.53 ns from the
+falling edge to the data), so the constraints give the SRAMs' late delays
+2.1 times their typical figure, the ratio of a flop's clock-to-output at ss
+to typical in the cell library, and 0.9 times for the early ones. Each
+SRAM output drives one ``buf_8`` beside its pin, which the flow places and
+keeps from removal, so the output's own load is that buffer alone.
+
 Resets
 ------
 
-Each reset has a two-stage synchronizer in its own domain and acts
-synchronously. A core reset clears the stream input, the packer, the address
-unit, the scheduler, the windows' word flags, the beam pipeline's valid bits
-and the status flags. It keeps the registers. A register reset returns every
+Each reset has a synchronizer in its own domain and acts synchronously. A
+core reset clears the stream input, the packer, the address unit, the
+scheduler, the windows' word flags, the beam pipeline's valid bits and the
+status flags. It keeps the registers. A register reset returns every
 register to its default and holds the slave idle. The interface document gives
 the minimum lengths and what the ports show.
+
+Every beam port is driven by its own register in the band above its pin:
+``beam_data`` from each beam's output register, ``beam_valid`` and
+``beam_line_start`` from two registers at the top level. Nothing lies between
+these registers and the pins. The bus must be idle in every cycle of a core
+reset, so the registers clear one edge ahead of the core. The core reset
+therefore has a third synchronizer stage, and the port registers clear from
+the second, which is already synchronized. In test mode both follow
+``rst_n`` directly. A port register that sampled the first stage could
+resolve a metastable value differently from its neighbors and from the core.
+The extra stage moves the core reset one ``clk`` cycle later against
+``rst_n`` than in the frozen RTL.
 
 Modes
 -----
@@ -391,7 +439,11 @@ Signal                          From, to     Meaning
 ``bank_read_*``,                sched, bank  enable and address
 ``bank_spare_*``
 ``bank_read_data[B]``           bank, window port 1 read registers
-``bank_spare_data[B]``          bank, xbar   port 0 read registers
+``bank_spare_pending[B]``       bank, xbar   spare read in flight, from
+                                             ``G + 1``
+``bank_spare_data[B]``                       combinational: the port 0 word,
+                                             zero unless the bank's spare
+                                             read is pending
 ``request_valid[W][2]``         addr, sched  one pulse at ``t + 8`` per
                                              request
 ``request_bank[W][2]``,                      bank and SRAM address of the
@@ -404,10 +456,10 @@ Signal                          From, to     Meaning
 ``spare_valid``,                             the spare read granted at ``G``,
 ``spare_window[4:0]``,                       from ``G + 1``, with its window
 ``spare_slot``                               and row slot
-``spare_bank``                  sched, xbar  bank of the spare read, from
-                                             ``G + 1``, decoded into one select
-                                             register a bank at ``G + 2``
-``spare_word[31:0]``            xbar, window combinational, the spare bus
+``spare_bank``                  sched        bank of the spare read, from
+                                             ``G + 1``, left open at the top
+``spare_word[31:0]``            xbar, window the spare read register, from
+                                             ``G + 2``
 ``track_valid``,                addr, window column valid and ``c mod 8`` at
 ``track_phase[2:0]``                         ``t + 1``
 ``phase_load``                               line start at ``t + 9``
@@ -456,18 +508,22 @@ Control paths across the band
 Only the path from a bank read register to a window is bound to one cycle,
 over the read buses and the spare bus. Every other control path between units
 that can lie more than about 1 mm apart starts and ends at a register with
-only a select or a decode between. Grants are known two edges before their
-words arrive, so the spare select is decoded at ``G + 1`` and registered
-beside each bank at ``G + 2``, and the spare bus is an AND-OR of registers.
+only a select or a decode between. The spare bus starts at one register.
+Each bank registers its own spare read as pending at ``G + 1``, while the
+SRAM read is in flight, and that bit gates the bank's port 0 output beside
+the SRAM pins. The six gated words are ORed into the spare read register,
+which captures at ``G + 2``. The select therefore acts in the SRAM cycle and
+not in the cycle across the band. The pending bit is the bank's own, because
+a select registered from ``spare_bank`` beside the banks would load at
+``G + 2``, a cycle late.
 
 =============================== ===================================================
 Path                            Between the registers
 =============================== ===================================================
 bank to window                  AND-OR of the read registers and the window's
                                 source registers (the one-cycle path)
-spare bus to window             AND-OR of the spare read registers and the
-                                select registers beside the banks, then the
-                                window's source select
+spare bus to window             the spare read register, then the window's
+                                source select
 scheduler to windows            grant and spare tags, decoded in each window
 address unit to windows         lane results, decoded by step, and the column
                                 flags, compared with the line's delay bits
@@ -489,9 +545,10 @@ These paths still carry more than a select or a decode:
 Path                             Logic, and why it stays
 ================================ ==================================================
 stream input to address lanes    the word subtraction, the 128:1 line-start
-                                 select and the bow index of a boundary visited
-                                 in its own column's cycle. A local copy of the
-                                 column would arrive a cycle late and move every
+                                 select and the choice of the registered bow
+                                 index for a boundary visited in its own
+                                 column's cycle. A local copy of the column
+                                 would arrive a cycle late and move every
                                  request by one cycle.
 address unit to scheduler        the first pick stage over the requests that
                                  arrive at ``t + 7``. The two units share the
@@ -589,56 +646,60 @@ run record Synthesis and sizing gives the figures.
 Floorplan
 ---------
 
-The outline is an L, a square of 2.62 mm by 2.62 mm (a bounding box of
-6,864,400 um2) with its upper-right corner of 1.05 mm by 1.18 mm (40% of the
+The outline is an L, a square of 2.582 mm by 2.582 mm (a bounding box of
+6,666,724 um2) with its upper-right corner of 1.03 mm by 1.16 mm (40% of the
 width by 45% of the height) removed for the decompressor. The core is the
-same L, 10 um inside the die, with 5,521,056 um2. The die and core are
+same L, 10 um inside the die, with 5,363,834 um2. The die and core are
 polygons in the database, and the notch holds no row, cell, wire or strap.
 
-The width follows from the upper arm, which holds two macros side by side.
-Two macros of 683.1 um with 60 um at each side and between them take
-1,546 um, which is 60% of a 2.62 mm die less the core margins. The height
-follows from the utilization, counted on the netlist that enters placement
-(scan flops included) with taps and macros over the L's core. For a width
-W and height H in um the core is
+The outline follows from the starting utilization of 46%, counted on the
+netlist that enters placement (scan flops included) with taps and macros
+over the L's core. For a die of W by H um the core is
 
-  A = (W - 20)(H - 20) - 0.4 W x 0.45 H = 2128.4 H - 52,000 um2
+  A = (W - 20)(H - 20) - 0.4 W x 0.45 H
 
-at W = 2,620. The frozen RTL gives 759,802 um2 of cells and taps and
-1,707,231 um2 of macros, so 46% needs A = 5,362,986 um2 and H = 2,544 um.
-At that height the top bank row, which the 954 um band and the two row
-channels place at 2,526.5 um, would end 7.5 um below the core's top and
-leave no rows for the stream input and the packer. The height is therefore
-2,620 um, the lowest that keeps about 80 um of rows above the top row,
-and the starting utilization is 44.7%, within the two points that the plan
-allows. A 46% outline would need a band of about 830 um, and a band of
-600 um did not route. The tree, repair, hold and diode cells add to the
-starting figure, and ``make final-checks`` reports the routed figure
-beside it.
+The frozen RTL gives 759,802 um2 of cells and taps and 1,707,231 um2 of
+macros, so 46% needs A = 5,363,115 um2, which a square die of 2,582 um
+gives (46.0%). Against the 2.62 mm square of route-8, that takes 38 um from
+each side:
 
-The RTL is frozen as of commit 7411b9e, the retiming of the band's control
-paths, together with this outline (2.62 mm by 2.62 mm, 44.7% starting
-utilization). An RTL change now needs a reason from a report, a review or a
-failing test. Two such reasons are open: the lane's first stage after the
-retiming (review row R42), and a bank word that is read and written in the
-same cycle after a register reset when a line starts off a word boundary
-(found by the lockstep comparison, and listed in ``signoff/pending``).
+- The width comes out of the upper arm, which holds two macros of 683.1 um
+  side by side. At 60% of 2,582 um less the core margins it leaves three
+  vertical channels of 54 um, at the left, between the banks and at the
+  right (60 um before).
+- The height comes out of the band (930 um, 944 um before) and the two row
+  channels (142 um, 150 um before), which the read registers leave once the
+  spare select acts ahead of the spare read register and the port 1 read
+  registers move toward the windows. The top bank row then ends 87 um below
+  the core's top, which keeps the rows for the stream input and the packer.
+
+The tree, repair, hold and diode cells add to the starting figure, and
+``make final-checks`` reports the routed figure beside it.
+
+The RTL was frozen as of commit 7411b9e, the retiming of the band's control
+paths. An RTL change after it cites the report, review row or failing test
+behind it, and ``make lockstep`` compares every port with the frozen RTL.
+The beam port registers (review row R50) come from the port budget of
+route-8, where 37 ``beam_data`` outputs missed by up to 0.36 ns.
+The lane's first stage after the retiming (review row R42) was another, and
+the bow index registered a cycle ahead answers it (R55).
 
 =================== ==========================================================
 Region              Content
 =================== ==========================================================
-beam band           the bottom 954 um of the core across the whole width,
+beam band           the bottom 930 um of the core across the whole width,
                     with the beam pins in beam order along the bottom edge
 bank column         banks 0 to 5 in three rows of two at the left, above the
                     band, each mirrored (MX) so that port 1 faces down
-row channels        150 um between the rows, for the bank read registers
+row channels        142 um between the rows, for the SRAM output buffers,
+                    the port 1 read registers where the placer puts them,
                     and the buses of both ports
-vertical channels   60 um at the left of each bank row, between its banks
+vertical channels   54 um at the left of each bank row, between its banks
                     and at its right, kept free of cells for the wires
                     between the band and the upper rows
 lower right         the region under the notch, right of the banks, which
                     the scheduler and the address unit share with the band
-top of the arm      84 um above the top row, the stream input and the
+top of the arm      87 um above the top row, the stream input and the
                     packer at the notch's inner edge
 =================== ==========================================================
 
@@ -673,9 +734,28 @@ clocks, resets and test ports, take the left edge beside the band. At the
 top of the edge its 115 wires crossed every bank row. Every other wire
 between the band and the upper rows passes the lower rows in the vertical
 channels, which soft blockages keep free of cells: the read buses and
-addresses of the four upper banks, the spare read data of all six, and the
-packer's line-start flags. The stream pins take the top 400 um of the
+addresses of the four upper banks, the gated port 0 words of all six, and
+the packer's line-start flags. The stream pins take the top 400 um of the
 notch's inner edge, beside the stream input.
+
+The read registers divide the span from the bank column to the band's far
+end between two cycles. The SRAM outputs change after the falling edge, so
+the cycle from an SRAM pin to its read register is half a period, and the
+requirements bind the read register to the window to one period. Each read
+register can therefore be placed between its SRAM and the windows, where
+both cycles keep their margin. The spare bus has one read register for the
+whole band. Its clock gate opens on the OR of the banks' pending spare
+reads, and in test mode like every other gate.
+
+=========================================== ==================================== =====
+Path                                        Logic                                Cycle
+=========================================== ==================================== =====
+SRAM ``dout0`` to the spare read register   AND with the bank's pending spare    half
+                                            read beside the pins, then OR of six
+SRAM ``dout1`` to its port 1 read register  none                                 half
+spare read register to window               the window's source select           one
+port 1 read register to window              the window's source select           one
+=========================================== ==================================== =====
 
 Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its
 pins on a track pattern that global routing can reach. No macro side touches
