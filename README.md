@@ -9,15 +9,16 @@ term of its neighbors' doses, and applies a gain and a level. Registers sit
 behind AXI4-Lite on a clock of half the core rate. The block is built flat as
 `ouzel_bdp` on sky130hd in an L-shaped outline.
 
-**The design is not signed off.** This is release 1.0 (see Release below):
-the layout of route-8 after its ECO stage, the third attempt at closure,
-built by the flow of this commit on the RTL frozen as of 7411b9e in an
-outline of 2.62 x 2.62 mm (starting utilization 44.7% of the L). It routes
-with no violation and no antenna net, and LVS, DRC, antennas, IR drop,
-power, equivalence, crossings and gate-level simulation pass. Its whole
-`signoff run` reads setup -2.265 ns at ss (87 endpoints, TNS -34.5 ns) and
-hold +0.040 ns at ff; it fails on the die-area goal of the 46% outline and
-on the record, and slack, clocks, electrical and mutants are open.
+**The design is not signed off.** The recorded layout is release 1.0,
+commit bbd549d (see Release below): route-8 after its ECO stage, on the RTL
+frozen as of 7411b9e in an outline of 2.62 x 2.62 mm (starting utilization
+44.7% of the L). It routes with no violation and no antenna net, and LVS,
+DRC, antennas, IR drop, power, equivalence, crossings and gate-level
+simulation pass. Its whole `signoff run` reads setup -2.265 ns at ss (87
+endpoints, TNS -34.5 ns) and hold +0.040 ns at ff; it fails on the die-area
+goal of the 46% outline, and slack, clocks, electrical and mutants are open.
+This commit carries the RTL and flow of route-9, the fourth attempt, which
+answers those causes; its layout is in progress (see After the release).
 `signoff/pending` lists every open item with its figure. The figures below
 name the run that made them.
 
@@ -86,14 +87,17 @@ design, the floorplan and the cell list, the four-state reset simulation
 
     make lockstep
 
-runs the RTL and the RTL of commit 6f2bbc1 side by side on the same random
-stream, register traffic and resets, and compares every output port in every
-cycle. At 16 beams it runs eight seeds, two in test mode (`clk` passed
+runs the RTL and the frozen RTL of commit 7411b9e side by side on the same
+random stream, register traffic and resets, and compares every output port
+in every cycle. The core reset now takes one more synchronizer stage, so
+the frozen RTL gets `rst_n` one `clk` period late, and in test mode the beam
+bus is not compared in the cycle in which `rst_n` falls; the script prints
+both rules. At 16 beams it runs eight seeds, two in test mode (`clk` passed
 straight to `axil_clk`), one with lines off a word boundary, one random start
 and two directed runs that time bow writes and register resets to land on a
-lane's lookup; at 12 and 20 beams a smaller set. Nine faults in copies of the
+lane's lookup; at 12 and 20 beams a smaller set. Ten faults in copies of the
 RTL (`tests/cases/lockstep_faults.py`) must then each show a mismatch. It
-takes about 9 minutes and runs outside CI.
+takes about 10 minutes and runs outside CI.
 
     make signoff
 
@@ -106,15 +110,37 @@ outside CI. Every step runs, and the target fails if any of them failed.
 
 ## Release
 
-Release 1.0 is the layout of route-8 after its ECO stage, made from this
-commit's flow on the RTL frozen as of 7411b9e. The release does not wait for
-SIGNOFF PASS. `signoff run signoff/ouzel_bdp.toml --release` on it fails
-while any item is pending, and every open item stands in `signoff/pending`
-with its best figure. The release layout was built stage by stage, each
-stage kept by the content of its inputs (`scripts/stages.py`), and its ECO
-stage ran on the recorded routed database; no `make signoff` from a clean
-checkout has been run on it (`clean_signoff`). The hand-off views and their
-use are described in the integration notes (`doc/integration.rst`).
+Release 1.0 is commit bbd549d: the layout of route-8 after its ECO stage,
+made by that commit's flow on the RTL frozen as of 7411b9e. The release does
+not wait for SIGNOFF PASS. `signoff run signoff/ouzel_bdp.toml --release` on
+it fails while any item is pending, and every open item stands in
+`signoff/pending` with its best figure. The release layout was built stage
+by stage, each stage kept by the content of its inputs (`scripts/stages.py`),
+and its ECO stage ran on the recorded routed database; no `make signoff` from
+a clean checkout has been run on it (`clean_signoff`). The hand-off views and
+their use are described in the integration notes (`doc/integration.rst`).
+To rebuild them, check out bbd549d.
+
+## After the release: route-9
+
+route-9 changes the RTL and the flow at the causes that route-8's reports
+showed (`runs/route_9.rst`, review rows R48 to R55): the spare read register
+now follows the OR of the six banks' gated port 0 outputs, so the SRAM cycle
+and the bound cycle share the span; the lane registers its bow index a cycle
+ahead; every beam pin is driven by a register cleared from a third core
+reset stage; a visit drops the older boundaries that caused the bank
+read-write collision; the outline is the 2,582 um square of 46.1% starting
+utilization; the crown above the top bank row has its own tree and trunk,
+and the trim keeps a slew limit; every SRAM output drives a `buf_8` at its
+pin, and the SRAMs' late delays take 2.1 times their typical view.
+`make lockstep` shows every port unchanged against the frozen RTL apart from
+the one-cycle later core reset.
+
+On the route-9 run, from a clean checkout at 10 threads, global routing
+ended without overflow and the estimate after repair read setup -0.41 ns at
+ss (route-8: -1.87 ns) and hold +0.05 ns; the bound cycle keeps +2.88 ns.
+Detailed routing, the ECO stage and the whole sign-off had not ended at
+this commit, so no figure of the table above comes from route-9.
 
 ## Own checks
 
@@ -164,8 +190,10 @@ placement region of their own yet (review row R41).
 
 The lockstep comparison found a bank word read and written in the same
 cycle after a register reset, when a line starts off a word boundary
-(`bank_read_write` in `signoff/pending`). It is in the frozen RTL of this
-release.
+(`bank_read_write` in `signoff/pending`). It is in the frozen RTL of
+release 1.0; the RTL of this commit drops the older boundaries of a visit
+(review row R51), and the bench run `read_write`, which fails on the frozen
+RTL through the bank's assertion, passes on it.
 
 The design has about twice the 38,000 cells of the requirements' estimate;
 the plan's Size section shows each unit within 1.65 times what its function
