@@ -121,6 +121,17 @@ a clean checkout has been run on it (`clean_signoff`). The hand-off views and
 their use are described in the integration notes (`doc/integration.rst`).
 To rebuild them, check out bbd549d.
 
+`signoff run signoff/ouzel_bdp.toml --release` ran on bbd549d with the
+release layout and ended:
+
+    SIGNOFF FAIL ouzel_bdp (not signed off): 25 passed; failed: mutants, slack,
+    clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults
+
+Each failed group is a pending item (mutants 25 of 30; setup -2.265 ns at
+ss; 2,493 clock pins over 150 ps at tt and one port register 0.84 ns from
+the mean; 594 pins over slew and 3 over capacitance at ss; die area
+6,864,400 um2 against 6,670,000), and a release run fails on any of them.
+
 ## After the release: route-9
 
 route-9 changes the RTL and the flow at the causes that route-8's reports
