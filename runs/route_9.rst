@@ -99,7 +99,19 @@ antenna diodes                 3,007            3,566
 
 The worst path after global routing is inside the scheduler, from
 ``u_sched.drain_slot[2]`` to ``u_sched.spare_candidate[20]``: about thirty
-gates of the spare pick in one cycle, with short wires.
+gates of the spare pick in one cycle, with short wires. The endpoints that
+route-8 missed read, on the same estimate:
+
+================================= ================ ================
+Endpoint, setup at ss             route-8          route-9
+================================= ================ ================
+scheduler's spare candidates      not listed       -0.41 ns
+beam overlap stage                not listed       -0.38 ns
+lane ``visit_bow``                -1.91 ns routed  -0.22 ns
+lane ``request_valid``            not listed       -0.06 ns
+beam outputs                      -0.36 ns routed  +3.62 ns
+beam outputs, hold                not listed       +0.23 ns
+================================= ================ ================
 
 The bound cycle and the SRAM cycle
 ----------------------------------
