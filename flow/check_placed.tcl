@@ -28,7 +28,8 @@ if {[info exists ::env(PLACED_CASE)] && $::env(PLACED_CASE) ne ""} {
 
 # Read the SDC as sign-off reads it, with scan_en held
 # Every warning while reading means a name that matches nothing or a
-# command that did not take.
+# command that did not take, except the note on a derate over 2.0
+# (STA-0469), which the SRAMs' slow-corner margin of 2.1 raises.
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 utl::teeStringBegin
 set status [catch {read_sdc $::env(SDC_FILE)} message]
@@ -37,7 +38,7 @@ if {$status} {
     fail sdc "reading $::env(SDC_FILE) stopped: $message"
 }
 foreach line [split $text \n] {
-    if {[regexp {\[(WARNING|ERROR) STA-} $line]} {
+    if {[regexp {\[(WARNING|ERROR) STA-} $line] && ![string match {*STA-0469*} $line]} {
         fail sdc $line
     }
 }

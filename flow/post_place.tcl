@@ -26,7 +26,9 @@ puts "post_place: released $released band registers"
 # Buffer every SRAM output beside its pin
 # A data output drives one buffer at its pin, so its load is the buffer
 # alone and the wire to the read register is driven from the core's cells.
-# The buffers are kept from removal by later repair.
+# The buffers are kept from removal by later repair once their supplies
+# are connected, since global_connect skips an instance that is kept.
+set sram_buffers {}
 set sram_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
 set buffered 0
 foreach inst [$block getInsts] {
@@ -44,7 +46,7 @@ foreach inst [$block getInsts] {
         set buffer [insert_buffer -net [get_nets -of_objects [get_pins $name]] -buffer_cell $sram_buffer \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name sram_out -net_name sram_out_net]
-        set_dont_touch $buffer
+        lappend sram_buffers $buffer
     }
 }
 puts "post_place: $buffered SRAM outputs buffered at their pins"
@@ -76,3 +78,6 @@ puts "post_place: moved $moved cells out of the notch"
 
 # Connect the supply pins of the buffers that placement repair added
 global_connect
+foreach buffer $sram_buffers {
+    set_dont_touch $buffer
+}
