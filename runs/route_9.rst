@@ -141,6 +141,48 @@ is still clocked 0.6 to 0.8 ns after the band, against the aim that it be
 no later. The 5% derates take 0.75 ns of the worst spare-bus path, of which
 0.31 ns on each clock branch.
 
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing took 43 minutes at 10 threads and ended with no
+violation; antenna repair then took three rounds (250, 21 and 1 nets,
+371 diodes in the first). The ECO stage's extraction of the routed
+database read:
+
+::
+
+   timing: routed, slow setup, WNS -0.747 ns, TNS -13.58 ns
+   timing: routed, fast hold, WNS 0.028 ns, TNS 0.00 ns
+   timing: routed, 1328 slew and 0 capacitance violations
+
+The stage repaired slew and then setup by sizing (its own estimate read
+0.000 ns), changed 321 cells, tore up 824 more nets, and routed clean after
+two antenna rounds. Its extraction of the result:
+
+::
+
+   eco: 0 routing violations, 0 antenna nets
+   timing: after the ECO, slow setup, WNS -0.798 ns, TNS -6.43 ns
+   timing: after the ECO, fast hold, WNS 0.052 ns, TNS 0.00 ns
+   timing: after the ECO, 194 slew and 1 capacitance violations
+
+=========================== ================= =================
+Figure, own extraction      route-8 after ECO route-9 after ECO
+=========================== ================= =================
+setup at ss                 -2.265 ns         -0.798 ns
+setup TNS at ss             -44.0 ns          -6.43 ns
+hold at ff                  +0.040 ns         +0.052 ns
+pins over slew              594               194
+pins over capacitance       3                 1
+=========================== ================= =================
+
+As on route-8, the nets that the ECO stage routes again come back a little
+longer than its estimate, so the worst path lost 0.05 ns while TNS halved.
+The worst paths run from the stream input's ``column_valid`` register to
+the lane's ``visit_bow`` registers, the line-start flag path that review
+row R55 leaves open: the stream input sits at the notch's inner edge in
+the arm and the address unit under the notch.
+
 Not done and open
 -----------------
 
@@ -150,5 +192,9 @@ Not done and open
   It was so on route-8 as well.
 - The trim still works from placement estimates, not from the clock nets'
   global routes, and the arm is not clocked ahead of the band.
-- Detailed routing, the ECO stage and the whole sign-off of route-9 had not
-  ended when this record was written.
+- The whole sign-off of route-9 had not ended when this record was
+  written.
+- The SRAM output buffers entered placement with their supply pins open
+  (global_connect skips an instance that is kept from change) and were
+  connected by the ECO stage's last global_connect; the flow now connects
+  them at placement (05c1308), after this run's placement.
