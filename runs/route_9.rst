@@ -183,6 +183,42 @@ the lane's ``visit_bow`` registers, the line-start flag path that review
 row R55 leaves open: the stream input sits at the notch's inner edge in
 the arm and the address unit under the notch.
 
+Sign-off
+--------
+
+``make signoff`` went on to the final stage, the views and the whole
+``signoff run`` of the result after the ECO stage. A copy of the routed
+database before the ECO stage was finished and signed off beside it
+(``signoff run -j 3``).
+
+::
+
+   fail setup/func/ss_100C_1v60: -0.79805 ns, u_stream_in.column_valid$_SDFF_PP0_/Q to
+        u_addr.g_lane[0].visit_bow[4]$_DFF_P_/D; 29 of 25259 endpoints miss, by 6.434 ns in all
+   fail slew/func/ss_100C_1v60: 194 pins over; worst place28915/A 2.263 ns (at most 0.75)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_addr.boundary_age[54]$_AND_/X 465 fF
+   fail slew/func/tt_025C_1v80 (clocks): 165.67 ps (at most 150); 19 of 11344 pins over
+
+================================ ================= ================= =================
+Group or figure                  route-8 after ECO route-9 before ECO route-9 after ECO
+================================ ================= ================= =================
+setup at ss                      -2.265 ns         -0.747 ns         -0.798 ns
+endpoints missing, TNS           87, -34.5 ns      61, -13.58 ns     29, -6.43 ns
+hold                             passes            passes            passes
+output and input ports           14 miss           pass              pass
+clock pins over 150 ps at tt     2,493             19                19
+port registers from the mean     one at 0.84 ns    pass              pass
+slew / capacitance pins at ss    594 / 3           1,328 / 0         194 / 1
+LVS, antennas, routing, IR       pass              pass              pass
+mutants                          25 of 30          not reached       25 of 30
+================================ ================= ================= =================
+
+The hold, port and port-register misses of route-8 are gone, and the clock
+slew misses fell from 2,493 to 19. The remaining setup misses are the
+line-start flag path into the lanes. The DRC group had not ended when this
+record was written; the view check failed only on the pin map of the
+integration notes, which describe release 1.0.
+
 Not done and open
 -----------------
 
@@ -192,8 +228,6 @@ Not done and open
   It was so on route-8 as well.
 - The trim still works from placement estimates, not from the clock nets'
   global routes, and the arm is not clocked ahead of the band.
-- The whole sign-off of route-9 had not ended when this record was
-  written.
 - The SRAM output buffers entered placement with their supply pins open
   (global_connect skips an instance that is kept from change) and were
   connected by the ECO stage's last global_connect; the flow now connects

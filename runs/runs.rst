@@ -290,6 +290,15 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not rerun
      - 0 (router), 0 (sign-off)
      - see ``runs/route_8.rst``
+   * - route-9
+     - eb2cc32 (clean checkout; global routing of 6b72118 and eb2cc32)
+     - ECO stage, final stage, views; whole sign-off
+     - -0.80 (sign-off, ss)
+     - -6.43 (sign-off, ss)
+     - passes (sign-off)
+     - 0 (25 iterations)
+     - 0 (router)
+     - see ``runs/route_9.rst``
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -327,4 +336,7 @@ resistance; route-8-grt1 is its first global route, and route-8 continued
 from the same tree with the global-route settings of beff74b and detailed
 routing at 14 threads. route-8-eco is
 route-8's routed database after the ECO stage of 9503603 at 6 threads; it is
-the layout of release 1.0.
+the layout of release 1.0. route-9 is
+the flow of eb2cc32 from a clean checkout at 10 threads on the RTL after
+the freeze (R48 to R55), in the 2,582 um outline; its global routing ran
+three times, after 6b72118 and eb2cc32, with the earlier stages kept.

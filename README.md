@@ -9,20 +9,23 @@ term of its neighbors' doses, and applies a gain and a level. Registers sit
 behind AXI4-Lite on a clock of half the core rate. The block is built flat as
 `ouzel_bdp` on sky130hd in an L-shaped outline.
 
-**The design is not signed off.** The recorded layout is release 1.0,
-commit bbd549d (see Release below): route-8 after its ECO stage, on the RTL
-frozen as of 7411b9e in an outline of 2.62 x 2.62 mm (starting utilization
-44.7% of the L). It routes with no violation and no antenna net, and LVS,
-DRC, antennas, IR drop, power, equivalence, crossings and gate-level
-simulation pass. Its whole `signoff run` reads setup -2.265 ns at ss (87
-endpoints, TNS -34.5 ns) and hold +0.040 ns at ff; it fails on the die-area
-goal of the 46% outline, and slack, clocks, electrical and mutants are open.
-This commit carries the RTL and flow of route-9, the fourth attempt, which
-answers those causes; its layout is in progress (see After the release).
-`signoff/pending` lists every open item with its figure. The figures below
-name the run that made them.
+**The design is not signed off.** route-9, the fourth attempt at closure,
+is the best layout: the RTL and flow of eb2cc32 (this commit's apart from
+records, checks and the placement hook's supply connection) in the
+2,582 um square outline of 46.1% starting utilization, routed clean and
+through its ECO stage. Its whole `signoff run` reads setup -0.798 ns at ss
+(29 endpoints, TNS -6.43 ns), with hold, every port, LVS, antennas,
+routing, IR drop, power, equivalence, crossings and gate-level simulation
+passing; slack, clocks (19 clock pins over 150 ps at tt), electrical (194
+slew pins) and mutants (25 of 30) are open (`runs/route_9.rst`). Release
+1.0, commit bbd549d, was made earlier in this round from route-8 after its
+ECO stage, before route-9 had routed; a release from route-9 is still to
+be made. `signoff/pending` lists every open item with its figure. The
+figures below name the run that made them.
 
-![Routed layout of route-8 after its ECO stage](runs/layout.png)
+![Routed layout of route-9 after its ECO stage](runs/route_9_layout.png)
+
+The table gives release 1.0, route-8 after its ECO stage; route-9's figures are under After the release.
 
 ## Targets and results
 
@@ -147,11 +150,26 @@ pin, and the SRAMs' late delays take 2.1 times their typical view.
 `make lockstep` shows every port unchanged against the frozen RTL apart from
 the one-cycle later core reset.
 
-On the route-9 run, from a clean checkout at 10 threads, global routing
-ended without overflow and the estimate after repair read setup -0.41 ns at
-ss (route-8: -1.87 ns) and hold +0.05 ns; the bound cycle keeps +2.88 ns.
-Detailed routing, the ECO stage and the whole sign-off had not ended at
-this commit, so no figure of the table above comes from route-9.
+route-9 ran `make signoff` from a clean checkout at 10 threads (restarted
+twice at global routing after the fixes of 6b72118 and eb2cc32, with the
+earlier stages kept by content). Whole `signoff run` after its ECO stage:
+
+| Figure | release 1.0 (route-8 after ECO) | route-9 after ECO |
+|---|---|---|
+| Setup at ss | -2.265 ns, 87 endpoints, TNS -34.5 ns | -0.798 ns, 29 endpoints, TNS -6.43 ns |
+| Hold | +0.040 ns at ff | passes at every corner |
+| Beam outputs | -0.333 ns (14 of 178) | pass |
+| Clock pins over 150 ps at tt | 2,493 | 19 (worst 166 ps) |
+| Port registers from the mean | one at 0.84 ns | all within 0.5 ns |
+| Pins over slew / capacitance at ss | 594 / 3 | 194 / 1 |
+| Die area | 6,864,400 um2 (goal failed) | 6,666,724 um2 |
+| Mutants | 25 of 30 | 25 of 30 |
+| LVS, antennas, routing, IR, power, equivalence, gate-level simulation | pass | pass |
+
+Before its ECO stage route-9 read -0.747 ns (61 endpoints, TNS -13.58 ns)
+and 1,328 slew pins. The worst paths run from the stream input's
+`column_valid` to the lanes' `visit_bow` registers (review row R55). The
+DRC group of route-9's run had not ended at this commit; route-8's passed.
 
 ## Own checks
 
