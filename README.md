@@ -18,7 +18,7 @@ through its ECO stage. Its whole `signoff run` reads setup -0.798 ns at ss
 routing, IR drop, power, equivalence, crossings and gate-level simulation
 passing; slack, clocks (19 clock pins over 150 ps at tt), electrical (194
 slew pins) and mutants (25 of 30) are open (`runs/route_9.rst`). Release
-1.0, commit bbd549d, was made earlier in this round from route-8 after its
+1.0, commit bbd549d, was made earlier from route-8 after its
 ECO stage, before route-9 had routed; a release from route-9 is still to
 be made. `signoff/pending` lists every open item with its figure. The
 figures below name the run that made them.
