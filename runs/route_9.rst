@@ -215,9 +215,17 @@ mutants                          25 of 30          not reached       25 of 30
 
 The hold, port and port-register misses of route-8 are gone, and the clock
 slew misses fell from 2,493 to 19. The remaining setup misses are the
-line-start flag path into the lanes. The DRC group had not ended when this
-record was written; the view check failed only on the pin map of the
-integration notes, which describe release 1.0.
+line-start flag path into the lanes. DRC and the die-area goal pass. The
+verdict:
+
+::
+
+   SIGNOFF FAIL ouzel_bdp (not signed off): 25 passed; failed: record; open: mutants,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record failed because ``runs/signoff.csv`` holds release 1.0's figures.
+The view check failed only on the pin map of the integration notes, which
+describe release 1.0.
 
 Not done and open
 -----------------

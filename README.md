@@ -168,8 +168,10 @@ earlier stages kept by content). Whole `signoff run` after its ECO stage:
 
 Before its ECO stage route-9 read -0.747 ns (61 endpoints, TNS -13.58 ns)
 and 1,328 slew pins. The worst paths run from the stream input's
-`column_valid` to the lanes' `visit_bow` registers (review row R55). The
-DRC group of route-9's run had not ended at this commit; route-8's passed.
+`column_valid` to the lanes' `visit_bow` registers (review row R55). DRC
+passes. The run ended SIGNOFF FAIL with 25 groups passing; record failed
+because `runs/signoff.csv` holds release 1.0's figures, and slack, clocks,
+electrical and mutants are open.
 
 ## Own checks
 
