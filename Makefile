@@ -12,7 +12,7 @@ SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
 .PHONY: ci bench beams lockstep synth floorplan place check-placed check-floorplan \
 	check-cells four-state scan-shift image early cts route layout views \
-	final-checks clock-tree signoff unit-sizes clean
+	final-checks clock-tree endpoint-classes signoff unit-sizes clean
 
 # Continuous integration
 ci: bench beams place check-placed check-floorplan check-cells four-state early image
@@ -219,6 +219,22 @@ final-checks:
 	$(FLOW) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 		CHECK_ODB=$(FINAL).odb run
 	python3 scripts/four_state.py $(RESULTS)/6_final.v --work build/own/four_state_final
+
+# Setup endpoints within the margin, by class
+# ODB is a database after global routing, or a routed one with its SPEF.
+# BEFORE names an earlier listing of the same design, whose endpoints are
+# timed as well and whose slack each class's loss is taken against.
+MARGIN ?= 1.0
+CLASSES = build/endpoint_classes
+endpoint-classes:
+	@test -n "$(ODB)" || { echo "endpoint_classes: FAIL, no ODB given"; exit 1; }
+	mkdir -p $(CLASSES)
+	CLASS_ODB=$(abspath $(ODB)) CLASS_SPEF=$(if $(SPEF),$(abspath $(SPEF))) \
+		CLASS_ENDPOINTS=$(if $(BEFORE),$(abspath $(BEFORE))) CLASS_MARGIN=$(MARGIN) \
+		CLASS_VIEWS=$(or $(CLASS_VIEWS),$(ROOT)/build/flow/views) CLASS_OUT=$(ROOT)/$(CLASSES)/$(notdir $(basename $(ODB))).csv \
+		openroad -no_init -threads $(THREADS) -exit scripts/endpoint_classes.tcl
+	python3 scripts/endpoint_classes.py --margin $(MARGIN) $(BEFORE) $(CLASSES)/$(notdir $(basename $(ODB))).csv
+	! python3 scripts/endpoint_classes.py tests/cases/endpoint_classes_faults.csv
 
 # Whole sign-off: the layout, the views, the command and the own checks
 # Every step runs, and the target fails at the end if any of them failed.
