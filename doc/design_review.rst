@@ -28,7 +28,9 @@ released in the middle of a line. Rows R60 and R61 come from the review of
 the revisions after route-9 (the clock pins at typical and the spare read's
 SRAM cycle), row R62 from route-9's own record (the clock nets' spacing
 rule), rows R63 and R64 from reading route-9's ECO stage and its sign-off,
-and row R65 from the stage listing of route-9's worst path. The table gives
+and row R65 from the stage listing of route-9's worst path. Row R67 comes
+from the listing of release 1.1's setup endpoints by class, after global
+routing and routed. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -785,3 +787,33 @@ covers it. Bench runs are named by their ``+test`` value.
        the copy's column counter; the aim of +0.5 ns is missed (run record
        route-10, Global routing).
      - ``make lockstep`` against 7411b9e, and the timing of route-10
+   * - R67
+     - Release 1.1's line-start flag path read -0.222 ns after global
+       routing and -1.038 ns on sign-off's extraction (run record route-11,
+       Release 1.1 by class), a loss of 0.816 ns, of which routing took
+       0.513 ns and the ECO stage 0.303 ns. The loss differs by class. The
+       repeater classes of the address unit and the scheduler lose up to
+       0.82 ns at their worst endpoint (0.64 ns inside the lanes, 0.26 ns
+       from the address unit to the scheduler), the SRAM outputs to the
+       crossbar 0.33 ns, and every beam and window endpoint gains at least
+       0.15 ns. The estimate's capacitance is low on nets above 10 fF
+       (extraction 1.08 to 1.17 times the estimate at the median,
+       1.27 to 1.31 at the 90th percentile) and high on shorter ones (0.67),
+       while the layers of the guides and of the routed wires agree. The
+       ECO stage rerouted the nets at the pins of the cells that it resized,
+       and ``net25826`` on the worst path came back 708 um long instead of
+       237 um (run record route-11, Cause on the line-start flag path).
+       Applied to route-10 after global routing, these losses leave about
+       -0.78 ns on the line-start flag path and -0.50 ns inside the lanes.
+     - high
+     - Each class keeps after global routing at least its own worst loss on
+       release 1.1: 0.82 ns from the stream state to the lanes, 0.64 ns
+       inside the lanes, 0.33 ns from the SRAM outputs, 0.29 ns from the
+       stream port to the stream input, 0.26 ns from the address unit to
+       the scheduler, 0.20 ns from the lanes to the address unit and
+       0.13 ns inside the scheduler. A class may keep less once a
+       run shows its cause removed. Neither cause (the estimate on long
+       nets, the ECO stage's reroutes) has been changed yet.
+     - ``make endpoint-classes`` on release 1.1's ``5_1_grt.odb``, on its
+       ``6_final.odb`` with sign-off's extraction at ss, and on route-10's
+       ``5_1_grt.odb`` (run record route-11, route-10 by class)

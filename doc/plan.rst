@@ -900,3 +900,37 @@ passes. The stage passes the best pass on to the flow even when it still
 misses timing, and says so, since the sign-off run judges those misses; a
 crash or a pass that routes with violations fails the make target. You find every pass's figures in ``5_4_eco_passes.txt``
 in the flow's reports folder, and its log in ``5_4_eco_passN.log``.
+
+Margin after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup after global routing is judged by class of endpoint, since each class
+loses a different amount to the routed layout. ``make endpoint-classes``
+lists every setup endpoint within 1.0 ns at ss with its launching and
+capturing unit and the kind of stage that dominates its worst path (SRAM
+output, clock, repeaters, distance or logic), and, given an earlier listing
+of the same design (``BEFORE``), each class's loss. Each class must keep
+after global routing at least the worst loss that release 1.1 showed for it
+from global routing to sign-off's extraction:
+
+================================ ========= =====================
+Class (launch to capture)        Margin    Release 1.1 endpoints
+================================ ========= =====================
+stream state to lanes            0.82 ns   67
+inside the lanes                 0.64 ns   31
+SRAM outputs to crossbar         0.33 ns   15
+stream port to stream input      0.29 ns   1
+address unit to scheduler        0.26 ns   55
+lanes to address unit            0.20 ns   139
+inside the scheduler             0.13 ns   60
+lanes to window select           0.04 ns   36
+beams and windows                none      436
+================================ ========= =====================
+
+The loss comes from the estimate's capacitance on nets above about 10 fF,
+which extraction puts 8% to 17% higher at the median, and from the ECO
+stage, which reroutes the nets at the pins of the cells that it resizes and
+brings some of them back three times as long. A class keeps a smaller margin
+only once a run shows the cause of its loss removed. The beams and windows
+gained 0.15 ns or more on every endpoint, mainly because their short nets
+are over-estimated.

@@ -1,0 +1,230 @@
+route-11
+========
+
+route-11 is a timing closure of release 1.1. This record measures how much
+setup each class of endpoint loses between global routing and the routed
+layout, on release 1.1 itself, and lists route-10 after global routing by
+the same classes.
+
+Margin lost after global routing
+--------------------------------
+
+The slack after global routing is an estimate, and the margin that each
+class of setup endpoint must keep there is its own loss to the routed
+result. ``scripts/endpoint_classes.tcl`` lists every setup endpoint at ss
+within a margin (1.0 ns unless ``CLASS_MARGIN`` is set), either on a database
+after global routing with the estimate from its routes, or on a routed
+database with a SPEF. Each row gives the endpoint's class: the launching and
+the capturing unit, and the kind of stage that dominates its worst path,
+with the delays that decided it. The unit is the top-level instance, with a
+generate block below it kept apart (``u_addr.g_lane``), or ``SRAM`` or
+``port``. ``scripts/endpoint_classes.py`` groups the rows and, given two
+listings of the same design, gives each class's loss (the slack after
+global routing less the routed slack of the same endpoint). You list a
+database after global routing, and then a routed one against it, with::
+
+    make endpoint-classes THREADS=3 ODB=$RESULTS/5_1_grt.odb
+    make endpoint-classes THREADS=3 ODB=$RESULTS/6_final.odb \
+        SPEF=build/signoff/ouzel_bdp/parasitics/ss_100C_1v60.spef \
+        BEFORE=build/endpoint_classes/5_1_grt.csv
+
+The kind is the first of these tests that holds on the worst path:
+
+========== ================================================================
+Kind       Worst path
+========== ================================================================
+sram       launched at an SRAM output pin
+clock      launch latency less capture latency less the common path
+           credit is at least 10% of the data path delay
+repeaters  buffers and inverters, including the clock and delay buffers and
+           every cell that repair named ``place``, ``rebuffer``, ``split``,
+           ``wire`` or ``fanout``, take at least 30% of the data path delay
+distance   wires take at least 10% of the data path delay, or the drivers'
+           Manhattan distances to the path's next pin add up to 1,500 um
+logic      every other path
+========== ================================================================
+
+Release 1.1 by class
+--------------------
+
+Release 1.1 was listed at three points: after global routing
+(``5_1_grt.odb``), routed before the ECO stage (``5_3_fillcell.odb`` with
+the ECO stage's extraction before its pass) and final (``6_final.odb`` with
+sign-off's extraction at ss). Each later listing also timed the endpoints of
+the first, and the first was timed again on the endpoints that only the
+final one had, so that every class compares the same endpoints. Each run
+took about one minute at 3 threads.
+
+::
+
+    endpoint_classes: read 5_1_grt.odb, 153155 instances
+    endpoint_classes: parasitics from the global-route estimate
+    endpoint_classes: worst setup slack -0.408 ns at ss
+    endpoint_classes: 833 endpoints within 1.0 ns
+    endpoint_classes: kinds repeaters 340, clock 169, logic 296, distance 20, sram 15
+    endpoint_classes: read 6_final.odb, 528513 instances
+    endpoint_classes: parasitics from the SPEF ss_100C_1v60.spef
+    endpoint_classes: worst setup slack -1.038 ns at ss
+    endpoint_classes: 572 endpoints within 1.0 ns
+
+======================== ============== ================== =========
+Setup at ss              Global routing Routed, before ECO Final
+======================== ============== ================== =========
+worst slack              -0.408 ns      -0.735 ns          -1.038 ns
+endpoints below zero     98             61                 25
+endpoints within 1.0 ns  833            574                572
+======================== ============== ================== =========
+
+The table gives each class by its kind after global routing, with the worst
+slack of its endpoints at both ends and the per-endpoint loss (slack after
+global routing less final slack). A negative loss is a gain. The last column
+is the worst loss up to the routed layout before the ECO stage.
+
+============= =============== ========= ===== ============ ====== ====== ====== ==========
+Launch        Capture         Kind      Count Global route Final  Loss   Median Before ECO
+============= =============== ========= ===== ============ ====== ====== ====== ==========
+u_stream_in   u_addr.g_lane   repeaters 67    -0.222       -1.038 0.816  0.031  0.739
+u_addr.g_lane u_addr.g_lane   repeaters 29    0.013        -0.159 0.643  0.195  0.528
+u_sched       u_sched         repeaters 60    -0.408       -0.049 0.134  -0.184 0.184
+u_addr.g_lane u_addr          repeaters 103   -0.058       -0.043 0.201  -0.056 0.226
+u_addr        u_sched         repeaters 43    -0.131       -0.007 0.255  -0.090 0.238
+u_addr        u_sched         distance  12    -0.117       0.014  -0.029 -0.132 0.086
+u_addr.g_lane u_addr.g_window repeaters 35    0.021        0.080  0.041  -0.079 0.049
+u_addr.g_lane u_addr          distance  7     0.044        0.143  -0.099 -0.221 -0.074
+SRAM          u_xbar          sram      15    0.245        0.269  0.333  0.096  0.349
+g_window      g_window        logic     36    0.026        0.343  -0.147 -0.413 -0.157
+g_beam        g_beam          clock     169   -0.376       0.388  -0.449 -0.664 -0.445
+g_beam        g_beam          logic     229   -0.192       0.396  -0.373 -0.673 -0.297
+port          u_stream_in     repeaters 1     0.692        0.405  0.287  0.287  0.290
+g_beam        g_beam          repeaters 2     0.024        0.534  -0.504 -0.507 -0.501
+u_addr.g_lane u_addr          logic     29    0.507        0.967  -0.183 -0.412 -0.181
+u_addr.g_lane u_addr.g_window distance  1     0.768        0.982  -0.214 -0.214 -0.196
+u_addr.g_lane u_addr.g_lane   logic     2     0.969        1.825  -0.827 -0.861 -0.490
+============= =============== ========= ===== ============ ====== ====== ====== ==========
+
+The loss is not one figure for the block. The classes whose paths are mostly
+repeaters in the address unit lose, up to 0.82 ns on the line-start flag
+path (the stream input to the lanes) and 0.64 ns inside the lanes, while
+every endpoint of the beams and windows gains at least 0.15 ns, and 0.41 to
+0.67 ns at the median. Within a losing class the median
+endpoint loses little, and the worst one loses most, so a class's margin
+must be taken from its worst loss, not its median.
+
+Cause on the line-start flag path
+---------------------------------
+
+The worst final endpoint (``u_addr.g_lane[0].visit_bow[2]``) lost 0.513 ns
+to routing and 0.303 ns to the ECO stage:
+
+=========================== ============== ================== =========
+Worst path, ns              Global routing Routed, before ECO Final
+=========================== ============== ================== =========
+startpoint                  column_number  column_number      column_valid
+slack                       -0.222         -0.735             -1.038
+launch clock latency        6.589          6.743              6.750
+capture clock latency       6.023          6.082              6.092
+common path credit          0.334          0.336              0.337
+clock to Q                  0.780          0.770              1.189
+logic cells (17)            5.711          5.770              4.624
+repeaters                   4.434 (11)     4.788 (11)         5.665 (13)
+wires                       0.246          0.269              0.232
+data path                   11.171         11.597             11.710
+=========================== ============== ================== =========
+
+Routing cost the data path 0.43 ns, 0.35 ns of it in the repeaters, and the
+clock 0.09 ns (launch 0.154 ns later, capture 0.059 ns later). The
+repeaters lose because the long nets that they drive carry more capacitance
+after extraction than in the estimate, while the short nets carry less.
+Over the 543 nets of the 25 final failing paths, sign-off's extraction
+against the global-route estimate (both at ss):
+
+============= ===== ========================= ===================
+Estimated     Nets  Capacitance, median / 90% Resistance, median
+============= ===== ========================= ===================
+under 10 fF   316   0.67 / 1.14               0.63
+10 to 30 fF   110   1.08 / 1.31               0.86
+30 to 60 fF   61    1.13 / 1.31               0.92
+above 60 fF   52    1.17 / 1.27               1.00
+============= ===== ========================= ===================
+
+On the worst path the long nets carried 17% to 35% more than their estimate
+(``_015676_`` 112.5 fF estimated, 152.4 fF extracted). The layers were not
+the cause: the guides of these nets put 27%, 30%, 32% and 12% of their
+length on met1 to met4 and the routed wires 28%, 32%, 29% and 10%, and the
+routed length was 1.03 times the guide's at the median. The estimate's
+capacitance per layer (``flow/layer_rc.tcl``, the platform's figure plus 6%)
+is therefore low for nets above about 10 fF and high for short ones.
+
+The ECO stage resized 252 cells and added 65 buffers. On this endpoint it
+made the path through ``column_valid`` the worst, by resizing one cell on it
+(``_093071_``, ``nand3_1`` to ``nand3_2``) and rerouting the nets at its
+pins. The input net ``net25826`` came back 708 um long instead of 237 um
+(54 fF to 152 fF, 180 to 801 ohm), so that its ``buf_2`` (``place25828``)
+takes 1.00 ns at a slew of 1.19 ns. ``column_valid`` itself was rerouted
+from 281 um to 400 um (61 fF to 90 fF), and its clock to Q rose from 0.77
+to 1.19 ns. Of the 543 nets, 37 were rerouted by the ECO stage. The nets that
+it tears up come back longer in the full layout, so a class whose nets it
+touches loses again after routing.
+
+Clock latency moved little on the losing classes (the median launch latency
+rose 0.16 ns and the capture latency 0.14 ns on the line-start class). All
+400 beam endpoints in the listing are paths from the coefficient registers,
+which are clocked by ``axil_clk`` and share no clock path with ``clk``, so
+they get no common path credit. They gain because their short nets are
+over-estimated and because the coefficient registers' launch latency fell
+by 0.27 ns at the median after routing.
+
+route-10 by class
+-----------------
+
+route-10's database after global routing (the second global routing, with
+the margin taken out of the repair) lists 795 endpoints within 1.0 ns. The
+table applies release 1.1's worst loss of the same class where it gained
+nothing. The line-start flag path now launches at the address unit's own
+copy of the stream input's state, so its class takes the loss of the
+stream input's class that it replaces.
+
+============= =============== ========= ===== ============ =========== =========
+Launch        Capture         Kind      Count Global route Loss on 1.1 Projected
+============= =============== ========= ===== ============ =========== =========
+SRAM          u_xbar          sram      10    -2.211       0.333       -2.544
+g_beam        g_beam          logic     166   -0.540       -0.373      -0.540
+g_beam        g_beam          clock     207   -0.292       -0.449      -0.292
+u_sched       u_sched         repeaters 35    -0.159       0.134       -0.293
+u_addr        u_sched         repeaters 98    -0.100       0.255       -0.355
+u_addr        u_sched         logic     1     -0.099       none        -
+u_addr.g_lane u_addr          repeaters 77    -0.002       0.201       -0.203
+g_window      g_window        logic     36    0.018        -0.147      0.018
+u_addr        u_addr.g_lane   repeaters 39    0.034        0.816       -0.782
+u_sched       u_sched         logic     2     0.035        none        -
+u_addr.g_lane u_addr.g_lane   distance  27    0.041        none        -
+u_addr.g_lane u_addr          distance  22    0.133        -0.099      0.133
+u_addr.g_lane u_addr.g_lane   repeaters 18    0.147        0.643       -0.496
+u_addr.g_lane u_addr.g_window repeaters 23    0.183        0.041       0.142
+u_addr.g_lane u_addr.g_window distance  6     0.242        -0.214      0.242
+u_addr.g_lane u_addr          logic     20    0.297        -0.183      0.297
+u_addr        u_addr.g_lane   distance  1     0.353        0.816       -0.463
+u_packer      port            repeaters 1     0.450        none        -
+u_core_reset  g_window        repeaters 4     0.620        none        -
+port          u_addr          repeaters 2     0.729        none        -
+============= =============== ========= ===== ============ =========== =========
+
+Besides the one SRAM output net, route-10 would sign off about -0.8 ns on
+the line-start flag path, -0.5 ns on the beams' overlap registers and
+inside the lanes, and -0.2 to -0.4 ns in the scheduler and between the
+address unit and the scheduler, if release 1.1's losses hold. Every address
+unit class within 1 ns needs the cause of its loss removed (the estimate's
+capacitance on long nets and the ECO stage's reroutes) or a margin of its
+own loss after global routing.
+
+Not run
+-------
+
+The loss is measured on one layout, release 1.1, and route-10's routed
+figures are projected from it, not measured. Five route-10 classes have no
+counterpart in release 1.1. The kinds' thresholds were not varied. The
+per-net comparison covers only the nets of the 25 final failing paths, and
+it and the comparison of the ECO stage's cells were read with commands
+outside the repository (``estimate_parasitics -spef_file`` and the
+databases' instance lists). Only ``scripts/endpoint_classes.py`` has a bad
+input in ``tests/cases``, and ``make endpoint-classes`` runs it there.
