@@ -797,8 +797,8 @@ covers it. Bench runs are named by their ``+test`` value.
        from the address unit to the scheduler), the SRAM outputs to the
        crossbar 0.33 ns, and every beam and window endpoint gains at least
        0.15 ns. The estimate's capacitance is low on nets above 10 fF
-       (extraction 1.08 to 1.17 times the estimate at the median,
-       1.27 to 1.31 at the 90th percentile) and high on shorter ones (0.67),
+       (extraction 1.08 to 1.18 times the estimate at the median,
+       1.27 to 1.33 at the 90th percentile) and high on shorter ones (0.67),
        while the layers of the guides and of the routed wires agree. The
        ECO stage rerouted the nets at the pins of the cells that it resized,
        and ``net25826`` on the worst path came back 708 um long instead of

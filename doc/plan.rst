@@ -928,7 +928,7 @@ beams and windows                none      436
 ================================ ========= =====================
 
 The loss comes from the estimate's capacitance on nets above about 10 fF,
-which extraction puts 8% to 17% higher at the median, and from the ECO
+which extraction puts 8% to 18% higher at the median, and from the ECO
 stage, which reroutes the nets at the pins of the cells that it resizes and
 brings some of them back three times as long. A class keeps a smaller margin
 only once a run shows the cause of its loss removed. The beams and windows

@@ -135,23 +135,25 @@ Routing cost the data path 0.43 ns, 0.35 ns of it in the repeaters, and the
 clock 0.09 ns (launch 0.154 ns later, capture 0.059 ns later). The
 repeaters lose because the long nets that they drive carry more capacitance
 after extraction than in the estimate, while the short nets carry less.
-Over the 543 nets of the 25 final failing paths, sign-off's extraction
-against the global-route estimate (both at ss):
+Over the nets of the 25 final failing paths (539 of 543 with an estimate
+above 0.5 fF), sign-off's extraction against the global-route estimate,
+both at ss:
 
 ============= ===== ========================= ===================
 Estimated     Nets  Capacitance, median / 90% Resistance, median
 ============= ===== ========================= ===================
 under 10 fF   316   0.67 / 1.14               0.63
 10 to 30 fF   110   1.08 / 1.31               0.86
-30 to 60 fF   61    1.13 / 1.31               0.92
-above 60 fF   52    1.17 / 1.27               1.00
+30 to 60 fF   61    1.15 / 1.33               0.93
+above 60 fF   52    1.18 / 1.27               1.00
 ============= ===== ========================= ===================
 
-On the worst path the long nets carried 17% to 35% more than their estimate
-(``_015676_`` 112.5 fF estimated, 152.4 fF extracted). The layers were not
-the cause: the guides of these nets put 27%, 30%, 32% and 12% of their
-length on met1 to met4 and the routed wires 28%, 32%, 29% and 10%, and the
-routed length was 1.03 times the guide's at the median. The estimate's
+On the worst path the long nets that the ECO stage left alone carried 18% to
+36% more than their estimate (``_015676_`` 112.5 fF estimated, 153.0 fF
+extracted). The layers do not explain the loss. The guides of these nets put
+27%, 30%, 32% and 12% of their length on met1 to met4 and the routed wires
+28%, 32%, 29% and 10%, and the routed length was 1.03 times the guide's at
+the median. The estimate's
 capacitance per layer (``flow/layer_rc.tcl``, the platform's figure plus 6%)
 is therefore low for nets above about 10 fF and high for short ones.
 
@@ -179,8 +181,8 @@ route-10 by class
 
 route-10's database after global routing (the second global routing, with
 the margin taken out of the repair) lists 795 endpoints within 1.0 ns. The
-table applies release 1.1's worst loss of the same class where it gained
-nothing. The line-start flag path now launches at the address unit's own
+projection subtracts release 1.1's worst loss of the same class and gives
+no credit to a class that gained. The line-start flag path now launches at the address unit's own
 copy of the stream input's state, so its class takes the loss of the
 stream input's class that it replaces.
 
@@ -209,13 +211,14 @@ u_core_reset  g_window        repeaters 4     0.620        none        -
 port          u_addr          repeaters 2     0.729        none        -
 ============= =============== ========= ===== ============ =========== =========
 
-Besides the one SRAM output net, route-10 would sign off about -0.8 ns on
-the line-start flag path, -0.5 ns on the beams' overlap registers and
-inside the lanes, and -0.2 to -0.4 ns in the scheduler and between the
-address unit and the scheduler, if release 1.1's losses hold. Every address
-unit class within 1 ns needs the cause of its loss removed (the estimate's
-capacitance on long nets and the ECO stage's reroutes) or a margin of its
-own loss after global routing.
+If release 1.1's losses hold, route-10 would sign off about -0.8 ns on the
+line-start flag path, -0.5 ns inside the lanes and -0.2 to -0.4 ns in and
+into the scheduler, besides the one SRAM output net. The beams' overlap
+registers keep -0.54 ns without credit, and less if they gain as they did
+on release 1.1. Every class of the address unit and the scheduler within
+1 ns therefore needs the cause of its loss removed (the estimate's
+capacitance on long nets, the ECO stage's reroutes) or a margin of its own
+loss after global routing.
 
 Not run
 -------
