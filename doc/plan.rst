@@ -737,7 +737,9 @@ The tree, repair, hold and diode cells add to the starting figure, and
 
 The RTL was frozen as of commit 7411b9e, the retiming of the band's control
 paths. An RTL change after it cites the report, review row or failing test
-behind it, and ``make lockstep`` compares every port with the frozen RTL.
+behind it. ``make lockstep`` compares every port with release 1.1's RTL
+(commit 997421c), which has the same reset synchronizers, so neither design
+takes a reset later than the other and no port is masked.
 The beam port registers (review row R50) come from the port budget of
 route-8, where 37 ``beam_data`` outputs missed by up to 0.36 ns.
 The lane's first stage after the retiming (review row R42) was another, and

@@ -37,23 +37,6 @@ module lockstep_tb #(
 
     assign test_mode = test_run;
 
-    // Core reset of the base, one clk cycle late in functional mode
-    // The RTL synchronizes rst_n over three stages, one more than the base,
-    // so the base takes rst_n one cycle late and both cores enter and leave
-    // reset at the same edge. Test mode bypasses both synchronizers.
-    logic base_rst_n;
-    logic rst_n_late;
-
-    initial begin
-        rst_n_late = 0;
-        forever begin
-            @(rst_n);
-            rst_n_late <= #(period) rst_n;
-        end
-    end
-
-    assign base_rst_n = test_run ? rst_n : rst_n_late;
-
     logic [4*ROWS-1:0] s_axis_tdata;
     logic              s_axis_tvalid;
     logic              s_axis_tuser;
@@ -130,7 +113,7 @@ module lockstep_tb #(
         .BEAMS (BEAMS)
     ) reference (
         .clk             (clk),
-        .rst_n           (base_rst_n),
+        .rst_n           (rst_n),
         .axil_clk        (axil_clk),
         .axil_rst_n      (axil_rst_n),
         .s_axis_tdata    (s_axis_tdata),
@@ -198,43 +181,21 @@ module lockstep_tb #(
     int valid_cycles;
     int lit_cycles;
 
-    // In test mode the base forces its beam bus to zero as soon as rst_n
-    // falls, while the RTL clears its beam port registers at the next edge.
-    // The beam bus is therefore not compared in the cycle in which rst_n
-    // falls in test mode, and every other port is.
-    logic   rst_n_sampled;
-    bit     reset_edge;
-    int     skipped_cycles;
-    ports_t masked;
-
-    initial rst_n_sampled = 0;
-
-    always @(posedge clk)
-        rst_n_sampled <= rst_n;
-
     always @(negedge clk) begin
         cycle++;
-        reset_edge = test_run && rst_n_sampled && !rst_n;
-        masked = now;
-        if (reset_edge) begin
-            masked.beam_data = base.beam_data;
-            masked.beam_valid = base.beam_valid;
-            masked.beam_line_start = base.beam_line_start;
-            skipped_cycles++;
-        end
         if (cycle >= compare_from) begin
             compared++;
-            if (masked !== base) begin
+            if (now !== base) begin
                 mismatches++;
                 if (mismatches <= 10) begin
                     $display("MISMATCH cycle %0d at %0t ns", cycle, $time);
-                    if (masked.s_axis_tready !== base.s_axis_tready)
-                        $display("  s_axis_tready %b, base %b", masked.s_axis_tready, base.s_axis_tready);
-                    if (masked.beam_valid !== base.beam_valid || masked.beam_line_start !== base.beam_line_start)
-                        $display("  beam_valid %b line_start %b, base %b %b", masked.beam_valid,
-                                 masked.beam_line_start, base.beam_valid, base.beam_line_start);
-                    if (masked.beam_data !== base.beam_data)
-                        $display("  beam_data %h\n       base %h", masked.beam_data, base.beam_data);
+                    if (now.s_axis_tready !== base.s_axis_tready)
+                        $display("  s_axis_tready %b, base %b", now.s_axis_tready, base.s_axis_tready);
+                    if (now.beam_valid !== base.beam_valid || now.beam_line_start !== base.beam_line_start)
+                        $display("  beam_valid %b line_start %b, base %b %b", now.beam_valid,
+                                 now.beam_line_start, base.beam_valid, base.beam_line_start);
+                    if (now.beam_data !== base.beam_data)
+                        $display("  beam_data %h\n       base %h", now.beam_data, base.beam_data);
                     if (now[48:0] !== base[48:0])
                         $display("  AXI4-Lite and scan %h, base %h", now[48:0], base[48:0]);
                 end
@@ -680,8 +641,6 @@ module lockstep_tb #(
                  valid_cycles, lit_cycles, short_lines, odd_count, underrun_reads);
         $display("lockstep: %0d core and %0d register resets (%0d at the minimum length, %0d overlapped)",
                  core_resets, register_resets + directed_resets, short_resets, overlapped_resets);
-        if (test_run)
-            $display("lockstep: beam bus not compared in %0d cycles in which rst_n fell", skipped_cycles);
         $display("lockstep: bow lookups meeting a load: %0d by write (%0d in the first cycle, %0d on line starts), %0d by reset (%0d in the first cycle)",
                  write_meets, early_write_meets, first_meets, reset_meets, early_reset_meets);
 

@@ -6,7 +6,7 @@
 set -e
 cd "$(dirname "$0")/.."
 rtl=${1:-rtl}
-base=${LOCKSTEP_BASE:-7411b9e}
+base=${LOCKSTEP_BASE:-997421c}
 seeds=${LOCKSTEP_SEEDS-1 2 3 4 5 6 7 8}
 test_seeds=${LOCKSTEP_TEST_SEEDS-1 2}
 cycles=${LOCKSTEP_CYCLES:-150000}
@@ -25,8 +25,7 @@ for file in $(git ls-tree --name-only "$base" rtl/ | grep '\.sv$'); do
     git show "$base:$file" | sed -E 's/\b(bdp_[a-z_]+|ouzel_bdp)\b/base_\1/g' > $work/base/$(basename $file)
 done
 echo "lockstep: $rtl against $(git rev-parse --short "$base") ($(ls $work/base | wc -l) files)"
-echo "lockstep: the base takes rst_n one clk cycle late in functional mode, since the RTL's core reset has" \
-    "a third synchronizer stage, and the beam bus is not compared in a test-mode cycle in which rst_n falls"
+echo "lockstep: both designs take the same rst_n, and no port is masked in any cycle"
 
 # Run-time copies of the kit's SRAM model, quiet, and a behavioural clock gate
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
