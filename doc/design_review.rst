@@ -28,9 +28,10 @@ released in the middle of a line. Rows R60 and R61 come from the review of
 the revisions after route-9 (the clock pins at typical and the spare read's
 SRAM cycle), row R62 from route-9's own record (the clock nets' spacing
 rule), rows R63 and R64 from reading route-9's ECO stage and its sign-off,
-and row R65 from the stage listing of route-9's worst path. Row R67 comes
-from the listing of release 1.1's setup endpoints by class, after global
-routing and routed. The table gives
+row R65 from the stage listing of route-9's worst path, row R66 from
+route-10's global routing (the beams' overlap stage), and row R67 from the
+listing of release 1.1's setup endpoints by class, after global routing and
+routed. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -787,6 +788,32 @@ covers it. Bench runs are named by their ``+test`` value.
        the copy's column counter; the aim of +0.5 ns is missed (run record
        route-10, Global routing).
      - ``make lockstep`` against 7411b9e, and the timing of route-10
+   * - R66
+     - After route-10's global routing the beams' overlap registers were the
+       worst endpoints after one SRAM output net, -0.54 ns at ss (run record
+       route-10, Global routing). Their stage formed ``256 d - k n`` from
+       eight AND rows of ``k`` by ``n``, four full-adder levels deep, and
+       read ``k`` from the coefficient register in the same cycle. Forming
+       ``n`` earlier gains nothing, since it is already registered, and
+       reading ``k`` a stage earlier would move the effect of a coefficient
+       write by one cycle at the pins.
+     - high
+     - Stage 3 registers ``3n`` beside ``n``. The coefficient register keeps
+       each radix-4 digit of ``k`` as a one-hot select of ``n``, ``2n`` or
+       ``3n``, loaded at the same edge as ``k``, so stage 4 still reads
+       ``k`` in its own cycle. Stage 4 adds ``256 d`` and the complements of
+       the four selected products in three carry-save levels and one adder,
+       and the result is the same in every bit (Pipeline). A Booth recoding
+       of the unsigned ``k`` would need a fifth digit and a negation in
+       every select. On the synthesized netlist at ss without wires, the
+       worst path into the overlap registers arrives at 8.62 ns against
+       9.72 ns (slack +2.41 ns against +1.31 ns), through two full adders
+       against four. The design grows from 78,474 to 80,938 cells and from
+       11,358 to 11,726 flops.
+     - ``make lockstep`` against 997421c passes at 12, 16 and 20 beams,
+       and its new fault, the digit selects decoded from the coefficient
+       before the write, shows a mismatch. The beam-count test passes. The
+       beam path after the next global routing is not yet listed.
    * - R67
      - Release 1.1's line-start flag path read -0.222 ns after global
        routing and -1.038 ns on sign-off's extraction (run record route-11,

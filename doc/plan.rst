@@ -64,8 +64,8 @@ G+3       window selects the word from the read buses into its next-word
 t+11      stage 0, window words for column ``c``
 t+12      stage 1, pixel select of both rows and the fraction
 t+13      stage 2, interpolation ``d = p0 * (32 - f) + p1 * f``
-t+14      stage 3, neighbor sum
-t+15      stage 4, overlap ``256 d - k n``
+t+14      stage 3, neighbor sum ``n`` and ``3n``
+t+15      stage 4, overlap ``256 d - k n`` from the digit selects of ``k``
 t+16      stage 5, gain and level as two partial products
 t+17      stage 6, sum, round, saturate, output register
 ========= =====================================================================
@@ -89,6 +89,17 @@ whatever the stream does. The window's next-word register is free from
 The 976-column delay limit leaves 1,024 - 16 - 976 = 32 columns, 4 words,
 between the oldest word that a window reads and the word that the packer
 overwrites, so no read meets a write of its own word.
+
+The overlap stage reads ``k`` in the cycle in which it uses it, because
+reading it a stage earlier would move the effect of a coefficient write by
+one cycle at the pins. The coefficient register therefore keeps each of the
+four radix-4 digits of ``k`` as a one-hot select of ``n``, ``2n`` or ``3n``
+(all clear for 0), loaded at the same edge as ``k`` itself, and stage 3
+registers ``3n`` beside ``n``. Stage 4 adds ``256 d`` and the complements of
+the four selected partial products in three carry-save levels and one
+carry-propagate adder. The four carry-in ones of the complements go into the
+empty low bits of ``256 d``, so the result equals ``256 d - k n`` in every
+bit.
 
 Units
 -----
@@ -747,6 +758,9 @@ the bow index registered a cycle ahead answers it (R55).
 The address unit's own copy of the stream input's control state (R56, R57)
 comes from the sign-off of route-9, whose 29 failing endpoints all ran from
 the stream input's ``column_valid`` to the lanes.
+The beam's digit selects (R66) come from route-10's global routing, where
+the beams' overlap registers were the worst endpoints after one SRAM output
+net.
 
 =================== ==========================================================
 Region              Content

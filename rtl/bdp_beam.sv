@@ -30,7 +30,8 @@ module bdp_beam #(
     logic               coefficient_clk;
     logic [26:0]        coefficient;
     logic [26:0]        merged;
-    logic [7:0]         k;
+    logic [26:0]        loaded;
+    logic [3:0][2:0]    digit_select;
     logic [9:0]         gain;
     logic signed [8:0]  level;
 
@@ -48,34 +49,76 @@ module bdp_beam #(
         assign merged[bit_index] = coefficient_strobe[bit_index / 8] ? coefficient_data[bit_index] : coefficient[bit_index];
     end
 
+    assign loaded = reset ? DEFAULT : merged;
+
+    // Decode k's radix-4 digits as it is loaded
+    // Each digit of k (bits 7:0) is kept beside the coefficient as a one-hot
+    // select of 1, 2 or 3 times the neighbor sum, all clear for 0. Both load at
+    // the same edge, so a write reaches the overlap stage with k itself.
     always_ff @(posedge coefficient_clk) begin
-        coefficient <= reset ? DEFAULT : merged;
+        coefficient <= loaded;
+        for (int digit = 0; digit < 4; digit++) begin
+            digit_select[digit] <= {loaded[2*digit +: 2] == 2'd3, loaded[2*digit +: 2] == 2'd2,
+                                    loaded[2*digit +: 2] == 2'd1};
+        end
     end
 
     // Pass the addressed beam's word down the read chain
     assign coefficient_read_out = coefficient_read_beam == 5'(INDEX) ? coefficient : coefficient_read_in;
 
-    assign k = coefficient[7:0];
     assign gain = coefficient[17:8];
     assign level = coefficient[26:18];
 
-    // Stage 3, neighbor sum
-    logic [9:0] neighbor_sum;
-    logic [8:0] center;
+    // Stage 3, neighbor sum and its triple
+    logic [9:0]  neighbor_sum;
+    logic [11:0] neighbor_triple;
+    logic [8:0]  center;
 
     always_ff @(posedge clk) begin
         neighbor_sum <= {1'b0, dose_left} + {1'b0, dose_right};
+        neighbor_triple <= {3'b000, dose_left} + {3'b000, dose_right}
+                         + {2'b00, dose_left, 1'b0} + {2'b00, dose_right, 1'b0};
         center <= dose_center;
     end
 
     // Stage 4, overlap
+    // The center less k times the sum is one carry-save sum of the center and
+    // the complements of the four digits' partial products, then one adder.
+    // The four carry-in ones of the complements fill the center's low bits.
+    logic [3:0][11:0]  partial;
+    logic [4:0][18:0]  operand;
+    logic [1:0][18:0]  first_level;
+    logic [1:0][18:0]  second_level;
+    logic [1:0][18:0]  third_level;
     logic signed [18:0] overlap;
-    logic [17:0]        crosstalk;
 
-    assign crosstalk = k * neighbor_sum;
+    function automatic logic [1:0][18:0] carry_save(input logic [18:0] a, input logic [18:0] b,
+                                                    input logic [18:0] c);
+        return {19'((a & b | a & c | b & c) << 1), a ^ b ^ c};
+    endfunction
+
+    // Select the partial products
+    always_comb begin
+        for (int digit = 0; digit < 4; digit++) begin
+            partial[digit] = {12{digit_select[digit][0]}} & {2'b00, neighbor_sum}
+                           | {12{digit_select[digit][1]}} & {1'b0, neighbor_sum, 1'b0}
+                           | {12{digit_select[digit][2]}} & neighbor_triple;
+        end
+    end
+
+    // Reduce five operands to two
+    always_comb begin
+        operand[0] = {2'b00, center, 8'd4};
+        for (int digit = 0; digit < 4; digit++) begin
+            operand[digit + 1] = ~(19'(partial[digit]) << (2 * digit));
+        end
+        first_level = carry_save(operand[0], operand[1], operand[2]);
+        second_level = carry_save(first_level[0], first_level[1], operand[3]);
+        third_level = carry_save(second_level[0], second_level[1], operand[4]);
+    end
 
     always_ff @(posedge clk) begin
-        overlap <= $signed({2'b00, center, 8'd0}) - $signed({1'b0, crosstalk});
+        overlap <= $signed(third_level[0] + third_level[1]);
     end
 
     // Stage 5, gain as two partial products

@@ -50,6 +50,13 @@ FAULTS = {
     "port_clear": ("ouzel_bdp.sv",
                    ".output_clear          (core_reset_next),",
                    ".output_clear          (core_reset),"),
+    # Decode the digit selects from the coefficient before the write, so
+    # the overlap keeps the previous k until the beam's next write
+    "digit": ("bdp_beam.sv",
+              "digit_select[digit] <= {loaded[2*digit +: 2] == 2'd3, loaded[2*digit +: 2] == 2'd2,\n"
+              "                                    loaded[2*digit +: 2] == 2'd1};",
+              "digit_select[digit] <= {coefficient[2*digit +: 2] == 2'd3, coefficient[2*digit +: 2] == 2'd2,\n"
+              "                                    coefficient[2*digit +: 2] == 2'd1};"),
     # Start the scheduler's copy of the drain one column early
     "drain": ("bdp_sched.sv",
               "end else if (column_valid && column_phase == 3'd7) begin",
