@@ -76,8 +76,12 @@ ECO = $(RESULTS)/5_4_eco.odb
 
 route:
 	$(STAGES) settle
+	$(FLOW) $(ROOT)/$(RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory endpoint-classes ODB=$(RESULTS)/5_1_grt.odb
 	$(FLOW) $(ROOT)/$(RESULTS)/5_3_fillcell.odb $(ROOT)/$(RESULTS)/5_route.sdc
 	$(MAKE) --no-print-directory $(ECO)
+	$(MAKE) --no-print-directory endpoint-classes ODB=$(ECO) SPEF=$(RESULTS)/5_4_eco_slow.spef \
+		BEFORE=$(CLASSES)/5_1_grt.csv
 	cp -p $(ECO) $(RESULTS)/5_route.odb
 	$(STAGES) record eco
 

@@ -107,6 +107,7 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/repair_cells.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 
 # Repair slew and capacitance to 70% of their limits

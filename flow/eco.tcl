@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/repair_cells.tcl
 set results $::env(RESULTS_DIR)
 
 # Each pass repairs in an OpenROAD session of its own, and each timing is
@@ -128,9 +129,10 @@ if {![info exists ::env(ECO_PASS)]} {
 
     # Repair, route and time again until nothing fails
     # A pass that leaves a routing or antenna violation, adds a hold miss,
-    # loses more than 20 ps of setup or adds failing pins is dropped, and the
-    # next pass starts again from the best one. Setup repair then sizes
-    # only, since the buffers that it adds are placed on estimated wires.
+    # loses more than 20 ps of setup below zero or adds failing pins is
+    # dropped, and the next pass starts again from the best one. Setup
+    # repair then sizes only, since the buffers that it adds are placed on
+    # estimated wires.
     # The loop stops when a pass gains nothing, when a pass that sized alone
     # is dropped, or after four passes.
     set buffering 1
@@ -150,7 +152,7 @@ if {![info exists ::env(ECO_PASS)]} {
 
         set worse [expr {$drc > 0 || $antennas > 0 || $open > 0
             || [worst_of $figures hold] < min(0, [worst_of $best_figures hold])
-            || [lindex [dict get $figures func slow setup] 0] < [lindex [dict get $best_figures func slow setup] 0] - 0.02
+            || [lindex [dict get $figures func slow setup] 0] < min(0, [lindex [dict get $best_figures func slow setup] 0] - 0.02)
             || [misses $figures] > [misses $best_figures]}]
         set gain [expr {[misses $figures] < [misses $best_figures]
             || [lindex [dict get $figures func slow setup] 1] > [lindex [dict get $best_figures func slow setup] 1] + 0.01}]
@@ -349,7 +351,9 @@ if {$clock_sized > 0} {
 print_slack "after clock sizing"
 
 # Repair slew and capacitance
-repair_design -verbose
+::without_delay_buffers {
+    repair_design -verbose
+}
 print_slack "after repair_design"
 
 # Buffer the nets that repair leaves over the slew limit
@@ -410,10 +414,12 @@ print_slack "after driver buffers"
 # Buffers that setup repair adds are timed on placement estimates, and once
 # routed their nets are slower: on route-7 such repair took setup at ss
 # from -1.41 to -2.32 ns. After a pass that got worse, sizing alone.
-if {$::env(ECO_BUFFERING)} {
-    repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -verbose
-} else {
-    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+::without_delay_buffers {
+    if {$::env(ECO_BUFFERING)} {
+        repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -verbose
+    } else {
+        repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    }
 }
 print_slack "after setup repair"
 

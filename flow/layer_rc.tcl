@@ -5,8 +5,11 @@
 # which sign-off extracts the slow corner with. The platform's figures are
 # 0.893 ohm per um on met1 and met2 and 0.157 on met3 and met4, against
 # 1.665 and 0.232 here, and route-7 lost 0.86 ns of setup from global route
-# to sign-off with them. Capacitance is the platform's plus 6%, half of what
-# route-7's routed data nets carried over their global-route estimate.
+# to sign-off with them. Capacitance is the platform's plus 18%: on release
+# 1.1 sign-off's extraction of the failing paths' nets above 10 fF ran 1.08
+# to 1.18 times their global-route estimate at the median, with the
+# platform's figures plus 6%, and the estimate now takes the middle of that
+# range.
 foreach {layer resistance capacitance} {
     li1  7.176e-02 1.499e-04
     met1 1.665e-03 1.72375e-04
@@ -15,7 +18,7 @@ foreach {layer resistance capacitance} {
     met4 2.32e-04  1.48128e-04
     met5 1.781e-05 1.54087e-04
 } {
-    set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.06}]
+    set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.18}]
 }
 foreach {via resistance} {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3} {
     set_layer_rc -corner slow -via $via -resistance $resistance

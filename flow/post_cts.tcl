@@ -1,6 +1,7 @@
 # After the clock tree
 
 source [file join [file dirname [info script]] tie_padding.tcl]
+source [file join [file dirname [info script]] repair_cells.tcl]
 
 # Read the tree
 # Each tree node is a clock buffer, delay buffer or clock gate. Its loads
@@ -245,7 +246,10 @@ set tops {}
 foreach name {clk_band_top clk_arm_top clk_crown_top clk_bank_top axil_clk_band_top axil_clk_arm_top axil_clk_crown_top} {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
-        dict set tops $inst [::percentile [::arrivals_below $inst] 0.995]
+        set times [::arrivals_below $inst]
+        dict set tops $inst [::percentile $times 0.995]
+        puts [format "post_cts: %s %d sinks, arrival %.3f / %.3f / %.3f ns (min, 99.5%%, max)" \
+            $name [llength $times] [lindex $times 0] [dict get $tops $inst] [lindex $times end]]
     }
 }
 set target [tcl::mathfunc::max {*}[dict values $tops]]
@@ -350,6 +354,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup and hold at both corners
+# Setup is repaired to 0.3 ns, since on release 1.1 the classes that lost
+# slack after global routing lost 0.13 to 0.82 ns of it by sign-off. The
+# repair after global routing keeps the flow's margin of zero, where a
+# margin would cost tens of minutes of rerouting.
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper
 
 # Legalize the repair buffers

@@ -1,6 +1,7 @@
 # Before global routing
 
 source [file join [file dirname [info script]] tie_padding.tcl]
+source [file join [file dirname [info script]] repair_cells.tcl]
 
 # Hold back more of met1 and met2 than of met3 and met4
 # With 20% held back on every layer, the global route of route-6 used 35% of

@@ -88,15 +88,13 @@ design, the floorplan and the cell list, the four-state reset simulation
 
     make lockstep
 
-runs the RTL and the frozen RTL of commit 7411b9e side by side on the same
-random stream, register traffic and resets, and compares every output port
-in every cycle. The core reset now takes one more synchronizer stage, so
-the frozen RTL gets `rst_n` one `clk` period late, and in test mode the beam
-bus is not compared in the cycle in which `rst_n` falls; the script prints
-both rules. At 16 beams it runs eight seeds, two in test mode (`clk` passed
+runs the RTL and the RTL of release 1.1 (commit 997421c) side by side on the
+same random stream, register traffic and resets, and compares every output
+port in every cycle. Both take the same `rst_n`, and no port is masked in
+any cycle. At 16 beams it runs eight seeds, two in test mode (`clk` passed
 straight to `axil_clk`), one with lines off a word boundary, one random start
 and two directed runs that time bow writes and register resets to land on a
-lane's lookup; at 12 and 20 beams a smaller set. Ten faults in copies of the
+lane's lookup; at 12 and 20 beams a smaller set. Eleven faults in copies of the
 RTL (`tests/cases/lockstep_faults.py`) must then each show a mismatch. It
 takes about 10 minutes and runs outside CI.
 
