@@ -12,7 +12,7 @@ SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
 .PHONY: ci bench beams lockstep synth floorplan place check-placed check-floorplan \
 	check-cells four-state scan-shift image early cts route layout views \
-	final-checks clock-tree endpoint-classes signoff unit-sizes clean
+	final-checks clock-tree endpoint-classes sram-read-nets signoff unit-sizes clean
 
 # Continuous integration
 ci: bench beams place check-placed check-floorplan check-cells four-state early image
@@ -217,6 +217,21 @@ clock-tree:
 	if CORNER=slow CHECK_SPEF=$(EXTRACTION)/ss_100C_1v60.spef CLOCK_CASE=tests/cases/clock_tree_faults.tcl \
 		$(CLOCK_TREE); then echo "clock_tree: the fault case passed"; status=1; fi; \
 	exit $$status
+
+# SRAM read-data nets, after global routing by default
+# For a routed database, name it with its constraints and sign-off's ss
+# extraction (NETS_ODB, NETS_SDC, NETS_SPEF).
+NETS_ODB ?= $(ROOT)/$(RESULTS)/5_1_grt.odb
+NETS_SDC ?= $(ROOT)/$(RESULTS)/5_1_grt.sdc
+NETS_SPEF ?=
+SRAM_READ_NETS = NETS_ODB=$(NETS_ODB) NETS_SDC=$(NETS_SDC) NETS_SPEF=$(NETS_SPEF) \
+	VIEW_DIR=$(ROOT)/build/flow/views openroad -no_init -threads $(THREADS) -exit scripts/sram_read_nets.tcl
+
+sram-read-nets:
+	mkdir -p build/own
+	set -o pipefail; $(SRAM_READ_NETS) | tee build/own/sram_read_nets.rpt
+	set -o pipefail; ! NETS_CASE=$(ROOT)/tests/cases/sram_read_nets_faults.tcl $(SRAM_READ_NETS) \
+		| tee build/own/sram_read_nets_case.log; grep -q "sram_read_nets: FAIL (2 found)" build/own/sram_read_nets_case.log
 
 final-checks:
 	tclsh scripts/check_cells.tcl build/flow/views/allowed.txt $(RESULTS)/6_final.v -macro $(SRAM)

@@ -29,9 +29,10 @@ the revisions after route-9 (the clock pins at typical and the spare read's
 SRAM cycle), row R62 from route-9's own record (the clock nets' spacing
 rule), rows R63 and R64 from reading route-9's ECO stage and its sign-off,
 row R65 from the stage listing of route-9's worst path, row R66 from
-route-10's global routing (the beams' overlap stage), and row R67 from the
+route-10's global routing (the beams' overlap stage), row R67 from the
 listing of release 1.1's setup endpoints by class, after global routing and
-routed. The table gives
+routed, and row R68 from the global routing of route-10 at the SRAM pins.
+The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -844,3 +845,44 @@ covers it. Bench runs are named by their ``+test`` value.
      - ``make endpoint-classes`` on release 1.1's ``5_1_grt.odb``, on its
        ``6_final.odb`` with sign-off's extraction at ss, and on route-10's
        ``5_1_grt.odb`` (run record route-11, route-10 by class)
+   * - R68
+     - After route-10's global routing, bank 5's ``dout0[30]`` read -2.21 ns
+       at ss to the spare read register (run record route-10, Global
+       routing). Its guide left the pin's GCell on met3 along the row of the
+       bank's top edge to x = 1,490 um, right of the bank column, and the
+       repair after global routing hung a chain on it ahead of the pin's
+       ``buf_8``, eight buffers deep on its longest path (``fanout46681``, a
+       ``clkdlybuf4s15_1``, 1.39 ns of slew). On route-9 the same repair had
+       stopped on that net, while the buffers were still kept: ``[WARNING
+       ODB-1211] InsertBufferBeforeLoads: Load pin 'sram_out42339/A' is
+       dont_touch. Cannot insert a buffer.`` and ``[ERROR RSZ-3006] Failed
+       to insert buffer before loads for net sram_out_net42337``. The GCell
+       usage that route-10's global route left shows the cause. In the row
+       from y = 2,490.9 to 2,497.8 um, which holds the bank's top edge
+       (2,491.7 um), every upward edge on met2 and met4 is full across the
+       bank, and the router lets each pin on that edge out through one
+       met4 track in its own column. Pin ``dout0[30]`` lies in the column
+       from x = 1,317.9 to 1,324.8 um, its buffer's input in the column to
+       its left, and ``dout0[31]``'s buffer input in its own column, so
+       ``dout0[31]`` took the track. After the tree 164 of the 384 buffers
+       (103 of the 192 on ``dout0``) had their input outside their pin's
+       column. Release 1.1 after global routing had four such nets with a
+       repair buffer ahead of the pin's buffer (banks 1, 3 and 5, up to
+       345 um) and kept all four in its routed layout (up to 106 um).
+     - high
+     - The hook before global routing places each SRAM output buffer in the
+       nearest row off its bank, with its input in its pin's GCell column,
+       and fixes it there. The buffer and the net from the pin to it are
+       kept from repair from placement through the ECO stage, whose slew
+       buffering now leaves kept nets, since repair skips a kept net and
+       stops with RSZ-3006 only on a net that is not kept (Clocking). On
+       route-10's database after the tree, the hook moved the buffers by
+       at most 17 um and legalization moved 386.9 um of other cells, at
+       most 7.7 um. Global routing then ended without overflow
+       (8,937,542 um of wire, route-10 8,964,894 um), every pin-to-buffer
+       guide ran at most 13.8 um, and repair after global routing
+       (726 buffers in 563 nets) ran without RSZ-3006 and left every pin
+       driving its own buffer, ``dout0[30]`` at 6.9 um.
+     - ``make sram-read-nets`` and its bad input
+       ``tests/cases/sram_read_nets_faults.tcl``, after global routing of
+       route-10's database after the tree

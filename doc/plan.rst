@@ -437,8 +437,23 @@ adds. The SRAM view is typical only (0.38 to 0.53 ns from the
 falling edge to the data), so the constraints give the SRAMs' late delays
 2.1 times their typical figure, the ratio of a flop's clock-to-output at ss
 to typical in the cell library, and 0.9 times for the early ones. Each
-SRAM output drives one ``buf_8`` beside its pin, which the flow places and
-keeps from removal, so the output's own load is that buffer alone.
+SRAM output drives one ``buf_8`` over its pin, so the output's own load is
+that buffer and a few microns of wire.
+
+The global router blocks met2 and met4 on every upward edge of the GCell row
+that holds a bank's top edge, across the bank's whole width, and lets each
+pin on that edge out through one met4 track in the pin's own GCell column
+(6.9 um wide). The ``dout0`` pins face up, 12.2 to 12.9 um apart, so a
+buffer whose input lies in the next column takes that column's one track
+from its neighbour. The hook before global routing therefore places each
+buffer in the nearest row off the bank, with its input in its pin's column,
+and fixes it there. The buffer and the net from the pin to it are kept from
+every repair, from placement through the ECO stage, since repair would chain
+buffers on the net and stops with an error (RSZ-3006) when it must buffer in
+front of a kept buffer on a net that is not kept. ``make sram-read-nets``
+lists all 384 read-data nets after global routing, or on a routed database
+with sign-off's extraction, and fails unless every pin drives its own buffer
+first.
 
 Resets
 ------
@@ -892,10 +907,11 @@ extraction at ss and ff. In order, it:
 
 1. sizes up each leaf clock driver whose routed sinks exceed 0.22 ns at ss;
 2. repairs slew and capacitance, then puts a ``buf_16`` beside the driver of
-   each net that is still over the slew limit (repair judges a net on its
-   own estimate of the wire and skips inputs under case analysis, so on
-   route-9 it left 101 pins over, among them the long SRAM read nets with
-   their antenna diodes and the ``test_mode`` port);
+   each net that is still over the slew limit, except the kept nets from
+   the SRAM pins to their buffers (repair judges a net on its own estimate
+   of the wire and skips inputs under case analysis, so on route-9 it left
+   101 pins over, among them the long SRAM read nets with their antenna
+   diodes and the ``test_mode`` port);
 3. repairs setup by sizing and buffering, with 0.05 ns of margin for the
    new nets, which are estimated from the placement;
 4. repairs hold at ss and ff with ``scan_en`` free, then puts a delay cell

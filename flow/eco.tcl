@@ -385,8 +385,15 @@ close $file
 set net_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_16] 0]
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
+set kept 0
 foreach name [dict keys $slow_nets] {
     set net [$block findNet $name]
+
+    # Leave the kept nets, the SRAM outputs' nets to their buffers
+    if {[$net isDoNotTouch]} {
+        incr kept
+        continue
+    }
     set location ""
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
@@ -407,7 +414,7 @@ foreach name [dict keys $slow_nets] {
     insert_buffer -net [get_nets $name] -buffer_cell $net_buffer -location $location \
         -buffer_name eco${pass}_slew_$buffered -net_name eco${pass}_slew_net_$buffered
 }
-puts "eco: $buffered nets over the slew limit buffered at their drivers"
+puts "eco: $buffered nets over the slew limit buffered at their drivers, $kept kept nets left"
 print_slack "after driver buffers"
 
 # Repair setup

@@ -26,9 +26,12 @@ puts "post_place: released $released band registers"
 # Buffer every SRAM output beside its pin
 # A data output drives one buffer at its pin, so its load is the buffer
 # alone and the wire to the read register is driven from the core's cells.
-# The buffers are kept from removal by later repair once their supplies
-# are connected, since global_connect skips an instance that is kept.
+# The buffers and the nets from the pins are kept from later repair once
+# the buffers' supplies are connected, since global_connect skips an
+# instance that is kept. Repair stops (RSZ-3006) when it must buffer in
+# front of a kept buffer on a net that is not kept.
 set sram_buffers {}
+set sram_pins {}
 set sram_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
 set buffered 0
 foreach inst [$block getInsts] {
@@ -47,6 +50,7 @@ foreach inst [$block getInsts] {
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name sram_out -net_name sram_out_net]
         lappend sram_buffers $buffer
+        lappend sram_pins $name
     }
 }
 puts "post_place: $buffered SRAM outputs buffered at their pins"
@@ -80,4 +84,7 @@ puts "post_place: moved $moved cells out of the notch"
 global_connect
 foreach buffer $sram_buffers {
     set_dont_touch $buffer
+}
+foreach pin $sram_pins {
+    set_dont_touch [get_nets -of_objects [get_pins $pin]]
 }

@@ -20,18 +20,138 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.0
 
-# Set the SRAM output buffers free for repair
-# They were kept from removal through placement and the tree. On route-9
-# the repair after global routing stopped when it had to drive one of them
-# through a buffer of its own (RSZ-3006 at bank 5's dout0[30]).
-set freed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sram_out* [$inst getName]] && [$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        incr freed
+# Put each SRAM output buffer over its pin
+# The global router blocks every upward edge of the GCell row that holds a
+# bank's top edge, on met2 and met4, and lets each pin on that edge out
+# through one met4 track in its own GCell column. A buffer that
+# legalization moved into the next column takes its neighbour's track, and
+# on route-10 bank 5's dout0[30] found none left and ran 170 um along the
+# row on met3. Each buffer goes to the nearest row off the bank with its
+# input in the pin's column, and stays there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# The global router's GCell is 15 met2 pitches, 6.9 um.
+set gcell [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch]}]
+set edge_margin [expr {round(0.5 * $dbu)}]
+set rows {}
+foreach row [$block getRows] {
+    lappend rows [list [$row getBBox] [$row getOrient] [$row getSpacing]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
 }
-puts "pre_route: $freed SRAM output buffers set free for repair"
+
+# Tell whether a span of a row is free of fixed cells
+proc span_free {taken y left right} {
+    if {![dict exists $taken $y]} {
+        return 1
+    }
+    foreach span [dict get $taken $y] {
+        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Find each buffer and the rows off its bank edge
+set placed 0
+set worst_move 0
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set bank_box [$bank getBBox]
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin "[$bank getName]/[[$iterm getMTerm] getName]"
+        set loads {}
+        foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1 || ![string match sram_out* [[[lindex $loads 0] getInst] getName]]} {
+            error "pre_route: $pin drives [llength $loads] pins, not one SRAM output buffer"
+        }
+        set buffer [[lindex $loads 0] getInst]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set input_box [[[$buffer getMaster] findMTerm A] getBBox]
+        set input_offset [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+        set column_left [expr {$gcell * ($pin_x / $gcell)}]
+        set column_right [expr {$column_left + $gcell}]
+        set width [[$buffer getMaster] getWidth]
+        set top_edge [expr {$pin_y > ([$bank_box yMin] + [$bank_box yMax]) / 2}]
+        set candidates {}
+        foreach row $rows {
+            lassign $row box orient site
+            if {[$box xMin] > $pin_x || [$box xMax] < $pin_x} {
+                continue
+            }
+            if {$top_edge && [$box yMin] >= [$bank_box yMax]} {
+                lappend candidates [list [expr {[$box yMin] - [$bank_box yMax]}] $row]
+            } elseif {!$top_edge && [$box yMax] <= [$bank_box yMin]} {
+                lappend candidates [list [expr {[$bank_box yMin] - [$box yMax]}] $row]
+            }
+        }
+
+        # Take the nearest free sites with the input in the pin's column
+        set location ""
+        foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 2] {
+            lassign [lindex $candidate 1] box orient site
+            set base [expr {[$box xMin] + $site * round(($pin_x - $input_offset - [$box xMin]) / double($site))}]
+            for {set step 0} {$step < 16 && $location eq ""} {incr step} {
+                set x [expr {$base + $site * (($step + 1) / 2) * ($step % 2 ? 1 : -1)}]
+                set input_x [expr {$x + $input_offset}]
+                if {$input_x < $column_left + $edge_margin || $input_x > $column_right - $edge_margin
+                    || $x < [$box xMin] || $x + $width > [$box xMax]} {
+                    continue
+                }
+                if {[span_free $taken [$box yMin] $x [expr {$x + $width}]]} {
+                    set location [list $x [$box yMin] $orient]
+                }
+            }
+            if {$location ne ""} {
+                break
+            }
+        }
+        if {$location eq ""} {
+            error "pre_route: no free site over $pin for [$buffer getName]"
+        }
+        lassign $location x y orient
+        lassign [$buffer getLocation] old_x old_y
+        set worst_move [expr {max($worst_move, abs($x - $old_x) + abs($y - $old_y))}]
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+
+        # Keep the net and its buffer out of repair
+        # Repair skips a kept net altogether. With the buffer alone kept,
+        # route-9's repair after global routing stopped (RSZ-3006) when it
+        # had to buffer in front of it, and once the buffer was set free,
+        # route-10's repair chained buffers on the detoured net.
+        $net setDoNotTouch 1
+        $buffer setDoNotTouch 1
+        incr placed
+    }
+}
+puts [format "pre_route: %d SRAM output buffers placed over their pins and kept, moved at most %.2f um" \
+    $placed [expr {$worst_move / double($dbu)}]]
+
+# Legalize the cells that the buffers now overlap
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
 
 # Give the router 50 congestion iterations in place of the 30 that the
 # flow's settings name
