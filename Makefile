@@ -74,14 +74,21 @@ cts:
 # the flow then takes as its routed layout
 ECO = $(RESULTS)/5_4_eco.odb
 
+# The listings after global routing and after the ECO stage are records for
+# the run; a listing that fails there is reported and the flow goes on, and
+# the whole sign-off target checks the final layout's SRAM nets.
 route:
 	$(STAGES) settle
 	$(FLOW) $(ROOT)/$(RESULTS)/5_1_grt.odb
-	$(MAKE) --no-print-directory endpoint-classes ODB=$(RESULTS)/5_1_grt.odb
+	-$(MAKE) --no-print-directory endpoint-classes ODB=$(RESULTS)/5_1_grt.odb
+	-$(MAKE) --no-print-directory sram-read-nets
+	-cp build/own/sram_read_nets.rpt build/own/sram_read_nets_grt.rpt
 	$(FLOW) $(ROOT)/$(RESULTS)/5_3_fillcell.odb $(ROOT)/$(RESULTS)/5_route.sdc
 	$(MAKE) --no-print-directory $(ECO)
-	$(MAKE) --no-print-directory endpoint-classes ODB=$(ECO) SPEF=$(RESULTS)/5_4_eco_slow.spef \
+	-$(MAKE) --no-print-directory endpoint-classes ODB=$(ECO) SPEF=$(RESULTS)/5_4_eco_slow.spef \
 		BEFORE=$(CLASSES)/5_1_grt.csv
+	-$(MAKE) --no-print-directory sram-read-nets NETS_ODB=$(ROOT)/$(ECO) NETS_SPEF=$(ROOT)/$(RESULTS)/5_4_eco_slow.spef
+	-cp build/own/sram_read_nets.rpt build/own/sram_read_nets_eco.rpt
 	cp -p $(ECO) $(RESULTS)/5_route.odb
 	$(STAGES) record eco
 
@@ -264,6 +271,8 @@ signoff: layout
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory sram-read-nets NETS_ODB=$(FINAL).odb NETS_SDC=$(FINAL).sdc \
+		NETS_SPEF=$(EXTRACTION)/ss_100C_1v60.spef || status=1; \
 	exit $$status
 
 # Constraints and taps on the placed database
