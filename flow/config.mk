@@ -108,6 +108,14 @@ export PLACE_DENSITY = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/repair_cells.tcl
+
+# Let repair size cells across widths
+# The platform holds every resize to the cell's own footprint, so repair at
+# placement and after the tree could not take a buf_6 to a buf_12 or an
+# inv_8 to an inv_16. On route-9's worst path a buf_6 drove 380 fF in
+# 1.15 ns at ss. The placer legalizes every repair, and the ECO stage's
+# repair never held to the footprint.
+override export MATCH_CELL_FOOTPRINT = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 
 # Repair slew and capacitance to 70% of their limits
