@@ -31,8 +31,9 @@ rule), rows R63 and R64 from reading route-9's ECO stage and its sign-off,
 row R65 from the stage listing of route-9's worst path, row R66 from
 route-10's global routing (the beams' overlap stage), row R67 from the
 listing of release 1.1's setup endpoints by class, after global routing and
-routed, and row R68 from the global routing of route-10 at the SRAM pins.
-The table gives
+routed, row R68 from the global routing of route-10 at the SRAM pins, and
+rows R69 and R70 from the repair's settings and the clock trim. The table
+gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -840,8 +841,9 @@ covers it. Bench runs are named by their ``+test`` value.
        stream port to the stream input, 0.26 ns from the address unit to
        the scheduler, 0.20 ns from the lanes to the address unit and
        0.13 ns inside the scheduler. A class may keep less once a
-       run shows its cause removed. Neither cause (the estimate on long
-       nets, the ECO stage's reroutes) has been changed yet.
+       run shows its cause removed. The estimate's capacitance now runs 18%
+       over the platform's (R69), and the ECO stage keeps only a pass that
+       its own extraction shows no worse.
      - ``make endpoint-classes`` on release 1.1's ``5_1_grt.odb``, on its
        ``6_final.odb`` with sign-off's extraction at ss, and on route-10's
        ``5_1_grt.odb`` (run record route-11, route-10 by class)
@@ -886,3 +888,41 @@ covers it. Bench runs are named by their ``+test`` value.
      - ``make sram-read-nets`` and its bad input
        ``tests/cases/sram_read_nets_faults.tcl``, after global routing of
        route-10's database after the tree
+   * - R69
+     - Repair left the repeaters of the long nets slow. The sky130hd
+       platform sets ``MATCH_CELL_FOOTPRINT = 1``, so repair at placement
+       and after the tree could only resize a cell to one of the same width
+       (release 1.1's tree stage ran ``repair_timing ... -match_cell_footprint``),
+       and on route-9's worst path one ``buf_6`` drove 380 fF in 1.15 ns at
+       ss among nine repeaters that took 5.40 ns (run record route-10,
+       Line-start flag path). Design and setup repair also took the delay
+       buffers as plain buffers: route-10's chain on bank 5's ``dout0[30]``
+       began with a ``clkdlybuf4s15_1`` (1.39 ns of slew). Setup repair
+       after the tree stopped at zero slack on the estimate, whose
+       capacitance on nets above 10 fF ran 8% to 18% low (R67).
+     - high
+     - The flow overrides the footprint setting to 0. Design and setup
+       repair in every stage run with the ``clkdlybuf4s*``, ``dlygate4sd*``
+       and ``dlymetal6s*`` cells set dont_use, and hold repair alone uses
+       them. Setup after the tree is repaired to 0.3 ns, and the slow
+       corner's estimate takes the platform's capacitance plus 18%, the
+       middle of the measured range (run record route-11, Repair's cells
+       and settings).
+     - route-11's uninterrupted ``make signoff`` (run record route-11, Run)
+   * - R70
+     - route-10's trim left 162 sinks above its target of 7.068 ns (the
+       arrival that all but 0.5% reach), 149 of them on clock gates whose
+       delay exceeds a leaf buffer's, and the banks' port 0 branch
+       (6.791 to 7.118 ns before the trim) set the target for every
+       register. A trial that padded to the latest sink, took the delay
+       buffers at their mean delay and sized each sink driver to the target
+       spread ``clk`` over 6.710 to 7.301 ns with 71 sinks late, wider than
+       route-10's 6.69 to 7.20 ns, because its ``clkbuf_1`` chains ahead of
+       ``clkbuf_16`` tree buffers run well over their figure (run record
+       route-11, Clock trim).
+     - high
+     - Open. route-11 keeps route-10's trim. The port 0 branch's late
+       arrival and the chains' cells are to be fixed at the tree's
+       construction, and the routed skew is measured by ``make clock-tree``
+       on route-11's layout.
+     - ``make clock-tree`` in route-11's uninterrupted ``make signoff``

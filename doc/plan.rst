@@ -900,6 +900,14 @@ have been repaired, against 4,297 pins over 0.525 ns on the estimate. The
 capacitance limit bound no pin before the ECO stage and one after it, so
 the same margin serves it.
 
+Design and setup repair draw on the plain buffers and inverters only. The
+delay buffers (``clkdlybuf4s*``, ``dlygate4sd*``, ``dlymetal6s*``) are set
+dont_use around every such repair and serve hold repair and the tree's trim
+(``flow/repair_cells.tcl``). Repair may resize a cell to any width, since
+the flow overrides the platform's ``MATCH_CELL_FOOTPRINT``. Setup after the
+tree is repaired to 0.3 ns, and the slow corner's estimate takes the
+platform's wire capacitance plus 18%.
+
 The ECO stage (``flow/eco.tcl``) repairs the routed database on its
 extraction and repeats until nothing fails. Each pass runs in an OpenROAD
 session of its own and starts from the best pass so far with that pass's
@@ -923,7 +931,7 @@ extraction at ss and ff. In order, it:
 Another session extracts the result and times both modes as sign-off reads
 them, at ss and ff. A pass counts as worse, and is dropped, when it leaves a
 routing or antenna violation or an open net, adds a hold miss, loses more
-than 20 ps of setup at ss, or adds failing endpoints and pins. The next pass
+than 20 ps of setup at ss below zero, or adds failing endpoints and pins. The next pass
 then starts again from the best one and repairs setup by sizing alone. A
 pass that is not worse becomes the best when it fails on fewer endpoints
 and pins or gains setup TNS. The loop stops when nothing fails, when a pass

@@ -220,6 +220,93 @@ on release 1.1. Every class of the address unit and the scheduler within
 capacitance on long nets, the ECO stage's reroutes) or a margin of its own
 loss after global routing.
 
+Repair's cells and settings
+---------------------------
+
+Two settings of the flow limited what repair could do on the long nets.
+The sky130hd platform sets ``MATCH_CELL_FOOTPRINT = 1``, which holds every
+resize to cells of the same width. Release 1.1's tree stage repaired setup
+with it (its log: ``repair_timing -setup_margin 0 -hold_margin 0.05
+-repair_tns 100 -match_cell_footprint -verbose``), and so did the design
+repair at placement, so a ``buf_6`` could not become a ``buf_12`` nor an
+``inv_8`` an ``inv_16``. On route-9's worst path one ``buf_6`` drove
+380 fF in 1.15 ns at ss and nine repeaters took 5.40 ns (run record
+route-10, Line-start flag path). The flow now overrides the setting to 0
+(the ECO stage's repair never held to it). Second, design and setup repair
+took the delay buffers of the cell list as plain buffers. route-10's repair
+after global routing began bank 5's chain on ``dout0[30]`` with a
+``clkdlybuf4s15_1`` (1.39 ns of slew). ``flow/repair_cells.tcl`` now sets
+the ``clkdlybuf4s*``, ``dlygate4sd*`` and ``dlymetal6s*`` cells dont_use
+around every design and setup repair (placement, the tree, global routing,
+the ECO stage) and lets hold repair alone use them. The tree's trim places
+its delay buffers itself and is not affected.
+
+Setup repair after the tree had no margin, so it stopped as soon as the
+estimate met timing. It now repairs to 0.3 ns, and the slow corner's
+estimate takes the platform's wire capacitance plus 18% (plus 6% before),
+the middle of the 1.08 to 1.18 times that sign-off's extraction showed over
+the estimate on release 1.1's failing nets above 10 fF. The repair after
+global routing keeps the flow's margin of zero, since a margin there costs
+tens of minutes of incremental routing.
+
+Beams' overlap stage
+--------------------
+
+The overlap stage computes the centre less ``k`` times the neighbours' sum
+registered in the stage before. The stage before now also registers three
+times the sum, and the coefficient register holds each of ``k``'s four
+radix-4 digits as a one-hot select of the sum, twice the sum or three times
+the sum, loaded at the same ``axil_clk`` edge as ``k`` from the same value.
+The stage adds the centre and the four selected multiples in three
+carry-save levels and one carry-propagate adder. A coefficient write still
+takes effect in the same cycle. Timed on the synthesized netlist at ss with
+ideal clocks and no wires:
+
+============================== ========= =========
+Overlap registers              route-10  route-11
+============================== ========= =========
+slack into the registers       +1.308 ns +2.407 ns
+arrival                        9.716 ns  8.617 ns
+full adders on the worst path  4         2
+slack out of the registers     +1.703 ns +1.646 ns
+cells of the whole design      78,474    80,938
+flops of the whole design      11,358    11,726
+============================== ========= =========
+
+Every combination of centre, ``k`` and sum (134,086,656) was simulated
+against the old expression with Verilator and none differed, and a version
+with one digit broken failed that run; that simulation is not part of the
+repository. ``make lockstep`` against release 1.1's RTL (997421c) passes its
+28 cases, and each of its eleven faults, among them a new one that decodes
+the digits from the old coefficient, shows a mismatch.
+
+Clock trim
+----------
+
+route-10's tree reached 6.69 to 7.20 ns after the trim, with 162 sinks above
+its target of 7.068 ns (the arrival that all but the latest 0.5% reach).
+Listed driver by driver on route-10's database after the tree, 149 of them
+hang on clock gates (81 on ``sdlclkp_2``, 67 on ``sdlclkp_4``), 63 below
+the arm's top (the packer's gated words) and 79 below ``axil_clk``'s band
+top (the register unit's and the beams' coefficient registers). The gates' delay exceeds a leaf buffer's, and the
+largest gate cannot go faster. Before the trim, the banks' port 0 branch
+(38 sinks, 6.791 to 7.118 ns) is the latest region, the band's 99.5th
+percentile is 6.896 ns, the arm's 6.515 ns and the crown's 6.393 ns, so the
+port 0 branch sets every register's insertion.
+
+A trial trim padded to the latest sink itself, took the delay buffers at
+their mean delay rather than a tenth above it, aimed the sink chains at
+three quarters of what a sink lacked, and then sized each sink driver
+within 0.02 ns of the target. On route-10's placement it left 6.710 to
+7.301 ns on ``clk`` and 71 sinks more than 0.02 ns after its target of
+7.118 ns, a wider spread than route-10's 0.51 ns. The late sinks sat below
+padding chains of ``clkbuf_1`` cells that drive a ``clkbuf_16`` tree buffer,
+whose delay and output slew run well over the chain's figure, and below a
+level-one buffer trimmed to ``clkbuf_1`` ahead of a ``clkbuf_16`` leaf. The
+trial did not go in: route-11 keeps route-10's trim, whose spread is the
+smaller one measured, and the fix of the port 0 branch and of the chains'
+cells is left open.
+
 Not run
 -------
 
