@@ -880,11 +880,20 @@ covers it. Bench runs are named by their ``+test`` value.
        stops with RSZ-3006 only on a net that is not kept (Clocking). On
        route-10's database after the tree, the hook moved the buffers by
        at most 17 um and legalization moved 386.9 um of other cells, at
-       most 7.7 um. Global routing then ended without overflow
-       (8,937,542 um of wire, route-10 8,964,894 um), every pin-to-buffer
-       guide ran at most 13.8 um, and repair after global routing
-       (726 buffers in 563 nets) ran without RSZ-3006 and left every pin
-       driving its own buffer, ``dout0[30]`` at 6.9 um.
+       most 7.7 um. The global-routing step with its repairs then took
+       47 min at 2 threads and ended without overflow (8,937,542 um of
+       wire, route-10 8,964,894 um) and without RSZ-3006. Every pin drives
+       its own buffer, every pin-to-buffer guide runs at most 13.8 um and
+       ``dout0[30]`` runs 6.9 um. At ss on the global-route estimate setup
+       reads -0.52 ns, TNS -3.88 ns (route-10 -2.21 ns, -6.89 ns), the
+       worst path through a ``dout0`` pin +0.13 ns, and 13 pins are over
+       the slew limit and 1 over capacitance (14 and 1). Hold reads
+       -1.67 ns at ss (route-10 +0.05 ns) into ``u_packer.complete[186]``.
+       A later legalization in the step moved ``clock_delay_16`` into the
+       first row above bank 5, where its output pin lies in the same
+       blocked GCell row, and its clock net went 642 um along that row
+       (2.13 ns). Cells other than the SRAM buffers are not yet kept out
+       of that row, and that stays open.
      - ``make sram-read-nets`` and its bad input
        ``tests/cases/sram_read_nets_faults.tcl``, after global routing of
        route-10's database after the tree
