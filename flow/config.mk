@@ -106,6 +106,7 @@ export MAX_ROUTING_LAYER = met4
 # free core, so 0.30 spreads them over most of it.
 export PLACE_DENSITY = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/repair_cells.tcl
 

@@ -36,7 +36,7 @@ STAGES = [
      ["1_", "clock_period.txt", "mem.json"]),
     ("floorplan", ["flow/layer_rc.tcl", "flow/footprint.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
                    "flow/band.tcl", "flow/pdn.tcl"], ["2_"]),
-    ("place", ["flow/post_place.tcl", "flow/scan.tcl", "flow/tie_padding.tcl", "flow/repair_cells.tcl"], ["3_"]),
+    ("place", ["flow/pre_place.tcl", "flow/post_place.tcl", "flow/scan.tcl", "flow/tie_padding.tcl", "flow/repair_cells.tcl"], ["3_"]),
     ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl"], ["4_", "cts_"]),
     ("grt", ["flow/pre_route.tcl", "flow/post_grt.tcl"],
      ["5_1_", "route.guide", "congestion", "5_global_route", "grt_"]),
