@@ -7,7 +7,8 @@
 # The incremental route may leave a few GCells one track over, which the
 # detailed router resolves. On route-11 its buffers left two such GCells in
 # the band, and without the allowance the stage stopped (GRT-0232) after
-# an hour. The count goes to the log.
+# an hour. Each call sets the allowance anew, so both ends name it. The
+# count goes to the log.
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 ::without_delay_buffers {
@@ -15,7 +16,7 @@ global_route -start_incremental -allow_congestion
 }
 detailed_placement
 set congestion_report $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 set overflows 0
 if {[file exists $congestion_report]} {
     set file [open $congestion_report]
