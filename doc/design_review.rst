@@ -32,8 +32,8 @@ row R65 from the stage listing of route-9's worst path, row R66 from
 route-10's global routing (the beams' overlap stage), row R67 from the
 listing of release 1.1's setup endpoints by class, after global routing and
 routed, row R68 from the global routing of route-10 at the SRAM pins, and
-rows R69 and R70 from the repair's settings and the clock trim. The table
-gives
+rows R69 to R71 from the repair's settings, the clock trim and the ECO
+stage. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -916,7 +916,9 @@ covers it. Bench runs are named by their ``+test`` value.
        them. Setup after the tree is repaired to 0.3 ns, and the slow
        corner's estimate takes the platform's capacitance plus 18%, the
        middle of the measured range (run record route-11, Repair's cells
-       and settings).
+       and settings). Port buffering in global placement had taken
+       ``clkdlybuf4s15_1`` for 160 ports and now takes ``buf_1``, from
+       e39c42a on, after route-11's placement.
      - route-11's uninterrupted ``make signoff`` (run record route-11, Run)
    * - R70
      - route-10's trim left 162 sinks above its target of 7.068 ns (the
@@ -935,3 +937,16 @@ covers it. Bench runs are named by their ``+test`` value.
        construction, and the routed skew is measured by ``make clock-tree``
        on route-11's layout.
      - ``make clock-tree`` in route-11's uninterrupted ``make signoff``
+   * - R71
+     - On route-9's routed database the ECO loop dropped both of its repair
+       passes for setup at ss, among them the pass that sized alone and
+       took the pins over slew from 1,328 to 86 at -0.837 ns against
+       -0.747 ns (R64), so the stage kept pass 0, and it has not run end to
+       end under make.
+     - medium
+     - A pass now counts as worse for setup only when it loses more than
+       20 ps below zero, so that a pass that clears slew and capacitance
+       pins while setup stays met is kept. route-11 reached detailed
+       routing in this round, and its ECO stage did not run to its end
+       (run record route-11, Run).
+     - the ECO stage of the next uninterrupted ``make signoff``

@@ -220,6 +220,46 @@ on release 1.1. Every class of the address unit and the scheduler within
 capacitance on long nets, the ECO stage's reroutes) or a margin of its own
 loss after global routing.
 
+SRAM read-data nets
+-------------------
+
+The SRAM outputs are met4 pins (0.38 by 1.06 um) on the macro's edge, and
+pin access found only planar access points on the macros
+(``macroValidPlanarAp 1214``, ``macroValidViaAp 0``). Each bank's top edge
+lies 0.8 um into a GCell row (6.9 um), and in route-10's global route every
+upward met2 and met4 edge of that row was full across the bank's width, so
+the router let each pin on that edge out through one met4 track in its own
+GCell column. The ``dout0`` pins face up, 12.2 to 12.9 um apart. After the
+tree, 164 of the 384 output buffers (103 of the 192 on ``dout0``) had their
+input in a neighbouring column. Bank 5's ``dout0[30]`` lost its column's
+track to ``dout0[31]``'s buffer and ran 170 um along the row on met3, and
+repair then chained buffers on it. Release 1.1 had four such nets after
+global routing (banks 1, 3 and 5, up to 345 um) and kept all four in its
+routed layout (up to 106 um). On route-9 the repair had stopped on the same
+net while the buffer alone was kept::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'sram_out42339/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net sram_out_net42337
+
+The hook before global routing now places each output buffer in the nearest
+row off its bank with its input in its pin's column and fixes it, and the
+buffer and the net from the pin to it are kept from every repair from
+placement through the ECO stage (repair skips a kept net). A trial on
+route-10's database after the tree (2 threads, 47 minutes for the stage)
+routed without overflow, with no RSZ-3006, every pin-to-buffer guide within
+13.8 um and the setup through the ``dout0`` pins at +0.13 ns; the worst
+setup went from -2.21 to -0.52 ns. The same trial found a hold miss of
+-1.67 ns from the same cause in another form: legalization moved a clock
+delay buffer into the first row above bank 5, whose lower 0.84 um lies in
+the blocked GCell row, and its net ran 642 um along the row (2.13 ns). The
+tap cell halo above and below the banks is therefore 7.5 um instead of 5, so
+the first row starts above that GCell row. ``make sram-read-nets`` lists the
+384 nets (length from the pin to the first cell, buffers up to the first
+other cell, slew at the first cell) and fails on a repair cell ahead of a
+pin's own buffer. It fails on route-10 after global routing (1 net), on
+release 1.1 after global routing and routed (4 nets), and on its bad input,
+and passes on the trial.
+
 Repair's cells and settings
 ---------------------------
 
@@ -240,6 +280,15 @@ the ``clkdlybuf4s*``, ``dlygate4sd*`` and ``dlymetal6s*`` cells dont_use
 around every design and setup repair (placement, the tree, global routing,
 the ECO stage) and lets hold repair alone use them. The tree's trim places
 its delay buffers itself and is not affected.
+
+Port buffering in global placement picks the lowest-drive buffer and runs
+before that hook. On route-11's database after the tree, 132 input and 27
+output port buffers were still ``clkdlybuf4s15_1`` cells (release 1.1: 133
+and 98), each 0.4 ns at ss. A hook before global placement now sets the
+delay buffers dont_use for that stage, and on route-11's database before
+global placement ``buffer_ports`` then took ``buf_1`` for all 333 ports
+instead of ``clkdlybuf4s15_1``. That hook came after route-11's placement
+and is not in its layout.
 
 Setup repair after the tree had no margin, so it stopped as soon as the
 estimate met timing. It now repairs to 0.3 ns, and the slow corner's
@@ -306,6 +355,78 @@ level-one buffer trimmed to ``clkbuf_1`` ahead of a ``clkbuf_16`` leaf. The
 trial did not go in: route-11 keeps route-10's trim, whose spread is the
 smaller one measured, and the fix of the port 0 branch and of the chains'
 cells is left open.
+
+Run
+---
+
+route-11 started as one ``make signoff`` of 08ddfa1 from a clean checkout
+with an empty build folder at 10 threads. Synthesis, the floorplan,
+placement and the tree ran through, and the stage of global routing stopped
+twice in its last hook, where the incremental route after the slew repair
+found congestion: first with GRT-0232 (two GCells in the band one track
+over, after 54 minutes), then, with the allowance named at the start of the
+incremental route only (123de3f), with GRT-0116, since ``global_route``
+sets the allowance anew on every call. The third start, with the flow of
+7a5a74f at 14 threads, redid global routing from the database after the
+tree and went on to detailed routing. route-11's layout is therefore not
+an uninterrupted ``make signoff``, and its placement and tree come from
+08ddfa1 (without the port buffer hook of e39c42a).
+
+=========================== ================== =========================
+Figure at ss                route-10           route-11
+=========================== ================== =========================
+synthesized cells           78,474             80,938
+setup after the tree        -0.19 ns           -0.48 ns, TNS -22.14 ns
+hold after the tree         +0.05 ns           +0.05 ns
+clk after the trim          6.69 to 7.20 ns    6.911 to 7.400 ns
+axil_clk after the trim     6.64 to 7.11 ns    6.827 to 7.223 ns
+global route overflow       0                  0 (9,034,080 um)
+setup after global routing  -2.21 ns           -0.79 ns
+hold after global routing   +0.05 ns           -0.43 ns (5 endpoints)
+slew / capacitance pins     14 / 1             45 / 1
+SRAM read nets, worst       289.8 um, chained  13.8 um, own buffer
+=========================== ================== =========================
+
+The tree's insertion rose by about 0.2 ns, since the slow corner's estimate
+now carries 11% more wire capacitance, and its spread stayed at 0.49 ns on
+``clk`` and 0.57 ns over both clocks. Setup after the tree is worse than
+route-10's on the same estimate for the same reason. After global routing
+the SRAM outputs are closed as a class: every one of the 384 pins drives
+its own buffer within 13.8 um (``make sram-read-nets`` passes), and the
+spare read's SRAM cycle keeps -0.114 ns at its worst of nine endpoints,
+against +0.368 ns on route-10's other bits. Five endpoints miss hold at ff,
+three at SRAM data inputs (-0.16 ns at bank 1's ``din0[23]``) and one at
+``u_xbar.spare_word[24]``'s scan input (-0.22 ns).
+
+The endpoint listing after global routing (``make endpoint-classes``),
+worst endpoint of each class within 1 ns:
+
+============= =============== ========= ========= ====== ===== =========
+Launch        Capture         Kind      Endpoints Worst  Skew  1.1 loss
+============= =============== ========= ========= ====== ===== =========
+g_beam        g_beam          logic     274       -0.792 0.87  gain
+u_addr.g_lane u_addr.g_lane   repeaters 77        -0.560 0.54  0.643
+u_sched       u_sched         distance  2         -0.556 0.45  none
+u_sched       u_sched         repeaters 55        -0.530 0.57  0.134
+u_addr        u_sched         repeaters 66        -0.485 0.19  0.255
+u_addr.g_lane u_addr          logic     25        -0.434 0.33  gain
+g_window      g_window        logic     52        -0.423 0.17  gain
+u_addr        u_addr.g_lane   repeaters 25        -0.360 0.35  0.816
+g_beam        g_beam          clock     70        -0.339 1.07  gain
+u_addr.g_lane u_addr          repeaters 102       -0.324 0.37  0.201
+SRAM          u_xbar          sram      9         -0.114 0.11  0.333
+============= =============== ========= ========= ====== ===== =========
+
+Skew is the launch latency less the capture latency less the common path
+credit on the worst path, with the derates. No class keeps its margin, and
+if release 1.1's losses hold, the address unit's classes miss by 0.8 to
+1.2 ns after routing. The worst paths carry 0.2 to 1.1 ns of clock cost,
+from the tree's spread and from the 5% derates on a 7 ns insertion below
+the paths' common point, which is now the largest share that a fix can
+remove. The beams' overlap and gain stages (-0.79 ns, 0.87 ns) launch from
+registers late in the tree and capture early. The radix-4 overlap stage did not show its gain in the
+placed design. Its worst path moved to the gain stage (``product_low``),
+and ``overlap[18]`` still reads -0.74 ns.
 
 Not run
 -------
