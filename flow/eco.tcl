@@ -117,7 +117,7 @@ if {![info exists ::env(ECO_PASS)]} {
     # checkout during the stage would reach the passes half way through.
     set script_dir $::env(OBJECTS_DIR)/eco
     file mkdir $script_dir
-    file copy -force $flow_dir/eco.tcl $flow_dir/eco_timing.tcl $script_dir
+    file copy -force $flow_dir/eco.tcl $flow_dir/eco_timing.tcl $flow_dir/repair_cells.tcl $script_dir
     set flow_dir $script_dir
 
     # Time the routed layout
