@@ -842,8 +842,11 @@ covers it. Bench runs are named by their ``+test`` value.
        the scheduler, 0.20 ns from the lanes to the address unit and
        0.13 ns inside the scheduler. A class may keep less once a
        run shows its cause removed. The estimate's capacitance now runs 18%
-       over the platform's (R69), and the ECO stage keeps only a pass that
-       its own extraction shows no worse.
+       over the platform's (R69), and on route-11 every class gained from
+       global routing to the routed layout but two, which lost at most
+       0.04 ns (run record route-11, Routed), so the estimate's part of
+       the loss is removed. The ECO stage's part was not measured on
+       route-11, whose stage did not run its passes.
      - ``make endpoint-classes`` on release 1.1's ``5_1_grt.odb``, on its
        ``6_final.odb`` with sign-off's extraction at ss, and on route-10's
        ``5_1_grt.odb`` (run record route-11, route-10 by class)
@@ -935,8 +938,10 @@ covers it. Bench runs are named by their ``+test`` value.
      - Open. route-11 keeps route-10's trim. The port 0 branch's late
        arrival and the chains' cells are to be fixed at the tree's
        construction, and the routed skew is measured by ``make clock-tree``
-       on route-11's layout.
-     - ``make clock-tree`` in route-11's uninterrupted ``make signoff``
+       on the next routed layout. route-11's trim left 6.911 to 7.400 ns
+       on ``clk`` and 6.827 to 7.223 ns on ``axil_clk``, and its worst
+       paths after global routing carry up to 1.1 ns of clock cost.
+     - ``make clock-tree`` in the next uninterrupted ``make signoff``
    * - R71
      - On route-9's routed database the ECO loop dropped both of its repair
        passes for setup at ss, among them the pass that sized alone and

@@ -368,9 +368,11 @@ over, after 54 minutes), then, with the allowance named at the start of the
 incremental route only (123de3f), with GRT-0116, since ``global_route``
 sets the allowance anew on every call. The third start, with the flow of
 7a5a74f at 14 threads, redid global routing from the database after the
-tree and went on to detailed routing. route-11's layout is therefore not
-an uninterrupted ``make signoff``, and its placement and tree come from
-08ddfa1 (without the port buffer hook of e39c42a).
+tree and routed in detail. Its ECO stage stopped at the start of its first
+pass, whose copy of the stage's scripts lacked ``flow/repair_cells.tcl``
+(fixed in 5447430). route-11's layout is therefore not an uninterrupted
+``make signoff``, and its placement and tree come from 08ddfa1 (without the
+port buffer hook of e39c42a).
 
 =========================== ================== =========================
 Figure at ss                route-10           route-11
@@ -428,14 +430,73 @@ registers late in the tree and capture early. The radix-4 overlap stage did not 
 placed design. Its worst path moved to the gain stage (``product_low``),
 and ``overlap[18]`` still reads -0.74 ns.
 
+Routed
+------
+
+Detailed routing ended with no violation after its tenth iteration
+(26 minutes at 14 threads), and three rounds of antenna repair left no
+antenna net. The ECO stage timed the routed database on its own extraction
+(OpenROAD's, with the kit's max and min rules) in both modes before its
+first pass::
+
+    eco: pass 0, setup at ss -0.153 ns, TNS -1.14 ns, 13 endpoints; hold at ss -0.434 ns, at ff -0.180 ns;
+        shift setup 13.830 ns, hold -0.434 and -0.180 ns; 32 slew and 1 capacitance pins;
+        0 routing violations, 0 antenna nets
+
+=========================== =============================== ==========================
+Figure at ss                release 1.1, routed before ECO  route-11, routed before ECO
+=========================== =============================== ==========================
+setup                       -0.735 ns, 61 endpoints         -0.153 ns, 13 endpoints
+hold                        met                             -0.434 ns, 4 endpoints
+slew / capacitance pins     not recorded                    32 / 1
+=========================== =============================== ==========================
+
+Setup now fails at the beams' gain stage (``g_beam[3].u_beam.product_low[23]``,
+-0.15 ns), the scheduler's ``candidate_class`` registers (-0.15 to -0.05 ns),
+``u_xbar.spare_word[5]`` (-0.10 ns) and two of the lanes' ``visit_bow``
+registers (-0.07 ns). Hold fails at three SRAM data inputs (bank 1's
+``din0[23]`` -0.43 ns and ``din0[27]`` -0.01 ns, bank 3's ``din0[8]``
+-0.10 ns) and at ``u_xbar.spare_word[24]``'s scan input (-0.23 ns); the
+repair after global routing left them with RSZ-0064.
+
+Listed against global routing on the same endpoints, every class of
+route-11 gained from global routing to the routed layout except two that
+lost at most 0.04 ns:
+
+============= =============== ========= ===== ======= ====== ========== ==========
+Launch        Capture         Kind      Count Global  Routed Loss worst Loss median
+============= =============== ========= ===== ======= ====== ========== ==========
+g_beam        g_beam          logic     274   -0.792  -0.154 -0.450     -0.790
+u_addr        u_sched         repeaters 66    -0.485  -0.147 -0.105     -0.394
+SRAM          u_xbar          sram      9     -0.114  -0.100 0.035      -0.091
+u_addr.g_lane u_addr.g_lane   repeaters 77    -0.560  -0.071 -0.138     -0.584
+u_sched       u_sched         repeaters 55    -0.530  -0.054 0.039      -0.474
+u_addr        u_addr.g_lane   repeaters 25    -0.360  0.047  -0.154     -0.454
+g_window      g_window        logic     52    -0.423  0.297  -0.318     -0.615
+u_addr.g_lane u_addr          repeaters 102   -0.324  0.309  -0.275     -0.532
+g_beam        g_beam          clock     70    -0.339  0.364  -0.326     -0.694
+============= =============== ========= ===== ======= ====== ========== ==========
+
+On release 1.1 the address unit's classes lost up to 0.82 ns over the same
+span (0.74 ns before its ECO stage). The estimate's 18% capacitance removes
+that loss's first cause, and the estimate after global routing is now
+pessimistic by 0.1 to 0.8 ns. The second cause, the ECO stage's reroutes,
+was not measured, since the stage did not run its passes. The figures come
+from the ECO stage's extraction, not from sign-off's.
+
+The picture shows the cells and macros of the routed database before fill
+(``runs/route_11_routed.png``).
+
 Not run
 -------
 
-The loss is measured on one layout, release 1.1, and route-10's routed
-figures are projected from it, not measured. Five route-10 classes have no
-counterpart in release 1.1. The kinds' thresholds were not varied. The
-per-net comparison covers only the nets of the 25 final failing paths, and
-it and the comparison of the ECO stage's cells were read with commands
-outside the repository (``estimate_parasitics -spef_file`` and the
-databases' instance lists). Only ``scripts/endpoint_classes.py`` has a bad
-input in ``tests/cases``, and ``make endpoint-classes`` runs it there.
+The ECO stage's passes, the final stage, the hand-off views, the whole
+``signoff run`` and the own checks of the final layout (scan shift, four-state,
+cell list, floorplan check, ``make clock-tree``) did not run on route-11, so
+none of its figures is sign-off's. route-11 has no uninterrupted
+``make signoff`` and does not replace release 1.1. The class loss of
+release 1.1 is measured on that one layout. The kinds' thresholds were not
+varied, and the per-net comparison on release 1.1 covers only the nets of
+its 25 final failing paths, read with commands outside the repository
+(``estimate_parasitics -spef_file`` and the databases' instance lists).
+Only ``scripts/endpoint_classes.py`` has a bad input in ``tests/cases``.

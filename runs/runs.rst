@@ -308,6 +308,24 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0
      - 0 (router)
      - 0.97
+   * - route-10
+     - ff7040f, hooks of 9b28c83
+     - global routing
+     - -2.21
+     - -6.89
+     - +0.05
+     - 0
+     - not routed
+     - not recorded
+   * - route-11
+     - 08ddfa1 to the tree, 7a5a74f from global routing
+     - detailed routing, ECO stage's timing before its first pass
+     - -0.153 (ECO extraction, ss)
+     - -1.14
+     - -0.434 (ECO extraction)
+     - 0
+     - 0 (router)
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -351,4 +369,10 @@ the freeze (R48 to R55), in the 2,582 um outline; its global routing ran
 three times, after 6b72118 and eb2cc32, with the earlier stages kept.
 release-1.1 is ``make signoff`` of 997421c (route-9's RTL and flow) from a
 clean checkout with an empty build folder at 10 threads, without a restart
-(``runs/release_1_1.rst``); it is the layout of release 1.1.
+(``runs/release_1_1.rst``); it is the layout of release 1.1. route-10 is
+the RTL of ff7040f at 5 threads through placement, with the hooks of
+9b28c83 at 6 threads from the tree. route-11 began as ``make signoff`` of
+08ddfa1 from a clean checkout at 10 threads; its global routing stopped twice
+in the hook after it, and the flow of 7a5a74f redid global routing from the
+database after the tree at 14 threads and went on to detailed routing
+(``runs/route_11.rst``).

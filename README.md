@@ -144,28 +144,45 @@ register at 0.837 ns, 594 slew and 3 capacitance pins, 158.43 mW, and the
 die-area goal failed. Its `signoff run` ended SIGNOFF OPEN with 25 groups
 passing against that commit's pending list.
 
-## Since release 1.1: route-10
+## Since release 1.1: route-10 and route-11
 
-route-10 takes the causes read in route-9's record (`runs/route_10.rst`,
-review rows R56 to R65). The address unit keeps its own copy of the stream
-input's control state, kept by name through synthesis and checked in `make
-check-cells`, and each lane looks up the line-start flag of its candidate
-words apart, so that no column flag drives the 128:1 select. The spare read
-register sits at the middle of the bank column and is clocked from the
-banks' port 0 branch; the trim keeps 0.18 ns of clock slew at ss; the clock
-spacing rule is applied to the trunks. Repair before routing keeps a 30%
-slew and capacitance margin, and the ECO stage repeats its repair on
-extracted parasitics. The bench has runs for a word granted at its last
-chance and a core reset released mid-line. `make lockstep` shows the ports
-unchanged against the frozen RTL apart from the one-cycle later core reset.
+route-10 took the causes read in route-9's record (`runs/route_10.rst`,
+review rows R56 to R65): the address unit's own copy of the stream input's
+control state, a line-start flag looked up for each candidate word, the
+spare read register at the middle of the bank column, a clock slew bar in
+the trim, the spacing rule on the trunks, a 30% repair margin and an ECO
+stage that repeats on extracted parasitics. It reached global routing.
 
-route-10 has reached global routing, with no overflow (`runs/route_10.rst`).
-The line-start flag path keeps +0.034 ns at ss there (route-9: -0.22 ns),
-but setup is -2.21 ns on one SRAM output net, bank 5's `dout0[30]`, which
-the repair turns into a chain of eleven buffers looping over the top row,
-and -0.54 ns on the beams' overlap registers next. The spare read's SRAM
-cycle keeps +0.368 ns on its other bits, against an aim of 1 ns. Detailed
-routing was not started, and route-10's commit has no `make signoff` yet.
+route-11 is the timing closure of release 1.1 with the ports, latency,
+outline and testbench held (`runs/route_11.rst`, review rows R66 to R70).
+The beams' overlap stage selects among the sum's multiples by radix-4 digits
+of the coefficient; each SRAM output buffer sits over its pin with its net
+kept from repair, and the rows within 7.5 um above and below a bank are
+cleared; design and setup repair no longer use the delay buffers and may
+resize across widths; setup after the tree is repaired to 0.3 ns on an
+estimate with 18% more wire capacitance; port buffers are plain buffers.
+`make lockstep` against release 1.1's RTL shows the ports unchanged.
+`make endpoint-classes` lists setup endpoints by class after global
+routing and against a later database, and `make sram-read-nets` lists the
+384 SRAM read-data nets; `make route` writes both after global routing and
+after the ECO stage, and `make signoff` checks the SRAM nets of the final
+layout.
+
+route-11 routed globally without overflow, with every SRAM output driving
+its own buffer within 13.8 um, but at -0.79 ns of setup and -0.43 ns of
+hold (five endpoints), and no class of endpoint keeps the margin that
+release 1.1 lost after global routing. Routed in detail without a
+violation, and timed on the ECO stage's own extraction before its first
+pass, it reads -0.153 ns of setup at ss (13 endpoints, TNS -1.14 ns,
+against release 1.1's -0.735 ns at the same point), 32 pins over slew and
+one over capacitance, and -0.434 ns of hold at three SRAM data inputs and
+one scan input; every class of endpoint gained from global routing to the
+routed layout but two, which lost at most 0.04 ns. Its ECO stage stopped at
+the start of its first pass on a missing script copy (fixed), so the final
+stage, the views and the whole `signoff run` did not run on it. Its global routing
+stopped twice on the incremental route of its last hook before the third
+start routed, so route-11 has no uninterrupted `make signoff`, and release
+1.1 stays the release. **The design is not signed off.**
 
 ## Own checks
 
