@@ -951,7 +951,9 @@ covers it. Bench runs are named by their ``+test`` value.
      - medium
      - A pass now counts as worse for setup only when it loses more than
        20 ps below zero, so that a pass that clears slew and capacitance
-       pins while setup stays met is kept. route-11 reached detailed
-       routing in this round, and its ECO stage did not run to its end
-       (run record route-11, Run).
+       pins while setup stays met is kept. On route-11's routed database
+       the first pass met hold and left 5 slew pins, but its reroutes took
+       setup from -0.153 to -0.277 ns and it was dropped; the stage has
+       still not run to its end under one ``make signoff`` (run record
+       route-11, ECO stage).
      - the ECO stage of the next uninterrupted ``make signoff``

@@ -370,7 +370,8 @@ sets the allowance anew on every call. The third start, with the flow of
 7a5a74f at 14 threads, redid global routing from the database after the
 tree and routed in detail. Its ECO stage stopped at the start of its first
 pass, whose copy of the stage's scripts lacked ``flow/repair_cells.tcl``
-(fixed in 5447430). route-11's layout is therefore not an uninterrupted
+(fixed in 5447430), and ``make route`` of 5447430 at 14 threads then ran the
+stage again on the same routed database. route-11's layout is therefore not an uninterrupted
 ``make signoff``, and its placement and tree come from 08ddfa1 (without the
 port buffer hook of e39c42a).
 
@@ -480,9 +481,40 @@ g_beam        g_beam          clock     70    -0.339  0.364  -0.326     -0.694
 On release 1.1 the address unit's classes lost up to 0.82 ns over the same
 span (0.74 ns before its ECO stage). The estimate's 18% capacitance removes
 that loss's first cause, and the estimate after global routing is now
-pessimistic by 0.1 to 0.8 ns. The second cause, the ECO stage's reroutes,
-was not measured, since the stage did not run its passes. The figures come
-from the ECO stage's extraction, not from sign-off's.
+pessimistic by 0.1 to 0.8 ns. The figures come from the ECO stage's extraction, not from sign-off's.
+
+ECO stage
+---------
+
+The stage's first pass repaired on the extraction of pass 0: repair_design
+took the slew pins from 32 to 13 and the capacitance pin to none, two
+``buf_16`` cells at drivers left one slew pin, setup repair took setup to
+-0.127 ns on its estimate, and hold repair brought hold to +0.051 ns. It
+changed 60 cells and tore up 127 more nets. Routed and extracted again::
+
+    eco: pass 1, setup at ss -0.277 ns, TNS -2.78 ns, 23 endpoints; hold at ss 0.226 ns, at ff 0.051 ns;
+        shift setup 13.861 ns, hold 0.226 and 0.051 ns; 5 slew and 0 capacitance pins;
+        0 routing violations, 0 antenna nets
+    eco: pass 1 is worse than pass 0, back to pass 0
+
+=================== =================== ===================
+ECO pass            0 (routed)          1 (buffering)
+=================== =================== ===================
+setup at ss         -0.153 ns, 13       -0.277 ns, 23
+TNS                 -1.14 ns            -2.78 ns
+hold at ss / ff     -0.434 / -0.180 ns  +0.226 / +0.051 ns
+slew / capacitance  32 / 1              5 / 0
+routing / antennas  0 / 0               0 / 0
+=================== =================== ===================
+
+Pass 1 met hold and left 5 slew pins, but lost 0.124 ns of setup below
+zero, more than the stage allows, so the stage went back to pass 0 and
+started a second pass that sizes alone. Its reroutes cost setup again, as
+on release 1.1, so the ECO stage's part of the loss stands. The second
+pass was still running when this record was written and its figures are
+not here.
+
+
 
 The picture shows the cells and macros of the routed database before fill
 (``runs/route_11_routed.png``).
@@ -490,7 +522,7 @@ The picture shows the cells and macros of the routed database before fill
 Not run
 -------
 
-The ECO stage's passes, the final stage, the hand-off views, the whole
+The ECO stage's second and later passes, the final stage, the hand-off views, the whole
 ``signoff run`` and the own checks of the final layout (scan shift, four-state,
 cell list, floorplan check, ``make clock-tree``) did not run on route-11, so
 none of its figures is sign-off's. route-11 has no uninterrupted

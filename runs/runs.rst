@@ -319,7 +319,7 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not recorded
    * - route-11
      - 08ddfa1 to the tree, 7a5a74f from global routing
-     - detailed routing, ECO stage's timing before its first pass
+     - detailed routing and one ECO pass (dropped for setup, -0.277)
      - -0.153 (ECO extraction, ss)
      - -1.14
      - -0.434 (ECO extraction)
