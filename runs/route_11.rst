@@ -497,22 +497,23 @@ changed 60 cells and tore up 127 more nets. Routed and extracted again::
         0 routing violations, 0 antenna nets
     eco: pass 1 is worse than pass 0, back to pass 0
 
-=================== =================== ===================
-ECO pass            0 (routed)          1 (buffering)
-=================== =================== ===================
-setup at ss         -0.153 ns, 13       -0.277 ns, 23
-TNS                 -1.14 ns            -2.78 ns
-hold at ss / ff     -0.434 / -0.180 ns  +0.226 / +0.051 ns
-slew / capacitance  32 / 1              5 / 0
-routing / antennas  0 / 0               0 / 0
-=================== =================== ===================
+=================== =================== =================== ===================
+ECO pass            0 (routed)          1 (buffering)       2 (sizing)
+=================== =================== =================== ===================
+setup at ss         -0.153 ns, 13       -0.277 ns, 23       -0.103 ns, 3
+TNS                 -1.14 ns            -2.78 ns            -0.20 ns
+hold at ss / ff     -0.434 / -0.180 ns  +0.226 / +0.051 ns  +0.226 / +0.051 ns
+slew / capacitance  32 / 1              5 / 0               5 / 0
+routing / antennas  0 / 0               0 / 0               0 / 0
+=================== =================== =================== ===================
 
 Pass 1 met hold and left 5 slew pins, but lost 0.124 ns of setup below
 zero, more than the stage allows, so the stage went back to pass 0 and
 started a second pass that sizes alone. Its reroutes cost setup again, as
-on release 1.1, so the ECO stage's part of the loss stands. The second
-pass was still running when this record was written and its figures are
-not here.
+on release 1.1. The second pass, sizing alone, met hold, left 5 slew pins
+and none over capacitance, and took setup to -0.103 ns (3 endpoints, TNS
+-0.20 ns), so it became the best pass. The stage was stopped when its third
+pass began, and its result was not taken on to the final stage.
 
 
 
@@ -522,7 +523,7 @@ The picture shows the cells and macros of the routed database before fill
 Not run
 -------
 
-The ECO stage's second and later passes, the final stage, the hand-off views, the whole
+The ECO stage's third and later passes, the final stage, the hand-off views, the whole
 ``signoff run`` and the own checks of the final layout (scan shift, four-state,
 cell list, floorplan check, ``make clock-tree``) did not run on route-11, so
 none of its figures is sign-off's. route-11 has no uninterrupted

@@ -319,7 +319,7 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not recorded
    * - route-11
      - 08ddfa1 to the tree, 7a5a74f from global routing
-     - detailed routing and one ECO pass (dropped for setup, -0.277)
+     - detailed routing and two ECO passes (the second, sizing, best: setup -0.103, hold +0.051, 5 slew pins)
      - -0.153 (ECO extraction, ss)
      - -1.14
      - -0.434 (ECO extraction)

@@ -178,9 +178,11 @@ against release 1.1's -0.735 ns at the same point), 32 pins over slew and
 one over capacitance, and -0.434 ns of hold at three SRAM data inputs and
 one scan input; every class of endpoint gained from global routing to the
 routed layout but two, which lost at most 0.04 ns. Its ECO stage's first
-pass met hold at both corners and left 5 slew pins and none over
-capacitance, but lost setup to -0.277 ns (23 endpoints) and was dropped;
-the final stage, the views and the whole `signoff run` did not run on it. Its global routing
+pass lost setup (-0.277 ns) and was dropped; its second, sizing alone, met
+hold at both corners, left 5 slew pins and none over capacitance, and reads
+-0.103 ns of setup at ss (3 endpoints, TNS -0.20 ns) on the stage's own
+extraction. The stage was stopped there, and the final stage, the views and
+the whole `signoff run` did not run on it. Its global routing
 stopped twice on the incremental route of its last hook before the third
 start routed, so route-11 has no uninterrupted `make signoff`, and release
 1.1 stays the release. **The design is not signed off.**
