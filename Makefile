@@ -10,7 +10,7 @@ SIGNOFF = signoff run signoff/ouzel_bdp.toml
 STAGES = python3 scripts/stages.py
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
-.PHONY: ci bench beams lockstep synth floorplan place check-placed check-floorplan \
+.PHONY: ci bench beams overlap-exhaustive lockstep synth floorplan place check-placed check-floorplan \
 	check-cells four-state scan-shift image early cts route layout views \
 	final-checks clock-tree endpoint-classes sram-read-nets signoff unit-sizes clean
 
@@ -23,6 +23,19 @@ bench:
 
 beams:
 	tests/run_beams.sh
+
+# Overlap stage against the base commit's over every input
+# Each fault of tests/cases must then fail on its own count, the digit fault
+# on mismatches and the split fault on the neighbor registers.
+OVERLAP = build/tb/overlap
+
+overlap-exhaustive:
+	tests/run_overlap_exhaustive.sh rtl $(OVERLAP)/rtl
+	python3 tests/cases/overlap_faults.py rtl $(OVERLAP)/faults
+	! tests/run_overlap_exhaustive.sh $(OVERLAP)/faults/digit $(OVERLAP)/digit > $(OVERLAP)/digit.log
+	grep "^OVERLAP FAIL [1-9]" $(OVERLAP)/digit.log || { echo "overlap: the digit fault was not caught, see $(OVERLAP)/digit.log"; exit 1; }
+	! tests/run_overlap_exhaustive.sh $(OVERLAP)/faults/split $(OVERLAP)/split > $(OVERLAP)/split.log
+	grep "^OVERLAP FAIL .* [1-9][0-9]* stage 3 faults" $(OVERLAP)/split.log || { echo "overlap: the split fault was not caught, see $(OVERLAP)/split.log"; exit 1; }
 
 # RTL against the base commit in lockstep, every output port in every cycle.
 # Each retiming fault of tests/cases must then show a mismatch. The faults
