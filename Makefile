@@ -15,7 +15,7 @@ SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 	final-checks clock-tree endpoint-classes sram-read-nets signoff unit-sizes clean
 
 # Continuous integration
-ci: bench beams place check-placed check-floorplan check-cells four-state early image
+ci: bench beams overlap-exhaustive place check-placed check-floorplan check-cells four-state early image
 
 # Testbench on the RTL, with coverage and mutants
 bench:
