@@ -1,19 +1,17 @@
 #!/bin/sh
-# Compare the beam's overlap stage with the base commit's over every input
+# Compare the beam's overlap stage with release 1.1's over every input
 # Usage: tests/run_overlap_exhaustive.sh [RTL_DIR [WORK_DIR]]
 set -e
 cd "$(dirname "$0")/.."
 rtl=${1:-rtl}
 work=${2:-build/tb/overlap}
-base=${OVERLAP_BASE:-997421c}
 mkdir -p $work
 rm -f $work/run.log
 [ -f "$rtl/bdp_beam.sv" ] || { echo "overlap: no bdp_beam.sv in $rtl"; exit 1; }
 
-# Take the base beam from git, renamed
-git rev-parse --verify -q "$base^{commit}" >/dev/null || { echo "overlap: no commit $base"; exit 1; }
-git show "$base:rtl/bdp_beam.sv" | sed -E 's/\bbdp_beam\b/base_bdp_beam/' > $work/base_bdp_beam.sv
-echo "overlap: $rtl/bdp_beam.sv against bdp_beam.sv of $(git rev-parse --short "$base")"
+base=tests/cases/overlap_base_beam.sv
+[ -f "$base" ] || { echo "overlap: no $base"; exit 1; }
+echo "overlap: $rtl/bdp_beam.sv against $base"
 
 # Add a behavioural clock gate
 cat > $work/clock_gate.v <<'MODEL'
@@ -30,7 +28,7 @@ echo "overlap: building"
 rm -rf $work/obj
 verilator --cc --exe --build -j 1 -O3 -Wno-fatal -Wno-lint -Wno-style \
     --top-module overlap_exhaustive -Mdir $work/obj -o overlap_exhaustive \
-    $work/clock_gate.v $rtl/bdp_clock_gate.sv $rtl/bdp_beam.sv $work/base_bdp_beam.sv \
+    $work/clock_gate.v $rtl/bdp_clock_gate.sv $rtl/bdp_beam.sv $base \
     tests/overlap_exhaustive.sv tests/overlap_exhaustive.cpp > $work/build.log 2>&1 || {
     echo "overlap: build failed, see $work/build.log"
     exit 1
