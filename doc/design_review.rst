@@ -814,8 +814,11 @@ covers it. Bench runs are named by their ``+test`` value.
        11,358 to 11,726 flops.
      - ``make lockstep`` against 997421c passes at 12, 16 and 20 beams,
        and its new fault, the digit selects decoded from the coefficient
-       before the write, shows a mismatch. The beam-count test passes. The
-       beam path after the next global routing is not yet listed.
+       before the write, shows a mismatch. ``make overlap-exhaustive``
+       compares the stage with release 1.1's over all 134,086,656
+       combinations of centre, ``k`` and sum and all neighbour pairs at
+       three values of ``k``, with none different, and fails on a copy with
+       one digit broken. The beam-count test passes.
    * - R67
      - Release 1.1's line-start flag path read -0.222 ns after global
        routing and -1.038 ns on sign-off's extraction (run record route-11,

@@ -322,10 +322,12 @@ cells of the whole design      78,474    80,938
 flops of the whole design      11,358    11,726
 ============================== ========= =========
 
-Every combination of centre, ``k`` and sum (134,086,656) was simulated
-against the old expression with Verilator and none differed, and a version
-with one digit broken failed that run; that simulation is not part of the
-repository. ``make lockstep`` against release 1.1's RTL (997421c) passes its
+Every combination of centre, ``k`` and sum (134,086,656) is simulated
+against release 1.1's beam with Verilator by ``make overlap-exhaustive``,
+which also applies all 262,144 pairs of neighbour doses at three values of
+``k``. None differs, and a copy with one digit broken fails with 33,751,039
+mismatches. The comparison was first run outside the repository and is now
+part of ``make ci``. ``make lockstep`` against release 1.1's RTL (997421c) passes its
 28 cases, and each of its eleven faults, among them a new one that decodes
 the digits from the old coefficient, shows a mismatch.
 
