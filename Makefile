@@ -262,6 +262,48 @@ endpoint-classes:
 	python3 scripts/endpoint_classes.py --margin $(MARGIN) $(BEFORE) $(CLASSES)/$(notdir $(basename $(ODB))).csv
 	! python3 scripts/endpoint_classes.py tests/cases/endpoint_classes_faults.csv
 
+# ECO stage extraction against sign-off's, on a final database
+# The stage's own functional session extracts both corners first. Every
+# other session then times one extraction, THREADS sessions at a time on
+# one thread each. CAL_ODB and CAL_SIGNOFF can name another build's final
+# database and sign-off folder.
+CAL_ODB ?= $(FINAL).odb
+CAL_SIGNOFF ?= $(ROOT)/build/signoff/ouzel_bdp
+CAL_OUT = $(ROOT)/build/eco_calibration
+CAL_CASES = $(CAL_OUT)/cases
+CALIBRATE = CAL_ODB=$(CAL_ODB) CAL_VIEWS=$(ROOT)/build/flow/views CAL_SIGNOFF=$(CAL_SIGNOFF) \
+	openroad -no_init -no_splash
+CAL_SCRIPT = $(ROOT)/scripts/eco_calibration.tcl
+CAL_SESSIONS = "stage shift both stage -" \
+	$(foreach mode,func shift,$(foreach corner,slow fast,"corner $(mode) $(corner) extraction $(CAL_OUT)/stage_$(corner).spef")) \
+	$(foreach mode,func shift,"corner $(mode) slow signoff_spef $(CAL_SIGNOFF)/parasitics/ss_100C_1v60.spef" \
+		"corner $(mode) fast signoff_spef $(CAL_SIGNOFF)/parasitics/ff_n40C_1v95.spef")
+
+.PHONY: eco-calibration
+
+eco-calibration:
+	rm -rf $(CAL_OUT)
+	mkdir -p $(CAL_OUT)
+	set -o pipefail; CAL_STAGE=stage CAL_MODE=func CAL_OUT=$(CAL_OUT) $(CALIBRATE) -threads $(THREADS) -exit $(CAL_SCRIPT) 2>&1 \
+		| tee $(CAL_OUT)/stage_func_both.log | grep "^eco_calibration:\|^timing:"
+	printf '%s\n' $(CAL_SESSIONS) | xargs -P $(THREADS) -L 1 sh -c ' \
+		log=$(CAL_OUT)/$$3_$$1_$$2.log; \
+		if CAL_STAGE=$$0 CAL_MODE=$$1 CAL_CORNER=$$2 CAL_LABEL=$$3 CAL_SPEF=$$4 CAL_OUT=$(CAL_OUT) \
+			$(CALIBRATE) -threads 1 -exit $(CAL_SCRIPT) > $$log 2>&1; then grep "^eco_calibration:" $$log; \
+		else echo "eco_calibration: $$0 $$1 $$2 $$3 stopped, see $$log"; grep "^eco_calibration: FAIL" $$log; exit 1; fi'
+	CAL_STAGE=report CAL_OUT=$(CAL_OUT) CAL_ODB=$(CAL_ODB) CAL_SIGNOFF=$(CAL_SIGNOFF) tclsh scripts/eco_calibration.tcl
+	cat $(CAL_OUT)/eco_calibration.txt
+	tclsh tests/cases/eco_calibration_faults.tcl $(CAL_SIGNOFF)/parasitics/ss_100C_1v60.spef $(CAL_OUT) $(CAL_CASES)
+	set -o pipefail; ! CAL_STAGE=corner CAL_MODE=func CAL_CORNER=slow CAL_LABEL=truncated CAL_SPEF=$(CAL_CASES)/truncated.spef \
+		CAL_OUT=$(CAL_CASES) $(CALIBRATE) -threads $(THREADS) -exit $(CAL_SCRIPT) 2>&1 | tee $(CAL_CASES)/truncated.log | grep "^eco_calibration:"; \
+		grep -q "^eco_calibration: FAIL truncated.spef" $(CAL_CASES)/truncated.log
+	set -o pipefail; ! CAL_STAGE=report CAL_OUT=$(CAL_CASES)/missing_endpoint CAL_ODB=$(CAL_ODB) CAL_SIGNOFF=$(CAL_SIGNOFF) \
+		tclsh scripts/eco_calibration.tcl | tee $(CAL_CASES)/missing_endpoint.log; \
+		grep -q "^eco_calibration: FAIL endpoint .* is in .* and not in" $(CAL_CASES)/missing_endpoint.log
+	set -o pipefail; ! CAL_STAGE=report CAL_OUT=$(CAL_CASES)/unparsed_line CAL_ODB=$(CAL_ODB) CAL_SIGNOFF=$(CAL_SIGNOFF) \
+		tclsh scripts/eco_calibration.tcl | tee $(CAL_CASES)/unparsed_line.log; \
+		grep -q "^eco_calibration: FAIL .*: unparsed line" $(CAL_CASES)/unparsed_line.log
+
 # Whole sign-off: the layout, the views, the command and the own checks
 # Every step runs, and the target fails at the end if any of them failed.
 signoff: layout
