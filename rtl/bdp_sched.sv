@@ -37,6 +37,7 @@ module bdp_sched #(
     localparam bit SPLIT = (BANKS % 2) == 0;
     localparam int SIDE = SPLIT ? WINDOWS : ENTRIES;
     localparam int CLASSES = 8;
+    localparam int LEAVES = 1 << $clog2(SIDE);
 
     // Map leaf i of bank b's pick to its table entry
     function automatic int entry_of(input int bank, input int leaf);
@@ -130,7 +131,10 @@ module bdp_sched #(
         spare_now = '0;
         for (int b = 0; b < BANKS; b++) begin
             logic [SIDE-1:0][CLASSES-1:0] member;
+            logic [LEAVES-1:0][CLASSES-1:0] occupied;
+            logic [LEAVES-1:0][CLASSES-1:0] crowded;
             logic [CLASSES-1:0]           any;
+            logic [CLASSES-1:0]           several;
             logic [CLASSES-1:0]           best;
             logic [CLASSES-1:0]           next;
             logic [SIDE-1:0]              in_best;
@@ -154,10 +158,22 @@ module bdp_sched #(
                 end
             end
 
-            any = '0;
+            // Mark the classes with one member and those with two or more
+            // in one tree, so that the class register does not wait for
+            // the pick of the lowest entry
+            occupied = '0;
+            crowded = '0;
             for (int i = 0; i < SIDE; i++) begin
-                any = any | member[i];
+                occupied[i] = member[i];
             end
+            for (int span = 1; span < LEAVES; span = 2 * span) begin
+                for (int i = 0; i + span < LEAVES; i = i + 2 * span) begin
+                    crowded[i] = crowded[i] | crowded[i + span] | (occupied[i] & occupied[i + span]);
+                    occupied[i] = occupied[i] | occupied[i + span];
+                end
+            end
+            any = occupied[0];
+            several = crowded[0];
 
             // Find the oldest class and the one after it
             for (int a = 0; a < CLASSES; a++) begin
@@ -181,9 +197,10 @@ module bdp_sched #(
             end
 
             first = lowest_set(in_best);
-            other = highest_set(in_best) & ~first;
-            shared = |other;
-            if (!shared) begin
+            shared = |(several & best);
+            if (shared) begin
+                other = highest_set(in_best) & ~first;
+            end else begin
                 other = highest_set(in_next);
             end
             for (int i = 0; i < SIDE; i++) begin
