@@ -32,7 +32,7 @@ module bdp_beam #(
     logic [26:0]        merged;
     logic [26:0]        loaded;
     logic [3:0][2:0]    digit_select;
-    logic [9:0]         gain;
+    logic [1:0][2:0][2:0] gain_select;
     logic signed [8:0]  level;
 
     // Coefficient register
@@ -63,10 +63,28 @@ module bdp_beam #(
         end
     end
 
+    // Recode each half of the gain as it is loaded
+    // Each 5-bit half of the gain (bits 17:8) is kept as three radix-4 Booth
+    // digits of -2 to 2, each a select of negate, one and two times the
+    // overlap. They load with the gain, so a write reaches the gain stage at
+    // the same edge as before.
+    always_ff @(posedge coefficient_clk) begin
+        for (int half = 0; half < 2; half++) begin
+            logic [6:0] bits;
+            bits = {2'b00, loaded[8 + 5 * half +: 5]};
+            for (int digit = 0; digit < 3; digit++) begin
+                logic [2:0] group;
+                group = digit == 0 ? {bits[1:0], 1'b0} : bits[2 * digit - 1 +: 3];
+                gain_select[half][digit] <= {group[2] && !(group[1] && group[0]),
+                                             (group[2] && !group[1] && !group[0]) || (!group[2] && group[1] && group[0]),
+                                             group[1] ^ group[0]};
+            end
+        end
+    end
+
     // Pass the addressed beam's word down the read chain
     assign coefficient_read_out = coefficient_read_beam == 5'(INDEX) ? coefficient : coefficient_read_in;
 
-    assign gain = coefficient[17:8];
     assign level = coefficient[26:18];
 
     // Stage 3, neighbor sum and its triple
@@ -122,12 +140,40 @@ module bdp_beam #(
     end
 
     // Stage 5, gain as two partial products
+    // Each half is the sum of three Booth rows. A negated row is the
+    // complement of its multiple, and its carry-in one goes into the empty
+    // low bits of the next row, so one carry-save level and one adder give
+    // the product in every bit.
     logic signed [23:0] product_low;
     logic signed [23:0] product_high;
+    logic [1:0][23:0]   product_next;
+
+    always_comb begin
+        logic [23:0] single;
+        logic [23:0] double;
+        single = {{5{overlap[18]}}, overlap};
+        double = single << 1;
+        for (int half = 0; half < 2; half++) begin
+            logic [2:0][23:0] row;
+            logic [2:0][23:0] term;
+            logic [1:0][23:0] reduced;
+            for (int digit = 0; digit < 3; digit++) begin
+                row[digit] = {24{gain_select[half][digit][0]}} & single
+                           | {24{gain_select[half][digit][1]}} & double;
+                row[digit] = row[digit] ^ {24{gain_select[half][digit][2]}};
+            end
+            term[0] = row[0];
+            term[1] = (row[1] << 2) | 24'(gain_select[half][0][2]);
+            term[2] = (row[2] << 4) | (24'(gain_select[half][1][2]) << 2);
+            reduced = {24'((term[0] & term[1] | term[0] & term[2] | term[1] & term[2]) << 1),
+                       term[0] ^ term[1] ^ term[2]};
+            product_next[half] = reduced[0] + reduced[1];
+        end
+    end
 
     always_ff @(posedge clk) begin
-        product_low <= overlap * $signed({1'b0, gain[4:0]});
-        product_high <= overlap * $signed({1'b0, gain[9:5]});
+        product_low <= product_next[0];
+        product_high <= product_next[1];
     end
 
     // Stage 6, sum with level and rounding, then saturate

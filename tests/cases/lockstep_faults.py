@@ -57,6 +57,11 @@ FAULTS = {
               "                                    loaded[2*digit +: 2] == 2'd1};",
               "digit_select[digit] <= {coefficient[2*digit +: 2] == 2'd3, coefficient[2*digit +: 2] == 2'd2,\n"
               "                                    coefficient[2*digit +: 2] == 2'd1};"),
+    # Recode the gain from the coefficient before the write, so the gain
+    # stage keeps the previous gain until the beam's next write
+    "gain_digit": ("bdp_beam.sv",
+                   "bits = {2'b00, loaded[8 + 5 * half +: 5]};",
+                   "bits = {2'b00, coefficient[8 + 5 * half +: 5]};"),
     # Start the scheduler's copy of the drain one column early
     "drain": ("bdp_sched.sv",
               "end else if (column_valid && column_phase == 3'd7) begin",
