@@ -441,7 +441,6 @@ module bdp_addr #(
         logic        waiting_in;
         logic [6:0]  word;
         logic        flag;
-        logic [14:0] position_next;
 
         // Keep two one-hot copies of the step in each lane, rotated to
         // different phases so that synthesis does not merge them. One drives
@@ -607,7 +606,6 @@ module bdp_addr #(
         assign flag_line = line_start_at(word_line_start, word_line);
         assign flag_held = line_start_at(word_line_start, word_held);
         assign flag = fresh ? (column_first ? flag_first : flag_line) : flag_held;
-        assign position_next = flag ? 15'd0 : position_step;
 
         // Take the index of the shift that the boundary uses
         always_comb begin
@@ -637,9 +635,17 @@ module bdp_addr #(
         logic [6:0]  visit_word;
         logic        visit_flag;
         logic        visit_waiting;
+        logic [14:0] visit_position_step;
         logic [14:0] visit_position;
+        logic [7:0]  visit_bow_step;
+        logic [7:0]  visit_bow_first;
         logic [7:0]  visit_bow;
 
+        // Apply the line-start flag after the edge
+        // The flag comes from the packer's line-start flags and the bow entry
+        // from the bow table, which are placed apart. Both bow candidates and
+        // the stepped position are registered, and the registered flag picks
+        // the entry and clears the position in the second stage.
         always_ff @(posedge clk) begin
             if (reset) begin
                 visit <= 1'b0;
@@ -650,9 +656,13 @@ module bdp_addr #(
             visit_word <= word;
             visit_flag <= flag;
             visit_waiting <= waiting_in;
-            visit_position <= position_next;
-            visit_bow <= flag ? bow_first : bow_step;
+            visit_position_step <= position_step;
+            visit_bow_step <= bow_step;
+            visit_bow_first <= bow_first;
         end
+
+        assign visit_bow = visit_flag ? visit_bow_first : visit_bow_step;
+        assign visit_position = visit_flag ? 15'd0 : visit_position_step;
 
         // Place the window across the rows
         logic [STEPS-1:0] visit_select;

@@ -62,6 +62,16 @@ FAULTS = {
     "gain_digit": ("bdp_beam.sv",
                    "bits = {2'b00, loaded[8 + 5 * half +: 5]};",
                    "bits = {2'b00, coefficient[8 + 5 * half +: 5]};"),
+    # Choose the bow entry with the flag of the next visit instead of the
+    # registered one
+    "bow_choice": ("bdp_addr.sv",
+                   "assign visit_bow = visit_flag ? visit_bow_first : visit_bow_step;",
+                   "assign visit_bow = flag ? visit_bow_first : visit_bow_step;"),
+    # Clear the position with the flag of the next visit instead of the
+    # registered one
+    "position_clear": ("bdp_addr.sv",
+                       "assign visit_position = visit_flag ? 15'd0 : visit_position_step;",
+                       "assign visit_position = flag ? 15'd0 : visit_position_step;"),
     # Start the scheduler's copy of the drain one column early
     "drain": ("bdp_sched.sv",
               "end else if (column_valid && column_phase == 3'd7) begin",
