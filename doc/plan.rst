@@ -101,6 +101,12 @@ carry-propagate adder. The four carry-in ones of the complements go into the
 empty low bits of ``256 d``, so the result equals ``256 d - k n`` in every
 bit.
 
+The gain stage reads the gain in the cycle in which it uses it, for the same
+reason. Each 5-bit half of the gain is kept as three radix-4 Booth digits,
+each a select of the negated, single or doubled overlap, loaded at the same
+edge as the gain. A negated row's carry-in fills the free low bits of the
+next row, so each half is one carry-save level and one adder.
+
 Units
 -----
 
@@ -166,10 +172,13 @@ reset.
 Three lookup lanes compute the requests, each visiting six windows in a fixed
 rotation, so that a window's boundary at ``t`` is visited 0 to 5 cycles later
 and the request is ready at ``t + 7``. The first lane stage forms the word,
-looks up its line-start flag, and looks up the bow entry from a registered
-index. The second adds the registered entry to the window's base position and
-reads the bank and block of both row slots from a table indexed by the lower
-row. A boundary visited at age 5 is written back at ``t + 7``, the edge at
+looks up its line-start flag, and looks up two bow candidates, the entry at a
+registered index and entry 0 for a word that starts a line. The second stage
+picks one by the registered flag, adds it to the window's base position,
+clears the position on a line start, and reads the bank and block of both row
+slots from a table indexed by the lower row. The flag comes from the packer's
+line-start flags about 1.1 mm from the bow table, so it no longer steers the
+first stage. A boundary visited at age 5 is written back at ``t + 7``, the edge at
 which its request goes out, so the lane cannot take a third stage.
 
 The bow index is therefore formed in the cycle before the visit, from the

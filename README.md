@@ -96,7 +96,7 @@ port in every cycle. Both take the same `rst_n`, and no port is masked in
 any cycle. At 16 beams it runs eight seeds, two in test mode (`clk` passed
 straight to `axil_clk`), one with lines off a word boundary, one random start
 and two directed runs that time bow writes and register resets to land on a
-lane's lookup; at 12 and 20 beams a smaller set. Eleven faults in copies of the
+lane's lookup; at 12 and 20 beams a smaller set. Fourteen faults in copies of the
 RTL (`tests/cases/lockstep_faults.py`) must then each show a mismatch. It
 takes about 10 minutes and runs outside CI.
 
