@@ -80,13 +80,53 @@ proc ::latest_below {inst} {
     return $worst
 }
 
+# Size a chain's last cell for its load
+# On route-10's trial trim, chains that ended in a clkbuf_1 ahead of a
+# clkbuf_16 ran well over their figure in delay and slew. A chain that
+# drives a strong buffer, a gate or several registers therefore ends in a
+# clkbuf_4 or clkbuf_8, counted at its own delay.
+proc ::chain_driver {loads} {
+    if {[llength $loads] > 4} {
+        return sky130_fd_sc_hd__clkbuf_8
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] > 1 || [regexp {clkbuf_(8|16)|sdlclkp} [$master getName]]} {
+        return sky130_fd_sc_hd__clkbuf_4
+    }
+    return ""
+}
+
+proc ::cell_delay {name} {
+    return [dict get [dict merge $::delay_cells $::chain_drivers] $name]
+}
+
+# Charge a chain's first cell for the slew it takes
+# Under the upper levels the slew reaches 0.45 ns at ss, and a first cell
+# ran about 0.4 times its input slew over its figure there (a clkbuf_4
+# 0.41 ns against 0.23).
+proc ::slew_extra {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    return [expr {$slew eq "" ? 0.0 : 0.4 * max(0.0, $slew - 0.1)}]
+}
+
 # Choose delay buffers for a delay
-proc ::delay_chain {need {limit ""}} {
+proc ::delay_chain {need loads {limit ""} {extra 0.0}} {
     set chain {}
     if {$limit eq ""} {
         set limit $::pad_limit
     }
-    set need [expr {min($need, $limit)}]
+    set need [expr {min($need, $limit) - $extra}]
+    set driver [::chain_driver $loads]
+    set tail {}
+    if {$driver ne ""} {
+        set delay [::cell_delay $driver]
+        if {$need < 0.6 * $delay} {
+            return {}
+        }
+        set tail [list $driver]
+        set need [expr {$need - $delay}]
+    }
     while {$need >= 0.10} {
         set pick ""
         foreach {name delay} $::delay_cells {
@@ -101,7 +141,7 @@ proc ::delay_chain {need {limit ""}} {
         lappend chain $pick
         set need [expr {$need - [dict get $::delay_cells $pick]}]
     }
-    return $chain
+    return [concat $chain $tail]
 }
 
 # Drive some loads of a net through a chain of delay buffers
@@ -137,13 +177,15 @@ proc ::pad_subtree {inst target added} {
         return
     }
     set limit [expr {[regexp {_root_buffer$|_top$} [$inst getName]] ? 1e9 : $::pad_limit}]
-    set chain [::delay_chain [expr {$target - $latest($inst) - $added}] $limit]
+    set input [::tree_input $inst]
+    set extra [::slew_extra $input]
+    set chain [::delay_chain [expr {$target - $latest($inst) - $added}] [list $input] $limit $extra]
     if {[llength $chain]} {
-        set input [::tree_input $inst]
+        set added [expr {$added + $extra}]
         lassign [$inst getLocation] x y
         ::insert_delay [$input getNet] [list $input] $chain $x $y
         foreach name $chain {
-            set added [expr {$added + [dict get $::delay_cells $name]}]
+            set added [expr {$added + [::cell_delay $name]}]
         }
     }
     set early {}
@@ -157,7 +199,7 @@ proc ::pad_subtree {inst target added} {
         }
     }
     if {[llength $early]} {
-        set chain [::delay_chain [expr {$need - 0.2}]]
+        set chain [::delay_chain [expr {$need - 0.2}] $early "" [::slew_extra [lindex $early 0]]]
         lassign [[lindex $early 0] getAvgXY] found x y
         ::insert_delay [[::tree_output $inst] getNet] $early $chain $x $y
     }
@@ -178,13 +220,19 @@ set ::delay_count 0
 set ::pad_limit 0.6
 
 # Delays at ss as measured on the first trees, taken a tenth above the mean
-# so that a pass rarely overshoots and the next one adds what is missing
+# so that a pass rarely overshoots and the next one adds what is missing.
+# A clkbuf_16 with a light load is the smallest step.
 set ::delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.44
     sky130_fd_sc_hd__clkbuf_2 0.31
     sky130_fd_sc_hd__clkbuf_1 0.25
+    sky130_fd_sc_hd__clkbuf_16 0.20
+}
+set ::chain_drivers {
+    sky130_fd_sc_hd__clkbuf_4 0.23
+    sky130_fd_sc_hd__clkbuf_8 0.28
 }
 
 # Balance both trees to a common target
@@ -254,9 +302,9 @@ foreach name {clk_band_top clk_arm_top clk_crown_top clk_bank_top axil_clk_band_
 }
 set target [tcl::mathfunc::max {*}[dict values $tops]]
 dict for {inst late} $tops {
-    set chain [::delay_chain [expr {$target - $late}] 1e9]
+    set input [::tree_input $inst]
+    set chain [::delay_chain [expr {$target - $late}] [list $input] 1e9 [::slew_extra $input]]
     if {[llength $chain]} {
-        set input [::tree_input $inst]
         lassign [$inst getLocation] x y
         ::insert_delay [$input getNet] [list $input] $chain $x $y
     }
@@ -267,40 +315,55 @@ set times [lsort -real [concat [::arrivals clk] [::arrivals axil_clk]]]
 set target [::percentile $times 0.995]
 
 # Trim the branches by their drive
-# Each level-one buffer, and then each leaf driver, takes the weakest size
-# that keeps its latest sink 0.1 ns before the target, since the weaker
-# drive also slows the slew below it. Sizing adds no cell, so delay
-# buffers are left for what it cannot reach. A size must also keep its
+# Each level-one buffer takes the weakest size that keeps its latest sink
+# 0.05 ns before the target, since the weaker drive also slows the slew
+# below it, and then each leaf buffer the weakest that keeps it 0.02 ns
+# before. The smallest delay cell adds 0.25 ns, so what sizing leaves short
+# of that stays short. Sizing adds no cell, so delay buffers are left for
+# what it cannot reach. A driver whose latest sink is after the target is
+# sized up instead. A size must also keep its
 # output within 0.18 ns at ss on the estimate. The slow tables run 1.6
 # times the typical ones for these loads, so 0.22 ns would be the 150 ps
 # bar at typical, but the routed wire added about a tenth: on route-9 all
 # 19 clock pins over the bar at tt (151 to 166 ps) hung on drivers that
 # the trim had taken to sdlclkp_1, clkbuf_1 or clkbuf_2 with 3 to 6 loads.
 set ::trim_slew 0.18
-set ::families {
-    clkbuf {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-    sdlclkp {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-}
+set ::clock_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 proc ::output_arrival {inst} {
     set output [::tree_output $inst]
     return [::pin_arrival $output]
 }
 
-proc ::trim_by_size {inst target} {
+# Keep the gates at their size
+# A gate with its group is the slowest leaf driver already, and on route-10
+# the trim had taken 81 of the late gates down to sdlclkp_2. The leaf
+# buffers and the level-one buffers over them are trimmed to meet the gates
+# instead.
+proc ::trim_by_size {inst target margin} {
     set master [[$inst getMaster] getName]
-    set family [expr {[string match *sdlclkp* $master] ? "sdlclkp" : "clkbuf"}]
-    set sizes [dict get $::families $family]
+    set sizes $::clock_buffers
     set current [lsearch $sizes $master]
-    if {$current <= 0} {
+    if {$current < 0} {
         return 0
     }
     set after [expr {$::tree_latest($inst) - [::output_arrival $inst]}]
+
+    # Size up a driver whose latest sink is after the target
+    if {[::output_arrival $inst] + $after > $target} {
+        foreach size [lrange $sizes [expr {$current + 1}] end] {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            if {[::output_arrival $inst] + $after <= $target} {
+                break
+            }
+        }
+        return [expr {[[$inst getMaster] getName] ne $master}]
+    }
     foreach size [lrange $sizes 0 [expr {$current - 1}]] {
         $inst swapMaster [[ord::get_db] findMaster $size]
         set output [::tree_output $inst]
         set slew [get_property [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"] slew_max]
-        if {[::output_arrival $inst] + $after <= $target - 0.1 && $slew <= $::trim_slew} {
+        if {[::output_arrival $inst] + $after <= $target - $margin && $slew <= $::trim_slew} {
             return 1
         }
     }
@@ -313,7 +376,7 @@ proc ::leaf_driver {inst} {
     return [expr {[string match *sdlclkp* $master] || [string match *_leaf_* [$inst getName]]}]
 }
 
-foreach pass {level_one leaf} {
+foreach {pass margin} {level_one 0.05 leaf 0.02} {
     foreach root $roots {
         ::latest_below $root
     }
@@ -324,24 +387,28 @@ foreach pass {level_one leaf} {
         }
         set level_one [expr {[llength $::tree_children($inst)] > 0 && [::leaf_driver [lindex $::tree_children($inst) 0]]}]
         if {($pass eq "leaf" && [::leaf_driver $inst]) || ($pass eq "level_one" && $level_one)} {
-            incr resized [::trim_by_size $inst $target]
+            incr resized [::trim_by_size $inst $target $margin]
         }
     }
     estimate_parasitics -placement
-    puts [format "post_cts: %d %s drivers downsized towards %.3f ns" $resized $pass $target]
+    puts [format "post_cts: %d %s drivers resized towards %.3f ns" $resized $pass $target]
 }
 
-# Pad what sizing left early
-foreach root $roots {
-    ::latest_below $root
+# Pad what sizing left early, in two passes
+# The delay figures lie a tenth above the mean, so that the first pass
+# rarely overshoots, and the second adds what the first left short.
+foreach pass {1 2} {
+    foreach root $roots {
+        ::latest_below $root
+    }
+    set before $::delay_count
+    foreach root $roots {
+        ::pad_subtree $root $target 0.0
+    }
+    puts [format "post_cts: pass %d padded to %.3f ns with %d delay buffers" $pass $target [expr {$::delay_count - $before}]]
+    detailed_placement
+    estimate_parasitics -placement
 }
-set before $::delay_count
-foreach root $roots {
-    ::pad_subtree $root $target 0.0
-}
-puts [format "post_cts: padded to %.3f ns with %d delay buffers" $target [expr {$::delay_count - $before}]]
-detailed_placement
-estimate_parasitics -placement
 ::report_arrivals "trimmed"
 
 # Read the constraints again against the built tree

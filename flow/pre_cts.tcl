@@ -161,6 +161,68 @@ while {[llength $pending]} {
     }
 }
 
+# Find the registers that write the SRAMs' port 0
+# Their outputs reach din0, addr0, wmask0, csb0 and web0 through buffers and
+# a few levels of logic. They get leaf drivers of their own on the port 0
+# branch, under the point that also clocks the SRAMs' port 0. On route-11
+# the separate branch clocked the SRAMs up to 0.43 ns after them, which hold
+# repair could not make up before the data inputs.
+set pending {}
+foreach bank $banks {
+    foreach iterm [$bank getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(din0|addr0|wmask0|csb0|web0)} [[$iterm getMTerm] getName]]} {
+            lappend pending [list $iterm 0]
+        }
+    }
+}
+set ::port0_registers [dict create]
+set visited [dict create]
+while {[llength $pending]} {
+    lassign [lindex $pending 0] iterm depth
+    set pending [lrange $pending 1 end]
+    set driver [::data_driver $iterm]
+    if {$driver eq "" || [dict exists $visited $driver] || [[$driver getMaster] getType] ne "CORE"} {
+        continue
+    }
+    dict set visited $driver 1
+    if {[regexp {__s?df} [[$driver getMaster] getName]]} {
+        dict set ::port0_registers $driver 1
+    } elseif {$depth < 4} {
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+                lappend pending [list $input [expr {$depth + 1}]]
+            }
+        }
+    }
+}
+if {[dict size $::port0_registers] == 0} {
+    error "pre_cts: no register found on the SRAMs' port 0 inputs"
+}
+puts "pre_cts: [dict size $::port0_registers] registers drive the SRAMs' port 0 inputs"
+
+# Split sinks into port 0 writers and the rest, then into leaf groups
+proc ::leaf_groups {sinks max_sinks max_span} {
+    set writers {}
+    set others {}
+    foreach sink $sinks {
+        if {[dict exists $::port0_registers [[lindex $sink 0] getInst]]} {
+            lappend writers $sink
+        } else {
+            lappend others $sink
+        }
+    }
+    set groups {}
+    foreach {writer part} [list 1 $writers 0 $others] {
+        if {[llength $part]} {
+            foreach group [::split_sinks $part $max_sinks $max_span] {
+                lappend groups [list $writer $group]
+            }
+        }
+    }
+    return $groups
+}
+set port0_leaves {}
+
 # Set them on a lattice of 8 by 2.72 um around the centre
 set moved [concat $spare_registers $spare_cone]
 set columns 16
@@ -191,7 +253,8 @@ foreach gate $gates {
         continue
     }
     set index 0
-    foreach group [::split_sinks $sinks $leaf_sinks $leaf_span] {
+    foreach entry [::leaf_groups $sinks $leaf_sinks $leaf_span] {
+        lassign $entry writer group
         if {$index == 0} {
             set clone $gate
         } else {
@@ -206,6 +269,9 @@ foreach gate $gates {
             incr clones
         }
         ::place_at $clone [::centre $group]
+        if {$writer} {
+            lappend port0_leaves $clone
+        }
         incr index
     }
 }
@@ -253,7 +319,8 @@ foreach port {clk axil_clk} {
         }
     }
     set leaves 0
-    foreach group [::split_sinks $free $leaf_sinks $leaf_span] {
+    foreach entry [::leaf_groups $free $leaf_sinks $leaf_span] {
+        lassign $entry writer group
         incr leaves
         set buffer [odb::dbInst_create $block $leaf_master "${port}_leaf_$leaves"]
         set net [odb::dbNet_create $block "${port}_leaf_net_$leaves"]
@@ -262,9 +329,18 @@ foreach port {clk axil_clk} {
         [$buffer findITerm X] connect $net
         ::move_sinks $group $net
         ::place_at $buffer [::centre $group]
+        if {$writer} {
+            lappend port0_leaves $buffer
+        }
     }
     puts "pre_cts: $port drives [llength $free] free sinks through $leaves leaf buffers"
 }
+foreach leaf $port0_leaves {
+    if {[lsearch $branch_drivers $leaf] < 0} {
+        lappend branch_drivers $leaf
+    }
+}
+puts "pre_cts: [llength $port0_leaves] leaf drivers of the port 0 writers join the port 0 branch"
 
 # Build each clock's tree over its leaf drivers
 # Level one puts a clkbuf_16 over every group of at most 8 leaf drivers
@@ -275,6 +351,12 @@ foreach port {clk axil_clk} {
 # through a repeater halfway, which keeps the depth equal and the slew
 # within the limit.
 set ::tree_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+
+# Space the buffers of trunks and chains 800 um apart
+# The buffer's own delay dominates a stage: at ss a clkbuf_16 took 0.40 ns
+# over 400 um of met3 on route-11 and about 0.31 ns over a few microns, so
+# halving the stages of a trunk takes about 0.3 ns off each millimetre.
+set ::clock_step 800000
 set ::tree_count 0
 
 proc ::tree_buffer {port xy} {
@@ -407,18 +489,18 @@ set channel_x [expr {($column_right + $notch_x) / 2}]
 # Bring the crown's tree down the channel right of the bank column
 # The registers above the top bank row are reached around the banks. Left
 # to the router, their branch detoured past the macros and routed 0.7 ns
-# later than its estimate on route-8. A chain of clkbuf_16 at most 400 um
+# later than its estimate on route-8. A chain of clkbuf_16 at most 800 um
 # apart runs up the channel and then across to the crown's tree, so that
 # the route follows the estimate.
 proc ::channel_trunk {port top x y} {
     lassign $top iterm top_x top_y
     set points [list [list $x $y]]
-    while {$top_y - $y > 400000} {
-        set y [expr {$y + 400000}]
+    while {$top_y - $y > $::clock_step} {
+        set y [expr {$y + $::clock_step}]
         lappend points [list $x $y]
     }
-    while {abs($top_x - $x) > 400000} {
-        set x [expr {$x + ($top_x > $x ? 400000 : -400000)}]
+    while {abs($top_x - $x) > $::clock_step} {
+        set x [expr {$x + ($top_x > $x ? $::clock_step : -$::clock_step)}]
         lappend points [list $x $top_y]
     }
     set downstream [list $top]
@@ -486,11 +568,37 @@ foreach port {clk axil_clk} {
         if {[llength $sinks] == 0} {
             continue
         }
-        set level {}
-        foreach group [::split_sinks $sinks 8 120] {
-            lappend level [::tree_node $port $group]
+
+        # Keep gates and leaf buffers under level-one buffers of their own
+        # A gate with its group runs about 0.07 ns behind a leaf buffer with
+        # the same load. Level-one buffers over leaf buffers alone can then be
+        # trimmed by their size to meet the gates, and the gates set no
+        # target that the rest of the tree is padded to.
+        set gated {}
+        set free {}
+        foreach sink $sinks {
+            if {[string match *sdlclkp* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+                lappend gated $sink
+            } else {
+                lappend free $sink
+            }
         }
-        set depth [expr {int(ceil(log([llength $level]) / log(4) - 1e-9))}]
+
+        # Gather the port 0 branch's drivers over 400 um at level one
+        # They stand at six SRAM pins, the spare read register and the
+        # writers in three row channels. Groups within 120 um gave the
+        # branch four levels with a repeater on each, and it came out
+        # 0.5 ns after the band.
+        set span [expr {$region eq "bank" ? 400 : 120}]
+        set level {}
+        foreach part [list $gated $free] {
+            if {[llength $part]} {
+                foreach group [::split_sinks $part 8 $span] {
+                    lappend level [::tree_node $port $group]
+                }
+            }
+        }
+        set depth [expr {max(0, int(ceil(log([llength $level]) / log(4) - 1e-9)))}]
         set ::farthest [dict create]
         set top [::build $port [::plan $level $depth]]
         [[lindex $top 0] getInst] rename "${port}_${region}_top"
@@ -509,7 +617,7 @@ foreach port {clk axil_clk} {
     }
 
     # Drive the port 0 branch from the node over the region tops
-    # A chain of clkbuf_16 at most 400 um apart starts beside that node and
+    # A chain of clkbuf_16 at most 800 um apart starts beside that node and
     # runs across to the gap between the bank columns, up the gap and across
     # to the branch's top, so that no leg crosses a macro. Counted among the
     # tops, the branch pulled the node towards the bank column, and one
@@ -520,7 +628,7 @@ foreach port {clk axil_clk} {
         lassign $branch_top branch_input branch_x branch_y
         set corners [list [list $node_x $node_y] [list $gap_x $node_y] [list $gap_x $branch_y] [list $branch_x $branch_y]]
         set downstream [list $branch_top]
-        foreach point [lreverse [::walk $corners 400000]] {
+        foreach point [lreverse [::walk $corners $::clock_step]] {
             lassign [::tree_buffer $port $point] buffer net
             ::move_sinks $downstream $net
             set downstream [list [list [$buffer findITerm A] {*}$point]]
@@ -533,11 +641,11 @@ foreach port {clk axil_clk} {
 
 # Run a trunk from each clock pin to the top of its tree
 # Sign-off drives every port from a buf_2, so a clkbuf_16 beside the pin
-# takes the port. Further clkbuf_16 stand every 400 um along the trunk on
+# takes the port. Further clkbuf_16 stand every 800 um along the trunk on
 # met3 and met4. The tree builder then sees a finished tree on the trunk's
 # last net.
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set trunk_step 400000
+set trunk_step $::clock_step
 foreach port {clk axil_clk} {
     set bterm [$block findBTerm $port]
     set port_net [$bterm getNet]
