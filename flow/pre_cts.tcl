@@ -584,16 +584,17 @@ foreach port {clk axil_clk} {
             }
         }
 
-        # Gather the port 0 branch's drivers over 400 um at level one
+        # Gather the port 0 branch's drivers by 16 over 700 um at level one
         # They stand at six SRAM pins, the spare read register and the
-        # writers in three row channels. Groups within 120 um gave the
+        # writers in three row channels. Groups of 8 within 120 um gave the
         # branch four levels with a repeater on each, and it came out
         # 0.5 ns after the band.
-        set span [expr {$region eq "bank" ? 400 : 120}]
+        set size [expr {$region eq "bank" ? 16 : 8}]
+        set span [expr {$region eq "bank" ? 700 : 120}]
         set level {}
         foreach part [list $gated $free] {
             if {[llength $part]} {
-                foreach group [::split_sinks $part 8 $span] {
+                foreach group [::split_sinks $part $size $span] {
                     lappend level [::tree_node $port $group]
                 }
             }
