@@ -28,3 +28,52 @@ estimate_parasitics -global_routing
 puts "post_grt: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair hold again after the slew repair
+# On route-11 the flow's hold repair left bank 3's din0[8] at -0.13 ns, and
+# the slew repair above then sped up the write data nets, which took bank
+# 1's din0[23] to -0.43 ns.
+global_route -start_incremental -allow_congestion
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Pad the SRAM inputs that hold repair leaves short
+# repair_timing gives up on some of them (RSZ-0064). Each such pin gets
+# dlygate4sd3_1 cells of its own, about 0.35 ns each at ff and 1.03 ns at
+# ss, while its setup keeps 1 ns, so that the ECO stage does not reroute
+# for them.
+set pad_master sky130_fd_sc_hd__dlygate4sd3_1
+set padded 0
+set short 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] -filter "direction == input"] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $::env(HOLD_SLACK_MARGIN)} {
+        continue
+    }
+    set setup [get_property $pin slack_max]
+    set count [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold) / 0.3))}]
+    set name [get_full_name $pin]
+    if {$setup ne "" && $setup - 1.1 * $count < 1.0} {
+        puts [format "post_grt: %s hold %.3f ns, setup %.3f ns leaves no room" $name $hold $setup]
+        incr short
+        continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $pad_master -load_pins $name
+    }
+    puts [format "post_grt: %s hold %.3f ns, %d delay cells" $name $hold $count]
+    incr padded
+}
+detailed_placement
+set congestion_report $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set overflows 0
+if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    set overflows [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
+puts "post_grt: $padded SRAM inputs padded, $short left short, $overflows congested GCells after the hold repair"
+estimate_parasitics -global_routing
+puts "post_grt: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
+report_worst_slack -max
+report_worst_slack -min
