@@ -318,7 +318,7 @@ set target [::percentile $times 0.995]
 # Each level-one buffer takes the weakest size that keeps its latest sink
 # 0.05 ns before the target, since the weaker drive also slows the slew
 # below it, and then each leaf buffer the weakest that keeps it 0.02 ns
-# before. The smallest delay cell adds 0.25 ns, so what sizing leaves short
+# before. The smallest pad adds about 0.2 ns, so what sizing leaves short
 # of that stays short. Sizing adds no cell, so delay buffers are left for
 # what it cannot reach. A driver whose latest sink is after the target is
 # sized up instead. A size must also keep its

@@ -163,10 +163,11 @@ while {[llength $pending]} {
 
 # Find the registers that write the SRAMs' port 0
 # Their outputs reach din0, addr0, wmask0, csb0 and web0 through buffers and
-# a few levels of logic. They get leaf drivers of their own on the port 0
-# branch, under the point that also clocks the SRAMs' port 0. On route-11
-# the separate branch clocked the SRAMs up to 0.43 ns after them, which hold
-# repair could not make up before the data inputs.
+# up to four levels of logic. They get leaf drivers of their own on the
+# port 0 branch, below the point that also clocks the SRAMs' port 0. On
+# route-11 that branch parted from theirs at the node over the region tops
+# and clocked the SRAMs later, and hold at bank 1's din0[23] read -0.43 ns
+# after global routing.
 set pending {}
 foreach bank $banks {
     foreach iterm [$bank getITerms] {
@@ -221,7 +222,6 @@ proc ::leaf_groups {sinks max_sinks max_span} {
     }
     return $groups
 }
-set port0_leaves {}
 
 # Set them on a lattice of 8 by 2.72 um around the centre
 set moved [concat $spare_registers $spare_cone]
@@ -238,6 +238,7 @@ puts [format "pre_cts: spare read register (%d flops) and %d cells of its OR mov
 
 # Clone each clock gate onto leaf groups of its registers
 # A clone shares the gate's enable and test enable.
+set port0_leaves {}
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
@@ -353,9 +354,9 @@ puts "pre_cts: [llength $port0_leaves] leaf drivers of the port 0 writers join t
 set ::tree_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 
 # Space the buffers of trunks and chains 800 um apart
-# The buffer's own delay dominates a stage: at ss a clkbuf_16 took 0.40 ns
-# over 400 um of met3 on route-11 and about 0.31 ns over a few microns, so
-# halving the stages of a trunk takes about 0.3 ns off each millimetre.
+# The buffer's own delay dominates a stage. At ss a clkbuf_16 takes 0.40 ns
+# over 400 um of met3 and 0.57 ns over 800 um with 0.33 ns of slew, so the
+# longer step takes about 0.3 ns off each millimetre of trunk.
 set ::clock_step 800000
 set ::tree_count 0
 
@@ -570,10 +571,11 @@ foreach port {clk axil_clk} {
         }
 
         # Keep gates and leaf buffers under level-one buffers of their own
-        # A gate with its group runs about 0.07 ns behind a leaf buffer with
-        # the same load. Level-one buffers over leaf buffers alone can then be
-        # trimmed by their size to meet the gates, and the gates set no
-        # target that the rest of the tree is padded to.
+        # A gate is slower than a leaf buffer with the same load, and on
+        # route-11's placement the band's gated sinks came out 0.18 ns after
+        # its free ones at the median. Level-one buffers over leaf buffers
+        # alone can then be trimmed by their size to meet the gates, without
+        # padding the rest of the tree up to them.
         set gated {}
         set free {}
         foreach sink $sinks {
@@ -587,8 +589,9 @@ foreach port {clk axil_clk} {
         # Gather the port 0 branch's drivers by 16 over 700 um at level one
         # They stand at six SRAM pins, the spare read register and the
         # writers in three row channels. Groups of 8 within 120 um gave the
-        # branch four levels with a repeater on each, and it came out
-        # 0.5 ns after the band.
+        # branch four levels with a repeater on each, and it came out 0.47 ns
+        # after the band on route-11's placement. With three levels it comes
+        # out before the band, and the trim offsets it at its top.
         set size [expr {$region eq "bank" ? 16 : 8}]
         set span [expr {$region eq "bank" ? 700 : 120}]
         set level {}
