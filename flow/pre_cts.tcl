@@ -144,7 +144,13 @@ proc ::is_logic {inst} {
     return [expr {[$master getType] eq "CORE" && ![regexp {__(buf|clkbuf|dlygate|df|sdf|conb)} [$master getName]]}]
 }
 
+# Walk through the buffers that placement left inside the cone
+# On route-11 the walk stopped at them and moved 37 of the OR's 256 cells,
+# so bank 2's word ran 4.6 mm of wire to spare_word[5]. The buffers inside
+# the cone are removed, and repair buffers the moved cone again. The SRAM
+# output buffers stay at their pins.
 set spare_cone {}
+set spare_buffers {}
 set pending $spare_registers
 while {[llength $pending]} {
     set inst [lindex $pending 0]
@@ -154,11 +160,20 @@ while {[llength $pending]} {
             continue
         }
         set driver [::data_driver $iterm]
-        if {$driver ne "" && [::is_logic $driver] && [lsearch $spare_cone $driver] < 0} {
+        if {$driver eq "" || [lsearch $spare_cone $driver] >= 0 || [lsearch $spare_buffers $driver] >= 0} {
+            continue
+        }
+        if {[::is_logic $driver]} {
             lappend spare_cone $driver
+            lappend pending $driver
+        } elseif {[regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]] && ![string match sram_out* [$driver getName]]} {
+            lappend spare_buffers $driver
             lappend pending $driver
         }
     }
+}
+if {[llength $spare_buffers]} {
+    remove_buffers {*}[lmap buffer $spare_buffers {$buffer getName}]
 }
 
 # Find the registers that write the SRAMs' port 0
@@ -233,8 +248,8 @@ foreach inst $moved {
     ::place_at $inst [list [expr {$spare_x + $column * 8000}] [expr {$spare_y + $row * 2720}]]
     incr index
 }
-puts [format "pre_cts: spare read register (%d flops) and %d cells of its OR moved to (%.0f, %.0f) um" \
-    [llength $spare_registers] [llength $spare_cone] [expr {$spare_x / 1000.0}] [expr {$spare_y / 1000.0}]]
+puts [format "pre_cts: spare read register (%d flops) and %d cells of its OR moved to (%.0f, %.0f) um, %d buffers removed" \
+    [llength $spare_registers] [llength $spare_cone] [expr {$spare_x / 1000.0}] [expr {$spare_y / 1000.0}] [llength $spare_buffers]]
 
 # Clone each clock gate onto leaf groups of its registers
 # A clone shares the gate's enable and test enable.
