@@ -960,3 +960,60 @@ covers it. Bench runs are named by their ``+test`` value.
        still not run to its end under one ``make signoff`` (run record
        route-11, ECO stage).
      - the ECO stage of the next uninterrupted ``make signoff``
+   * - R72
+     - The gain stage added five rows of the overlap in three full-adder
+       levels and a half adder ahead of a ripple adder. On route-11's
+       routed layout ``g_beam[3].u_beam.product_low[23]`` read -0.103 ns
+       at ss, and -0.792 ns after global routing, with 18 logic cells
+       taking 8.21 ns of a 10.51 ns data path (run record route-12, Setup
+       classes).
+     - high
+     - Each 5-bit half of the gain is kept as three radix-4 Booth digit
+       selects, loaded with the gain at the same edge, so each half is one
+       carry-save level and one adder (Pipeline). Unplaced slack into
+       ``product_low`` +1.32 to +3.05 ns, placed +1.43 ns against -0.39.
+       The 0.64 ns of derate on the crossing from ``axil_clk``, which
+       shares no clock path with ``clk``, stays.
+     - ``make lockstep`` with the new fault ``gain_digit``; the path
+       listing after route-12's global routing
+   * - R73
+     - The scheduler's shared-class flag waited for both prefix chains of
+       the oldest class. ``request_cancel`` to ``candidate_class`` read
+       -0.014 ns routed and -0.485 ns after global routing on route-11,
+       with 22 logic cells (4.96 ns) and 19 repeaters (4.87 ns) over
+       2,371 um of wire for a 705 um span.
+     - medium
+     - A tree of pairs marks, beside the class flags, the classes with one
+       member and those with two or more, and the oldest class is shared
+       when it holds two or more. Yosys proves the change equivalent at
+       16 beams (1,869 points). Unplaced slack +3.81 to +4.76 ns, placed
+       +0.92 ns against -1.22. The scheduler's spread (R41) stays open.
+     - ``make lockstep``; the class listing after route-12's global
+       routing
+   * - R74
+     - The lanes' line-start flag comes from the packer's flags, about
+       1.1 mm from the bow table, and selected the bow entry and cleared
+       the position ahead of the visit registers. On route-11
+       ``visit_bow`` read -0.360 ns and ``visit_position`` -0.560 ns after
+       global routing.
+     - medium
+     - Both bow candidates and the stepped position are registered, and the
+       registered flag picks the entry and clears the position in the
+       second stage, which had 1.1 ns to spare after global routing
+       (Three lookup lanes). Unplaced slack into ``visit_bow`` +2.80 to
+       +4.98 ns, placed +1.34 ns against -0.27.
+     - ``make lockstep`` with the new faults ``bow_choice`` and
+       ``position_clear``
+   * - R75
+     - The hook before the tree moved 37 of the spare OR's 256 cells to the
+       middle of the bank column, since its walk of the cone stopped at the
+       241 placement buffers inside it. ``spare_word[5]`` read -0.086 ns
+       routed on route-11 over 4,615 um of wire for a 600 um span, at a
+       clock cost of 0.14 ns.
+     - medium
+     - The walk goes through the buffers inside the cone, other than the
+       SRAM output buffers, removes them and moves the whole cone, and
+       repair buffers it again. On route-11's placement the worst
+       ``spare_word`` slack on the estimate rose from +1.03 to +2.03 ns.
+     - the SRAM cycles in the path listing after route-12's global
+       routing
