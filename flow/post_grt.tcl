@@ -30,9 +30,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair hold again after the slew repair
-# On route-11 the flow's hold repair left bank 3's din0[8] at -0.13 ns, and
-# the slew repair above then sped up the write data nets, which took bank
-# 1's din0[23] to -0.43 ns.
+# The slew repair above runs after the flow's hold repair and can undo it.
+# On route-11 the hold repair left bank 3's din0[8] at -0.13 ns, and after
+# the slew repair bank 1's din0[23] read -0.43 ns. On route-12 the slew
+# repair left eight of the packer's write registers at -0.02 ns.
 global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
