@@ -42,27 +42,52 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # dlygate4sd3_1 cells of its own, about 0.35 ns each at ff and 1.03 ns at
 # ss, while its setup keeps 1 ns, so that the ECO stage does not reroute
 # for them.
-set pad_master sky130_fd_sc_hd__dlygate4sd3_1
+set block [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 set padded 0
 set short 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] -filter "direction == input"] {
-    set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold >= $::env(HOLD_SLACK_MARGIN)} {
+set pads 0
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getType] ne "BLOCK"} {
         continue
     }
-    set setup [get_property $pin slack_max]
-    set count [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold) / 0.3))}]
-    set name [get_full_name $pin]
-    if {$setup ne "" && $setup - 1.1 * $count < 1.0} {
-        puts [format "post_grt: %s hold %.3f ns, setup %.3f ns leaves no room" $name $hold $setup]
-        incr short
-        continue
+    foreach iterm [$bank getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set name "[$bank getName]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold >= $::env(HOLD_SLACK_MARGIN)} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        set count [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold) / 0.3))}]
+        if {$setup ne "" && $setup - 1.1 * $count < 1.0} {
+            puts [format "post_grt: %s hold %.3f ns, setup %.3f ns leaves no room" $name $hold $setup]
+            incr short
+            continue
+        }
+
+        # Build the chain in the database, since insert_buffer crashed here
+        # both in naming the cell and in legalizing it
+        lassign [$iterm getAvgXY] found x y
+        set upstream [$iterm getNet]
+        for {set i 0} {$i < $count} {incr i} {
+            incr pads
+            set cell [odb::dbInst_create $block $pad_master "sram_hold_pad_$pads"]
+            set net [odb::dbNet_create $block "sram_hold_pad_net_$pads"]
+            [$cell findITerm A] connect $upstream
+            [$cell findITerm X] connect $net
+            $cell setLocation [expr {round($x)}] [expr {round($y)}]
+            $cell setPlacementStatus PLACED
+            set upstream $net
+        }
+        $iterm disconnect
+        $iterm connect $upstream
+        puts [format "post_grt: %s hold %.3f ns, %d delay cells" $name $hold $count]
+        incr padded
     }
-    for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $pad_master -load_pins $name
-    }
-    puts [format "post_grt: %s hold %.3f ns, %d delay cells" $name $hold $count]
-    incr padded
 }
 detailed_placement
 set congestion_report $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
