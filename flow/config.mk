@@ -158,5 +158,24 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 # area in the flow's copy of their LEF.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
+# ECO stage
+# A pass is kept when its own extraction reaches the setup and hold targets
+# (ns), the margins by which the stage's slack must exceed zero so that
+# sign-off's extraction meets it. Zero until they are calibrated.
+export ECO_SETUP_TARGET = 0
+export ECO_HOLD_TARGET = 0
+export ECO_MAX_PASSES = 4
+
+# Reroutes of a pass
+# An in-place resize moves no pin by more than a few sites, so a rerouted
+# net comes back about as long as before. A net on a path within 0.3 ns of
+# the setup target (the most that the stage's reroutes took from one
+# endpoint on release 1.1) that comes back more than 1.5 times and 20 um
+# longer drops the pass. Release 1.1's resize that made its worst path took
+# the input net from 237 to 708 um, and 20 um of wire is about 4 fF.
+export ECO_REROUTE_WINDOW = 0.3
+export ECO_REROUTE_RATIO = 1.5
+export ECO_REROUTE_EXTRA = 20
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl

@@ -4,6 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/repair_cells.tcl
 set results $::env(RESULTS_DIR)
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
 
 # Each pass repairs in an OpenROAD session of its own, and each timing is
 # another. Extraction reorders the wires that it reads, and the detailed
@@ -33,13 +35,15 @@ proc time_routed {odb stem label} {
             if {[regexp {^timing: [^,]+, (\S+) (\S+) (\S+), WNS (\S+) ns, TNS (\S+) ns$} \
                     $line -> line_mode corner check worst total]} {
                 dict set figures $line_mode $corner $check [list $worst $total]
-            } elseif {[regexp {^timing: [^,]+, (\S+), (\d+) setup and (\d+) hold endpoints fail} \
-                    $line -> line_mode setup_count hold_count]} {
+            } elseif {[regexp {^timing: [^,]+, (\S+), (\d+) setup and (\d+) hold endpoints below the targets, (\S+) and (\S+) ns short$} \
+                    $line -> line_mode setup_count hold_count setup_short hold_short]} {
                 dict set figures $line_mode count setup $setup_count
                 dict set figures $line_mode count hold $hold_count
-            } elseif {$mode eq "func" && [regexp {^timing: [^,]+, (\d+) slew and (\d+) capacitance violations} \
-                    $line -> slew cap]} {
-                dict set figures electrical [list $slew $cap]
+                dict set figures $line_mode short setup $setup_short
+                dict set figures $line_mode short hold $hold_short
+            } elseif {[regexp {^timing: [^,]+, (\S+), (\d+) slew and (\d+) capacitance violations} \
+                    $line -> line_mode slew cap]} {
+                dict set figures $line_mode electrical [list $slew $cap]
             }
         }
     }
@@ -51,25 +55,24 @@ proc time_routed {odb stem label} {
                 }
             }
         }
-    }
-    if {![dict exists $figures electrical]} {
-        error "eco: no slew and capacitance counts in the timing of $odb"
+        if {![dict exists $figures $mode electrical]} {
+            error "eco: no slew and capacitance counts for $mode in the timing of $odb"
+        }
     }
     return $figures
 }
 
-# Failing endpoints and pins of a timing
+# Endpoints below the targets and pins over their limits
 proc misses {figures} {
     set count 0
     foreach mode {func shift} {
         foreach check {setup hold} {
-            if {[worst_of $figures $check [list $mode]] < 0} {
-                incr count [dict get $figures $mode count $check]
-            }
+            incr count [dict get $figures $mode count $check]
         }
+        lassign [dict get $figures $mode electrical] slew cap
+        incr count [expr {$slew + $cap}]
     }
-    lassign [dict get $figures electrical] slew cap
-    return [expr {$count + $slew + $cap}]
+    return $count
 }
 
 proc worst_of {figures check {modes {func shift}}} {
@@ -85,28 +88,39 @@ proc worst_of {figures check {modes {func shift}}} {
 # Log a pass's figures and add them to the stage's table
 set table_file $::env(REPORTS_DIR)/5_4_eco_passes.txt
 set table [open $table_file w]
-puts $table [join {pass from buffering setup_ss_wns setup_ss_tns setup_endpoints shift_setup_wns \
-    hold_ss_wns hold_ff_wns shift_hold_ss_wns shift_hold_ff_wns slew cap drc antennas changed misses} \t]
+puts $table [join {pass from setup_target hold_target \
+    setup_ss setup_ff hold_ss hold_ff setup_short setup_endpoints hold_endpoints \
+    shift_setup_ss shift_setup_ff shift_hold_ss shift_hold_ff \
+    slew cap shift_slew shift_cap drc antennas changed long_reroutes misses verdict} \t]
 close $table
 
-proc log_pass {pass from buffering figures drc antennas changed} {
-    lassign [dict get $figures func slow setup] setup_worst setup_total
-    set setup_count [dict get $figures func count setup]
-    set shift_setup [lindex [dict get $figures shift slow setup] 0]
-    set hold_slow [lindex [dict get $figures func slow hold] 0]
-    set hold_fast [lindex [dict get $figures func fast hold] 0]
-    set shift_hold_slow [lindex [dict get $figures shift slow hold] 0]
-    set shift_hold_fast [lindex [dict get $figures shift fast hold] 0]
-    lassign [dict get $figures electrical] slew cap
-    puts [format "eco: pass %d, setup at ss %.3f ns, TNS %.2f ns, %d endpoints; hold at ss %.3f ns, at ff %.3f ns;\
-        shift setup %.3f ns, hold %.3f and %.3f ns; %d slew and %d capacitance pins;\
-        %s routing violations, %s antenna nets" \
-        $pass $setup_worst $setup_total $setup_count $hold_slow $hold_fast \
-        $shift_setup $shift_hold_slow $shift_hold_fast $slew $cap $drc $antennas]
+proc log_pass {pass from figures drc antennas changed long verdict} {
+    set row [list $pass $from $::setup_target $::hold_target]
+    set text {}
+    foreach mode {func shift} {
+        set values {}
+        foreach check {setup hold} {
+            foreach corner {slow fast} {
+                lappend values [lindex [dict get $figures $mode $corner $check] 0]
+            }
+        }
+        lassign [dict get $figures $mode electrical] slew cap
+        lappend text [format "%s setup %.3f / %.3f ns, hold %.3f / %.3f ns at ss / ff, %d and %d endpoints below\
+            the targets, %d slew and %d capacitance pins" $mode {*}$values \
+            [dict get $figures $mode count setup] [dict get $figures $mode count hold] $slew $cap]
+        if {$mode eq "func"} {
+            lappend row {*}$values [dict get $figures func short setup] \
+                [dict get $figures func count setup] [dict get $figures func count hold]
+        } else {
+            lappend row {*}$values
+        }
+    }
+    puts "eco: pass $pass, [join $text {; }]; $drc routing violations, $antennas antenna nets,\
+        $long long reroutes"
+    lappend row {*}[dict get $figures func electrical] {*}[dict get $figures shift electrical] \
+        $drc $antennas $changed $long [misses $figures] $verdict
     set table [open $::table_file a]
-    puts $table [join [list $pass $from $buffering $setup_worst $setup_total $setup_count $shift_setup \
-        $hold_slow $hold_fast $shift_hold_slow $shift_hold_fast $slew $cap $drc $antennas \
-        $changed [misses $figures]] \t]
+    puts $table [join $row \t]
     close $table
 }
 
@@ -121,51 +135,72 @@ if {![info exists ::env(ECO_PASS)]} {
     set flow_dir $script_dir
 
     # Time the routed layout
-    set max_passes 4
+    puts "eco: setup target $setup_target ns, hold target $hold_target ns"
     set best 0
     set best_odb 5_3_fillcell.odb
     set best_figures [time_routed $best_odb 5_4_eco_pass0 "routed"]
-    log_pass 0 - - $best_figures 0 0 0
+    log_pass 0 - $best_figures 0 0 0 0 routed
 
-    # Repair, route and time again until nothing fails
-    # A pass that leaves a routing or antenna violation, adds a hold miss,
-    # loses more than 20 ps of setup below zero or adds failing pins is
-    # dropped, and the next pass starts again from the best one. Setup
-    # repair then sizes only, since the buffers that it adds are placed on
-    # estimated wires.
-    # The loop stops when a pass gains nothing, when a pass that sized alone
-    # is dropped, or after four passes.
-    set buffering 1
+    # Start with no cell held at its size
+    set keep_file $script_dir/keep_cells.txt
+    close [open $keep_file w]
+
+    # Repair, route and time again until nothing misses the targets
+    # A pass that leaves a routing or antenna violation, reroutes a net on
+    # a near-critical path much longer, falls further below the hold target
+    # or more than 20 ps further below the setup target, or adds misses is
+    # dropped, and the next pass starts again from the best one. A dropped
+    # pass is repeated only when it named cells to hold at their size;
+    # otherwise the same repairs would come back.
     set pass 0
-    while {[misses $best_figures] > 0 && $pass < $max_passes} {
+    while {[misses $best_figures] > 0 && $pass < $::env(ECO_MAX_PASSES)} {
         incr pass
         set odb 5_4_eco_pass$pass.odb
         set text [openroad_session $flow_dir/eco.tcl $::env(LOG_DIR)/5_4_eco_pass$pass.log \
             ECO_PASS=$pass ECO_INPUT=$best_odb ECO_SPEF=$::env(RESULTS_DIR)/5_4_eco_pass$best \
-            ECO_OUTPUT=$odb ECO_BUFFERING=$buffering]
-        if {![regexp -line {^eco: pass \d+ routed, (\d+) routing violations, (\d+) antenna nets, (\d+) open nets, (\d+) cells changed} \
-                $text -> drc antennas open changed]} {
+            ECO_OUTPUT=$odb ECO_KEEP=$keep_file]
+        if {![regexp -line {^eco: pass \d+ routed, (\d+) routing violations, (\d+) antenna nets, (\d+) open nets, (\d+) cells changed, (\d+) long reroutes, (\d+) cells held$} \
+                $text -> drc antennas open changed long held]} {
             error "eco: pass $pass ended without its routing figures"
         }
         set figures [time_routed $odb 5_4_eco_pass$pass "pass $pass"]
-        log_pass $pass $best $buffering $figures $drc $antennas $changed
 
-        set worse [expr {$drc > 0 || $antennas > 0 || $open > 0
-            || [worst_of $figures hold] < min(0, [worst_of $best_figures hold])
-            || [lindex [dict get $figures func slow setup] 0] < min(0, [lindex [dict get $best_figures func slow setup] 0] - 0.02)
-            || [misses $figures] > [misses $best_figures]}]
+        set best_setup [lindex [dict get $best_figures func slow setup] 0]
+        set setup [lindex [dict get $figures func slow setup] 0]
+        set reasons {}
+        if {$drc > 0 || $antennas > 0 || $open > 0} {
+            lappend reasons "$drc routing violations, $antennas antenna nets, $open open nets"
+        }
+        if {$long > 0} {
+            lappend reasons "$long nets within $::env(ECO_REROUTE_WINDOW) ns of the setup target rerouted longer"
+        }
+        if {[worst_of $figures hold] < min($hold_target, [worst_of $best_figures hold])} {
+            lappend reasons [format "hold %.3f ns, below the target and pass %d's %.3f ns" \
+                [worst_of $figures hold] $best [worst_of $best_figures hold]]
+        }
+        if {$setup < min($setup_target, $best_setup - 0.02)} {
+            lappend reasons [format "setup %.3f ns, below the target and more than 20 ps below pass %d's %.3f ns" \
+                $setup $best $best_setup]
+        }
+        if {[misses $figures] > [misses $best_figures]} {
+            lappend reasons "[misses $figures] misses against [misses $best_figures]"
+        }
         set gain [expr {[misses $figures] < [misses $best_figures]
-            || [lindex [dict get $figures func slow setup] 1] > [lindex [dict get $best_figures func slow setup] 1] + 0.01}]
-        if {$worse} {
-            puts "eco: pass $pass is worse than pass $best, back to pass $best"
-            if {!$buffering} {
+            || [dict get $figures func short setup] > [dict get $best_figures func short setup] + 0.01}]
+
+        if {[llength $reasons] > 0} {
+            log_pass $pass $best $figures $drc $antennas $changed $long dropped
+            puts "eco: pass $pass dropped ([join $reasons {; }]), back to pass $best"
+            if {$held == 0} {
                 break
             }
-            set buffering 0
         } elseif {!$gain} {
-            puts "eco: pass $pass gains nothing over pass $best"
+            log_pass $pass $best $figures $drc $antennas $changed $long "no gain"
+            puts "eco: pass $pass gains nothing over pass $best, which stays"
             break
         } else {
+            log_pass $pass $best $figures $drc $antennas $changed $long kept
+            puts "eco: pass $pass kept, [misses $figures] misses against [misses $best_figures]"
             set best $pass
             set best_odb $odb
             set best_figures $figures
@@ -175,9 +210,9 @@ if {![info exists ::env(ECO_PASS)]} {
     # Take the best pass
     # Timing misses that it leaves go on to the sign-off run, which judges
     # them; only a pass with a routing or antenna violation is never taken.
-    puts "eco: pass $best is the best of [expr {$pass + 1}] timings, [misses $best_figures] endpoints and pins fail"
+    puts "eco: pass $best is the best of [expr {$pass + 1}] timings, [misses $best_figures] endpoints and pins miss"
     if {[misses $best_figures] > 0} {
-        puts "eco: WARNING the best pass ($results/$best_odb) still fails [misses $best_figures] endpoints and pins, see $table_file"
+        puts "eco: WARNING the best pass ($results/$best_odb) still misses [misses $best_figures] endpoints and pins, see $table_file"
     }
     file copy -force $results/$best_odb $results/5_4_eco.odb
     foreach corner $::env(CORNERS) {
@@ -188,6 +223,7 @@ if {![info exists ::env(ECO_PASS)]} {
 
 # One repair pass
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set db [ord::get_db]
 set block [ord::get_db_block]
 set pass $::env(ECO_PASS)
 
@@ -199,15 +235,22 @@ proc print_slack {label} {
 }
 
 # Annotate each corner with the extraction of the input
-# Port delays count from the mean clock arrival, as after the tree. Nets
-# that the repairs change are estimated from the placement.
+# Nets that the repairs change are estimated from the placement. The
+# resizer refuses to repair after a cell that it did not size itself has
+# changed (EST-0104) until the parasitics are estimated again, so this runs
+# again after every such change, always ahead of the first buffer, since
+# the extraction no longer fits a net that a buffer split.
+proc annotate {} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+    }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
-}
+annotate
 print_slack "extracted"
 
 # Open the routed nets for edits
@@ -240,17 +283,39 @@ proc net_pins {block} {
 
 set pins_before [net_pins $block]
 
-# Lock the placed cells and note their masters and places
+# Lock the placed cells and note their masters, places and rows
 set cells_before [dict create]
+set boxes_before [dict create]
+set row_cells [dict create]
 set locked {}
 foreach inst [$block getInsts] {
+    set box [$inst getBBox]
     dict set cells_before [$inst getName] \
         [list [$inst getMaster] [$inst getOrigin] [$inst getOrient]]
+    dict set boxes_before [$inst getName] [list [$box xMin] [$box xMax]]
+    dict lappend row_cells [$box yMin] $inst
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked [$inst getName]
     }
 }
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+}
+
+# Hold the cells whose resizes made long reroutes in an earlier pass
+set held_before 0
+set file [open $::env(ECO_KEEP)]
+foreach name [split [string trim [read $file]] \n] {
+    if {$name ne "" && [$block findInst $name] ne "NULL"} {
+        set_dont_touch [get_cells $name]
+        incr held_before
+    }
+}
+close $file
+puts "eco: $held_before cells held at their size by earlier passes"
 
 # Free the tie cells that a neighbour abuts
 # Antenna repair places its diodes without the tie cells' padding, so the
@@ -287,12 +352,135 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $freed] tie cells freed from their neighbours: $freed"
 
-# Size the leaf clock drivers whose sinks are slow
+# Stronger sizes of a cell's own kind, weakest first
+proc stronger_sizes {master_name} {
+    set sizes {}
+    if {[regexp {^(.*_)(\d+)$} $master_name -> kind drive]} {
+        foreach size {1 2 3 4 6 8 12 16} {
+            set cell [lindex [get_lib_cells -quiet */$kind$size] 0]
+            if {$size > $drive && $cell ne ""} {
+                lappend sizes $cell
+            }
+        }
+    }
+    return $sizes
+}
+
+# Where a cell of a new width fits in its own row
+# A resized cell keeps its place and grows into the free sites beside it,
+# to the right first. The neighbours stay where they are, at their own
+# width before the pass until they are settled, and a tie cell keeps its
+# one site of padding. Returns the new left edge, or "" when it does not
+# fit.
+proc fit_position {inst width} {
+    set name [$inst getName]
+    lassign [dict get $::boxes_before $name] left_edge right_edge
+    set y [[$inst getBBox] yMin]
+    if {![dict exists $::rows_by_y $y]} {
+        return ""
+    }
+    set row ""
+    foreach candidate [dict get $::rows_by_y $y] {
+        if {[lindex $candidate 0] <= $left_edge && $right_edge <= [lindex $candidate 1]} {
+            set row $candidate
+        }
+    }
+    if {$row eq ""} {
+        return ""
+    }
+    lassign $row left right site
+    foreach other [dict get $::row_cells $y] {
+        set other_name [$other getName]
+        if {$other_name eq $name} {
+            continue
+        }
+        set box [$other getBBox]
+        lassign [list [$box xMin] [$box xMax]] other_left other_right
+        if {[dict exists $::boxes_before $other_name] && ![dict exists $::settled $other_name]} {
+            lassign [dict get $::boxes_before $other_name] other_left other_right
+        }
+        set pad [expr {[[$other getMaster] getName] eq $::tie_master ? $site : 0}]
+        if {$other_right <= $left_edge} {
+            set left [expr {max($left, $other_right + $pad)}]
+        } elseif {$other_left >= $right_edge} {
+            set right [expr {min($right, $other_left - $pad)}]
+        }
+    }
+    set row_left [lindex $row 0]
+    set x [expr {min($left_edge, $right - $width)}]
+    set x [expr {$row_left + (($x - $row_left) / $site) * $site}]
+    if {$x < $left} {
+        return ""
+    }
+    return $x
+}
+
+# Put a resized cell at its fitted place and hold it there
+proc settle {inst x} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [[$inst getBBox] yMin]
+    $inst setPlacementStatus LOCKED
+    dict set ::settled [$inst getName] 1
+}
+
+set settled [dict create]
+
+# Nets with a pin over the slew or capacitance limit
+proc violating_nets {report} {
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000 > $report
+    set file [open $report]
+    set nets [dict create]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net NULL
+        if {[string first / $name] < 0} {
+            set bterm [$::block findBTerm $name]
+            if {$bterm ne "NULL"} {
+                set net [$bterm getNet]
+            }
+        } else {
+            set iterm [$::block findITerm $name]
+            if {$iterm ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net ne "NULL"} {
+            dict lappend nets [$net getName] $name
+        }
+    }
+    close $file
+    return $nets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc net_clean {name} {
+    set report $::env(REPORTS_DIR)/5_4_eco_pass$::pass.net.rpt
+    report_check_types -max_slew -max_capacitance -violators -net [get_nets $name] > $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    file delete $report
+    return [expr {[string first VIOLATED $text] < 0}]
+}
+
+# Size the clock drivers whose sinks are slow
 # The trim held every leaf within 0.22 ns at ss, which stands for the 150 ps
-# bar at typical. A leaf driver whose routed net exceeds it takes the next
-# drive of its own kind, and hold is repaired after it, since the stronger
-# driver clocks its sinks earlier.
+# bar at typical. A leaf driver whose routed net exceeds it, or any clock
+# driver with a pin over the slew limit, takes the next drive of its own
+# kind that fits in place, and hold is repaired after it, since the
+# stronger driver clocks its sinks earlier.
 set clock_slew_limit 0.22
+set over [violating_nets $::env(REPORTS_DIR)/5_4_eco_pass${pass}_slew.rpt]
 set clock_pins [dict create]
 foreach pin [sta::all_registers -clock_pins] {
     dict set clock_pins [get_full_name $pin] 1
@@ -302,146 +490,247 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set driver ""
+    set driver [net_driver $net]
     set leaf 0
+    set leaf_worst 0.0
     set worst 0.0
     foreach iterm [$net getITerms] {
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[dict exists $clock_pins $name]} {
-            set leaf 1
-            set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+        set pin [get_pins -quiet $name]
+        if {![$iterm isOutputSignal] && $pin ne ""} {
+            set slew [get_property $pin slew_max]
+            if {[dict exists $clock_pins $name]} {
+                set leaf 1
+                set leaf_worst [expr {max($leaf_worst, $slew)}]
+            }
+            set worst [expr {max($worst, $slew)}]
         }
     }
-    if {$driver eq "" || !$leaf || $worst <= $clock_slew_limit} {
+    set slow [expr {($leaf && $leaf_worst > $clock_slew_limit) || [dict exists $over [$net getName]]}]
+    if {$driver eq "" || !$slow} {
         continue
     }
     set master [[$driver getMaster] getName]
     set stronger ""
-    if {[regexp {^(.*_)(\d+)$} $master -> kind drive]} {
-        foreach size {1 2 4 8 12 16} {
-            if {$size > $drive && $stronger eq ""} {
-                set stronger [lindex [get_lib_cells -quiet */$kind$size] 0]
-            }
+    foreach cell [stronger_sizes $master] {
+        set x [fit_position $driver [[$::db findMaster [get_name $cell]] getWidth]]
+        if {$x ne ""} {
+            set stronger $cell
+            break
         }
     }
     if {$stronger eq ""} {
-        puts [format "eco: clock driver %s (%s) has %.3f ns at its sinks and no stronger size" \
+        puts [format "eco: clock driver %s (%s) has %.3f ns at its sinks and no stronger size that fits" \
             [$driver getName] $master $worst]
         continue
     }
     puts [format "eco: clock driver %s from %s to %s, %.3f ns at its sinks" \
         [$driver getName] $master [get_name $stronger] $worst]
     replace_cell [get_cells [$driver getName]] $stronger
+    settle $driver $x
     incr clock_sized
 }
 puts "eco: $clock_sized clock drivers sized up"
 
-# Annotate the extraction again
-# The resizer refuses to repair after a cell that it did not size itself
-# has changed (EST-0104), until the parasitics are estimated again. The
-# nets keep their pins, so the extraction still holds for every one.
-if {$clock_sized > 0} {
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
-    }
-}
-print_slack "after clock sizing"
-
-# Repair slew and capacitance
-::without_delay_buffers {
-    repair_design -verbose
-}
-print_slack "after repair_design"
-
-# Buffer the nets that repair leaves over the slew limit
-# Repair skips the nets of inputs under case analysis (test_mode, 1.04 ns
-# on route-9), and judges the others on its own estimate of their wires, so
-# a net that routed with a detour or many antenna diodes can stay over the
-# limit on its extraction. A buf_16 beside the driver takes over its loads.
-set slew_report $::env(REPORTS_DIR)/5_4_eco_pass${pass}_slew.rpt
-report_check_types -max_slew -violators -max_count 100000 > $slew_report
-set file [open $slew_report]
-set slow_nets [dict create]
-foreach line [split [read $file] \n] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+# Size the drivers of the nets over the slew or capacitance limit
+# Each driver takes the weakest stronger size of its own kind that fits in
+# place and clears every pin of its net, or keeps its size.
+set driver_sized 0
+dict for {name pins} $over {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $driver eq "" || [$driver isDoNotTouch]
+        || [$driver getPlacementStatus] ni {PLACED LOCKED}} {
         continue
     }
-    if {[string first / $name] < 0} {
-        set bterm [$block findBTerm $name]
-        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
-            dict set slow_nets [[$bterm getNet] getName] 1
+    set cells [get_cells -quiet [$driver getName]]
+    if {$cells eq ""} {
+        continue
+    }
+    set cell_name [get_full_name $cells]
+    set original [[$driver getMaster] getName]
+    set chosen ""
+    foreach cell [stronger_sizes $original] {
+        set x [fit_position $driver [[$::db findMaster [get_name $cell]] getWidth]]
+        if {$x eq ""} {
+            continue
         }
+        replace_cell [get_cells $cell_name] $cell
+        if {[net_clean $name]} {
+            set chosen $cell
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        if {[[$driver getMaster] getName] ne $original} {
+            replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$original] 0]
+        }
+        puts "eco: driver $cell_name ($original) of $name has no size that fits and clears [llength $pins] pins"
         continue
     }
-    set iterm [$block findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        dict set slow_nets [[$iterm getNet] getName] 1
-    }
+    settle $driver $x
+    puts "eco: driver $cell_name of $name from $original to [get_name $chosen]"
+    incr driver_sized
 }
-close $file
+puts "eco: $driver_sized drivers sized up for slew and capacitance"
+
+annotate
+print_slack "after sizing for slew and capacitance"
+
+# Repair setup by sizing
+# Buffers that setup repair adds are timed on placement estimates, and once
+# routed their nets are slower: on route-7 such repair took setup at ss
+# from -1.41 to -2.32 ns, and on route-11 the buffering pass lost 0.12 ns.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+::without_delay_buffers {
+    repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -verbose
+}
+print_slack "after setup repair"
+
+# Fit the resized cells in place
+# A size that does not fit beside the cell gives way to the strongest of
+# its kind between the old size and it that does, or to the old size.
+proc fit_resized {masters_before} {
+    set refused 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            continue
+        }
+        set original [dict get $masters_before $name]
+        set chosen [[$inst getMaster] getName]
+        if {$chosen eq $original} {
+            continue
+        }
+        set sizes {}
+        foreach cell [stronger_sizes $original] {
+            if {[get_name $cell] eq $chosen} {
+                break
+            }
+            set sizes [linsert $sizes 0 [get_name $cell]]
+        }
+        set placed 0
+        foreach size [list $chosen {*}$sizes] {
+            set x [fit_position $inst [[$::db findMaster $size] getWidth]]
+            if {$x ne ""} {
+                if {$size ne $chosen} {
+                    replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+                    puts "eco: $name takes $size instead of $chosen, which does not fit"
+                    incr refused
+                }
+                settle $inst $x
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
+            settle $inst [fit_position $inst [[$inst getMaster] getWidth]]
+            puts "eco: $name stays $original, since $chosen does not fit"
+            incr refused
+        }
+    }
+    return $refused
+}
+
+set refused [fit_resized $masters_before]
+puts "eco: $refused resizes of setup repair refused or reduced to fit"
+annotate
+print_slack "after fitting"
+
+# Buffer the nets that sizing leaves over the slew or capacitance limit
+# Repair skips the nets of inputs under case analysis (test_mode, 1.04 ns
+# on route-9), and no size clears a long or detoured wire. A buf_16 takes
+# over the loads: at the pin for an input's net, otherwise halfway from the
+# driver to the loads that are over (or to every load, when only the
+# driver's own pin is over), since the wire then sets the slew.
+set over [violating_nets $::env(REPORTS_DIR)/5_4_eco_pass${pass}_slew_sized.rpt]
 set net_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_16] 0]
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 set kept 0
-foreach name [dict keys $slow_nets] {
+dict for {name pins} $over {
     set net [$block findNet $name]
+    if {[$net getSigType] ne "SIGNAL"} {
+        puts "eco: [$net getSigType] net $name left over the limit at [join $pins]"
+        continue
+    }
 
     # Leave the kept nets, the SRAM outputs' nets to their buffers
     if {[$net isDoNotTouch]} {
         incr kept
         continue
     }
-    set location ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set box [$bterm getBBox]
-            set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        }
-    }
-    if {$location eq ""} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        incr buffered
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        insert_buffer -net [get_nets $name] -buffer_cell $net_buffer -location $location \
+            -buffer_name eco${pass}_slew_$buffered -net_name eco${pass}_slew_net_$buffered
+        puts "eco: $name buffered at its input pin"
         continue
     }
-    incr buffered
-    insert_buffer -net [get_nets $name] -buffer_cell $net_buffer -location $location \
-        -buffer_name eco${pass}_slew_$buffered -net_name eco${pass}_slew_net_$buffered
-}
-puts "eco: $buffered nets over the slew limit buffered at their drivers, $kept kept nets left"
-print_slack "after driver buffers"
-
-# Repair setup
-# Buffers that setup repair adds are timed on placement estimates, and once
-# routed their nets are slower: on route-7 such repair took setup at ss
-# from -1.41 to -2.32 ns. After a pass that got worse, sizing alone.
-::without_delay_buffers {
-    if {$::env(ECO_BUFFERING)} {
-        repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -verbose
-    } else {
-        repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {![$iterm isOutputSignal] && [lsearch -exact $pins $pin] >= 0} {
+            lappend loads $iterm
+        }
     }
+    if {[llength $loads] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    set box [$driver getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set load_pins {}
+    foreach iterm $loads {
+        set load_box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [$load_box xMin]}]
+        set sum_y [expr {$sum_y + [$load_box yMin]}]
+        lappend load_pins [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength [join $load_pins]] < [llength $loads]} {
+        puts "eco: $name left over the limit, its loads are not found by name"
+        continue
+    }
+    set x [expr {([$box xMin] + $sum_x / [llength $loads]) / 2 / $dbu}]
+    set y [expr {([$box yMin] + $sum_y / [llength $loads]) / 2 / $dbu}]
+    incr buffered
+    insert_buffer -load_pins $load_pins -buffer_cell $net_buffer -location [list $x $y] \
+        -buffer_name eco${pass}_slew_$buffered -net_name eco${pass}_slew_net_$buffered
+    puts [format "eco: %s buffered at (%.1f, %.1f) um for %d of its loads" $name $x $y [llength $loads]]
 }
-print_slack "after setup repair"
+puts "eco: $buffered nets over the limits buffered, $kept kept nets left"
+print_slack "after buffers"
 
 # Repair hold at both corners
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The margin is the flow's, or the hold target where that is larger.
+set hold_margin [expr {max($::env(HOLD_SLACK_MARGIN), $hold_target)}]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Mend the hold endpoints that repair left
 # Each gets a delay cell ahead of its pin where the setup slack there can
 # take the cell's delay.
 set delay_cell [lindex [get_lib_cells */sky130_fd_sc_hd__dlygate4sd1_1] 0]
 set mended 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 200 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
-    if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_target + 1.0} {
         puts "eco: hold miss at $name left as it is"
         continue
     }
@@ -450,18 +739,19 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2
         -buffer_name eco${pass}_hold_$mended -net_name eco${pass}_hold_net_$mended
 }
 puts "eco: $mended hold endpoints mended with a delay cell"
+puts "eco: [fit_resized $masters_before] resizes of hold repair refused or reduced to fit"
 print_slack "after hold repair"
 
-# Place the new and resized cells only
+# Place the new cells only
+# The resized cells are already settled and held where they fit.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name]
-        || [lindex [dict get $cells_before $name] 0] ne [$inst getMaster]} {
+    if {![dict exists $cells_before $name]} {
         incr changed
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+        $inst setPlacementStatus PLACED
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [$inst getMaster]} {
+        incr changed
     }
 }
 puts "eco: $changed cells new or resized"
@@ -480,6 +770,7 @@ foreach name $locked {
 check_placement -verbose
 
 # Remove the wires of every net whose pins changed or moved
+# Each net's routed length and setup slack are noted first.
 set moved [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -488,7 +779,7 @@ foreach inst [$block getInsts] {
         dict set moved $name 1
     }
 }
-set torn 0
+set torn {}
 dict for {name pins} [net_pins $block] {
     set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
     foreach pin $pins {
@@ -497,13 +788,51 @@ dict for {name pins} [net_pins $block] {
             break
         }
     }
-    set wire [[$block findNet $name] getWire]
-    if {$touched && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr torn
+    if {$touched} {
+        lappend torn $name
     }
 }
-puts "eco: [dict size $moved] cells moved, $torn more nets torn up"
+
+proc routed_lengths {nets file} {
+    if {[llength $nets] == 0} {
+        return [dict create]
+    }
+    suppress_message GRT 240
+    report_wire_length -net $nets -detailed_route -file $file
+    unsuppress_message GRT 240
+    set lengths [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^drt: (\S+) (\S+) } $line -> name length]} {
+            dict set lengths $name $length
+        }
+    }
+    close $channel
+    return $lengths
+}
+
+set lengths_file $::env(REPORTS_DIR)/5_4_eco_pass${pass}_lengths.txt
+set lengths_before [routed_lengths $torn $lengths_file]
+set net_slack [dict create]
+foreach name $torn {
+    set slack -
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne ""} {
+                set slack [get_property $pin slack_max]
+            }
+        }
+    }
+    dict set net_slack $name $slack
+}
+foreach name $torn {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $moved] cells moved, [llength $torn] nets to route"
 
 # Route the changed nets globally
 # The routed layout fills parts of the global grid beyond the incremental
@@ -557,6 +886,51 @@ while {[check_antennas] > 0 && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     route_in_detail $block $route_args
 }
 
+# Compare the rerouted nets' lengths with their lengths before
+# A resize in place moves no pin by more than a few sites, so a rerouted
+# net should come back about as long as it was. A net whose driver is
+# within the reroute window of the setup target and that grew by more than
+# the ratio and the extra length drops the pass, and the cells that the
+# pass changed on it keep their size in the passes after it.
+set lengths_after [routed_lengths $torn $lengths_file]
+set window [expr {$setup_target + $::env(ECO_REROUTE_WINDOW)}]
+set long 0
+set hold_cells {}
+puts "eco: pass $pass rerouted nets"
+puts [format "%-40s %10s %10s %9s" net "before um" "after um" "slack ns"]
+foreach name $torn {
+    set before [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : "-"}]
+    set after [expr {[dict exists $lengths_after $name] ? [dict get $lengths_after $name] : "-"}]
+    set slack [dict get $net_slack $name]
+    set mark ""
+    if {[string is double -strict $before] && [string is double -strict $after]
+        && [string is double -strict $slack] && $slack < $window
+        && $after > $before * $::env(ECO_REROUTE_RATIO) && $after - $before > $::env(ECO_REROUTE_EXTRA)} {
+        set mark long
+        incr long
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {[dict exists $cells_before $inst_name] && [dict exists $moved $inst_name]} {
+                lappend hold_cells $inst_name
+            }
+        }
+    }
+    if {![string is double -strict $slack]} {
+        set slack -
+    }
+    puts [format "%-40s %10s %10s %9s %s" $name $before $after \
+        [expr {$slack eq "-" ? "-" : [format %.3f $slack]}] $mark]
+}
+set hold_cells [lsort -unique $hold_cells]
+set file [open $::env(ECO_KEEP) a]
+foreach name $hold_cells {
+    puts $file $name
+}
+close $file
+puts "eco: $long rerouted nets within $window ns of setup came back longer than\
+    $::env(ECO_REROUTE_RATIO) times and $::env(ECO_REROUTE_EXTRA) um over their length,\
+    [llength $hold_cells] cells held from now on"
+
 # Fill, connect the supplies and write the pass
 # A pass that leaves a violation is written too, and the loop drops it.
 set violations [drt::detailed_route_num_drvs]
@@ -566,4 +940,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-puts "eco: pass $pass routed, $violations routing violations, $antennas antenna nets, $open open nets, $changed cells changed"
+puts "eco: pass $pass routed, $violations routing violations, $antennas antenna nets, $open open nets,\
+    $changed cells changed, $long long reroutes, [llength $hold_cells] cells held"

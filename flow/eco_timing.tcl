@@ -58,9 +58,30 @@ foreach corner $corners {
         puts [format "timing: %s, %s %s %s, WNS %.3f ns, TNS %.2f ns" $label $mode $corner $check $worst $total]
     }
 }
-puts [format "timing: %s, %s, %d setup and %d hold endpoints fail" $label $mode \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-puts [format "timing: %s, %d slew and %d capacitance violations" $label \
+
+# Count the endpoints below the stage's targets
+# Each endpoint counts once, at its worst corner.
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+set setup_count 0
+set hold_count 0
+set setup_short 0.0
+set hold_short 0.0
+foreach pin [sta::endpoints] {
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < $setup_target} {
+        incr setup_count
+        set setup_short [expr {$setup_short + $setup - $setup_target}]
+    }
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $hold] && $hold < $hold_target} {
+        incr hold_count
+        set hold_short [expr {$hold_short + $hold - $hold_target}]
+    }
+}
+puts [format "timing: %s, %s, %d setup and %d hold endpoints below the targets, %.2f and %.2f ns short" \
+    $label $mode $setup_count $hold_count $setup_short $hold_short]
+puts [format "timing: %s, %s, %d slew and %d capacitance violations" $label $mode \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 set report $::env(REPORTS_DIR)/$::env(TIMING_STEM).rpt
