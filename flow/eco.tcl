@@ -87,12 +87,6 @@ proc worst_of {figures check {modes {func shift}}} {
 
 # Log a pass's figures and add them to the stage's table
 set table_file $::env(REPORTS_DIR)/5_4_eco_passes.txt
-set table [open $table_file w]
-puts $table [join {pass from setup_target hold_target \
-    setup_ss setup_ff hold_ss hold_ff setup_short setup_endpoints hold_endpoints \
-    shift_setup_ss shift_setup_ff shift_hold_ss shift_hold_ff \
-    slew cap shift_slew shift_cap drc antennas changed long_reroutes misses verdict} \t]
-close $table
 
 proc log_pass {pass from figures drc antennas changed long verdict} {
     set row [list $pass $from $::setup_target $::hold_target]
@@ -133,6 +127,14 @@ if {![info exists ::env(ECO_PASS)]} {
     file mkdir $script_dir
     file copy -force $flow_dir/eco.tcl $flow_dir/eco_timing.tcl $flow_dir/repair_cells.tcl $script_dir
     set flow_dir $script_dir
+
+    # Start the table of passes
+    set table [open $table_file w]
+    puts $table [join {pass from setup_target hold_target \
+        setup_ss setup_ff hold_ss hold_ff setup_short setup_endpoints hold_endpoints \
+        shift_setup_ss shift_setup_ff shift_hold_ss shift_hold_ff \
+        slew cap shift_slew shift_cap drc antennas changed long_reroutes misses verdict} \t]
+    close $table
 
     # Time the routed layout
     puts "eco: setup target $setup_target ns, hold target $hold_target ns"
@@ -283,6 +285,36 @@ proc net_pins {block} {
 
 set pins_before [net_pins $block]
 
+# Note every routed net's length
+# The lengths are read from the database's nets, since the names of nets
+# on bus bits do not match as patterns.
+proc routed_lengths {nets file} {
+    grt::create_wl_report_file $file 0
+    suppress_message GRT 240
+    foreach net $nets {
+        grt::report_net_wire_length $net 0 1 0 $file
+    }
+    unsuppress_message GRT 240
+    set lengths [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^drt: (\S+) (\S+) } $line -> name length]} {
+            dict set lengths $name $length
+        }
+    }
+    close $channel
+    return $lengths
+}
+
+set routed {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend routed $net
+    }
+}
+set lengths_file $::env(REPORTS_DIR)/5_4_eco_pass${pass}_lengths.txt
+set lengths_before [routed_lengths $routed $lengths_file]
+
 # Lock the placed cells and note their masters, places and rows
 set cells_before [dict create]
 set boxes_before [dict create]
@@ -309,8 +341,9 @@ foreach row [$block getRows] {
 set held_before 0
 set file [open $::env(ECO_KEEP)]
 foreach name [split [string trim [read $file]] \n] {
-    if {$name ne "" && [$block findInst $name] ne "NULL"} {
-        set_dont_touch [get_cells $name]
+    set inst [$block findInst $name]
+    if {$name ne "" && $inst ne "NULL"} {
+        $inst setDoNotTouch 1
         incr held_before
     }
 }
@@ -526,7 +559,7 @@ foreach net [$block getNets] {
     }
     puts [format "eco: clock driver %s from %s to %s, %.3f ns at its sinks" \
         [$driver getName] $master [get_name $stronger] $worst]
-    replace_cell [get_cells [$driver getName]] $stronger
+    $driver swapMaster [$::db findMaster [get_name $stronger]]
     settle $driver $x
     incr clock_sized
 }
@@ -543,11 +576,7 @@ dict for {name pins} $over {
         || [$driver getPlacementStatus] ni {PLACED LOCKED}} {
         continue
     }
-    set cells [get_cells -quiet [$driver getName]]
-    if {$cells eq ""} {
-        continue
-    }
-    set cell_name [get_full_name $cells]
+    set cell_name [$driver getName]
     set original [[$driver getMaster] getName]
     set chosen ""
     foreach cell [stronger_sizes $original] {
@@ -555,7 +584,7 @@ dict for {name pins} $over {
         if {$x eq ""} {
             continue
         }
-        replace_cell [get_cells $cell_name] $cell
+        $driver swapMaster [$::db findMaster [get_name $cell]]
         if {[net_clean $name]} {
             set chosen $cell
             break
@@ -563,7 +592,7 @@ dict for {name pins} $over {
     }
     if {$chosen eq ""} {
         if {[[$driver getMaster] getName] ne $original} {
-            replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$original] 0]
+            $driver swapMaster [$::db findMaster $original]
         }
         puts "eco: driver $cell_name ($original) of $name has no size that fits and clears [llength $pins] pins"
         continue
@@ -595,7 +624,7 @@ print_slack "after setup repair"
 # A size that does not fit beside the cell gives way to the strongest of
 # its kind between the old size and it that does, or to the old size.
 proc fit_resized {masters_before} {
-    set refused 0
+    set refused {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters_before $name]} {
@@ -618,9 +647,9 @@ proc fit_resized {masters_before} {
             set x [fit_position $inst [[$::db findMaster $size] getWidth]]
             if {$x ne ""} {
                 if {$size ne $chosen} {
-                    replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+                    $inst swapMaster [$::db findMaster $size]
                     puts "eco: $name takes $size instead of $chosen, which does not fit"
-                    incr refused
+                    lappend refused $name
                 }
                 settle $inst $x
                 set placed 1
@@ -628,19 +657,45 @@ proc fit_resized {masters_before} {
             }
         }
         if {!$placed} {
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
+            $inst swapMaster [$::db findMaster $original]
             settle $inst [fit_position $inst [[$inst getMaster] getWidth]]
             puts "eco: $name stays $original, since $chosen does not fit"
-            incr refused
+            lappend refused $name
         }
     }
     return $refused
 }
 
 set refused [fit_resized $masters_before]
-puts "eco: $refused resizes of setup repair refused or reduced to fit"
+puts "eco: [llength $refused] resizes of setup repair refused or reduced to fit"
 annotate
 print_slack "after fitting"
+
+# Repair setup again around the refused cells
+# The cells whose larger size did not fit keep the size they have, so the
+# repair looks for other cells on the same paths.
+if {[llength $refused] > 0} {
+    foreach name $refused {
+        [$block findInst $name] setDoNotTouch 1
+    }
+    dict for {name master} $masters_before {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            dict set masters_before $name [[$inst getMaster] getName]
+        }
+    }
+    ::without_delay_buffers {
+        repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal -verbose
+    }
+    set again [fit_resized $masters_before]
+    puts "eco: [llength $again] resizes of the second setup repair refused or reduced to fit"
+    foreach name $refused {
+        [$block findInst $name] setDoNotTouch 0
+    }
+    annotate
+    print_slack "after the second setup repair"
+}
 
 # Buffer the nets that sizing leaves over the slew or capacitance limit
 # Repair skips the nets of inputs under case analysis (test_mode, 1.04 ns
@@ -653,8 +708,41 @@ set net_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_16] 0]
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 set kept 0
+set reroute [dict create]
 dict for {name pins} $over {
     set net [$block findNet $name]
+
+    # Route a detoured clock net again
+    # A clock net is not buffered here. Where its route runs more than
+    # twice the span of its pins, a reconnected pin makes the incremental
+    # global route take it again.
+    if {[$net getSigType] eq "CLOCK"} {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set length [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : 0}]
+        if {$length > 2 * $span} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    break
+                }
+            }
+            dict set reroute $name 1
+            puts [format "eco: clock net %s over the limit at %s, %.0f um routed over a %.0f um span, routed again" \
+                $name [join $pins] $length $span]
+        } else {
+            puts "eco: clock net $name left over the limit at [join $pins]"
+        }
+        continue
+    }
     if {[$net getSigType] ne "SIGNAL"} {
         puts "eco: [$net getSigType] net $name left over the limit at [join $pins]"
         continue
@@ -739,7 +827,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_p
         -buffer_name eco${pass}_hold_$mended -net_name eco${pass}_hold_net_$mended
 }
 puts "eco: $mended hold endpoints mended with a delay cell"
-puts "eco: [fit_resized $masters_before] resizes of hold repair refused or reduced to fit"
+puts "eco: [llength [fit_resized $masters_before]] resizes of hold repair refused or reduced to fit"
 print_slack "after hold repair"
 
 # Place the new cells only
@@ -770,7 +858,7 @@ foreach name $locked {
 check_placement -verbose
 
 # Remove the wires of every net whose pins changed or moved
-# Each net's routed length and setup slack are noted first.
+# Each net's setup slack is noted first.
 set moved [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -781,7 +869,8 @@ foreach inst [$block getInsts] {
 }
 set torn {}
 dict for {name pins} [net_pins $block] {
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins
+        || [dict exists $reroute $name]}]
     foreach pin $pins {
         if {[dict exists $moved [lindex $pin 0]]} {
             set touched 1
@@ -793,26 +882,6 @@ dict for {name pins} [net_pins $block] {
     }
 }
 
-proc routed_lengths {nets file} {
-    if {[llength $nets] == 0} {
-        return [dict create]
-    }
-    suppress_message GRT 240
-    report_wire_length -net $nets -detailed_route -file $file
-    unsuppress_message GRT 240
-    set lengths [dict create]
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^drt: (\S+) (\S+) } $line -> name length]} {
-            dict set lengths $name $length
-        }
-    }
-    close $channel
-    return $lengths
-}
-
-set lengths_file $::env(REPORTS_DIR)/5_4_eco_pass${pass}_lengths.txt
-set lengths_before [routed_lengths $torn $lengths_file]
 set net_slack [dict create]
 foreach name $torn {
     set slack -
@@ -892,7 +961,14 @@ while {[check_antennas] > 0 && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 # within the reroute window of the setup target and that grew by more than
 # the ratio and the extra length drops the pass, and the cells that the
 # pass changed on it keep their size in the passes after it.
-set lengths_after [routed_lengths $torn $lengths_file]
+set rerouted {}
+foreach name $torn {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend rerouted $net
+    }
+}
+set lengths_after [routed_lengths $rerouted $lengths_file]
 set window [expr {$setup_target + $::env(ECO_REROUTE_WINDOW)}]
 set long 0
 set hold_cells {}
