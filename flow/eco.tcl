@@ -249,6 +249,8 @@ proc annotate {} {
     }
 }
 
+# Read the constraints against the built tree
+# Port delays count from the mean clock arrival, as after the tree.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -708,41 +710,8 @@ set net_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_16] 0]
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 set kept 0
-set reroute [dict create]
 dict for {name pins} $over {
     set net [$block findNet $name]
-
-    # Route a detoured clock net again
-    # A clock net is not buffered here. Where its route runs more than
-    # twice the span of its pins, a reconnected pin makes the incremental
-    # global route take it again.
-    if {[$net getSigType] eq "CLOCK"} {
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-        set length [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : 0}]
-        if {$length > 2 * $span} {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm disconnect
-                    $iterm connect $net
-                    break
-                }
-            }
-            dict set reroute $name 1
-            puts [format "eco: clock net %s over the limit at %s, %.0f um routed over a %.0f um span, routed again" \
-                $name [join $pins] $length $span]
-        } else {
-            puts "eco: clock net $name left over the limit at [join $pins]"
-        }
-        continue
-    }
     if {[$net getSigType] ne "SIGNAL"} {
         puts "eco: [$net getSigType] net $name left over the limit at [join $pins]"
         continue
@@ -869,8 +838,7 @@ foreach inst [$block getInsts] {
 }
 set torn {}
 dict for {name pins} [net_pins $block] {
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins
-        || [dict exists $reroute $name]}]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
     foreach pin $pins {
         if {[dict exists $moved [lindex $pin 0]]} {
             set touched 1
