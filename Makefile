@@ -282,7 +282,7 @@ endpoint-classes:
 	! python3 scripts/endpoint_classes.py tests/cases/endpoint_classes_faults.csv
 
 # ECO stage extraction against sign-off's, on a final database
-# The stage's own functional session extracts both corners first. Every
+# The stage's own functional sessions extract each corner first. Every
 # other session then times one extraction, THREADS sessions at a time on
 # one thread each. CAL_ODB and CAL_SIGNOFF can name another build's final
 # database and sign-off folder.
@@ -293,7 +293,7 @@ CAL_CASES = $(CAL_OUT)/cases
 CALIBRATE = CAL_ODB=$(CAL_ODB) CAL_VIEWS=$(ROOT)/build/flow/views CAL_SIGNOFF=$(CAL_SIGNOFF) \
 	openroad -no_init -no_splash
 CAL_SCRIPT = $(ROOT)/scripts/eco_calibration.tcl
-CAL_SESSIONS = "stage shift both stage -" \
+CAL_SESSIONS = "stage shift slow stage -" "stage shift fast stage -" \
 	$(foreach mode,func shift,$(foreach corner,slow fast,"corner $(mode) $(corner) extraction $(CAL_OUT)/stage_$(corner).spef")) \
 	$(foreach mode,func shift,"corner $(mode) slow signoff_spef $(CAL_SIGNOFF)/parasitics/ss_100C_1v60.spef" \
 		"corner $(mode) fast signoff_spef $(CAL_SIGNOFF)/parasitics/ff_n40C_1v95.spef")
@@ -303,8 +303,11 @@ CAL_SESSIONS = "stage shift both stage -" \
 eco-calibration:
 	rm -rf $(CAL_OUT)
 	mkdir -p $(CAL_OUT)
-	set -o pipefail; CAL_STAGE=stage CAL_MODE=func CAL_OUT=$(CAL_OUT) $(CALIBRATE) -threads $(THREADS) -exit $(CAL_SCRIPT) 2>&1 \
-		| tee $(CAL_OUT)/stage_func_both.log | grep "^eco_calibration:\|^timing:"
+	for corner in slow fast; do \
+		set -o pipefail; CAL_STAGE=stage CAL_MODE=func CAL_CORNER=$$corner CAL_OUT=$(CAL_OUT) \
+			$(CALIBRATE) -threads $(THREADS) -exit $(CAL_SCRIPT) 2>&1 \
+			| tee $(CAL_OUT)/stage_func_$$corner.log | grep "^eco_calibration:\|^timing:" || exit 1; \
+	done
 	printf '%s\n' $(CAL_SESSIONS) | xargs -P $(THREADS) -L 1 sh -c ' \
 		log=$(CAL_OUT)/$$3_$$1_$$2.log; \
 		if CAL_STAGE=$$0 CAL_MODE=$$1 CAL_CORNER=$$2 CAL_LABEL=$$3 CAL_SPEF=$$4 CAL_OUT=$(CAL_OUT) \

@@ -22,28 +22,42 @@ proc openroad_session {script log args} {
     return $text
 }
 
-# Time a routed database in both modes
-# The functional session extracts both corners and the shift session reads
-# its parasitics.
+# Time a routed database in both modes, one corner a session
+# With both corners loaded, the port delays of the fast corner took the
+# slow corner's reference arrival (12.5 ps on release 1.1's port paths). The
+# functional sessions extract their corner and the shift sessions read it.
+# A mode's endpoint counts add up its corners, and its slew and capacitance
+# counts are the larger corner's.
 proc time_routed {odb stem label} {
     set figures [dict create]
     foreach {mode extract} {func 1 shift 0} {
-        set text [openroad_session $::flow_dir/eco_timing.tcl $::env(LOG_DIR)/${stem}_$mode.log \
-            TIMING_ODB=$odb TIMING_SPEF=$::env(RESULTS_DIR)/$stem TIMING_LABEL=$label \
-            TIMING_MODE=$mode TIMING_EXTRACT=$extract TIMING_STEM=${stem}_$mode]
-        foreach line [split $text \n] {
-            if {[regexp {^timing: [^,]+, (\S+) (\S+) (\S+), WNS (\S+) ns, TNS (\S+) ns$} \
-                    $line -> line_mode corner check worst total]} {
-                dict set figures $line_mode $corner $check [list $worst $total]
-            } elseif {[regexp {^timing: [^,]+, (\S+), (\d+) setup and (\d+) hold endpoints below the targets, (\S+) and (\S+) ns short$} \
-                    $line -> line_mode setup_count hold_count setup_short hold_short]} {
-                dict set figures $line_mode count setup $setup_count
-                dict set figures $line_mode count hold $hold_count
-                dict set figures $line_mode short setup $setup_short
-                dict set figures $line_mode short hold $hold_short
-            } elseif {[regexp {^timing: [^,]+, (\S+), (\d+) slew and (\d+) capacitance violations} \
-                    $line -> line_mode slew cap]} {
-                dict set figures $line_mode electrical [list $slew $cap]
+        foreach corner $::env(CORNERS) {
+            set text [openroad_session $::flow_dir/eco_timing.tcl $::env(LOG_DIR)/${stem}_${mode}_$corner.log \
+                TIMING_ODB=$odb TIMING_SPEF=$::env(RESULTS_DIR)/$stem TIMING_LABEL=$label TIMING_CORNERS=$corner \
+                TIMING_MODE=$mode TIMING_EXTRACT=$extract TIMING_STEM=${stem}_${mode}_$corner]
+            foreach line [split $text \n] {
+                if {[regexp {^timing: [^,]+, (\S+) (\S+) (\S+), WNS (\S+) ns, TNS (\S+) ns$} \
+                        $line -> line_mode line_corner check worst total]} {
+                    dict set figures $line_mode $line_corner $check [list $worst $total]
+                } elseif {[regexp {^timing: [^,]+, (\S+), (\d+) setup and (\d+) hold endpoints below the targets, (\S+) and (\S+) ns short$} \
+                        $line -> line_mode setup_count hold_count setup_short hold_short]} {
+                    foreach {key check value} [list count setup $setup_count count hold $hold_count \
+                            short setup $setup_short short hold $hold_short] {
+                        set sum $value
+                        if {[dict exists $figures $line_mode $key $check]} {
+                            set sum [expr {[dict get $figures $line_mode $key $check] + $value}]
+                        }
+                        dict set figures $line_mode $key $check $sum
+                    }
+                } elseif {[regexp {^timing: [^,]+, (\S+), (\d+) slew and (\d+) capacitance violations} \
+                        $line -> line_mode slew cap]} {
+                    if {[dict exists $figures $line_mode electrical]} {
+                        lassign [dict get $figures $line_mode electrical] old_slew old_cap
+                        set slew [expr {max($slew, $old_slew)}]
+                        set cap [expr {max($cap, $old_cap)}]
+                    }
+                    dict set figures $line_mode electrical [list $slew $cap]
+                }
             }
         }
     }
@@ -249,8 +263,17 @@ proc annotate {} {
     }
 }
 
+# Remove the fillers before the parasitics are read
+# Removed after them, on a database that an earlier pass had written,
+# they left the resizer's parasitics inconsistent, and repair_design
+# stopped with EST-0104 in the second pass of 3e26a5b's clean run.
+remove_fillers
+
 # Read the constraints against the built tree
-# Port delays count from the mean clock arrival, as after the tree.
+# Port delays count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so the extraction comes first, as in
+# sign-off, and is read again after the port loads are set.
+annotate
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -262,7 +285,6 @@ print_slack "extracted"
 # incremental global route the capacities that the layout was routed with.
 # They are set here, since the routing stage's hook would also create the
 # clock nets' spacing rule, which the database already holds (ODB-1005).
-remove_fillers
 foreach {layer share} {met1 0.4 met2 0.3 met3 0.05 met4 0.0} {
     set_global_routing_layer_adjustment $layer $share
 }

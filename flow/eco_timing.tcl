@@ -13,17 +13,6 @@ foreach corner $corners {
 }
 read_db $::env(RESULTS_DIR)/$::env(TIMING_ODB)
 
-# Read the mode's constraints against the built tree
-# Port delays count from the mean clock arrival, which the SDC computes
-# only once the tree is marked as built. The functional mode is timed as
-# sign-off reads it, with scan_en held low, and the shift mode covers the
-# scan paths.
-set mode $::env(TIMING_MODE)
-set ::clock_tree_built 1
-unset -nocomplain ::env(SCAN_ENABLE_FREE)
-read_sdc [file dirname $::env(CONSTRAINTS_SDC)]/$mode.sdc
-set_propagated_clock [all_clocks]
-
 # Extract the routed wires for each corner, or read the extraction
 # The kit's max rules give the slow corner, its min rules the fast one and
 # its nominal rules the typical one, with the cut resistances of the flow's
@@ -43,6 +32,23 @@ if {$::env(TIMING_EXTRACT)} {
     }
     file delete $::env(DESIGN_NAME).totCap
 }
+foreach corner $corners {
+    read_spef -corner $corner $::env(TIMING_SPEF)_$corner.spef
+}
+
+# Read the mode's constraints against the built tree
+# Port delays count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read, so the extraction is read first, as in
+# sign-off, and again after the port loads are set. Read before it, the SDC
+# picked a register 0.19 ns earlier than sign-off's on release 1.1, and
+# port paths read up to 0.21 ns apart. The functional mode is timed as
+# sign-off reads it, with scan_en held low, and the shift mode covers the
+# scan paths.
+set mode $::env(TIMING_MODE)
+set ::clock_tree_built 1
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
+read_sdc [file dirname $::env(CONSTRAINTS_SDC)]/$mode.sdc
+set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $::env(TIMING_SPEF)_$corner.spef
 }

@@ -128,11 +128,12 @@ if {$stage in {stage corner}} {
 }
 
 # Run the ECO stage's own timing
-# Its script extracts both corners in the functional session and times
-# them together, as the stage does, and the shift session reads them.
+# Its script times one corner a session, as the stage does. The functional
+# session extracts its corner and the shift session reads it.
 if {$stage eq "stage"} {
+    set corner $::env(CAL_CORNER)
     set ::env(CORNERS) {slow fast}
-    unset -nocomplain ::env(TIMING_CORNERS)
+    set ::env(TIMING_CORNERS) $corner
     set ::env(SLOW_LIB_FILES) [dict get $libraries slow]
     set ::env(FAST_LIB_FILES) [dict get $libraries fast]
     set ::env(RESULTS_DIR) [file dirname $odb]
@@ -142,28 +143,25 @@ if {$stage eq "stage"} {
     set ::env(TIMING_EXTRACT) [expr {$mode eq "func"}]
     set ::env(TIMING_SPEF) $out/stage
     set ::env(TIMING_LABEL) calibration
-    set ::env(TIMING_STEM) stage_$mode
+    set ::env(TIMING_STEM) stage_${mode}_$corner
     set ::env(REPORTS_DIR) $out
     set ::env(DESIGN_NAME) ouzel_bdp
     if {!$::env(TIMING_EXTRACT)} {
-        foreach corner {slow fast} {
-            need_file $out/stage_$corner.spef
-        }
+        need_file $out/stage_$corner.spef
     }
     if {[catch {source $root/flow/eco_timing.tcl} message]} {
         fail "the ECO stage's timing stopped: $message"
     }
     check_views $views/physical.txt
-    foreach corner {slow fast} {
-        write_endpoints $out/stage_${mode}_$corner.tsv $corner
-    }
-    puts "eco_calibration: $mode stage session took [expr {[clock seconds] - $start}] s"
+    write_endpoints $out/stage_${mode}_$corner.tsv $corner
+    puts "eco_calibration: $mode $corner stage session took [expr {[clock seconds] - $start}] s"
     exit 0
 }
 
 # Time one corner alone with one SPEF
-# The constraints are read as the ECO stage reads them, before the
-# parasitics, with scan_en held low in the functional mode.
+# The constraints are read as the ECO stage and sign-off read them, after
+# the parasitics and before them again, with scan_en held low in the
+# functional mode.
 if {$stage eq "corner"} {
     set corner $::env(CAL_CORNER)
     set spef [file normalize $::env(CAL_SPEF)]
@@ -176,14 +174,14 @@ if {$stage eq "corner"} {
     read_db $odb
     check_views $views/physical.txt
 
+    if {[catch {read_spef -corner $corner $spef} message]} {
+        fail "[file tail $spef] does not read: $message"
+    }
     set ::clock_tree_built 1
     unset -nocomplain ::env(SCAN_ENABLE_FREE)
     read_sdc $root/constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-
-    if {[catch {read_spef -corner $corner $spef} message]} {
-        fail "[file tail $spef] does not read: $message"
-    }
+    read_spef -corner $corner $spef
     check_annotation $spef
     puts "eco_calibration: $mode $corner timed on [file tail $spef]"
     write_endpoints $out/${label}_${mode}_$corner.tsv $corner
