@@ -161,7 +161,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ECO stage
 # A pass is kept when its own extraction reaches the setup and hold targets
 # (ns), the margins by which the stage's slack must exceed zero so that
-# sign-off's extraction meets it. Zero until they are calibrated.
+# sign-off's extraction meets it. make eco-calibration on release 1.1's
+# final database found no difference on any endpoint in either mode at
+# either corner, once the stage read its extraction before the constraints
+# and timed one corner a session, so both are zero.
 export ECO_SETUP_TARGET = 0
 export ECO_HOLD_TARGET = 0
 export ECO_MAX_PASSES = 4

@@ -146,6 +146,8 @@ if {$stage eq "stage"} {
     set ::env(TIMING_STEM) stage_${mode}_$corner
     set ::env(REPORTS_DIR) $out
     set ::env(DESIGN_NAME) ouzel_bdp
+    set ::env(ECO_SETUP_TARGET) 0
+    set ::env(ECO_HOLD_TARGET) 0
     if {!$::env(TIMING_EXTRACT)} {
         need_file $out/stage_$corner.spef
     }
@@ -289,7 +291,7 @@ set count [expr {[info exists ::env(CAL_COUNT)] ? $::env(CAL_COUNT) : 100}]
 set rows {{func slow setup max} {func slow hold min} {func fast hold min} {shift slow hold min} {shift fast hold min}}
 
 # Read every timing of each mode and corner
-# stage is the ECO stage's own session, both corners loaded, extraction
+# stage is the ECO stage's own session, one corner a session, extraction
 # and signoff_spef each time one corner alone, and signoff is sign-off's
 # own table.
 foreach mode {func shift} {
@@ -396,7 +398,7 @@ puts $text "Differences in ps, the stage's slack minus sign-off's, on the worst 
 puts $text "and every failing one (positive is optimistic for the stage)."
 puts $text "  extraction  the stage's extraction against sign-off's SPEF, each timed with one corner loaded"
 puts $text "  session     sign-off's SPEF timed so, against sign-off's own report"
-puts $text "  stage       the ECO stage's own timing, both corners loaded, against sign-off's own report"
+puts $text "  stage       the ECO stage's own timing, one corner a session, against sign-off's own report"
 puts $text "  registers   the stage's largest difference on paths between registers, no port at either end"
 puts $text "  every       the stage's largest difference on every endpoint of the timing, listed or not"
 puts $text "  target      the largest extraction or stage difference, rounded up to 5 ps, at least 0,"
