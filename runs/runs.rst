@@ -326,6 +326,15 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0
      - 0 (router)
      - not recorded
+   * - release-1.2 attempt
+     - 3e26a5b (clean checkout, ``make signoff`` at 10 threads)
+     - ECO stage pass 1; stopped in pass 2 (EST-0104) after 2 h 49 min
+     - -0.022 (ECO extraction, ss, after pass 1)
+     - -0.02
+     - +0.050 (ECO extraction)
+     - 0
+     - 0 (router)
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -376,3 +385,6 @@ the RTL of ff7040f at 5 threads through placement, with the hooks of
 in the hook after it, and the flow of 7a5a74f redid global routing from the
 database after the tree at 14 threads and went on to detailed routing
 (``runs/route_11.rst``).
+The release-1.2 attempt is ``make signoff`` of 3e26a5b from a clean
+checkout with an empty build folder at 10 threads; it stopped in the ECO
+stage's second pass and was not restarted (``runs/release_1_2_attempt.rst``).
