@@ -381,26 +381,33 @@ steps, and the builder itself then has nothing left to do:
 1. Every register and SRAM clock pin hangs on a leaf driver that drives at
    most 16 sinks within 60 um (half perimeter) and sits on their centre.
    Gated sinks hang on copies of their gate, upsized to ``sdlclkp_4``, and
-   free sinks on ``clkbuf_4`` leaf buffers. A gate and a leaf buffer with
-   such a group have about the same delay (0.35 and 0.29 ns at ss).
+   free sinks on ``clkbuf_4`` leaf buffers.
 2. A ``clkbuf_16`` drives each group of at most 8 leaf drivers within
-   120 um. Above that level each ``clkbuf_16`` drives the four quarters of
+   120 um, gates and leaf buffers under level-one buffers of their own, so
+   that the trim can give a gated group the insertion of its gate and
+   sub-tree. Above that level each ``clkbuf_16`` drives the four quarters of
    its nodes, so that every leaf driver lies at the same depth. On a level
    where some child lies more than 400 um from its node, every node of the
    level drives each child through a repeater halfway.
 3. The band, the arm around the banks and the crown above the top bank row
    each get such a tree, since the arm's registers lie up to 1.8 mm from
    the band's centre. The crown's tree hangs on a chain of ``clkbuf_16`` at
-   most 400 um apart that runs up the vertical channel right of the bank
-   column and then across, so that its route follows the estimate. On
+   most 800 um apart that runs up the vertical channel right of the bank
+   column and then across, so that its route follows the estimate.
+   Trunk and chain buffers stand 800 um apart, where a ``clkbuf_16`` takes
+   0.57 ns with 0.33 ns of slew at ss, against 0.40 ns a 400 um step. On
    route-8, without it, the crown's branch was reached around the banks
    and routed 0.7 ns later than its estimate. The six SRAMs' port 0 gates
    and the spare read register's gates form a fourth, small tree, the port
-   0 branch. It hangs on the node over the region tops through a chain of
-   ``clkbuf_16`` at most 400 um apart, which starts beside that node and
+   0 branch, with the leaf drivers of the packer registers that
+   drive the SRAMs' port 0 inputs, so that those registers and the SRAMs'
+   port 0 clock share the branch down to its top, and its level one groups
+   at most 16 drivers within 700 um. It hangs on the node over the region
+   tops through a chain of ``clkbuf_16`` at most 800 um apart, which starts
+   beside that node and
    runs up the gap between the bank columns, so that the node's load and
    position stay as they are without the branch.
-4. A trunk of ``clkbuf_16`` every 400 um runs from a root buffer beside
+4. A trunk of ``clkbuf_16`` every 800 um runs from a root buffer beside
    each clock pin to the node over the region tops.
 
 The hook after the tree (``flow/post_cts.tcl``) trims the trees at ss to a
@@ -408,16 +415,20 @@ common target, the arrival that all but the latest 0.5% of the sinks of
 both clocks reach. Both clocks share it, since transfers between them are
 timed in one ``clk`` period. The earlier regions, the port 0 branch and
 the smaller ``axil_clk`` tree take one delay chain at their tops.
-Level-one buffers and then leaf drivers take the weakest size that keeps
-their latest sink 0.1 ns before the target and their output within
-0.18 ns at ss on the placement estimate. The slow tables run about 1.6
+Level-one buffers and then leaf buffers take the size, up or down, that
+brings their latest sink closest to 0.1 ns before the target with their
+output within 0.18 ns at ss on the placement estimate. Clock gates keep
+``sdlclkp_4``, since on route-11 the trim took 81 late gates down to
+``sdlclkp_2``. The slow tables run about 1.6
 times the typical ones for such loads, so 0.22 ns would just meet the
 150 ps bar at typical, and the rest is left for the routed wire. On
 route-9, trimmed to 0.22 ns, every one of the 19 clock pins over the bar
 (151 to 166 ps at tt) hung on a driver taken down to ``sdlclkp_1``,
 ``clkbuf_1`` or ``clkbuf_2`` with 3 to 6 loads. No gated group there held
-more than 11 registers. Delay buffers of at most 0.6 ns a branch pad what
-sizing cannot reach.
+more than 11 registers. Delay chains in two passes pad what sizing cannot
+reach, each ending in a ``clkbuf_4`` or ``clkbuf_8`` sized for the load
+that it drives, since ``clkbuf_1`` chains ahead of ``clkbuf_16`` loads ran
+well over their figure on route-11.
 
 Every clock net stays on met3 and met4, and the trunks route with twice
 the technology's spacing (0.6 um on both layers). The tree's upper levels

@@ -170,7 +170,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Double the spacing of the trunks
 # Each trunk runs about 2 mm from its clock pin to the node over the region
-# tops in nets of up to 400 um, beside signal wires whose coupling would
+# tops in nets of up to 800 um, beside signal wires whose coupling would
 # add to the delay that the tree was balanced with. The rule is given in
 # microns, twice the technology's spacing of each layer, since this
 # OpenROAD only warns (ODB-1009) on a multiple written as 2x and keeps the
