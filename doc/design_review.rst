@@ -33,7 +33,10 @@ route-10's global routing (the beams' overlap stage), row R67 from the
 listing of release 1.1's setup endpoints by class, after global routing and
 routed, row R68 from the global routing of route-10 at the SRAM pins, and
 rows R69 to R71 from the repair's settings, the clock trim and the ECO
-stage. The table gives
+stage, rows R72 to R75 from the stage listing of route-11's routed setup
+misses, and rows R76 to R80 from the review of the revisions after
+route-11, by one reviewer with the requirements, the plan and route-11's
+record. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -1017,3 +1020,89 @@ covers it. Bench runs are named by their ``+test`` value.
        ``spare_word`` slack on the estimate rose from +1.03 to +2.03 ns.
      - the SRAM cycles in the path listing after route-12's global
        routing
+   * - R76
+     - Taking main's head through a clean ``make signoff`` and then route-12
+       through its own in one round would take 7 to 10 h: release 1.1's run
+       took 198 min with a one-pass ECO stage, the head's stage runs up to
+       four passes, and route-11's clean start stopped twice.
+     - high
+     - The clean run of the head is the round's only clean run, started
+       first, and route-12 is built beside it; route-12's own clean run
+       comes in the next round. The clean run of 3e26a5b at 10 threads
+       reached the ECO stage's second pass in 2 h 49 min and stopped there
+       on EST-0104: a pass on an earlier pass's database removed the
+       fillers after reading the parasitics (run record release 1.2
+       attempt). The stage now removes them first (099ef62). The run was
+       not restarted, since a second would not end inside the round.
+     - the run record release 1.2 attempt; the next clean ``make signoff``
+   * - R77
+     - The ECO stage was to size in place before buffering, but the flow
+       let a resize change a cell's width, and on release 1.1 one
+       ``nand3_1`` taken to ``nand3_2`` had its input net rerouted from 237
+       to 708 um (54 to 152 fF), which made the -1.04 ns path.
+     - high
+     - A resized cell takes only the free sites beside it, with every
+       other cell locked; a size that does not fit falls back to one that
+       does or is refused, and the cells on refused paths are sized again.
+       Buffers go in only where sizing cannot clear a slew or capacitance
+       pin. After each pass's routing every rerouted net's length is
+       compared with its length before, and a net within 0.3 ns of the
+       setup target that comes back over 1.5 times and 20 um longer drops
+       the pass. On route-11's routed database pass 1 reached -0.075 ns at
+       ss (2 endpoints) and pass 2 -0.073 ns with one clock pin over slew,
+       with no long reroute (largest in the window 1.10 times), against
+       -0.277 and -0.103 ns for route-11's own passes (run record
+       route-12, ECO stage).
+     - the rerouted nets' table in each pass's log; the ECO stage of
+       route-12
+   * - R78
+     - The calibration of the ECO stage's extraction against sign-off's
+       covered setup only, while hold at ff is the thinnest figure
+       (+0.053 ns signed off on release 1.1).
+     - medium
+     - ``make eco-calibration`` times the worst hundred endpoints and every
+       failing one for setup at ss and hold at ss and ff in both modes on
+       the stage's extraction and on sign-off's. On release 1.1 the
+       extractions agreed, but the stage read port paths up to 189 ps
+       (hold, ss), 47 ps (hold, ff) and 209 ps (setup, output ports) more
+       optimistic than sign-off, because it read the constraints before
+       the parasitics and so took another reference register for the port
+       delays, and loaded both corners together. The stage now reads the
+       extraction first and times one corner a session, and every
+       difference on release 1.1 is 0 ps, so both targets are zero (run
+       record release 1.2 attempt).
+     - ``make eco-calibration`` with its three bad inputs
+   * - R79
+     - The late sinks after route-11's tree were the 149 of 162 on clock
+       gates and the banks' port 0 branch; the trim took 81 late gates down
+       to ``sdlclkp_2``, and moving a gate up a level balances one corner
+       only, with ff skew already 0.275 ns against 0.25.
+     - high
+     - Gates and plain leaf buffers hang under separate level-one buffers,
+       so that the trim gives a gated group the insertion of its gate and
+       sub-tree; the gates keep ``sdlclkp_4``; trunk and chain buffers
+       stand 800 um apart; padding chains end in a buffer sized for their
+       load. On the clean run's placement of 3e26a5b, ``clk`` after the
+       trim spans 6.300 to 6.725 ns at ss on the estimate against 6.818 to
+       7.313 ns with the former trees, and 2.327 to 2.486 ns at ff. The
+       spread, 0.43 ns at ss, misses the aim of 0.15 ns: the late sinks are
+       gated leaves of the crown, arm and band and about 16 leaf buffers
+       (run record route-12, Clock trees).
+     - ``make clock-tree`` at ss and ff on route-12's routed layout
+   * - R80
+     - The port 0 branch clocked the SRAMs' port 0 later than the packer's
+       registers that write it (106 hold misses at global routing in R61,
+       bank 1's ``din0[23]`` at -0.43 ns on route-11), and a trunk parting
+       nearer the root would widen the derate on the unshared part.
+     - high
+     - The packer's registers that drive the SRAMs' port 0 inputs hang on
+       the port 0 branch, below the point that the SRAMs' port 0 clock
+       shares. After the tree every SRAM data input keeps hold at ff
+       (worst +0.132 ns, ``din0[23]`` +0.149 ns), the repair after global
+       routing met hold without RSZ-0064, and no pad was needed. An SRAM
+       input still short after that repair gets delay cells before
+       detailed routing. On the global routes the branch arrives 0.7 to
+       1.4 ns after the rest at ss, since its nets detour round the macros,
+       which is open (run record route-12, Hold at the SRAM inputs).
+     - hold at the SRAM data inputs after route-12's global routing and
+       routed
