@@ -179,6 +179,13 @@ if {![info exists ::env(ECO_PASS)]} {
                 $text -> drc antennas open changed long held]} {
             error "eco: pass $pass ended without its routing figures"
         }
+
+        # End the loop on a pass that changed nothing
+        # Its timing would repeat the best pass's.
+        if {$changed == 0} {
+            puts "eco: pass $pass changed no cell, pass $best stays"
+            break
+        }
         set figures [time_routed $odb 5_4_eco_pass$pass "pass $pass"]
 
         set best_setup [lindex [dict get $best_figures func slow setup] 0]
