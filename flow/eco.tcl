@@ -241,7 +241,11 @@ if {![info exists ::env(ECO_PASS)]} {
     foreach corner $::env(CORNERS) {
         file copy -force $results/5_4_eco_pass${best}_$corner.spef $results/5_4_eco_$corner.spef
     }
-    return
+
+    # End the driver here
+    # The flow runs this file as OpenROAD's main script, where a return
+    # outside a procedure is an error.
+    exit 0
 }
 
 # One repair pass
