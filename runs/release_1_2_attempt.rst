@@ -74,8 +74,9 @@ Calibration of the ECO stage
 
 The calibration that the plan asks for on this run's final database could
 not be made, since the run wrote none. ``make eco-calibration`` was run on
-release 1.1's final database against release 1.1's sign-off extraction
-instead.
+release 1.1's final database against release 1.1's sign-off extraction,
+and later on a copy of this run's routed database finished outside the run
+(next section).
 
 The first calibration, with the stage's timing script as the clean run
 ran it (constraints read before the extraction, both corners in one
@@ -106,9 +107,59 @@ at ff, in both modes) are met to the picosecond by its SPEF timed alone.
 The stage's setup and hold targets are therefore zero (be955e8). The two
 extractions agree because the stage runs the same OpenRCX rules and cut
 resistances as sign-off on the same database: the SPEFs differ only in
-their date line. The calibration has not been run on a final database of
-3e26a5b or of route-12, and setup at ff and the typical corner are not
-compared.
+their date line. The same comparison on a final layout of 3e26a5b's
+design, finished outside the run, follows below. Setup at ff is compared
+only as a worst slack, and the typical corner not at all.
+
+The stage on a copy of the routed database
+------------------------------------------
+
+To test the ECO stage's fixes and to calibrate it on a final layout of this
+design, a copy of the clean run's routed database (``5_3_fillcell.odb``)
+was taken through the ECO stage of 099ef62 at 4 threads, the flow's finish
+stage and ``signoff run signoff/ouzel_bdp.toml`` on a checkout of 3e26a5b,
+outside ``make signoff``. This layout was finished by hand from a saved
+stage, so it is neither the clean run nor a release, and it had no hand-off
+views or own checks. The stage kept pass 1, whose second pass changed no
+cell, and then stopped at its very end on ``invoked "return" outside of a
+proc`` after copying the best pass; its driver now ends with ``exit``
+(16f94ae), and the finish stage took the copied pass.
+
+``signoff run`` on that layout ended::
+
+    SIGNOFF FAIL ouzel_bdp (not signed off): 25 passed; failed: slack, record; open: mutants, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+=============================== ========================== ==========================
+Figure                          ECO stage, pass 1          sign-off
+=============================== ========================== ==========================
+Setup at ss, ``func``           +0.006 ns                  +0.0057 ns (written_count[6]
+                                                           to s_axil_rdata[6])
+Hold at ff / tt / ss            +0.050 / -- / +0.218 ns    +0.0502 / +0.1042 / +0.2180 ns
+Shift mode at ss, setup / hold  +13.640 / +0.218 ns        +13.6401 / +0.2180 ns
+Pins over slew at ss            1 (clock net)              1, ``clk_tree_1203/A`` 0.839 ns
+Clock pins over 150 ps at tt    --                         16 of 11,726 (worst 156.45 ps,
+                                                           ``u_xbar.spare_word[17]``)
+Mutants                         --                         25 of 30
+=============================== ========================== ==========================
+
+Slack failed only because its pending row names a miss that no longer
+fails on this layout, and record because ``runs/signoff.csv`` holds release
+1.1's figures. DRC, LVS, antennas, routing, equivalence, gate-level
+simulation, IR drop, power, the ports and hold at every corner passed. The
+stage's own figures equal sign-off's to the picosecond. ``make
+eco-calibration`` on this final database gives the table below.
+
+In ps, the stage's slack minus sign-off's, on the worst 100 endpoints of
+each timing and every failing one (7 min at 3 threads)::
+
+    mode   corner        check  endpoints ports extraction mean/med/max session mean/med/max   stage mean/med/max registers  every target all/reg
+    func   ss_100C_1v60  setup        100     1          0.0/0.0/0.0          0.0/0.0/0.0          0.0/0.0/0.0       0.0    0.0       0.0/0.0
+    func   ss_100C_1v60  hold         100     1          0.0/0.0/0.0          0.0/0.0/0.0          0.0/0.0/0.0       0.0    0.0       0.0/0.0
+    func   ff_n40C_1v95  hold         100     3          0.0/0.0/0.0          0.0/0.0/0.0          0.0/0.0/0.0       0.0    0.0       0.0/0.0
+    shift  ss_100C_1v60  hold         100     1          0.0/0.0/0.0          0.0/0.0/0.0          0.0/0.0/0.0       0.0    0.0       0.0/0.0
+    shift  ff_n40C_1v95  hold         100     3          0.0/0.0/0.0          0.0/0.0/0.0          0.0/0.0/0.0       0.0    0.0       0.0/0.0
+
+The stage's targets stay at zero.
 
 Release decision
 ----------------
