@@ -1051,7 +1051,10 @@ covers it. Bench runs are named by their ``+test`` value.
        the pass. On route-11's routed database pass 1 reached -0.075 ns at
        ss (2 endpoints) and pass 2 -0.073 ns with one clock pin over slew,
        with no long reroute (largest in the window 1.10 times), against
-       -0.277 and -0.103 ns for route-11's own passes (run record
+       -0.277 and -0.103 ns for route-11's own passes. On route-12 the stage
+       ran to its end under ``make route`` in one pass, with setup
+       +0.318 ns at ss, hold +0.051 ns at ff and no pin over slew or
+       capacitance, which sign-off's extraction read the same (run record
        route-12, ECO stage).
      - the rerouted nets' table in each pass's log; the ECO stage of
        route-12
@@ -1087,7 +1090,11 @@ covers it. Bench runs are named by their ``+test`` value.
        7.313 ns with the former trees, and 2.327 to 2.486 ns at ff. The
        spread, 0.43 ns at ss, misses the aim of 0.15 ns: the late sinks are
        gated leaves of the crown, arm and band and about 16 leaf buffers
-       (run record route-12, Clock trees).
+       (run record route-12, Clock trees). Routed on route-12, no clock pin
+       exceeds 150 ps at tt, but ``make clock-tree`` reads ``clk`` skew
+       1.125 ns at ss and 0.417 ns at ff, with the stream input's
+       registers latest and six port registers up to 0.729 ns from the
+       mean, so the trees stay open.
      - ``make clock-tree`` at ss and ff on route-12's routed layout
    * - R80
      - The port 0 branch clocked the SRAMs' port 0 later than the packer's
@@ -1104,5 +1111,7 @@ covers it. Bench runs are named by their ``+test`` value.
        detailed routing. On the global routes the branch arrives 0.7 to
        1.4 ns after the rest at ss, since its nets detour round the macros,
        which is open (run record route-12, Hold at the SRAM inputs).
+       route-12 routed with hold +0.051 ns at ff on sign-off's extraction in
+       both modes.
      - hold at the SRAM data inputs after route-12's global routing and
        routed

@@ -335,6 +335,15 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0
      - 0 (router)
      - not recorded
+   * - route-12
+     - RTL of b115320, flow of 29770c2, ECO stage of 16f94ae
+     - ECO stage (one pass), finish; sign-off's slack, electrical and clocks groups
+     - +0.32 (sign-off, ss)
+     - 0
+     - +0.051 (sign-off, ff)
+     - 0
+     - 0 (router)
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -388,3 +397,7 @@ database after the tree at 14 threads and went on to detailed routing
 The release-1.2 attempt is ``make signoff`` of 3e26a5b from a clean
 checkout with an empty build folder at 10 threads; it stopped in the ECO
 stage's second pass and was not restarted (``runs/release_1_2_attempt.rst``).
+route-12 is the RTL of b115320 placed at 2 threads, with the flow of
+29770c2 from the tree (4 threads) through global routing (8) and detailed
+routing (11), and the ECO stage of 16f94ae; it is not a clean run
+(``runs/route_12.rst``).

@@ -19,7 +19,9 @@ pins are over 150 ps at tt, 155 pins are over slew and one over capacitance
 at ss, and 25 of 30 mutants are caught. Hold, every port, DRC, LVS,
 antennas, routing, IR drop, power, equivalence, crossings and gate-level
 simulation pass. `signoff/pending` lists every open item with its best
-figure, and `runs/release_1_1.rst` is the record of that run.
+figure, and `runs/release_1_1.rst` is the record of that run. The clean
+`make signoff` of 3e26a5b, meant as release 1.2, stopped in its ECO stage
+(`runs/release_1_2_attempt.rst`), so release 1.1 stays the release.
 
 ![Routed layout of release 1.1](runs/release_1_1_layout.png)
 
@@ -146,7 +148,7 @@ register at 0.837 ns, 594 slew and 3 capacitance pins, 158.43 mW, and the
 die-area goal failed. Its `signoff run` ended SIGNOFF OPEN with 25 groups
 passing against that commit's pending list.
 
-## Since release 1.1: route-10 and route-11
+## Since release 1.1: route-10, route-11 and route-12
 
 route-10 took the causes read in route-9's record (`runs/route_10.rst`,
 review rows R56 to R65): the address unit's own copy of the stream input's
@@ -187,7 +189,47 @@ extraction. The stage was stopped there, and the final stage, the views and
 the whole `signoff run` did not run on it. Its global routing
 stopped twice on the incremental route of its last hook before the third
 start routed, so route-11 has no uninterrupted `make signoff`, and release
-1.1 stays the release. **The design is not signed off.**
+1.1 stays the release.
+
+The clean `make signoff` of 3e26a5b (route-11's flow and release 1.1's
+design with the radix-4 overlap stage) at 10 threads routed without a
+violation and read -0.196 ns of setup at ss before its ECO stage, and
+-0.022 ns after the stage's first pass, on the stage's own extraction. It
+stopped 2 h 49 min in, in the stage's second pass, on EST-0104, and was
+not restarted (`runs/release_1_2_attempt.rst`). A copy of its routed
+database, finished outside `make signoff` by the fixed ECO stage and the
+flow's finish stage, met setup (+0.0057 ns at ss) and hold (+0.0502 ns at
+ff) at sign-off, with one clock net over slew at ss and 16 clock pins over
+150 ps at tt; it was finished by hand from a saved stage, so it is no
+release. `make eco-calibration` compares the ECO stage's timing with
+sign-off's on the same endpoints; once the stage read its extraction before
+the constraints and timed one corner a session, the two agreed to the
+picosecond on release 1.1 and on that layout.
+
+route-12 (`runs/route_12.rst`, review rows R72 to R80) keeps the ports,
+latency, outline and testbench. The beams' gain stage keeps the gain as
+radix-4 Booth digits, the scheduler marks crowded classes in one tree, and
+the lanes choose the bow entry after the visit register; `make lockstep`
+against release 1.1's RTL passes with fourteen faults, and `make
+overlap-exhaustive` compares the overlap stage with release 1.1's over every
+input. The clock trees hang gates and plain leaf buffers under separate
+level-one buffers, keep every gate at `sdlclkp_4`, and put the packer's
+port 0 writers on the port 0 branch; the spare read's OR moves to the bank
+column whole. The ECO stage sizes in place, inserts buffers only where
+sizing cannot clear a pin, checks every rerouted net's length and times as
+sign-off does. route-12 has no clean run: built stage by stage beside
+the clean run, it routed without a violation, its ECO stage ran to its end
+under `make route` in one pass, and on sign-off's extraction it meets setup
+(+0.3185 ns at ss) and hold (+0.0511 ns at ff) in both modes with no pin
+over slew or capacitance and no clock pin over 150 ps at tt. Its `clk`
+tree misses: skew 1.125 ns at ss and 0.417 ns at ff, with six stream-input
+port registers up to 0.729 ns from the mean. Only part of `signoff run`
+(parasitics, slack, electrical, clocks, corners) ran on it, so it is not a
+release, and its own clean `make signoff` comes next.
+
+![Routed layout of route-12](runs/route_12_layout.png)
+
+**The design is not signed off.**
 
 ## Own checks
 
@@ -227,12 +269,17 @@ The ECO stage of release 1.1 repairs in one pass on estimates, and the nets
 that it tears up come back longer: the rebuild of route-9 read -0.735 ns
 before that stage and -1.038 ns after it, against -0.747 and -0.798 ns on
 route-9 itself, so the stage's detours vary from run to run. It leaves 155
-slew pins at ss. The stage now repeats on extracted parasitics (review rows
-R63, R64), but that loop has not yet run end to end under make, and on
-route-9's routed database both of its repair passes lost setup on the same
-path and were dropped.
+slew pins at ss. The stage now repeats on extracted parasitics, sizes in
+place and times as sign-off does (review rows R63, R64, R77, R78). It ran
+to its end under make only on route-12, in one pass, and has not yet run
+inside an uninterrupted `make signoff`; the clean run of 3e26a5b stopped in
+it on a fault since fixed.
 
-The clocks miss their targets by small amounts: clk skew 0.739 ns at ss and
+route-12's rebuilt `clk` tree routed to a skew of 1.125 ns at ss and
+0.417 ns at ff, with six stream-input port registers up to 0.729 ns after
+the mean, though it meets setup, hold and the clock slew bar.
+
+On release 1.1 the clocks miss their targets by small amounts: clk skew 0.739 ns at ss and
 0.275 ns at ff against 0.5 and 0.25, which is about 0.32 ns more than the
 spread after the tree (6.48 to 6.90 ns), and 22 clock pins over 150 ps at
 tt, on drivers that the trim took to the smallest sizes. The clock spacing
