@@ -266,7 +266,9 @@ final-checks:
 	python3 scripts/four_state.py $(RESULTS)/6_final.v --work build/own/four_state_final
 
 # Setup endpoints within the margin, by class
-# ODB is a database after global routing, or a routed one with its SPEF.
+# ODB is a database after global routing, or a routed one with its SPEF, or
+# with PLACEMENT=1 one after the tree on the placement estimate, with the
+# clock wire figures that CLOCK_RC names.
 # BEFORE names an earlier listing of the same design, whose endpoints are
 # timed as well and whose slack each class's loss is taken against.
 MARGIN ?= 1.0
@@ -276,6 +278,7 @@ endpoint-classes:
 	mkdir -p $(CLASSES)
 	CLASS_ODB=$(abspath $(ODB)) CLASS_SPEF=$(if $(SPEF),$(abspath $(SPEF))) \
 		CLASS_ENDPOINTS=$(if $(BEFORE),$(abspath $(BEFORE))) CLASS_MARGIN=$(MARGIN) \
+		CLASS_PLACEMENT=$(PLACEMENT) CLASS_CLOCK_RC=$(if $(CLOCK_RC),$(abspath $(CLOCK_RC))) \
 		CLASS_VIEWS=$(or $(CLASS_VIEWS),$(ROOT)/build/flow/views) CLASS_OUT=$(ROOT)/$(CLASSES)/$(notdir $(basename $(ODB))).csv \
 		openroad -no_init -threads $(THREADS) -exit scripts/endpoint_classes.tcl
 	python3 scripts/endpoint_classes.py --margin $(MARGIN) $(BEFORE) $(CLASSES)/$(notdir $(basename $(ODB))).csv

@@ -1,5 +1,49 @@
 # After global routing
 
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+# Trim the clock tree again on its global routes
+# On route-12 the sinks' offsets from the mean on the placement estimate
+# after the trim predicted the routed ones with a residual of 0.144 ns
+# (standard deviation), and those on the global routes with 0.121 ns,
+# since the router puts the tree's nets on met3 and met4 by their
+# direction and detours some round the banks, which the estimate cannot
+# know. The early branches are padded again to the 99.5th percentile of
+# the registers' late arrivals at ss on the global routes, in two passes,
+# each routed before the next is measured. Padding a branch at ss adds
+# about a third of it at ff to every path that the branch captures, so the
+# slew, setup and hold repairs follow, then the SRAM input pads and the
+# last incremental route.
+set ::trim_label post_grt
+set ::delay_prefix clock_grt_delay
+set ::delay_count 0
+set block [ord::get_db_block]
+set roots [list [$block findInst clk_root_buffer] [$block findInst axil_clk_root_buffer]]
+if {[lsearch $roots NULL] >= 0} {
+    error "post_grt: a clock root buffer is missing"
+}
+estimate_parasitics -global_routing
+::report_arrivals "routed globally"
+set times [lsort -real [concat [::arrivals clk] [::arrivals axil_clk]]]
+set target [::percentile $times 0.995]
+foreach pass {1 2} {
+    foreach root $roots {
+        ::latest_below $root
+    }
+    set before $::delay_count
+    global_route -start_incremental -allow_congestion
+    foreach root $roots {
+        ::pad_subtree $root $target 0.0
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts [format "post_grt: pass %d padded to %.3f ns with %d delay buffers" $pass $target [expr {$::delay_count - $before}]]
+}
+::report_arrivals "trimmed"
+report_worst_slack -max
+report_worst_slack -min
+
 # Repair slew and capacitance again
 # The flow's own repair ran before timing repair, its incremental routes
 # and antenna repair, which left route-7 with 837 pins over the slew limit
@@ -26,6 +70,19 @@ if {[file exists $congestion_report]} {
 puts "post_grt: $overflows congested GCells reported after the slew repair"
 estimate_parasitics -global_routing
 puts "post_grt: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup after the trim and the slew repair
+# The pads delay the capture of the paths into the padded branches and the
+# launch of the paths out of them. The flow's margin of zero stands.
+global_route -start_incremental -allow_congestion
+::without_delay_buffers {
+    repair_timing -setup -setup_margin 0 -verbose
+}
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 

@@ -482,13 +482,46 @@ proc ::build {port plan} {
 set arm_bottom [[$block getCoreArea] yMax]
 set crown_bottom 0
 set column_right 0
+set bank_rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
         set box [$inst getBBox]
         set arm_bottom [expr {min($arm_bottom, [$box yMin])}]
         set crown_bottom [expr {max($crown_bottom, [$box yMax])}]
         set column_right [expr {max($column_right, [$box xMax])}]
+        if {[lsearch $bank_rows [list [$box yMin] [$box yMax]]] < 0} {
+            lappend bank_rows [list [$box yMin] [$box yMax]]
+        }
     }
+}
+
+# Split the arm by the row channels between the bank rows
+# On route-12 the arm was one tree, whose nodes sat at the centres of
+# children spread over both row channels. The path to the stream input's
+# registers in the lower channel went up to the upper channel and back
+# down twice, each net round a bank: clk_tree_net_1337 spans 892 um and
+# routed 1,777 um (3,208 um on a fresh global route), and those registers
+# came 0.73 ns after the mean at ss against 0.02 ns before it on the
+# placement estimate. Each row channel now takes the arm's sinks nearest to
+# it, in the channel and beside the banks above and below, in a tree of its
+# own that a chain brings up the channel right of the bank column and then
+# along the row channel, so that no net of the tree crosses a bank row.
+set bank_rows [lsort -integer -index 0 $bank_rows]
+set ::row_channels {}
+for {set i 0} {$i < [llength $bank_rows] - 1} {incr i} {
+    lappend ::row_channels [expr {([lindex $bank_rows $i 1] + [lindex $bank_rows [expr {$i + 1}] 0]) / 2}]
+}
+if {[llength $::row_channels] == 0} {
+    error "pre_cts: no row channel between bank rows"
+}
+proc ::arm_region {y} {
+    set best 0
+    for {set i 1} {$i < [llength $::row_channels]} {incr i} {
+        if {abs($y - [lindex $::row_channels $i]) < abs($y - [lindex $::row_channels $best])} {
+            set best $i
+        }
+    }
+    return "arm[expr {$best + 1}]"
 }
 
 # Find the notch corner, the outline vertex inside the die's bounding box
@@ -502,17 +535,24 @@ for {set i 0} {$i < [$outline size]} {incr i} {
 }
 set channel_x [expr {($column_right + $notch_x) / 2}]
 
-# Bring the crown's tree down the channel right of the bank column
+# Bring the crown's and the arm's trees down the channel right of the bank
+# column
 # The registers above the top bank row are reached around the banks. Left
 # to the router, their branch detoured past the macros and routed 0.7 ns
 # later than its estimate on route-8. A chain of clkbuf_16 at most 800 um
-# apart runs up the channel and then across to the crown's tree, so that
-# the route follows the estimate.
+# apart runs up the channel and then across to the region's tree, so that
+# the route follows the estimate. A buffer stands at the corner, so that
+# no net of the chain spans both legs, which the router may join through
+# a bank.
 proc ::channel_trunk {port top x y} {
     lassign $top iterm top_x top_y
     set points [list [list $x $y]]
     while {$top_y - $y > $::clock_step} {
         set y [expr {$y + $::clock_step}]
+        lappend points [list $x $y]
+    }
+    if {$top_y != $y && abs($top_x - $x) > 0} {
+        set y $top_y
         lappend points [list $x $y]
     }
     while {abs($top_x - $x) > $::clock_step} {
@@ -569,13 +609,22 @@ proc ::walk {corners step} {
 
 foreach port {clk axil_clk} {
     set port_net [[$block findBTerm $port] getNet]
-    set regions [dict create band {} arm {} crown {} bank {}]
+    set regions [dict create band {}]
+    for {set i 1} {$i <= [llength $::row_channels]} {incr i} {
+        dict set regions arm$i {}
+    }
+    dict set regions crown {}
+    dict set regions bank {}
     foreach sink [::sink_list $port_net ""] {
         set y [lindex $sink 2]
         if {[lsearch $branch_drivers [[lindex $sink 0] getInst]] >= 0} {
             dict lappend regions bank $sink
+        } elseif {$y >= $crown_bottom} {
+            dict lappend regions crown $sink
+        } elseif {$y >= $arm_bottom} {
+            dict lappend regions [::arm_region $y] $sink
         } else {
-            dict lappend regions [expr {$y >= $crown_bottom ? "crown" : ($y >= $arm_bottom ? "arm" : "band")}] $sink
+            dict lappend regions band $sink
         }
     }
     set tops {}
@@ -621,7 +670,7 @@ foreach port {clk axil_clk} {
         set ::farthest [dict create]
         set top [::build $port [::plan $level $depth]]
         [[lindex $top 0] getInst] rename "${port}_${region}_top"
-        if {$region eq "crown"} {
+        if {$region eq "crown" || [string match arm* $region]} {
             set top [::channel_trunk $port $top $channel_x $arm_bottom]
         }
         if {$region eq "bank"} {

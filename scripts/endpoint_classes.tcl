@@ -72,11 +72,21 @@ if {$spef_file ne ""} {
             break
         }
     }
-    if {!$has_guides} {
+    if {$has_guides} {
+        estimate_parasitics -global_routing
+        set parasitics "global-route estimate"
+    } elseif {[info exists ::env(CLASS_PLACEMENT)] && $::env(CLASS_PLACEMENT) eq "1"} {
+        # A database after the tree is read on the placement estimate, with
+        # the clock wire figures that its trim used, when one is named
+        if {[info exists ::env(CLASS_CLOCK_RC)] && $::env(CLASS_CLOCK_RC) ne ""} {
+            need_file $::env(CLASS_CLOCK_RC)
+            source $::env(CLASS_CLOCK_RC)
+        }
+        estimate_parasitics -placement
+        set parasitics "placement estimate"
+    } else {
         fail "[file tail $odb_file] holds no global routes and no SPEF is given"
     }
-    estimate_parasitics -global_routing
-    set parasitics "global-route estimate"
 }
 puts "endpoint_classes: parasitics from the $parasitics"
 

@@ -37,7 +37,7 @@ STAGES = [
     ("floorplan", ["flow/layer_rc.tcl", "flow/footprint.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
                    "flow/band.tcl", "flow/pdn.tcl"], ["2_"]),
     ("place", ["flow/pre_place.tcl", "flow/post_place.tcl", "flow/scan.tcl", "flow/tie_padding.tcl", "flow/repair_cells.tcl"], ["3_"]),
-    ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl"], ["4_", "cts_"]),
+    ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_rc.tcl", "flow/clock_trim.tcl"], ["4_", "cts_"]),
     ("grt", ["flow/pre_route.tcl", "flow/post_grt.tcl"],
      ["5_1_", "route.guide", "congestion", "5_global_route", "grt_"]),
     ("detail", ["flow/pre_detail_route.tcl"], ["5_2_", "5_3_", "maze.log", "5_route_drc", "drt_"]),
