@@ -30,7 +30,7 @@ foreach root $roots {
 set tops {}
 set top_names {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(clk|axil_clk)_(band|arm[0-9]+|crown|bank)_top$} [$inst getName]]} {
+    if {[regexp {^(clk|axil_clk)_(band|arm[0-9]+|crown|bank[0-9]+)_top$} [$inst getName]]} {
         lappend top_names [$inst getName]
     }
 }

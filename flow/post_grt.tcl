@@ -1,6 +1,8 @@
 # After global routing
 
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] clock_layer_rc.tcl]
+set ::flow_dir [file dirname [info script]]
 
 # Trim the clock tree again on its global routes
 # On route-12 the sinks' offsets from the mean on the placement estimate
@@ -9,8 +11,9 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 # since the router puts the tree's nets on met3 and met4 by their
 # direction and detours some round the banks, which the estimate cannot
 # know. The early branches are padded again to the 99.5th percentile of
-# the registers' late arrivals at ss on the global routes, in two passes,
-# each routed before the next is measured. Padding a branch at ss adds
+# the registers' late arrivals at ss on the global routes, measured with
+# the clock nets' own layer figures, in two passes, each routed before the
+# next is measured. Padding a branch at ss adds
 # about a third of it at ff to every path that the branch captures, so the
 # slew, setup and hold repairs follow, then the SRAM input pads and the
 # last incremental route.
@@ -22,6 +25,7 @@ set roots [list [$block findInst clk_root_buffer] [$block findInst axil_clk_root
 if {[lsearch $roots NULL] >= 0} {
     error "post_grt: a clock root buffer is missing"
 }
+::clock_layer_rc
 estimate_parasitics -global_routing
 ::report_arrivals "routed globally"
 set times [lsort -real [concat [::arrivals clk] [::arrivals axil_clk]]]
@@ -41,6 +45,8 @@ foreach pass {1 2} {
     puts [format "post_grt: pass %d padded to %.3f ns with %d delay buffers" $pass $target [expr {$::delay_count - $before}]]
 }
 ::report_arrivals "trimmed"
+source [file join $::flow_dir layer_rc.tcl]
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 

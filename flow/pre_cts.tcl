@@ -524,6 +524,22 @@ proc ::arm_region {y} {
     return "arm[expr {$best + 1}]"
 }
 
+# Split the port 0 branch by the lines of its drivers
+# Each bank row's port 0 clock pin, its writers and its output word sit
+# along the edge above the row, and two writers along the bottom of the
+# lowest row. Each driver of the branch goes to the nearest of the lowest
+# row's bottom edge, the row channels and the top row's top edge.
+set ::bank_lines [concat [list $arm_bottom] $::row_channels [list $crown_bottom]]
+proc ::bank_region {y} {
+    set best 0
+    for {set i 1} {$i < [llength $::bank_lines]} {incr i} {
+        if {abs($y - [lindex $::bank_lines $i]) < abs($y - [lindex $::bank_lines $best])} {
+            set best $i
+        }
+    }
+    return "bank$best"
+}
+
 # Find the notch corner, the outline vertex inside the die's bounding box
 set die [$block getDieArea]
 set outline [[$block getDieAreaPolygon] getPoints]
@@ -614,11 +630,13 @@ foreach port {clk axil_clk} {
         dict set regions arm$i {}
     }
     dict set regions crown {}
-    dict set regions bank {}
+    for {set i 0} {$i < [llength $::bank_lines]} {incr i} {
+        dict set regions bank$i {}
+    }
     foreach sink [::sink_list $port_net ""] {
         set y [lindex $sink 2]
         if {[lsearch $branch_drivers [[lindex $sink 0] getInst]] >= 0} {
-            dict lappend regions bank $sink
+            dict lappend regions [::bank_region $y] $sink
         } elseif {$y >= $crown_bottom} {
             dict lappend regions crown $sink
         } elseif {$y >= $arm_bottom} {
@@ -628,7 +646,7 @@ foreach port {clk axil_clk} {
         }
     }
     set tops {}
-    set branch_top ""
+    set branch_tops {}
     dict for {region sinks} $regions {
         if {[llength $sinks] == 0} {
             continue
@@ -656,8 +674,8 @@ foreach port {clk axil_clk} {
         # branch four levels with a repeater on each, and it came out 0.47 ns
         # after the band on route-11's placement. With three levels it comes
         # out before the band, and the trim offsets it at its top.
-        set size [expr {$region eq "bank" ? 16 : 8}]
-        set span [expr {$region eq "bank" ? 700 : 120}]
+        set size [expr {[string match bank* $region] ? 16 : 8}]
+        set span [expr {[string match bank* $region] ? 700 : 120}]
         set level {}
         foreach part [list $gated $free] {
             if {[llength $part]} {
@@ -673,8 +691,8 @@ foreach port {clk axil_clk} {
         if {$region eq "crown" || [string match arm* $region]} {
             set top [::channel_trunk $port $top $channel_x $arm_bottom]
         }
-        if {$region eq "bank"} {
-            set branch_top $top
+        if {[string match bank* $region]} {
+            lappend branch_tops [list [lindex $::bank_lines [string range $region 4 end]] $top]
         } else {
             lappend tops $top
         }
@@ -686,19 +704,58 @@ foreach port {clk axil_clk} {
 
     # Drive the port 0 branch from the node over the region tops
     # A chain of clkbuf_16 at most 800 um apart starts beside that node and
-    # runs across to the gap between the bank columns, up the gap and across
-    # to the branch's top, so that no leg crosses a macro. Counted among the
-    # tops, the branch pulled the node towards the bank column, and one
-    # repeater halfway loaded it with a millimetre of wire. Either way every
-    # region came out about 0.3 ns later.
-    if {$branch_top ne ""} {
+    # runs across to the gap between the bank columns and up the gap, so
+    # that no leg crosses a macro. Counted among the tops, the branch pulled
+    # the node towards the bank column, and one repeater halfway loaded it
+    # with a millimetre of wire. Either way every region came out about
+    # 0.3 ns later.
+    # Each line of the branch hangs on the chain where it passes the line,
+    # and its own chain runs from there along the line to its top. On
+    # route-12 the branch was one tree over all three lines, whose nets
+    # crossed the bank rows and came out 0.7 to 1.4 ns late on the global
+    # routes.
+    if {[llength $branch_tops]} {
         lassign [lindex $tops 0] node_input node_x node_y
-        lassign $branch_top branch_input branch_x branch_y
-        set corners [list [list $node_x $node_y] [list $gap_x $node_y] [list $gap_x $branch_y] [list $branch_x $branch_y]]
-        set downstream [list $branch_top]
-        foreach point [lreverse [::walk $corners $::clock_step]] {
+        set lines [lsort -integer -unique [lmap branch $branch_tops {lindex $branch 0}]]
+        if {[lindex $lines 0] <= $node_y} {
+            error "pre_cts: a line of the port 0 branch lies below the node over the region tops"
+        }
+        set corners [list [list $node_x $node_y] [list $gap_x $node_y] [list $gap_x [lindex $lines end]]]
+        set path [::walk $corners $::clock_step]
+        foreach line $lines {
+            lappend path [list $gap_x $line]
+        }
+        set horizontal {}
+        set vertical {}
+        foreach point $path {
+            if {[lindex $point 1] == $node_y} {
+                lappend horizontal $point
+            } else {
+                lappend vertical $point
+            }
+        }
+        set path [concat \
+            [lsort -integer -index 0 [expr {$node_x < $gap_x ? "-increasing" : "-decreasing"}] $horizontal] \
+            [lsort -integer -unique -index 1 $vertical]]
+        set downstream {}
+        foreach point [lreverse $path] {
+            set loads $downstream
+            lassign $point x y
+            foreach branch $branch_tops {
+                lassign $branch line top
+                if {$x == $gap_x && $y == $line} {
+                    lassign $top top_input top_x top_y
+                    set chain [list $top]
+                    foreach step [lreverse [::walk [list [list $x $y] [list $x $top_y] [list $top_x $top_y]] $::clock_step]] {
+                        lassign [::tree_buffer $port $step] buffer net
+                        ::move_sinks $chain $net
+                        set chain [list [list [$buffer findITerm A] {*}$step]]
+                    }
+                    lappend loads {*}$chain
+                }
+            }
             lassign [::tree_buffer $port $point] buffer net
-            ::move_sinks $downstream $net
+            ::move_sinks $loads $net
             set downstream [list [list [$buffer findITerm A] {*}$point]]
         }
         [lindex $downstream 0 0] connect [[[$node_input getInst] findITerm X] getNet]

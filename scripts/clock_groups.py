@@ -5,17 +5,15 @@ Usage: clock_groups.py OUT LABEL=PREFIX [LABEL=PREFIX ...]
 
 Each PREFIX names the .nodes.tsv and .sinks.tsv of one database at one
 corner. The first is the reference for the path listing. Sinks are grouped
-by the region top above them (band, arm, crown and the banks' port 0
-branch), by whether a clock gate or a leaf buffer drives them, and by unit
+by the region top above them (band, the arm or its row channels, crown
+and the banks' port 0 branch), by whether a clock gate or a leaf buffer drives them, and by unit
 (the stream input's and the scheduler's registers, the port registers and
 the SRAM clock pins). Arrivals are midpoints of early and late, in ns.
 """
 import csv
+import re
 import statistics
 import sys
-
-REGIONS = ("band", "arm", "crown", "bank")
-
 
 def load(prefix):
     nodes = {}
@@ -52,9 +50,9 @@ def ancestors(nodes, name):
 
 def region_of(nodes, driver):
     for name in ancestors(nodes, driver):
-        for region in REGIONS:
-            if name.endswith(f"_{region}_top"):
-                return region
+        match = re.search(r"_(band|arm\d*|crown|bank\d*)_top$", name)
+        if match:
+            return match.group(1)
     return "other"
 
 

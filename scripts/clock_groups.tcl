@@ -156,8 +156,9 @@ foreach inst [$block getInsts] {
     if {![regexp {__(clkbuf|clkdlybuf4s|sdlclkp|buf|dlygate)} [[$inst getMaster] getName]]} {
         continue
     }
+    # A gate's own net is a clock net only once the router has marked it
     set output [output_of $inst]
-    if {$output eq "" || [[$output getNet] getSigType] ne "CLOCK"} {
+    if {$output eq "" || ([[$output getNet] getSigType] ne "CLOCK" && ![string match *sdlclkp* [[$inst getMaster] getName]])} {
         continue
     }
     lappend nodes $inst
