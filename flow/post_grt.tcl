@@ -46,6 +46,15 @@ foreach pass {1 2} {
 }
 ::report_arrivals "trimmed"
 source [file join $::flow_dir layer_rc.tcl]
+
+# Clear the estimator's record of the edited nets
+# The pads are built in the database, outside any repair, and the global
+# route estimate leaves the nets that they touched marked invalid, so that
+# the next repair stops on EST-0104 (inconsistent parasitics state). A
+# placement estimate clears that record; the global route estimate then
+# replaces it. Both were tried on route-13's first tree: without the
+# placement estimate, repair_timing stopped on EST-0104 after one pad.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -62,18 +62,8 @@ read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # The flow's wire figures name both corners: keep the loaded one's
-rename set_layer_rc ::flow_set_layer_rc
-rename set_wire_rc ::flow_set_wire_rc
-proc set_layer_rc {args} {
-    if {[lindex $args [expr {[lsearch $args -corner] + 1}]] eq $::group_corner} {
-        ::flow_set_layer_rc {*}$args
-    }
-}
-proc set_wire_rc {args} {
-    if {[lindex $args [expr {[lsearch $args -corner] + 1}]] eq $::group_corner} {
-        ::flow_set_wire_rc {*}$args
-    }
-}
+set ::rc_corner $::group_corner
+source [file join [file dirname [info script]] corner_rc.tcl]
 source $root/flow/layer_rc.tcl
 # The tree's own clock wire figures, when the database was trimmed with them
 if {[info exists ::env(GROUP_CLOCK_RC)] && $::env(GROUP_CLOCK_RC) ne ""} {
