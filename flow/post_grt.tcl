@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] clock_trim.tcl]
 source [file join [file dirname [info script]] clock_layer_rc.tcl]
+source [file join [file dirname [info script]] grt_trim.tcl]
 set ::flow_dir [file dirname [info script]]
 
 # Trim the clock tree again on its global routes
@@ -13,38 +14,14 @@ set ::flow_dir [file dirname [info script]]
 # know. The early branches are padded again to the 99.5th percentile of
 # the registers' late arrivals at ss on the global routes, measured with
 # the clock nets' own layer figures, in two passes, each routed before the
-# next is measured. Padding a branch at ss adds
+# next is measured (flow/grt_trim.tcl). Padding a branch at ss adds
 # about a third of it at ff to every path that the branch captures, so the
 # slew, setup and hold repairs follow, then the SRAM input pads and the
 # last incremental route.
 set ::trim_label post_grt
 set ::delay_prefix clock_grt_delay
 set ::delay_count 0
-set block [ord::get_db_block]
-set roots [list [$block findInst clk_root_buffer] [$block findInst axil_clk_root_buffer]]
-if {[lsearch $roots NULL] >= 0} {
-    error "post_grt: a clock root buffer is missing"
-}
-::clock_layer_rc
-estimate_parasitics -global_routing
-::report_arrivals "routed globally"
-set times [lsort -real [concat [::arrivals clk] [::arrivals axil_clk]]]
-set target [::percentile $times 0.995]
-foreach pass {1 2} {
-    foreach root $roots {
-        ::latest_below $root
-    }
-    set before $::delay_count
-    global_route -start_incremental -allow_congestion
-    foreach root $roots {
-        ::pad_subtree $root $target 0.0
-    }
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    puts [format "post_grt: pass %d padded to %.3f ns with %d delay buffers" $pass $target [expr {$::delay_count - $before}]]
-}
-::report_arrivals "trimmed"
+::trim_on_global_routes
 source [file join $::flow_dir layer_rc.tcl]
 
 # Clear the estimator's record of the edited nets

@@ -70,6 +70,12 @@ if {[info exists ::env(GROUP_CLOCK_RC)] && $::env(GROUP_CLOCK_RC) ne ""} {
     need_file $::env(GROUP_CLOCK_RC)
     source $::env(GROUP_CLOCK_RC)
 }
+# The clock nets' own layer figures, which the trim after global routing uses
+if {[info exists ::env(GROUP_CLOCK_LAYER_RC)] && $::env(GROUP_CLOCK_LAYER_RC) ne ""} {
+    need_file $::env(GROUP_CLOCK_LAYER_RC)
+    source $::env(GROUP_CLOCK_LAYER_RC)
+    ::clock_layer_rc
+}
 
 set has_guides 0
 foreach net [$block getNets] {

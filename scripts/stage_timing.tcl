@@ -22,6 +22,7 @@ proc need_file {path} {
 set root [file normalize [file dirname [info script]]/..]
 set odb_file [file normalize $::env(TIMING_ODB)]
 set corner $::env(TIMING_CORNER)
+set ::timing_corner $corner
 set mode $::env(TIMING_MODE)
 set views $::env(TIMING_VIEWS)
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
@@ -89,7 +90,12 @@ set_propagated_clock [all_clocks]
 set basis [parasitics]
 
 set label [expr {[info exists ::env(TIMING_LABEL)] ? $::env(TIMING_LABEL) : [file tail $odb_file]}]
+# The mode's constraints set a variable corner of their own
+set corner $::timing_corner
 set scene [sta::find_scene $corner]
+if {$scene eq "" || $scene eq "NULL"} {
+    fail "no scene $corner"
+}
 set figures {}
 foreach {check min_max} {setup max hold min} {
     set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]

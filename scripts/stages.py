@@ -38,7 +38,7 @@ STAGES = [
                    "flow/band.tcl", "flow/pdn.tcl"], ["2_"]),
     ("place", ["flow/pre_place.tcl", "flow/post_place.tcl", "flow/scan.tcl", "flow/tie_padding.tcl", "flow/repair_cells.tcl"], ["3_"]),
     ("cts", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_rc.tcl", "flow/clock_trim.tcl"], ["4_", "cts_"]),
-    ("grt", ["flow/pre_route.tcl", "flow/post_grt.tcl", "flow/clock_layer_rc.tcl"],
+    ("grt", ["flow/pre_route.tcl", "flow/post_grt.tcl", "flow/clock_layer_rc.tcl", "flow/grt_trim.tcl"],
      ["5_1_", "route.guide", "congestion", "5_global_route", "grt_"]),
     ("detail", ["flow/pre_detail_route.tcl"], ["5_2_", "5_3_", "maze.log", "5_route_drc", "drt_"]),
     ("eco", ["flow/eco.tcl", "flow/eco_timing.tcl", "flow/repair_cells.tcl"], ["5_4_", "5_route."]),
