@@ -25,6 +25,8 @@ proc need_file {path} {
 }
 
 source [file join [file dirname [info script]] net_lengths.tcl]
+source [file join [file dirname [info script]] stage_session.tcl]
+source [file join [file dirname [info script]] port_cells.tcl]
 
 set root [file normalize [file dirname [info script]]/..]
 set odb_file [file normalize $::env(GROUP_ODB)]
@@ -36,35 +38,21 @@ if {[info exists ::env(GROUP_SPEF)] && $::env(GROUP_SPEF) ne ""} {
     set spef_file [file normalize $::env(GROUP_SPEF)]
 }
 set views $::env(GROUP_VIEWS)
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
-set libraries [dict create \
-    slow $views/sky130_fd_sc_hd__ss_100C_1v60.lib \
-    fast $views/sky130_fd_sc_hd__ff_n40C_1v95.lib]
-if {![dict exists $libraries $corner]} {
-    fail "unknown corner $corner"
-}
-foreach path [list [dict get $libraries $corner] $views/${sram}_TT_1p8V_25C.lib $odb_file \
-        $root/constraints/func.sdc $root/flow/layer_rc.tcl] {
+foreach path [list $root/constraints/func.sdc $root/flow/layer_rc.tcl] {
     need_file $path
 }
 if {$spef_file ne ""} {
     need_file $spef_file
 }
 file mkdir [file dirname $out]
-
-define_corners $corner
-read_liberty [dict get $libraries $corner]
-read_liberty $views/${sram}_TT_1p8V_25C.lib
-read_db $odb_file
+::load_corner $views $corner $odb_file
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# The flow's wire figures name both corners: keep the loaded one's
-set ::rc_corner $::group_corner
-source [file join [file dirname [info script]] corner_rc.tcl]
-source $root/flow/layer_rc.tcl
+# The flow's wire figures, for the loaded corner
+::flow_figures $root $::group_corner
 # The tree's own clock wire figures, when the database was trimmed with them
 if {[info exists ::env(GROUP_CLOCK_RC)] && $::env(GROUP_CLOCK_RC) ne ""} {
     need_file $::env(GROUP_CLOCK_RC)
@@ -77,31 +65,7 @@ if {[info exists ::env(GROUP_CLOCK_LAYER_RC)] && $::env(GROUP_CLOCK_LAYER_RC) ne
     ::clock_layer_rc
 }
 
-set has_guides 0
-foreach net [$block getNets] {
-    if {[llength [$net getGuides]]} {
-        set has_guides 1
-        break
-    }
-}
-if {$spef_file ne ""} {
-    read_spef $spef_file
-    set source wires
-    set basis "SPEF [file tail $spef_file]"
-} elseif {$has_guides} {
-    if {![grt::have_routes]} {
-        set guide_file [file dirname $odb_file]/route.guide
-        need_file $guide_file
-        read_guides $guide_file
-    }
-    estimate_parasitics -global_routing
-    set source guides
-    set basis "global routes"
-} else {
-    estimate_parasitics -placement
-    set source none
-    set basis "placement estimate"
-}
+lassign [::stage_parasitics $odb_file $spef_file] source basis
 puts "clock_groups: [file tail $odb_file] at $::group_corner, parasitics from the $basis"
 
 proc mid {iterm} {
@@ -189,20 +153,7 @@ foreach inst $nodes {
 close $file
 
 # Port registers, as the clock-tree check finds them
-set inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk axil_clk scan_en test_mode}} {
-        lappend inputs $port
-    }
-}
-set port_cells [dict create]
-foreach pin [concat \
-        [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] \
-        [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled]] {
-    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
-        dict set port_cells [get_full_name $cell] 1
-    }
-}
+set port_cells [::port_cells]
 
 # Sinks
 set file [open $out.sinks.tsv w]
@@ -211,7 +162,7 @@ set count 0
 foreach clock {clk axil_clk} {
     set pins [all_registers -clock $clock -clock_pins -rise_clock $clock]
     if {$clock eq "clk"} {
-        set pins [concat $pins [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "name == clk0 || name == clk1"]]
+        set pins [concat $pins [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] -filter "name == clk0 || name == clk1"]]
     }
     foreach pin $pins {
         set name [get_full_name $pin]

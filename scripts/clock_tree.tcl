@@ -60,21 +60,8 @@ if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
 }
 
 # Find the registers on port paths
-# Clock ports and the held test ports start no path in this mode.
-set inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk axil_clk scan_en test_mode}} {
-        lappend inputs $port
-    }
-}
-set port_cells [dict create]
-foreach pin [concat \
-        [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] \
-        [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled]] {
-    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
-        dict set port_cells [get_full_name $cell] 1
-    }
-}
+source [file join [file dirname [info script]] port_cells.tcl]
+set port_cells [::port_cells]
 puts "clock_tree: [dict size $port_cells] cells on port paths"
 
 # Find the SRAM clock pins, all on clk

@@ -1,12 +1,13 @@
 # Wire length of a net by layer
 
 # Sum wire length by layer
-# Routed lengths come from the detailed wires, guide lengths from the
-# global route's boxes, one gcell wide, less that width.
+# Routed lengths come from the detailed wires (source wires or routed),
+# guide lengths from the global route's boxes, one gcell wide, less that
+# width (source guides or grt). Any other source gives zero lengths.
 proc net_lengths {net source} {
-    set lengths [dict create met1 0.0 met2 0.0 met3 0.0 met4 0.0 other 0.0]
+    set lengths [dict create li1 0.0 met1 0.0 met2 0.0 met3 0.0 met4 0.0 met5 0.0 other 0.0]
     set scale [[ord::get_db_block] getDbUnitsPerMicron]
-    if {$source eq "wires"} {
+    if {$source in {wires routed}} {
         set wire [$net getWire]
         if {$wire eq "NULL" || $wire eq ""} {
             return $lengths
@@ -33,7 +34,7 @@ proc net_lengths {net source} {
                 set last ""
             }
         }
-    } elseif {$source eq "guides"} {
+    } elseif {$source in {guides grt}} {
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             set layer [[$guide getLayer] getName]

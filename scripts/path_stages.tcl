@@ -243,7 +243,7 @@ proc list_stages {channel title check period length_source} {
         set net_name [dict get $element net]
         set net [db_net $net_name]
         set lengths [net_lengths $net $length_source]
-        set routed [expr {[dict get $lengths met1] + [dict get $lengths met2] + [dict get $lengths met3] + [dict get $lengths met4] + [dict get $lengths other]}]
+        set routed [tcl::mathop::+ {*}[dict values $lengths]]
         set drive "-"
         regexp {_(\d+)$} $master -> drive
         lassign [element_point $element] x y

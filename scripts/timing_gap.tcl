@@ -23,6 +23,7 @@ proc emit {channel args} {
 }
 
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] net_lengths.tcl]
 
 # Split a path into its clock, cell and wire parts
 # Arrivals count from each clock's own edge. A cell arc ends on a pin
@@ -653,47 +654,6 @@ foreach clock {clk axil_clk} {
 }
 
 # Describe each net
-# Routed lengths come from the detailed wires, guide lengths from the
-# global route's boxes, one gcell wide, less that width.
-proc net_lengths {net stage} {
-    set lengths [dict create li1 0.0 met1 0.0 met2 0.0 met3 0.0 met4 0.0 met5 0.0]
-    set scale [[ord::get_db_block] getDbUnitsPerMicron]
-    if {$stage eq "routed"} {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || $wire eq ""} {
-            return $lengths
-        }
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        set last ""
-        while {1} {
-            set opcode [$decoder next]
-            if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-                break
-            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {$last ne ""} {
-                    set layer [[$decoder getLayer] getName]
-                    set step [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / double($scale)}]
-                    dict set lengths $layer [expr {[dict get $lengths $layer] + $step}]
-                }
-                set last $point
-            } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-                set last ""
-            }
-        }
-    } elseif {$stage eq "grt"} {
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set width [expr {[$box xMax] - [$box xMin]}]
-            set height [expr {[$box yMax] - [$box yMin]}]
-            set layer [[$guide getLayer] getName]
-            dict set lengths $layer [expr {[dict get $lengths $layer] + abs($width - $height) / double($scale)}]
-        }
-    }
-    return $lengths
-}
-
 proc net_hpwl {net} {
     set xs {}
     set ys {}
