@@ -34,9 +34,13 @@ listing of release 1.1's setup endpoints by class, after global routing and
 routed, row R68 from the global routing of route-10 at the SRAM pins, and
 rows R69 to R71 from the repair's settings, the clock trim and the ECO
 stage, rows R72 to R75 from the stage listing of route-11's routed setup
-misses, and rows R76 to R80 from the review of the revisions after
+misses, rows R76 to R80 from the review of the revisions after
 route-11, by one reviewer with the requirements, the plan and route-11's
-record. The table gives
+record, rows R81 to R85 (findings W1 to W5) from the review of the
+revisions after route-12, by one reviewer with the requirements, the plan,
+route-12's record, the pending list, the clock hooks, the ECO stage and the
+clock-tree check, and row R86 from the listing of route-12's routed clock
+tree by sink group and tree node. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -1115,3 +1119,85 @@ covers it. Bench runs are named by their ``+test`` value.
        both modes.
      - hold at the SRAM data inputs after route-12's global routing and
        routed
+   * - R81 (W1)
+     - The release rule asked only that no group of release 1.1 fails.
+       Release 1.1 failed slack, clocks, electrical, mutants and record, so
+       hold at ff, the port registers and the own checks sat outside the
+       rule, and a candidate with negative hold at ff would have qualified.
+     - high
+     - A candidate must improve on the release in setup at ss, in the
+       electrical count and in the clock-pin count, meet hold at ff and ss
+       in both modes and every port budget, pass every group and own check
+       that the release passed, and regress no other item. route-12's port
+       registers and ``clk`` skew are the one stated exception for release
+       1.2, stated in the README, the pending row and the integration
+       notes; release 1.3 is judged against the better of releases 1.1 and
+       1.2 with no exception.
+     - the clean run of release 1.2 with its whole ``signoff run`` and own
+       checks (run record release 1.2)
+   * - R82 (W2)
+     - The plan named the clock-wire estimate as the cause of route-12's
+       routed spread; the flow's figure after the trim is the derated late
+       arrival and ``make clock-tree`` the midpoint, and on one basis
+       routing took the latest sinks later and the earliest earlier, which
+       one wrong wire capacitance cannot do.
+     - medium
+     - The arrivals were compared on the midpoint basis per sink group and
+       tree node, after the trim, on the global routes, routed and final, at
+       ss and ff (``scripts/clock_groups.tcl`` and ``.py``). No clock cell
+       changed after the trim on route-12 (7,154 nodes, same masters). The
+       latest registers hung under nets of the arm's tree that crossed the
+       middle bank row (``clk_tree_net_1337``: 892 um span, 1,777 um routed,
+       +0.18 ns against its estimate), the earliest under long met3 legs
+       that routed 10 to 15% faster than estimated, and the clock wire
+       figures were 23% high in capacitance and 10% low in resistance
+       against sign-off's extraction of the upper clock nets. Both causes
+       are fixed (R86).
+     - run record route-13, The cause of route-12's routed spread
+   * - R83 (W3)
+     - A trim on global routes followed only by an incremental route would
+       leave the setup and hold that its pads move to the ECO stage.
+     - medium
+     - The trim runs first in the hook after global routing, then the slew
+       repair, a setup repair and the hold repair at both corners, then the
+       SRAM input pads and the last incremental route. A placement estimate
+       after the trim clears the estimator's record of the pads' nets, since
+       the next repair otherwise stops on EST-0104.
+     - hold at ff and ss in both modes after route-13's global routing
+       (run record route-13, After global routing)
+   * - R84 (W4)
+     - Dropping every pending row that route-12 passed leaves items that
+       the clean run will certainly fail without a row, among them the
+       record.
+     - medium
+     - Before the clean run the list kept a row for the clocks group's port
+       registers, the record, the mutants and the own checks that miss, and
+       dropped slack and electrical, which route-12 passed. The release is
+       judged on the report's items, a group failed only by a missing or
+       stale row is named as such, and the list is corrected from the
+       report.
+     - the clean run's report (run record release 1.2)
+   * - R85 (W5)
+     - route-13 was to enter a clean run whether or not the new steps of
+       its hook after global routing had run under make; a trim there
+       builds cells that rely on that hook's incremental routes.
+     - high
+     - route-13 enters a clean run only after its global routing stage,
+       with every new step of the hook, has run under make to its end. Its
+       first such run showed the trim counting antenna diodes as sinks,
+       which was then fixed.
+     - route-13's global routing stage under make (run record route-13)
+   * - R86
+     - On route-12 the arm's clock tree was one tree over both row
+       channels, with nodes at the centres of children in both, so its nets
+       crossed the middle bank row, and the port 0 branch was one tree over
+       all three rows; the trim balanced against clock wires estimated 23%
+       high in capacitance.
+     - high
+     - The arm is split by row channel and the port 0 branch by line, each
+       part fed along the channels; the trim takes the clock wire figures
+       fitted on sign-off's extraction; the hook after global routing trims
+       again on the global routes with the clock nets' fitted layer figures.
+       On route-13's global routes the port registers lie within 0.3 ns of
+       the mean at ss.
+     - run record route-13; ``make clock-tree`` on route-13 routed

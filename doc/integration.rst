@@ -9,14 +9,20 @@ ports and registers are specified in the interface document (Ouzel-BDP
 interface). Your chip must provide the clocks, resets and port timing given
 here for the block's timing and function to hold.
 
-These notes describe release 1.1, commit 997421c. It is the design of
-route-9, rebuilt from a clean checkout with an empty build folder by one
-uninterrupted ``make signoff`` at 10 threads, which took 198 minutes. Every
-figure below names the run that made it, and most are from release 1.1
-(make signoff of 997421c): its whole ``signoff run``, the project's own
-checks on its final layout, or the hand-off views that it wrote. The design
-is not signed off. The sign-off run of release 1.1 ends in SIGNOFF FAIL, and
-the items that remain open are listed at the end with their figures. Since
+These notes describe release 1.2, commit 291c325. It is the design of
+route-12, rebuilt from a clean checkout with an empty build folder by one
+uninterrupted ``make signoff`` at 10 threads, which took 3 h 59 min. Every
+figure below names the run that made it, and most are from release 1.2
+(make signoff of 291c325): its whole ``signoff run``, the project's own
+checks on its final layout, or the hand-off views that it wrote. Figures
+that were not measured again on release 1.2 say that they are release
+1.1's (make signoff of 997421c). The design is not signed off. The sign-off
+run of release 1.2 ends in SIGNOFF OPEN, and the items that remain open are
+listed at the end with their figures. Six of the ``clk`` port registers
+lie more than 0.5 ns from the clock's mean arrival at ss (see `Clocks`_);
+sign-off times every port path with those registers' own arrivals, and
+every port budget is met. Since release 1.1 the ports, the outline and the
+pin positions are unchanged (see `Changes since release 1.1`_). Since
 release 1.0 the outline and the pin positions have changed, and the ports
 behave differently in a few cycles around a core reset (see `Changes since
 release 1.0`_).
@@ -50,9 +56,9 @@ File                       Content
 ``ouzel_bdp_shift_ff.sdc`` Scan shift at ff
 ========================== ===================================================
 
-The views of release 1.1 were written by its own ``make views`` from the
-final layout, and every read-back check passed in release 1.1 (make signoff
-of 997421c). The abstract was read against the layout, with the pin
+The views of release 1.2 were written by its own ``make views`` from the
+final layout, and every read-back check passed in release 1.2 (make signoff
+of 291c325). The abstract was read against the layout, with the pin
 map of these notes, and the GDS against the abstract. Both timing models,
 both netlists and the four constraint files were read back. Each constraint
 file was read in a plain STA session with the scan-inserted netlist and the
@@ -219,26 +225,36 @@ chains shift together.
 
 Inside the block each clock reaches its sinks after the insertion delay
 below, and your tree must balance against it. The earliest and latest sinks
-and the skew are from ``make clock-tree`` on the final layout of release 1.1
-(make signoff of 997421c), with the parasitics of its sign-off run. They
-count every register and SRAM clock pin and agree with the clock tree path
-arcs of that layout's timing models within 3 ps. The mean arrival is taken
-over the registers alone by the whole sign-off run of release 1.1, and the
-port budgets count from it. At tt the means are 3.493 ns (``clk``) and
-3.522 ns (``axil_clk``).
+and the skew are from ``make clock-tree`` on the final layout of release 1.2
+(make signoff of 291c325), with the parasitics of its sign-off run. They
+count every register and SRAM clock pin. The mean arrival is taken over
+the registers alone by the whole sign-off run of release 1.2, and the port
+budgets count from it. At tt the means are 3.214 ns (``clk``) and 3.282 ns
+(``axil_clk``).
 
 ============ ================= ============ ======== ======== ======== ===========
 Clock        Corner            Mean arrival Earliest Latest   Skew     Skew target
 ============ ================= ============ ======== ======== ======== ===========
-``clk``      ss, 1.60 V, 100 C 6.268 ns     5.933 ns 6.671 ns 0.739 ns 0.50 ns
-``axil_clk`` ss, 1.60 V, 100 C 6.290 ns     6.058 ns 6.546 ns 0.488 ns 0.50 ns
-``clk``      ff, 1.95 V, -40 C 2.308 ns     2.192 ns 2.466 ns 0.275 ns 0.25 ns
-``axil_clk`` ff, 1.95 V, -40 C 2.332 ns     2.251 ns 2.414 ns 0.163 ns 0.25 ns
+``clk``      ss, 1.60 V, 100 C 5.789 ns     5.393 ns 6.518 ns 1.125 ns 0.50 ns
+``axil_clk`` ss, 1.60 V, 100 C 5.939 ns     5.734 ns 6.148 ns 0.414 ns 0.50 ns
+``clk``      ff, 1.95 V, -40 C 2.119 ns     1.993 ns 2.410 ns 0.417 ns 0.25 ns
+``axil_clk`` ff, 1.95 V, -40 C 2.169 ns     2.097 ns 2.241 ns 0.144 ns 0.25 ns
 ============ ================= ============ ======== ======== ======== ===========
 
 Insertion stays within its targets of 6.8 ns at ss and 2.8 ns at ff. The
-latest ``clk`` sink is the port 0 clock of bank 0's SRAM, and the skew of
-``clk`` misses its target at both corners (see `Open items`_).
+skew of ``clk`` misses its target at both corners (see `Open items`_). Its
+latest sinks are six of the stream input's port registers,
+``u_stream_in.column_data[30]``, ``[52]``, ``[1]``, ``[5]``, ``[29]`` and
+``[26]``, which lie 0.729, 0.648, 0.648, 0.647, 0.587 and 0.587 ns after
+the ``clk`` mean at ss (0.291, 0.262, 0.262, 0.262, 0.235 and 0.235 ns at
+ff, and at most 0.468 ns at tt), against the 0.5 ns that sign-off allows a
+port register; the earliest is a scheduler register 0.396 ns before it.
+Sign-off times every port path with each register's own arrival, and the
+stream inputs meet their budget at every corner (see `Port budgets`_), but
+a top that assumes every port register at the mean must allow for those
+offsets. ``doc/port_registers.csv`` gives the offset of each of the 368
+port registers at ss and ff (``scripts/port_registers.py``, on the sign-off
+extraction of release 1.2).
 
 Resets
 ------
@@ -309,9 +325,13 @@ Ports                               Clock        Input, max   Output, max  Load
 In scan shift each port has 15 ns in and out of the 50 ns period, with
 30 fF on each output.
 
-Every port meets these budgets in release 1.1 (make signoff of 997421c).
-The table gives the worst slack of the paths that start or end at each group
-in its whole sign-off run, in functional mode.
+Every port meets these budgets in release 1.2 (make signoff of 291c325):
+its sign-off run passes every input and output check in both modes at
+every corner, with output setup +0.436 ns at ss and output hold +0.163 ns
+at ff as the worst. The table below gives the worst slack of the paths that
+start or end at each group in release 1.1's whole sign-off run (make
+signoff of 997421c), in functional mode; it was not listed again for
+release 1.2.
 
 ========================== ============ ============ =========================================
 Ports                      Setup, ss    Hold, ff     Worst setup path
@@ -327,9 +347,11 @@ Ports                      Setup, ss    Hold, ff     Worst setup path
 ``scan_out``               +1.282 ns    +0.619 ns    ``scan_out[2]`` from a packer register
 ========================== ============ ============ =========================================
 
-Note that the stream inputs keep the least setup margin. The registers on
-port paths lie within 0.31 ns (``clk``) and 0.23 ns (``axil_clk``) of their
-clock's mean arrival at ss, against the 0.5 ns that the port budgets allow.
+Note that the stream inputs keep the least setup margin. In release 1.1 the
+registers on port paths lay within 0.31 ns (``clk``) and 0.23 ns
+(``axil_clk``) of their clock's mean arrival at ss. In release 1.2 the
+``axil_clk`` ones lie within 0.21 ns, and six ``clk`` ones up to 0.729 ns
+after the mean (see `Clocks`_).
 
 Timing through the SRAMs
 ------------------------
@@ -344,8 +366,11 @@ to that at typical in the cell library, so the typical read delay of 0.38 to
 data after the falling edge of its clock, so a read has half a ``clk`` period
 (5.88 ns) to reach its register.
 
-The whole sign-off run of release 1.1 (make signoff of 997421c) gives
-these estimates.
+The whole sign-off run of release 1.1 (make signoff of 997421c) gave
+these estimates. On release 1.2 the spare read keeps +1.126 ns at ss, on
+the ECO stage's extraction of its routed layout, whose timing equals
+sign-off's (``make eco-calibration`` on the release); the other rows were
+not listed again.
 
 ====================================================== ====== ===== =========
 Path                                                   Corner Check Slack
@@ -357,8 +382,9 @@ Read address to bank 1 ``addr1[5]``                    ff     hold  +0.152 ns
 ====================================================== ====== ===== =========
 
 The spare read passes an AND and the OR of the six banks' port 0 outputs on
-its way to one register, so it keeps less than the 1 ns that the plan aims
-at for this cycle (see `Open items`_).
+its way to one register. In release 1.1 it kept less than the 1 ns that the
+plan aims at for this cycle; with the OR moved whole to the bank column
+(design review, row R75) release 1.2 keeps 1.126 ns.
 
 Stream
 ------
@@ -378,14 +404,14 @@ Full scan has eight chains. Seven hold the ``clk`` flops and one holds the
 ================= =============== ================ ============ ======
 Chain             Input           Output           Clock        Flops
 ================= =============== ================ ============ ======
-0, 2, 4, 6        ``scan_in[n]``  ``scan_out[n]``  ``clk``      1,424
-1, 3, 5           ``scan_in[n]``  ``scan_out[n]``  ``clk``      1,425
-7                 ``scan_in[7]``  ``scan_out[7]``  ``axil_clk`` 1,373
+0, 2, 3, 4, 6     ``scan_in[n]``  ``scan_out[n]``  ``clk``      1,453
+1, 5              ``scan_in[n]``  ``scan_out[n]``  ``clk``      1,452
+7                 ``scan_in[7]``  ``scan_out[7]``  ``axil_clk`` 1,757
 ================= =============== ================ ============ ======
 
-The lengths are from the flow's scan chain report of release 1.1 (make
-signoff of 997421c), written when the chains were stitched by location after
-placement, 11,344 flops in all. The floorplan check of the same run counted
+The lengths are from the scan shift simulation of release 1.2 (make
+signoff of 291c325), which traced the chains of the flow's scan chain
+report in the final netlist, 11,926 flops in all. The floorplan check of the same run counted
 the same lengths on the final database. Its scan shift simulation traced the
 eight chains in the final netlist and shifted a pattern through all of them
 at 20 MHz, and every bit came back at its chain's length. Because the chains
@@ -410,22 +436,22 @@ that power and must stay within 3% of the supply on each rail. The figures
 are in ``build/signoff/ouzel_bdp/report.json`` (``power_mw``,
 ``ir_drop_pct`` and the items ``drop/VDD`` and ``drop/VSS``).
 
-The table gives the figures of the whole sign-off run of release 1.1 (make
-signoff of 997421c).
+The table gives the figures of the whole sign-off run of release 1.2 (make
+signoff of 291c325).
 
 ========================= ====================================================
 Figure                    Value
 ========================= ====================================================
-Activity                  100% of 331,915 pins annotated from the workload
-                          run (77.1 us)
-Power at tt, 1.80 V, 25 C 159.4 mW
-Power by kind             internal 76.3 mW, switching 47.1 mW, leakage
+Activity                  100% of 356,061 pins annotated from the workload
+                          run
+Power at tt, 1.80 V, 25 C 167.5 mW (release 1.1: 159.4 mW)
+Power by kind             internal 80.9 mW, switching 50.5 mW, leakage
                           0.1 mW, and the 36.0 mW added for the SRAMs
-Power by group            clock 51.7 mW, sequential 25.8 mW, combinational
-                          29.3 mW, SRAMs 52.7 mW (16.7 mW from their typical
+Power by group            clock 56.8 mW, sequential 26.5 mW, combinational
+                          31.6 mW, SRAMs 52.7 mW (16.7 mW from their typical
                           view and the 36.0 mW added)
 Static drop, ``VDD``      0.043% (0.78 mV), worst at the SRAM of bank 1
-Static drop, ``VSS``      0.044% (0.80 mV), worst at the SRAM of bank 3
+Static drop, ``VSS``      0.044% (0.80 mV), worst at the SRAM of bank 2
 ========================= ====================================================
 
 Glitch power is left out, because the activity comes from a simulation
@@ -435,6 +461,35 @@ estimate, since it rests on their typical view and the 6 mW taken for each.
 The drop is computed with each met5 strap held at the supply along its
 length. The drop of your grid up to the straps adds to it, so the two levels
 together must stay within the chip's budget.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 keeps release 1.1's ports, outline, pin positions and
+six-cycle latency from window to pins. Its RTL computes the same outputs
+with shorter paths: the beams' gain as radix-4 Booth digits, the
+scheduler's crowded classes in one tree of pairs, the lanes' bow entry
+chosen after the visit register, and the beams' overlap stage selecting
+among the sum's multiples by radix-4 digits (design review, rows R66 and
+R72 to R74). ``make lockstep`` runs release 1.2's RTL and release 1.1's
+RTL (commit 997421c) side by side on the same random stream, register
+traffic and resets and compares every output port in every cycle, with no
+port masked in any cycle; on 291c325 its 28 cases passed with no
+mismatch, and each of its fourteen faults showed one. ``make
+overlap-exhaustive`` finds the overlap stage equal to release 1.1's over
+every input. No difference at the ports was found.
+
+============================== =============================== ===============================
+Item                           Release 1.1                     Release 1.2
+============================== =============================== ===============================
+``clk`` mean arrival at ss     6.27 ns                         5.79 ns
+``clk`` skew at ss / ff        0.739 / 0.275 ns                1.125 / 0.417 ns
+Farthest ``clk`` port          0.31 ns                         0.729 ns (six over 0.5 ns)
+register from the mean, ss
+Setup at ss                    -1.038 ns                       +0.318 ns
+Scan chains                    1,424 or 1,425 and 1,373 flops  1,452 or 1,453 and 1,757 flops
+Power on the workload at tt    159.4 mW                        167.5 mW
+============================== =============================== ===============================
 
 Changes since release 1.0
 -------------------------
@@ -503,14 +558,16 @@ the RTL showed a mismatch. No other difference at the ports was found.
 Open items
 ----------
 
-The whole sign-off run of release 1.1 (make signoff of 997421c) ends in
-SIGNOFF FAIL with 25 groups passing. DRC, LVS (with the SRAMs as black
-boxes), antennas, routing, the power grid, IR drop, power, equivalence,
-clock-domain crossings, coverage, gate-level simulation and the goals on die
-area and throughput pass. Hold passes at each corner, and the worst is
-+0.053 ns at ff. The cell-list check, the floorplan check, the four-state
-reset simulation and the scan shift simulation passed on its final layout.
-The items below are open, each with its figure from that run.
+The whole sign-off run of release 1.2 (make signoff of 291c325) ends in
+SIGNOFF OPEN with 27 groups passing: every item that fails stands on the
+project's pending list. DRC, LVS (with the SRAMs as black boxes), antennas,
+routing, the power grid, IR drop, power, equivalence, clock-domain
+crossings, coverage, gate-level simulation, the goals on die area and
+throughput, setup and hold at every corner in both modes, slew and
+capacitance pass. The cell-list check, the floorplan check, the four-state
+reset simulation and the scan shift simulation passed on its final layout,
+and every view was read back. The items below are open, each with its
+figure from that run.
 
 .. list-table::
    :header-rows: 1
@@ -519,50 +576,29 @@ The items below are open, each with its figure from that run.
    * - Item
      - Figure
      - Cause or note
-   * - Setup at ss
-     - -1.038 ns, 25 of 25,259 endpoints, TNS -4.58 ns
-     - From ``u_stream_in.column_valid`` to the lanes' ``visit_bow``
-       registers. The stream input sits at the notch's inner edge and the
-       address unit under the notch, and the line-start flag crosses that
-       distance in one cycle. Setup passes at tt (+2.18 ns) and ff
-       (+3.05 ns).
-   * - Slew and capacitance
-     - 155 pins over the 0.75 ns slew limit at ss, worst 2.05 ns at
-       ``place33924/A``, and one pin over its capacitance limit
-       (``place33928/X``, 436.9 fF against 353.4 fF)
-     - 3 pins are over at tt and 2 at ff. The ECO stage repairs on
-       estimates and routes the nets that it tears up where the full layout
-       leaves capacity, so some come back longer.
-   * - Clock slew at tt
-     - 22 of 11,344 clock pins over 150 ps, worst 167.7 ps at
-       ``g_bank[1].u_bank.read_data[19]``
-     - The port registers of both clocks lie within 0.5 ns of the mean at
-       every corner.
+   * - Port registers of ``clk``
+     - 6 of 270 more than 0.5 ns after the mean at ss, the worst
+       ``u_stream_in.column_data[30]`` at +0.729 ns (+0.468 ns at tt,
+       +0.291 ns at ff)
+     - The arm's clock tree crossed the middle bank row on its way to the
+       stream input's registers in the lower row channel, and routing went
+       round the bank. Sign-off times the port paths with these arrivals and
+       they meet their budgets. ``doc/port_registers.csv`` lists every port
+       register's offset. The rebuilt tree of route-13 holds them within
+       0.27 ns on its global routes; it is not yet a release.
    * - Clock skew
-     - ``clk`` 0.739 ns at ss against 0.5 ns, and 0.275 ns at ff against
+     - ``clk`` 1.125 ns at ss against 0.5 ns, and 0.417 ns at ff against
        0.25 ns
      - From ``make clock-tree`` on the final layout. ``axil_clk`` and every
-       insertion delay meet their targets.
-   * - SRAM cycle of the spare read
-     - +0.269 ns at ss, against the aim of 1 ns
-     - An estimate on the typical SRAM view (see `Timing through the
-       SRAMs`_).
-   * - ECO stage
-     - Setup went from -0.735 ns before the stage to -1.038 ns after it,
-       while TNS fell from -13.36 to -4.58 ns
-     - The stage estimated +0.001 ns after its setup repair. It does not
-       time its routed result and repair the nets that came back longer.
+       insertion delay meet their targets. Every clock pin is within 150 ps
+       at tt (worst 148.8 ps).
    * - Placement regions
      - None for the address unit and the scheduler
-     - The worst setup path runs into the address unit.
+     - The worst setup path, +0.318 ns, runs inside the address lanes.
    * - Mutants
-     - 25 of 30 caught (83.3%), against 85%
+     - 25 of 30 caught (83.3%), against 85%; 17 of 20 control mutants
      - ``signoff/pending`` lists the five survivors and why the bench misses
        them.
    * - Bank read and write
      - Carried by release 1.0 on lines off a word boundary
      - Fixed in the RTL of release 1.1 (see `Changes since release 1.0`_).
-   * - Recorded figures
-     - Setup -1.038 ns against the recorded -2.265 ns, outside the 0.235 ns
-       allowed, and die area, core area and wire length outside theirs
-     - ``runs/signoff.csv`` holds the figures of release 1.0.

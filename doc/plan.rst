@@ -391,22 +391,33 @@ steps, and the builder itself then has nothing left to do:
    level drives each child through a repeater halfway.
 3. The band, the arm around the banks and the crown above the top bank row
    each get such a tree, since the arm's registers lie up to 1.8 mm from
-   the band's centre. The crown's tree hangs on a chain of ``clkbuf_16`` at
-   most 800 um apart that runs up the vertical channel right of the bank
-   column and then across, so that its route follows the estimate.
+   the band's centre. The arm is split further by the row channels between
+   the bank rows: each channel takes the arm's sinks nearest to it, in the
+   channel and beside the banks above and below, so that no net of its
+   tree crosses a bank row. On route-12, with one tree over the whole arm,
+   the path to the stream input's registers went from the arm's top up to
+   the upper channel and back down twice, round the middle bank row each
+   time, and those registers came 0.73 ns after the mean routed. The
+   crown's and each channel's tree hang on a chain of ``clkbuf_16`` at most
+   800 um apart that runs up the vertical channel right of the bank column,
+   with a buffer at the corner, and then along the row, so that its route
+   follows the estimate.
    Trunk and chain buffers stand 800 um apart, where a ``clkbuf_16`` takes
    0.57 ns with 0.33 ns of slew at ss, against 0.40 ns a 400 um step. On
    route-8, without it, the crown's branch was reached around the banks
    and routed 0.7 ns later than its estimate. The six SRAMs' port 0 gates
-   and the spare read register's gates form a fourth, small tree, the port
-   0 branch, with the leaf drivers of the packer registers that
-   drive the SRAMs' port 0 inputs, so that those registers and the SRAMs'
-   port 0 clock share the branch down to its top, and its level one groups
-   at most 16 drivers within 700 um. It hangs on the node over the region
-   tops through a chain of ``clkbuf_16`` at most 800 um apart, which starts
-   beside that node and
-   runs up the gap between the bank columns, so that the node's load and
-   position stay as they are without the branch.
+   and the spare read register's gates form the port 0 branch, with the
+   leaf drivers of the packer registers that drive the SRAMs' port 0
+   inputs, so that those registers and the SRAMs' port 0 clock share the
+   branch, and its level one groups at most 16 drivers within 700 um. The
+   branch is split by the lines that its drivers sit on (the lowest row's
+   bottom edge, the row channels and the top row's top edge), each line a
+   small tree of its own. A chain of ``clkbuf_16`` at most 800 um apart
+   starts beside the node over the region tops, runs across to the gap
+   between the bank columns and up the gap, and each line's tree hangs on
+   it where it passes the line, through a chain along the line. On
+   route-12 the branch was one tree over all three lines and came out
+   0.11 ns after the mean at the median and up to 0.46 ns routed.
 4. A trunk of ``clkbuf_16`` every 800 um runs from a root buffer beside
    each clock pin to the node over the region tops.
 
@@ -430,8 +441,31 @@ reach, each ending in a ``clkbuf_4`` or ``clkbuf_8`` sized for the load
 that it drives, since ``clkbuf_1`` chains ahead of ``clkbuf_16`` loads ran
 well over their figure on route-11.
 
-Every clock net stays on met3 and met4, and the trunks route with twice
-the technology's spacing (0.6 um on both layers). The tree's upper levels
+The trim's estimate takes the clock wires above the leaf drivers at
+0.203 fF and 0.260 ohm per um at ss (0.171 fF and 0.155 ohm at ff), the
+figures fitted on route-12's 1,185 upper clock nets against sign-off's
+extraction (``flow/clock_rc.tcl``). The nets that drive registers, macros
+or gates take the signal figures, as the estimator and the router count
+them as leaf nets. The figures before, met3's resistance with the signal
+nets' 18% more capacitance, made the long met3 legs look 10 to 15% slow,
+and the trim delayed the rest of the tree against them.
+
+The hook after global routing (``flow/post_grt.tcl``) trims the trees again
+on their global routes, since on route-12 the sinks' offsets after the
+trim predicted the routed ones with a residual of 0.144 ns and those on the
+global routes with 0.121 ns. It measures the late arrivals at ss with the
+clock nets' own layer figures (``flow/clock_layer_rc.tcl``), pads the early
+branches to the same 99.5th percentile in two passes, each routed before
+the next is measured, sets the flow's layer figures again, and then runs
+the slew repair, a setup repair and the hold repair at both corners ahead
+of the SRAM input pads and the last incremental route.
+
+The clock nets above the leaf drivers are routed on met3 and met4, and the
+trunks with twice the technology's spacing (0.6 um on both layers). The
+router counts a net that drives registers, macros or clock gates as a leaf
+net and routes it on any layer; on route-12 the leaf nets ran 82% of their
+length on met1 and met2, and the nets above them 14%, where they went round
+the banks. The tree's upper levels
 keep the default spacing, because the rule cannot be afforded there.
 Global routing of one database after the tree, with the rule on all 157
 clock nets of 200 um or more, still left about 300 gcells of the band

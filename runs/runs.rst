@@ -344,6 +344,33 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0
      - 0 (router)
      - not recorded
+   * - release-1.2
+     - 291c325
+     - ``make signoff``, whole ``signoff run`` and own checks
+     - +0.3185 (sign-off, ss)
+     - 0
+     - +0.0511 (sign-off, ff)
+     - 0
+     - 0
+     - 1.02
+   * - route-13a
+     - tree of 616677b, hook after global routing of a058cef
+     - global routing (stopped in detailed routing)
+     - -0.10 (flow)
+     - not recorded
+     - +0.05 (flow)
+     - 0
+     - not routed
+     - not recorded
+   * - route-13
+     - tree of 616677b, hook after global routing of f192f7f
+     - global routing; detailed routing not ended at landing
+     - -0.09 (flow)
+     - -0.26 (ss, one corner)
+     - +0.04 (flow)
+     - 0
+     - not routed
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -401,3 +428,13 @@ route-12 is the RTL of b115320 placed at 2 threads, with the flow of
 29770c2 from the tree (4 threads) through global routing (8) and detailed
 routing (11), and the ECO stage of 16f94ae; it is not a clean run
 (``runs/route_12.rst``).
+release-1.2 is ``make signoff`` of 291c325 from a clean checkout with an
+empty build folder at 10 threads, without a restart (3 h 59 min;
+``runs/release_1_2.rst``); it is the layout of release 1.2, and its final
+netlist is route-12's. Its cell area is the standard cells' and taps'
+(``cell_area_um2`` of its sign-off run, 1,024,540 um2).
+route-13a and route-13 ran at 4 threads in their own build folder from
+route-12's placement (RTL of b115320, unchanged since), with the stamps of
+the stages up to placement recorded for it: the tree of 616677b and the
+global routing stage under ``make route``, route-13a with the first trim on
+global routes and route-13 with that trim's guards (``runs/route_13.rst``).

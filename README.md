@@ -9,50 +9,52 @@ term of its neighbors' doses, and applies a gain and a level. Registers sit
 behind AXI4-Lite on a clock of half the core rate. The block is built flat as
 `ouzel_bdp` on sky130hd in an L-shaped outline.
 
-**The design is not signed off.** Release 1.1 (commit 997421c, tag
-`release-1.1`) is route-9's design rebuilt by one uninterrupted `make
+**The design is not signed off.** Release 1.2 (commit 291c325, tag
+`release-1.2`) is route-12's design rebuilt by one uninterrupted `make
 signoff` from a clean checkout with an empty build folder at 10 threads
-(198 min 23 s). Its layout routed clean in the 2,582 um square outline, and
-its whole `signoff run` ended SIGNOFF FAIL with 25 groups passing: setup
-misses by 1.038 ns at ss on the line-start flag path (25 endpoints), 22 clock
-pins are over 150 ps at tt, 155 pins are over slew and one over capacitance
-at ss, and 25 of 30 mutants are caught. Hold, every port, DRC, LVS,
-antennas, routing, IR drop, power, equivalence, crossings and gate-level
-simulation pass. `signoff/pending` lists every open item with its best
-figure, and `runs/release_1_1.rst` is the record of that run. The clean
-`make signoff` of 3e26a5b, meant as release 1.2, stopped in its ECO stage
-(`runs/release_1_2_attempt.rst`), so release 1.1 stays the release.
+(3 h 59 min 14 s). It meets setup at ss (+0.3185 ns) and hold at every
+corner in both modes, with no pin over slew or capacitance and every clock
+pin within 150 ps at tt, and its whole `signoff run` ends SIGNOFF OPEN with
+27 groups passing: what fails is on `signoff/pending`. Two items stay open:
+the `clk` tree misses its skew target (1.125 ns at ss, 0.417 ns at ff), with
+six of the stream input's port registers up to 0.729 ns after the clock's
+mean at ss against 0.5 ns, which the release takes as its one stated
+exception and release 1.3 must bring back; and 25 of 30 mutants are caught
+against 26. The cell list, the floorplan check, the four-state reset
+simulation, the scan shift of all eight chains at 20 MHz and every hand-off
+view pass on its final layout. `runs/release_1_2.rst` is the record of that
+run, and `doc/integration.rst` describes the release.
 
-![Routed layout of release 1.1](runs/release_1_1_layout.png)
+![Routed layout of release 1.2](runs/release_1_2_layout.png)
 
 ## Targets and results
 
-Figures are from release 1.1's `make signoff` of 997421c unless the row says
+Figures are from release 1.2's `make signoff` of 291c325 unless the row says
 otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Throughput | 1,360 Mpixel/s | 1,360.1 Mpixel/s (RTL, 16 beams) | `signoff run`, bench run `workload` |
-| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | -1.038 ns (25 of 25,259 endpoints, TNS -4.58 ns), `column_valid` to the lanes' `visit_bow` | `signoff run` |
-| Hold at every corner | slack >= 0 | +0.053 ns at ff, +0.110 ns at tt, +0.271 ns at ss | `signoff run` |
+| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.3185 ns (`func`), +13.889 ns (`shift`) | `signoff run` |
+| Hold at every corner | slack >= 0 | +0.0511 ns at ff, +0.1226 ns at tt, +0.2816 ns at ss, both modes | `signoff run` |
 | Beam and stream ports | port budgets of the interface | met in both modes at every corner | `signoff run` |
-| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 0.739 ns at ss and 0.275 ns at ff, insertion 5.93 to 6.67 ns and 2.19 to 2.47 ns; axil_clk 0.488 and 0.163 ns, within | `make clock-tree` |
-| Clock slew at tt | 150 ps at every clock pin | 22 of 11,344 clock pins over (worst 167.7 ps) | `signoff run` |
-| Port registers from the clock's mean | at most 0.5 ns | 0.31 ns (clk), 0.23 ns (axil_clk) | `signoff run` |
-| Cells | about 38,000 | 76,972 cells and 11,344 flops; `BEAMS` stays 16; per unit in the plan's Size section | synthesis; `make unit-sizes` on the frozen RTL |
-| Outline | L, 46% starting utilization | 46.1% starting on 2,582 x 2,582 um, die area 6,666,724 um2 (goal at most 6,670,000) | floorplan check, `signoff run` goals |
+| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 1.125 ns at ss and 0.417 ns at ff (open), insertion 5.393 to 6.518 ns and 1.993 to 2.410 ns; axil_clk 0.414 and 0.144 ns, within | `make clock-tree` |
+| Clock slew at tt | 150 ps at every clock pin | 0 of 11,926 over (worst 148.77 ps) | `signoff run` |
+| Port registers from the clock's mean | at most 0.5 ns | clk 0.729 ns at ss (6 of 270 over; open, the release's stated exception), 0.468 ns at tt, 0.291 ns at ff; axil_clk 0.206 ns | `signoff run`, `doc/port_registers.csv` |
+| Cells | about 38,000 | 84,588 cells and 11,926 flops; `BEAMS` stays 16 | synthesis |
+| Outline | L, 46% starting utilization | 2,582 x 2,582 um with the notch, die area 6,666,724 um2 (goal at most 6,670,000) | floorplan check, `signoff run` goals |
 | Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | floorplan check |
 | Routing on met1 to met4 | no overflow, clean detailed route | 0 overflow, 0 violations, no antenna net | flow, `signoff run` |
 | DRC and LVS | clean | clean (LVS with the SRAMs as black boxes) | `signoff run` |
-| Slew and capacitance | within limits | 155 pins over slew at ss (worst 2.05 ns) and 1 over capacitance (436.9 fF) | `signoff run` |
-| Power and IR drop | IR drop within 3% | 159.4 mW on the workload at tt; static drop 0.044% | `signoff run` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; slack, clocks, electrical and mutants open; record failed against release 1.0's figures | `signoff run` |
-| Scan | 8 chains at 20 MHz | 8 chains, 11,344 flops, shifted at 20 MHz on the final netlist | `scripts/scan_shift.py` |
+| Slew and capacitance | within limits | 0 pins over at every corner | `signoff run` |
+| Power and IR drop | IR drop within 3% | 167.5 mW on the workload at tt; static drop 0.044% | `signoff run` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; clocks (port registers) and mutants open, record open until recorded from this run | `signoff run` |
+| Scan | 8 chains at 20 MHz | 8 chains, 11,926 flops, shifted at 20 MHz on the final netlist | `scripts/scan_shift.py` |
 | Four-state after both resets | no unknown control output | passed on the final netlist | `scripts/four_state.py` |
 | Cell list | only listed cells | final netlist clean | `scripts/check_cells.tcl` |
 | Hand-off views | read back against the layout | passed for the abstract and pin map, GDS, both timing models, both netlists and the four constraint files; the DEF and the nominal SPEF are written but not read back | `make views` |
 | Latency, window to pins | at most 6 cycles | 6 cycles, `L0` = 17 | `doc/plan.rst` |
-| Testbench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16 bench items; 100% lines, 99.2% branches; 25 of 30 (open) and 19 of 20 | `signoff run` |
+| Testbench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16 bench items; 100% lines, 99.2% branches; 25 of 30 (open) and 17 of 20 | `signoff run` |
 
 ## Layout of the repository
 
@@ -120,19 +122,35 @@ item is pending, and every open item stands in `signoff/pending`.
 
 | Release | Commit | Layout | Setup at ss | `--release` verdict |
 |---|---|---|---|---|
+| 1.2 | 291c325 (`release-1.2`) | route-12's design, `make signoff` at 10 threads | +0.3185 ns | SIGNOFF FAIL, 28 passed; mutants and clocks failed |
 | 1.1 | 997421c (`release-1.1`) | route-9's design, `make signoff` at 10 threads | -1.038 ns | SIGNOFF FAIL, 25 passed; mutants, slack, clocks, electrical, record failed |
 | 1.0 | bbd549d (`release-1.0`) | route-8 after its ECO stage, RTL frozen as of 7411b9e | -2.265 ns | SIGNOFF FAIL, 25 passed; mutants, slack, clocks, electrical, goals failed |
 
-Release 1.1 is meant for chip integration. Its hand-off views were written
-by `make views` in that run and read back against the layout, apart from the
-DEF and the nominal SPEF, and the integration notes
-(`doc/integration.rst`) describe it, with a section on what changed at the
-ports since release 1.0: the core reset's third synchronizer stage, and the
-fix of a bank word read and written in the same cycle (review rows R50 and
-R51). The cell-list check (`scripts/check_cells.tcl` with the list that the
+Release 1.2 is meant for chip integration and replaces release 1.1 under
+the release rule of review row R81 (`runs/release_1_2.rst`): it improves on
+release 1.1 in setup at ss, in the electrical count and in the clock-pin
+count, meets hold and every port budget, and passes every group and own
+check that release 1.1 passed. Its one stated exception is the `clk` tree:
+skew 1.125 ns at ss against release 1.1's 0.739 ns, and six port registers
+of the stream input up to 0.729 ns after the clock's mean, against 0.31 ns
+on release 1.1 and the 0.5 ns that sign-off allows; the integration notes
+give every port register's offset (`doc/port_registers.csv`). Its hand-off
+views were written by `make views` in that run and read back against the
+layout, apart from the DEF and the nominal SPEF, and the integration notes
+(`doc/integration.rst`) describe it, with a section on what changed since
+release 1.1 (nothing at the ports: `make lockstep` against release 1.1's
+RTL passes on 291c325) and one since release 1.0: the core reset's third
+synchronizer stage, and the fix of a bank word read and written in the
+same cycle (review rows R50 and R51). The cell-list check (`scripts/check_cells.tcl` with the list that the
 flow writes, `make final-checks`) is a hand-off item: the final netlist holds
 only listed cells. To rebuild a release, check out its commit and run `make
 signoff`.
+
+The `--release` run of release 1.2 ran on the release's build with the
+checkout of 291c325 holding the pending list and `runs/signoff.csv` that
+land with the release (the file recorded from that build). It ended
+SIGNOFF FAIL with 28 groups passing, the record among them; mutants and
+clocks failed, since the release bars allow no open item.
 
 The `--release` run on 997421c failed on the open items and on record,
 since `runs/signoff.csv` on that commit holds release 1.0's figures; the
@@ -148,7 +166,7 @@ register at 0.837 ns, 594 slew and 3 capacitance pins, 158.43 mW, and the
 die-area goal failed. Its `signoff run` ended SIGNOFF OPEN with 25 groups
 passing against that commit's pending list.
 
-## Since release 1.1: route-10, route-11 and route-12
+## Since release 1.1: route-10 to route-13
 
 route-10 took the causes read in route-9's record (`runs/route_10.rst`,
 review rows R56 to R65): the address unit's own copy of the stream input's
@@ -217,17 +235,32 @@ level-one buffers, keep every gate at `sdlclkp_4`, and put the packer's
 port 0 writers on the port 0 branch; the spare read's OR moves to the bank
 column whole. The ECO stage sizes in place, inserts buffers only where
 sizing cannot clear a pin, checks every rerouted net's length and times as
-sign-off does. route-12 has no clean run: built stage by stage beside
-the clean run, it routed without a violation, its ECO stage ran to its end
+sign-off does. route-12 itself was built stage by stage beside the clean
+run of 3e26a5b: it routed without a violation, its ECO stage ran to its end
 under `make route` in one pass, and on sign-off's extraction it meets setup
 (+0.3185 ns at ss) and hold (+0.0511 ns at ff) in both modes with no pin
 over slew or capacitance and no clock pin over 150 ps at tt. Its `clk`
 tree misses: skew 1.125 ns at ss and 0.417 ns at ff, with six stream-input
 port registers up to 0.729 ns from the mean. Only part of `signoff run`
 (parasitics, slack, electrical, clocks, corners) ran on it, so it is not a
-release, and its own clean `make signoff` comes next.
+release by itself. Its flow's clean `make signoff` of 291c325 reproduced
+its final netlist exactly and became release 1.2.
 
-![Routed layout of route-12](runs/route_12_layout.png)
+route-13 (`runs/route_13.rst`, review rows R81 to R86) rebuilds the `clk`
+tree at the causes of route-12's routed spread, read per sink group and
+tree node on route-12's databases (`scripts/clock_groups.tcl`): the arm's
+tree and the port 0 branch crossed bank rows, which routing went round,
+and the trim's clock wire figures were 23% high in capacitance against
+sign-off's extraction. The arm is now split by row channel and the port 0
+branch by line, each part fed along the channels; the trim takes fitted
+clock wire figures; and the hook after global routing trims again on the
+global routes before the slew, setup and hold repairs. Its global routing
+stage ran under `make route` to its end: `clk` spreads 0.520 ns at ss and
+0.199 ns at ff on the global routes (1.412 and 0.485 ns on route-12), with
+every port register within 0.27 ns of the mean, setup -0.087 ns and hold
++0.035 ns at ff. Its detailed routing under `make route` at 4 threads had
+not ended when this was landed, so its routed tree, its ECO stage and its
+sign-off subset are not yet known.
 
 **The design is not signed off.**
 
@@ -257,39 +290,36 @@ layers and scan chains. An item that `signoff/pending` lists as
 
 ## Known weaknesses
 
-Setup misses by 1.038 ns at ss on release 1.1 (25 endpoints), all on the
-line-start flag path from the stream input's `column_valid` to the lanes'
-`visit_bow` registers. Listed stage by stage on route-9 (`runs/route_10.rst`),
-the path spends 0.32 ns in wires, 5.40 ns in repeaters and 4.46 ns in logic:
-the fanout of the line-start flag and of the word index into a 7-level 128:1
-select. The RTL after the release takes it apart (review rows R56, R57 and
-R65), and the path is no longer among the worst after route-10's tree.
+Release 1.2's `clk` tree misses its skew target, 1.125 ns at ss and
+0.417 ns at ff against 0.5 and 0.25, and six port registers of the stream
+input lie up to 0.729 ns after the clock's mean at ss. The flow's trim
+after the tree had the tree within 0.40 ns on its estimate; routing took
+the stream input's registers 0.73 ns later through arm-tree nets that went
+round the middle bank row, and the scheduler's 0.4 ns earlier under long
+met3 legs that the clock wire figures made look slow (`runs/route_13.rst`).
+route-13's fixes are measured on global routes only: its ss spread there is
+0.520 ns against an aim of about 0.35 ns, and whether routing keeps it is
+not yet known. The router counts nets that drive registers or clock gates
+as leaf nets and routes them on any layer, and it moves other clock nets
+to met1 and met2 in congested rows; the trim after global routing measures
+that, but the detailed router can still change it.
 
-The ECO stage of release 1.1 repairs in one pass on estimates, and the nets
-that it tears up come back longer: the rebuild of route-9 read -0.735 ns
-before that stage and -1.038 ns after it, against -0.747 and -0.798 ns on
-route-9 itself, so the stage's detours vary from run to run. It leaves 155
-slew pins at ss. The stage now repeats on extracted parasitics, sizes in
-place and times as sign-off does (review rows R63, R64, R77, R78). It ran
-to its end under make only on route-12, in one pass, and has not yet run
-inside an uninterrupted `make signoff`; the clean run of 3e26a5b stopped in
-it on a fault since fixed.
+The worst clock pin at tt is 148.77 ps, 1.2 ps inside the 150 ps bar, and
+hold at ff is +0.051 ns on every signed-off layout since release 1.1: both
+have little margin against a changed tree.
 
-route-12's rebuilt `clk` tree routed to a skew of 1.125 ns at ss and
-0.417 ns at ff, with six stream-input port registers up to 0.729 ns after
-the mean, though it meets setup, hold and the clock slew bar.
-
-On release 1.1 the clocks miss their targets by small amounts: clk skew 0.739 ns at ss and
-0.275 ns at ff against 0.5 and 0.25, which is about 0.32 ns more than the
-spread after the tree (6.48 to 6.90 ns), and 22 clock pins over 150 ps at
-tt, on drivers that the trim took to the smallest sizes. The clock spacing
-rule was never applied on release 1.1 (it was written in a form that this
-OpenROAD does not read); route-10 applies it to the trunks only, since on
-all long clock nets global routing overflowed (review row R62).
+The ECO stage of release 1.1 repaired in one pass on estimates and left
+155 slew pins at ss. The stage now repeats on extracted parasitics, sizes
+in place and times as sign-off does (review rows R63, R64, R77, R78); in
+release 1.2 it ran to its end inside `make signoff` in one pass, and `make
+eco-calibration` on release 1.2's final database finds the stage's slack
+equal to sign-off's on every endpoint, in both modes at both corners.
+It does not repair clock nets: a clock net over slew after routing stays.
 
 The SRAM timing comes from a typical-only view. The SRAM output cycles are
-half a period, budgeted with a late derate of 2.1 on the SRAM cells; the
-spare read keeps +0.269 ns at ss there, against an aim of 1 ns.
+half a period, budgeted with a late derate of 2.1 on the SRAM cells; on
+release 1.2 the spare read keeps +1.126 ns at ss (the ECO stage's
+extraction), against an aim of 1 ns, after +0.269 ns on release 1.1.
 
 The design has about twice the 38,000 cells of the requirements' estimate;
 the plan's Size section shows each unit within 1.65 times what its function
@@ -305,8 +335,9 @@ column, which only alters words in the previous line's blank tail, and the
 interface requires that tail to be zero (R59). Three change how the
 scheduler's spare pick treats single entries, which only moves a grant a
 cycle later or from the spare bus to port 1; the `bank_load` run makes no
-word late with any of them (R53, R54). Of the control draw, 19 of 20 are
-caught. The scheduler does not merge requests for the same word, which the
+word late with any of them (R53, R54). Of the control draw, 17 of 20 are
+caught on release 1.2 (19 of 20 on release 1.1; the draw follows the
+RTL). The scheduler does not merge requests for the same word, which the
 interface allows.
 
 Release 1.0 carries a fault that release 1.1 fixes: a bank word read and
