@@ -146,6 +146,13 @@ flow writes, `make final-checks`) is a hand-off item: the final netlist holds
 only listed cells. To rebuild a release, check out its commit and run `make
 signoff`.
 
+`signoff/pending` on main's head is brought to route-13's flow, which main
+now builds: the clocks row is dropped, since route-13's global routes hold
+every `clk` port register within 0.27 ns of the mean, and the `clock_tree`
+row stays, since they spread `clk` 0.520 ns at ss against 0.5 ns. Release
+1.2's own figures above still fail the clocks group; its pending list is
+the one on 291c325.
+
 The `--release` run of release 1.2 ran on the release's build with the
 checkout of 291c325 holding the pending list and `runs/signoff.csv` that
 land with the release (the file recorded from that build). It ended
