@@ -39,8 +39,9 @@ route-11, by one reviewer with the requirements, the plan and route-11's
 record, rows R81 to R85 (findings W1 to W5) from the review of the
 revisions after route-12, by one reviewer with the requirements, the plan,
 route-12's record, the pending list, the clock hooks, the ECO stage and the
-clock-tree check, and row R86 from the listing of route-12's routed clock
-tree by sink group and tree node. The table gives
+clock-tree check, row R86 from the listing of route-12's routed clock
+tree by sink group and tree node, and row R87 from the sign-off of the
+release 1.3 attempt. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -1199,5 +1200,22 @@ covers it. Bench runs are named by their ``+test`` value.
        fitted on sign-off's extraction; the hook after global routing trims
        again on the global routes with the clock nets' fitted layer figures.
        On route-13's global routes the port registers lie within 0.3 ns of
-       the mean at ss.
-     - run record route-13; ``make clock-tree`` on route-13 routed
+       the mean at ss. Routed (the release 1.3 attempt), every port
+       register lies within 0.372 ns of the mean at ss and the ``clk``
+       tree spreads 0.239 ns at ff, within target, and 0.703 ns at ss,
+       still over 0.5 ns.
+     - run record route-13; ``make clock-tree`` on the release 1.3
+       attempt (run record release 1.3 attempt)
+   * - R87
+     - The ECO stage looked the timer's pins over the slew and capacitance
+       limits up in the database by the timer's names, which print an
+       instance's bus brackets bare while the database escapes them; such
+       a pin was dropped without a line, so the release 1.3 attempt kept
+       one SRAM input at 0.7644 ns against 0.75 ns through all three of
+       the stage's passes and failed the electrical group.
+     - high
+     - The stage looks a pin up again with the brackets escaped and prints
+       every pin that it still cannot find.
+     - ``tests/cases/eco_pin_names.tcl`` on the attempt's ECO stage
+       database: finds the pin with the fix, fails without it; the stage's
+       clearing of the pin awaits its next run

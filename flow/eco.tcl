@@ -509,6 +509,7 @@ proc violating_nets {report} {
                 set net [$bterm getNet]
             }
         } else {
+            set name [database_pin_name $name]
             set iterm [$::block findITerm $name]
             if {$iterm ne "NULL"} {
                 set net [$iterm getNet]
@@ -516,10 +517,32 @@ proc violating_nets {report} {
         }
         if {$net ne "NULL"} {
             dict lappend nets [$net getName] $name
+        } else {
+            lappend ::unmatched_pins $name
         }
     }
     close $file
+    if {[info exists ::unmatched_pins] && [llength $::unmatched_pins]} {
+        puts "eco: [llength $::unmatched_pins] pins over the limits not found in the database: [join $::unmatched_pins]"
+        unset ::unmatched_pins
+    }
     return $nets
+}
+
+# The database's name of a pin that the timer reports
+# The timer prints an instance's bus brackets bare, while the database keeps
+# them escaped (g_bank\[3\].u_bank.u_sram.u_macro). Looked up bare, such a
+# pin was not found, and its net was never repaired: the release-1.3
+# attempt kept g_bank[3].u_bank.u_sram.u_macro/din0[14] at 0.764 ns of
+# slew against 0.75 through all three passes of this stage.
+proc database_pin_name {name} {
+    if {[$::block findITerm $name] ne "NULL"} {
+        return $name
+    }
+    set slash [string last / $name]
+    set inst [string range $name 0 [expr {$slash - 1}]]
+    set escaped [regsub -all {\\?([][])} $inst {\\\1}]
+    return "$escaped/[string range $name [expr {$slash + 1}] end]"
 }
 
 proc net_driver {net} {

@@ -294,6 +294,25 @@ the hook (review row R85), and on the global routes it beats route-12 in
 every clock figure above and in setup, so the next session starts route-13's
 clean ``make signoff`` from main's head.
 
+That detailed routing stopped with the session, unended. Route-13 was then
+routed, through its ECO stage and sign-off, by the release 1.3 attempt's
+clean ``make signoff`` of e1796f5 (``runs/release_1_3_attempt.rst``), whose
+global routing stage repeated the figures above. Against the aims of the
+section on the fix, routed and on sign-off's extraction:
+
+=============================== ================ ================ ==============
+Figure                          release 1.2      route-13 routed  aim
+=============================== ================ ================ ==============
+``make clock-tree``, clk, ss    1.125            0.703            0.5
+``make clock-tree``, clk, ff    0.417            0.239            0.25
+port registers from the mean    0.729 ss,        0.372 ss,        0.5
+                                0.291 ff         0.114 ff
+clock pins over 150 ps at tt    0 (148.77 ps)    0 (147.11 ps)    0
+=============================== ================ ================ ==============
+
+The port registers, the clock pins and the ff tree meet their aims; the ss
+tree misses by 0.203 ns.
+
 Files
 -----
 

@@ -364,13 +364,22 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not recorded
    * - route-13
      - tree of 616677b, hook after global routing of f192f7f
-     - global routing; detailed routing not ended at landing
+     - global routing; detailed routing stopped with the session, unended
      - -0.09 (flow)
      - -0.26 (ss, one corner)
      - +0.04 (flow)
      - 0
      - not routed
      - not recorded
+   * - release-1.3 attempt
+     - e1796f5
+     - ``make signoff``, whole ``signoff run`` and own checks
+     - +0.1393 (sign-off, ss)
+     - 0
+     - +0.0496 (sign-off, ff)
+     - 0
+     - 0
+     - 1.04
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -438,3 +447,9 @@ route-12's placement (RTL of b115320, unchanged since), with the stamps of
 the stages up to placement recorded for it: the tree of 616677b and the
 global routing stage under ``make route``, route-13a with the first trim on
 global routes and route-13 with that trim's guards (``runs/route_13.rst``).
+The release-1.3 attempt is ``make signoff`` of e1796f5 (route-13's flow,
+RTL of b115320) from a clean checkout with an empty build folder at 10
+threads, without a restart (4 h 21 min; ``runs/release_1_3_attempt.rst``).
+Its global routing stage repeated route-13's figure for figure. It did not
+qualify as a release. Its cell area is ``cell_area_um2`` of its sign-off
+run (1,035,609 um2).

@@ -25,6 +25,18 @@ simulation, the scan shift of all eight chains at 20 MHz and every hand-off
 view pass on its final layout. `runs/release_1_2.rst` is the record of that
 run, and `doc/integration.rst` describes the release.
 
+The release 1.3 attempt, route-13's flow by one uninterrupted `make
+signoff` of e1796f5 from a clean checkout (4 h 21 min at 10 threads), is
+not a release (`runs/release_1_3_attempt.rst`). Its clocks group passes for
+the first time, with every `clk` port register within 0.372 ns of the mean,
+and its `clk` tree spreads 0.703 ns at ss and 0.239 ns at ff (within
+target); but setup at ss is +0.1393 ns against release 1.2's +0.3185 ns, one
+SRAM input is 14 ps over the slew limit, which the ECO stage never saw
+(fixed since, review row R87, not yet in a clean run), and the added clock
+buffers move power 3.3% past release 1.2's record, so its `signoff run`
+ends SIGNOFF FAIL on electrical and record, and the release rule keeps
+release 1.2.
+
 ![Routed layout of release 1.2](runs/release_1_2_layout.png)
 
 ## Targets and results
@@ -38,9 +50,9 @@ otherwise.
 | Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.3185 ns (`func`), +13.889 ns (`shift`) | `signoff run` |
 | Hold at every corner | slack >= 0 | +0.0511 ns at ff, +0.1226 ns at tt, +0.2816 ns at ss, both modes | `signoff run` |
 | Beam and stream ports | port budgets of the interface | met in both modes at every corner | `signoff run` |
-| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 1.125 ns at ss and 0.417 ns at ff (open), insertion 5.393 to 6.518 ns and 1.993 to 2.410 ns; axil_clk 0.414 and 0.144 ns, within | `make clock-tree` |
+| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 1.125 ns at ss and 0.417 ns at ff (open), insertion 5.393 to 6.518 ns and 1.993 to 2.410 ns; axil_clk 0.414 and 0.144 ns, within. Release 1.3 attempt: clk 0.703 ns at ss (open) and 0.239 ns at ff | `make clock-tree` |
 | Clock slew at tt | 150 ps at every clock pin | 0 of 11,926 over (worst 148.77 ps) | `signoff run` |
-| Port registers from the clock's mean | at most 0.5 ns | clk 0.729 ns at ss (6 of 270 over; open, the release's stated exception), 0.468 ns at tt, 0.291 ns at ff; axil_clk 0.206 ns | `signoff run`, `doc/port_registers.csv` |
+| Port registers from the clock's mean | at most 0.5 ns | clk 0.729 ns at ss (6 of 270 over; open, the release's stated exception), 0.468 ns at tt, 0.291 ns at ff; axil_clk 0.206 ns. Release 1.3 attempt: clk 0.372 ns at ss, within | `signoff run`, `doc/port_registers.csv` |
 | Cells | about 38,000 | 84,588 cells and 11,926 flops; `BEAMS` stays 16 | synthesis |
 | Outline | L, 46% starting utilization | 2,582 x 2,582 um with the notch, die area 6,666,724 um2 (goal at most 6,670,000) | floorplan check, `signoff run` goals |
 | Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | floorplan check |
@@ -110,7 +122,8 @@ rebuilds the layout to the GDS, writes the hand-off views to `build/views`
 (GDS, DEF, LEF, Liberty for the slow and fast corners, each written in a
 session of its own, the scan-inserted netlist, SPEF, and constraints for
 each mode and corner that read in a plain STA session), runs `signoff run` on the whole design and then the own checks of
-the final layout. It took 3 h 18 min at 10 threads for release 1.1 and runs
+the final layout. It took 3 h 18 min at 10 threads for release 1.1, 3 h
+59 min for release 1.2 and 4 h 21 min for the release 1.3 attempt, and runs
 outside CI. Every step runs, and the target fails if any of them failed.
 
 ## Releases
@@ -146,12 +159,13 @@ flow writes, `make final-checks`) is a hand-off item: the final netlist holds
 only listed cells. To rebuild a release, check out its commit and run `make
 signoff`.
 
-`signoff/pending` on main's head is brought to route-13's flow, which main
-now builds: the clocks row is dropped, since route-13's global routes hold
-every `clk` port register within 0.27 ns of the mean, and the `clock_tree`
-row stays, since they spread `clk` 0.520 ns at ss against 0.5 ns. Release
-1.2's own figures above still fail the clocks group; its pending list is
-the one on 291c325.
+`signoff/pending` on main's head lists what the release 1.3 attempt, the
+last clean run of the flow that main builds, failed: electrical (one SRAM
+input), record (power), mutants and `make clock-tree` at ss, with the
+project's rows for the bank read-write fault of release 1.0 and the
+placement regions. Each row gives the best figure and its cause. The clocks
+group passed on the attempt and has no row; release 1.2 fails it, as its
+own pending list on 291c325 says.
 
 The `--release` run of release 1.2 ran on the release's build with the
 checkout of 291c325 holding the pending list and `runs/signoff.csv` that
@@ -265,9 +279,10 @@ global routes before the slew, setup and hold repairs. Its global routing
 stage ran under `make route` to its end: `clk` spreads 0.520 ns at ss and
 0.199 ns at ff on the global routes (1.412 and 0.485 ns on route-12), with
 every port register within 0.27 ns of the mean, setup -0.087 ns and hold
-+0.035 ns at ff. Its detailed routing under `make route` at 4 threads had
-not ended when this was landed, so its routed tree, its ECO stage and its
-sign-off subset are not yet known.
++0.035 ns at ff. Its clean `make signoff` of e1796f5, the release 1.3
+attempt, routed it: every port register within 0.372 ns of the mean and
+the `clk` tree 0.239 ns at ff, both within target, and 0.703 ns at ss,
+0.203 ns over (`runs/release_1_3_attempt.rst`).
 
 **The design is not signed off.**
 
@@ -289,6 +304,11 @@ database and the four-state simulation on the final netlist.
 synthesized netlist holds both copies of the stream input's control state by
 name. Each own check is also run against a bad input in `tests/cases/` that
 must fail.
+`tests/cases/eco_pin_names.tcl` runs the ECO stage's own lookup of the
+timer's pins over the slew and capacitance limits on an ECO stage database
+(`ECO_FLOW=build/flow`, by hand, outside CI); it passed on the release 1.3
+attempt's database with the lookup of review row R87 and failed without
+it.
 
 The floorplan check (`scripts/check_floorplan.tcl`) holds the placed design
 to the outline, keep-outs, pin sides, macro orientation and spacing, routing
@@ -304,9 +324,11 @@ after the tree had the tree within 0.40 ns on its estimate; routing took
 the stream input's registers 0.73 ns later through arm-tree nets that went
 round the middle bank row, and the scheduler's 0.4 ns earlier under long
 met3 legs that the clock wire figures made look slow (`runs/route_13.rst`).
-route-13's fixes are measured on global routes only: its ss spread there is
-0.520 ns against an aim of about 0.35 ns, and whether routing keeps it is
-not yet known. The router counts nets that drive registers or clock gates
+route-13's tree, routed in the release 1.3 attempt, holds the port
+registers within 0.372 ns but spreads 0.703 ns at ss: its spread on the
+global routes was 0.520 ns against an aim of about 0.35 ns, and routing
+widened it. Its trim on global routes costs 1,145 delay buffers and 5.55 mW
+of clock power. The router counts nets that drive registers or clock gates
 as leaf nets and routes them on any layer, and it moves other clock nets
 to met1 and met2 in congested rows; the trim after global routing measures
 that, but the detailed router can still change it.
