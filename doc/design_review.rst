@@ -1217,5 +1217,8 @@ covers it. Bench runs are named by their ``+test`` value.
      - The stage looks a pin up again with the brackets escaped and prints
        every pin that it still cannot find.
      - ``tests/cases/eco_pin_names.tcl`` on the attempt's ECO stage
-       database: finds the pin with the fix, fails without it; the stage's
-       clearing of the pin awaits its next run
+       database: finds the pin with the fix, fails without it; the stage
+       with the fix, rerun on a copy of the attempt's routed database,
+       buffered the net and left 0 slew pins on its own extraction (run
+       record release 1.3 attempt); sign-off on it awaits the next clean
+       run

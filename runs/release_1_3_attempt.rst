@@ -99,9 +99,29 @@ Mutants, all-logic / control   25 of 30 / 17 of 20                  25 of 30 / 1
 
 The worst setup endpoint is the same as release 1.2's,
 ``u_addr.g_lane[0].gather_phase[2]`` to ``u_addr.g_lane[0].visit_flag``,
-inside the address lane; it lost 0.179 ns. Its launch and capture clock
-arrivals on the two layouts were not listed in this session, so how much
-of the loss is the new tree's skew is not known. The clock power rose
+inside the address lane; it lost 0.179 ns. Listed at ss on each final
+database with sign-off's SPEF (``report_checks -format
+full_clock_expanded``, one corner loaded), the loss is in the data path,
+not the tree:
+
+============================== ============ ============ ==========
+Part of the path               release 1.2  attempt      change
+============================== ============ ============ ==========
+launch clock arrival (late)    6.180        6.531        +0.351
+capture clock arrival (early)  5.578        5.905        +0.327
+data path, clock to D          10.200       10.444       +0.244
+library setup time             0.567        0.491        -0.076
+reconvergence pessimism        0.274        0.285        +0.011
+slack                          +0.318       +0.139       -0.179
+============================== ============ ============ ==========
+
+The capture register's early arrival lies 0.60 to 0.63 ns before the
+launch register's late arrival on both layouts (0.27 to 0.29 ns of it given
+back as reconvergence pessimism), and the tree moved both by about the same
+amount (0.024 ns of the loss). The data path takes other gates after the first stage on the
+attempt (the repairs after the tree and after global routing sized and
+restructured the cone differently), 0.244 ns longer, with a faster slew at
+D. The clock power rose
 5.55 mW (+9.8%) with the 1,145 delay buffers of the trim on global routes
 (653 and 492 in its two passes) and the split arm and port 0 trees; the
 rest of the power moved under 1%.
@@ -191,8 +211,21 @@ Causes and fixes
   ``tests/cases/eco_pin_names.tcl`` loads an ECO stage database at ss with
   its extraction and runs the stage's own procedures on the timer's
   report: on the attempt's ``5_4_eco.odb`` it finds the net with the fix
-  (pass) and nothing without it (fail). Whether the stage then clears the
-  pin is decided by its next run.
+  (pass) and nothing without it (fail).
+
+  The ECO stage with the fix (e946f38) was then run by ``make route
+  THREADS=8`` on a copy of the attempt's build, from its routed database
+  before the stage (stamps kept up to detailed routing). It found the
+  pin, could not size the ``buf_16`` up, and buffered the net at (799.5,
+  1786.3) um; its pass 1, routed and extracted, reads::
+
+      eco: pass 1 routed, 0 routing violations, 0 antenna nets, 0 open nets, 41 cells changed, 0 long reroutes, 0 cells held
+      eco: pass 1, func setup 0.143 / 3.473 ns, hold 0.276 / 0.050 ns at ss / ff, 0 and 0 endpoints below the targets, 0 slew and 0 capacitance pins; ...
+      eco: pass 1 is the best of 2 timings, 0 endpoints and pins miss
+
+  These are the stage's own figures, which equalled sign-off's on the
+  attempt (above); neither the finish stage nor ``signoff run`` ran on this
+  copy, and it is not a clean run.
 * The record's power. The added clock buffers of route-13's tree cost
   5.55 mW; the record is renewed only from a release.
 * ``clk`` skew at ss. The spread on the global routes was 0.520 ns on the

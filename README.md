@@ -32,7 +32,9 @@ the first time, with every `clk` port register within 0.372 ns of the mean,
 and its `clk` tree spreads 0.703 ns at ss and 0.239 ns at ff (within
 target); but setup at ss is +0.1393 ns against release 1.2's +0.3185 ns, one
 SRAM input is 14 ps over the slew limit, which the ECO stage never saw
-(fixed since, review row R87, not yet in a clean run), and the added clock
+(fixed since, review row R87: the fixed stage, rerun on a copy of the
+attempt's routed database, leaves 0 slew pins on its own extraction, but
+no sign-off or clean run has judged it), and the added clock
 buffers move power 3.3% past release 1.2's record, so its `signoff run`
 ends SIGNOFF FAIL on electrical and record, and the release rule keeps
 release 1.2.
