@@ -851,6 +851,12 @@ top of the arm      87 um above the top row, the stream input and the
                     packer at the notch's inner edge
 =================== ==========================================================
 
+The scheduler and the address unit get no placement region of their own.
+Review row R41 left open whether they needed one, since placement spreads
+the address unit over about 0.7 mm2 across the band's middle. Route-12 and
+route-13 met setup at ss without regions (release 1.2 at +0.3185 ns, the
+release 1.3 attempt at +0.1393 ns), so the item is closed without them.
+
 The band holds the 18 windows with their word selects and the 16 beams,
 about 46,000 of the design's cells. The wires that run its whole length are
 the seven 32-bit read buses, 88 wires of grant, lane and column buses, and

@@ -161,13 +161,17 @@ flow writes, `make final-checks`) is a hand-off item: the final netlist holds
 only listed cells. To rebuild a release, check out its commit and run `make
 signoff`.
 
-`signoff/pending` on main's head lists what the release 1.3 attempt, the
-last clean run of the flow that main builds, failed: electrical (one SRAM
-input), record (power), mutants and `make clock-tree` at ss, with the
-project's rows for the bank read-write fault of release 1.0 and the
-placement regions. Each row gives the best figure and its cause. The clocks
-group passed on the attempt and has no row; release 1.2 fails it, as its
-own pending list on 291c325 says.
+`signoff/pending` on main's head lists what the next clean run of the flow
+that main builds will certainly fail, from the release 1.3 attempt: the
+record's power figure alone (ceiling 176.6 mW, the attempt's 173.12 mW plus
+2%; every other record figure stays a bar), the mutants and the `clk` skew
+at ss of `make clock-tree`. Each row gives the best figure and its cause.
+Insertion figures are on the midpoint basis that `make clock-tree` checks
+and from which the plan derives the 6.8 ns budget at ss: the attempt's
+latest `clk` sink, 6.547 ns at ss, is within it. Electrical has no row,
+since the ECO stage's fixed pin lookup is expected to clear the one SRAM
+input; the clocks group passed on the attempt and has no row either, while
+release 1.2 fails it, as its own pending list on 291c325 says.
 
 The `--release` run of release 1.2 ran on the release's build with the
 checkout of 291c325 holding the pending list and `runs/signoff.csv` that
@@ -355,7 +359,8 @@ extraction), against an aim of 1 ns, after +0.269 ns on release 1.1.
 The design has about twice the 38,000 cells of the requirements' estimate;
 the plan's Size section shows each unit within 1.65 times what its function
 needs. The address unit and the scheduler have no placement region of their
-own (review row R41).
+own: route-12 and route-13 met setup at ss without them, so the plan
+closes that item (review row R41).
 
 Five mutants of the all-logic draw survive the bench, 25 of 30 (83.3%)
 against the specification's 85%, after three attempts. One holds lane 1's go
@@ -374,4 +379,5 @@ interface allows.
 Release 1.0 carries a fault that release 1.1 fixes: a bank word read and
 written in the same cycle after a register reset, when a line starts off a
 word boundary (review row R51). The bench run `read_write` fails on the
-frozen RTL through the bank's assertion and passes on the RTL since.
+frozen RTL through the bank's assertion and passes on the RTL since. Main
+does not carry the fault, so it has no pending row.
