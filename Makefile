@@ -111,7 +111,7 @@ route:
 	cp -p $(ECO) $(RESULTS)/5_route.odb
 	$(STAGES) record eco
 
-$(ECO): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_timing.tcl
+$(ECO): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_timing.tcl flow/clock_skew.tcl
 	$(FLOW) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 layout: route

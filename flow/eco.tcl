@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/repair_cells.tcl
+source $flow_dir/clock_skew.tcl
 set results $::env(RESULTS_DIR)
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
@@ -49,6 +50,9 @@ proc time_routed {odb stem label} {
                         }
                         dict set figures $line_mode $key $check $sum
                     }
+                } elseif {[regexp {^timing: [^,]+, func (\S+), clk skew (\S+) ns .*, (\d+) sinks outside} \
+                        $line -> line_corner skew outside]} {
+                    dict set figures func $line_corner skew [list $skew $outside]
                 } elseif {[regexp {^timing: [^,]+, (\S+), (\d+) slew and (\d+) capacitance violations} \
                         $line -> line_mode slew cap]} {
                     if {[dict exists $figures $line_mode electrical]} {
@@ -73,6 +77,11 @@ proc time_routed {odb stem label} {
             error "eco: no slew and capacitance counts for $mode in the timing of $odb"
         }
     }
+    foreach corner $::env(CORNERS) {
+        if {![dict exists $figures func $corner skew]} {
+            error "eco: no clk skew at $corner in the timing of $odb"
+        }
+    }
     return $figures
 }
 
@@ -85,6 +94,9 @@ proc misses {figures} {
         }
         lassign [dict get $figures $mode electrical] slew cap
         incr count [expr {$slew + $cap}]
+    }
+    foreach corner $::env(CORNERS) {
+        incr count [lindex [dict get $figures func $corner skew] 1]
     }
     return $count
 }
@@ -123,10 +135,14 @@ proc log_pass {pass from figures drc antennas changed long verdict} {
             lappend row {*}$values
         }
     }
+    lassign [dict get $figures func slow skew] skew_slow outside_slow
+    lassign [dict get $figures func fast skew] skew_fast outside_fast
+    lappend text [format "clk skew %.3f / %.3f ns at ss / ff, %d and %d sinks outside the windows" \
+        $skew_slow $skew_fast $outside_slow $outside_fast]
     puts "eco: pass $pass, [join $text {; }]; $drc routing violations, $antennas antenna nets,\
         $long long reroutes"
     lappend row {*}[dict get $figures func electrical] {*}[dict get $figures shift electrical] \
-        $drc $antennas $changed $long [misses $figures] $verdict
+        $skew_slow $skew_fast $outside_slow $outside_fast $drc $antennas $changed $long [misses $figures] $verdict
     set table [open $::table_file a]
     puts $table [join $row \t]
     close $table
@@ -139,7 +155,8 @@ if {![info exists ::env(ECO_PASS)]} {
     # checkout during the stage would reach the passes half way through.
     set script_dir $::env(OBJECTS_DIR)/eco
     file mkdir $script_dir
-    file copy -force $flow_dir/eco.tcl $flow_dir/eco_timing.tcl $flow_dir/repair_cells.tcl $script_dir
+    file copy -force $flow_dir/eco.tcl $flow_dir/eco_timing.tcl $flow_dir/repair_cells.tcl \
+        $flow_dir/clock_skew.tcl $script_dir
     set flow_dir $script_dir
 
     # Start the table of passes
@@ -147,7 +164,8 @@ if {![info exists ::env(ECO_PASS)]} {
     puts $table [join {pass from setup_target hold_target \
         setup_ss setup_ff hold_ss hold_ff setup_short setup_endpoints hold_endpoints \
         shift_setup_ss shift_setup_ff shift_hold_ss shift_hold_ff \
-        slew cap shift_slew shift_cap drc antennas changed long_reroutes misses verdict} \t]
+        slew cap shift_slew shift_cap skew_ss skew_ff skew_outside_ss skew_outside_ff \
+        drc antennas changed long_reroutes misses verdict} \t]
     close $table
 
     # Time the routed layout
@@ -563,6 +581,15 @@ proc net_clean {name} {
     file delete $report
     return [expr {[string first VIOLATED $text] < 0}]
 }
+
+# Balance the clk tree on the routed wires
+# Routing moves the sinks against the global routes that the trim balanced
+# them on: on the release 1.3 attempt from 0.33 ns earlier to 0.15 ns later
+# at ss, by the region's wiring, so that the routed tree spread 0.703 ns at
+# ss against 0.520 ns on the global routes. Clock and delay buffers whose
+# sinks all lie at one end are resized in place on the extraction
+# (flow/clock_skew.tcl).
+::balance_clock_skew
 
 # Size the clock drivers whose sinks are slow
 # The trim held every leaf within 0.22 ns at ss, which stands for the 150 ps

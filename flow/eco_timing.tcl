@@ -90,6 +90,36 @@ puts [format "timing: %s, %s, %d setup and %d hold endpoints below the targets, 
 puts [format "timing: %s, %s, %d slew and %d capacitance violations" $label $mode \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
+# Measure the clk tree at the session's corner
+# Midpoints of early and late arrival over the registers and the SRAM clock
+# pins, as the clock-tree check takes them; a sink counts as outside when
+# it lies more than half the corner's skew target, less a guard, from the
+# register mean.
+if {$mode eq "func"} {
+    set window [dict get {slow 0.24 fast 0.12 typical 0.24} [lindex $corners 0]]
+    set registers [all_registers -clock clk -clock_pins -rise_clock clk]
+    set macros [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] \
+        -filter "name == clk0 || name == clk1"]
+    set sum 0.0
+    foreach pin $registers {
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    set low 1e9
+    set high -1e9
+    set outside 0
+    foreach pin [concat $registers $macros] {
+        set offset [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 - $mean}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+        if {abs($offset) > $window} {
+            incr outside
+        }
+    }
+    puts [format "timing: %s, func %s, clk skew %.3f ns (%+.3f to %+.3f ns about %.3f ns), %d sinks outside %.2f ns" \
+        $label [lindex $corners 0] [expr {$high - $low}] $low $high $mean $outside $window]
+}
+
 set report $::env(REPORTS_DIR)/$::env(TIMING_STEM).rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report

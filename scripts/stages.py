@@ -41,7 +41,7 @@ STAGES = [
     ("grt", ["flow/pre_route.tcl", "flow/post_grt.tcl", "flow/clock_layer_rc.tcl", "flow/grt_trim.tcl"],
      ["5_1_", "route.guide", "congestion", "5_global_route", "grt_"]),
     ("detail", ["flow/pre_detail_route.tcl"], ["5_2_", "5_3_", "maze.log", "5_route_drc", "drt_"]),
-    ("eco", ["flow/eco.tcl", "flow/eco_timing.tcl", "flow/repair_cells.tcl"], ["5_4_", "5_route."]),
+    ("eco", ["flow/eco.tcl", "flow/eco_timing.tcl", "flow/repair_cells.tcl", "flow/clock_skew.tcl"], ["5_4_", "5_route."]),
     ("finish", ["flow/pre_final.tcl"], ["6_", "final_"]),
 ]
 NAMES = [stage[0] for stage in STAGES]
