@@ -41,7 +41,7 @@ revisions after route-12, by one reviewer with the requirements, the plan,
 route-12's record, the pending list, the clock hooks, the ECO stage and the
 clock-tree check, row R86 from the listing of route-12's routed clock
 tree by sink group and tree node, row R87 from the sign-off of the
-release 1.3 attempt, and rows R88 to R90 (findings X1 to X3) from the
+release 1.3 attempt, and rows R88 to R92 (findings X1 to X5) from the
 review of the revisions after the release 1.3 attempt. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
@@ -1268,3 +1268,36 @@ covers it. Bench runs are named by their ``+test`` value.
        latest ``clk`` sink, 6.547 ns at ss, is within the budget).
      - ``make clock-tree`` on release 1.3's clean run (run record release
        1.3)
+   * - R91 (X4)
+     - The aims for clock power and delay buffers disagreed: removing half
+       of route-13's delay buffers at the quoted 4.85 uW each would leave
+       about 59.5 mW of clock power, while release 1.2's 56.8 mW needs
+       about 1,140 of them gone.
+     - medium
+     - The aims are set in the run record from a listing of the clock
+       power by part before any change: the trees hold 1,926 delay
+       buffers drawing 13.06 mW (6.8 uW each), of which the 432 clkbuf_16
+       draw about 15 uW each and the 954 clkbuf_4 ahead of single gates
+       4.5 mW. Aims: clock power at most 56.8 mW, at most 1,450 delay
+       buffers drawing at most 6.5 mW.
+     - run record route-14 (listing and aims), scripts
+       ``clock_listing.sh`` and ``clock_power_parts.py``
+   * - R92 (X5)
+     - The release 1.4 lever was only the latest branches. The trim on
+       global routes aimed short of its target (figures 15% high and a
+       floor of one step), and routing widened ``clk`` from 0.451 ns to
+       0.703 ns at ss, the early end 0.232 ns earlier, by the regions'
+       wire capacitance (0.228 fF/um in the band's middle and left, 0.17
+       to 0.19 fF/um at its right end), which no layer figure follows.
+     - high
+     - The ECO stage resizes clock and delay buffers in place whose sinks
+       all lie at one end, on its own extraction (equal to sign-off's),
+       and counts sinks outside half the skew target as misses. A trim
+       to the nearest step with measured figures was tried and is not in
+       the flow: at half a step it padded 4,220 branches, and at 0.15 ns
+       its global routing stage stopped on congestion in the stock slew
+       repair's reroutes.
+     - run record route-14: the ECO stage on the attempt's routed
+       database passes ``make clock-tree`` at ss and ff on sign-off's
+       extraction; the trims' trials route-14a and route-14b
+

@@ -460,6 +460,23 @@ the next is measured, sets the flow's layer figures again, and then runs
 the slew repair, a setup repair and the hold repair at both corners ahead
 of the SRAM input pads and the last incremental route.
 
+Routing still moves the sinks against their global routes, by the wire
+capacitance of each region, which sign-off extracts at about 0.228 fF per
+um in the middle and left of the band and 0.17 to 0.19 fF per um at its
+right end, against a layer figure of about 0.2 fF per um; on the release
+1.3 attempt the routed ``clk`` tree spread 0.703 ns at ss against 0.451 ns
+on its global routes. The ECO stage therefore balances the routed tree on
+its own extraction (``flow/clock_skew.tcl``). It walks ``clk`` from the
+root and resizes in place the highest clock or delay buffer whose sinks
+all lie at one end: first toward a stronger size where every sink is after
+the register mean and some lie more than 0.24 ns after it, then toward a
+weaker size or a delay buffer where the sinks lie more than 0.47 ns below
+the latest sink left. Each step is timed and kept only if the other end
+of the node's sinks stays within its bound at ss and the tree's ends at ff
+do not widen, with the leaf nets' slew within 0.22 ns at ss. The stage
+counts every ``clk`` sink more than half the skew target from the mean as
+a miss, so that it runs a pass while any is left.
+
 The clock nets above the leaf drivers are routed on met3 and met4, and the
 trunks with twice the technology's spacing (0.6 um on both layers). The
 router counts a net that drives registers, macros or clock gates as a leaf

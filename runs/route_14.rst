@@ -111,3 +111,168 @@ Set from the listing before any change:
   clock-tree`` passing at ss and ff, with every port register within 0.5 ns
   of its clock's mean at every corner;
 * setup at ss at least +0.3185 ns, hold met at every corner in both modes.
+
+Skew: the ECO stage balances the routed tree
+--------------------------------------------
+
+Routing moves the sinks against the global routes by the regions' wire
+capacitance, which no layer figure follows, so the routed tree is balanced
+where the real wires are known: in the ECO stage, on its own extraction,
+which ``make eco-calibration`` finds equal to sign-off's.
+``flow/clock_skew.tcl`` walks the ``clk`` tree from its root and takes the
+highest clock or delay buffer whose sinks all lie at one end: first every
+node whose sinks all lie after the register mean is made faster until the
+latest sink is within 0.24 ns of the mean, then every node whose sinks lie
+more than a 0.47 ns window below the latest sink left is made slower. Each
+step to the next drive (clkbuf_16, 8, 4, 2, 1, then the clkdlybuf4s cells)
+is timed and taken back if it moves the other end of the node's sinks past
+its bound at ss, or past the tree's ends at ff, or its output slew past
+0.22 ns on a leaf net (0.35 ns above), and each resized cell is fitted in
+place as the stage's other resizes are. The stage's timing counts the
+``clk`` sinks more than half the skew target from the mean (0.24 ns at ss,
+0.12 ns at ff) as misses, so a pass runs while any is left and a pass that
+adds any is dropped.
+
+The stage ran on a copy of the release 1.3 attempt's routed database (the
+build of the R87 check, ``make route THREADS=2``). Pass 1 resized 57 clock
+nodes, 48 of them tree buffers, 7 delay buffers of the trim on global
+routes and 2 of the trim after the tree: 42 were made stronger (27 clkbuf_4
+to clkbuf_8, 13 clkbuf_8 to clkbuf_16), mostly in the band's left and
+middle, and 15 clkbuf_16 weaker (to clkbuf_8, 4 or 2), mostly toward its
+right end. It routed them with no violation::
+
+    eco: clk sinks -0.410 to +0.327 ns from the mean at ss (late), -0.126 to +0.102 ns at ff (early)
+    eco: 57 clock nodes resized for skew, clk sinks -0.185 to +0.284 ns at ss, -0.069 to +0.102 ns at ff
+    eco: pass 1, func setup 0.153 / 3.474 ns, hold 0.315 / 0.047 ns at ss / ff, 0 and 0 endpoints below the targets,
+         0 slew and 0 capacitance pins; ...; clk skew 0.433 / 0.177 ns at ss / ff, 0 and 0 sinks outside the windows
+    eco: pass 1 kept, 0 misses against 421
+
+================================ =================== ===================
+On the stage's extraction         routed (pass 0)     pass 1
+================================ =================== ===================
+``clk`` skew at ss                0.702 ns            0.433 ns
+``clk`` skew at ff                0.239 ns            0.177 ns
+``clk`` mean at ss / ff           6.235 / 2.275 ns    6.307 / 2.293 ns
+sinks outside the windows         316 at ss, 3 at ff  0
+setup at ss, ``func``             +0.142 ns           +0.153 ns
+hold at ff                        -0.015 ns           +0.047 ns
+pins over slew / capacitance      49 / 1              0 / 0
+================================ =================== ===================
+
+Power: cheaper delay buffers
+----------------------------
+
+Both trims build their chains from a table of delay buffers. Route-13's
+table, which the flow keeps, took the clkbuf_16 as its smallest step (about 0.2 ns for 15 uW),
+ended every chain ahead of a gate with a clkbuf_4, and the trim on global
+routes took the table's figures 15% high and padded a branch only by
+whole steps below its lack, so that it fell short of its target by up to a
+step. The trials' table held the figures measured on route-13's global routes
+(clkdlybuf4s50_1 0.82 ns, clkdlybuf4s25_1 0.54 ns, clkdlybuf4s15_1 0.34 ns,
+clkbuf_1 0.20 ns), ended a chain ahead of a single gate in its last delay
+buffer, and took for each chain the longest cell within half a step of
+what was left.
+
+The first trial (``route-14a``: figures, cells and the nearest step, with a
+pad wherever a branch lacked 0.1 ns) ran the tree and global routing under
+make from the attempt's placement (4 threads). It padded far more branches,
+most by a single clkbuf_1:
+
+================================ ================== ==================
+Figure (ss, late arrival)         route-13           route-14a
+================================ ================== ==================
+trim after the tree               762 (+19)          1,946 (+19)
+``clk`` after it                  5.895 to 6.257 ns  6.007 to 6.293 ns
+trim on global routes             653 + 492          1,594 + 661
+``clk`` after it                  6.380 to 6.853 ns  6.570 to 7.057 ns
+delay buffers in all              1,926              4,220
+their power, estimated            13.06 mW           10.3 mW
+worst setup / hold after global   -0.09 / +0.04 ns   -0.10 / +0.05 ns
+routing
+================================ ================== ==================
+
+The estimate takes each cell's mean power per master on the attempt
+(clkbuf_1 2.1 uW, clkbuf_4 4.6 uW, clkdlybuf4s 4.9 to 5.6 uW). The trim on
+global routes now reached its target with the median (6.751 ns) but not
+with the spread, since its target, the 99.5th percentile, sits 0.43 ns
+above the median: the banks' port 0 branch (151 sinks) and the band's own
+late end lie there on the global routes, 0.35 to 0.45 ns after the rest,
+so nearly every branch is padded. The floor of half a step bought no
+balance and cost 2,300 cells, so the second trial (``route-14b``) padded
+only where a branch lacks 0.15 ns or more. Its trim after the tree placed
+786 and 187 delay buffers (``clk`` 5.968 to 6.269 ns), but its global
+routing stage stopped three times in the stock stage's slew repair, before
+the hook: first on congestion in the reroutes that the repair's estimates
+make (GRT-0232, one GCell one track over at (538, 635) um), then, with the
+allowance on the full route, on the incremental route after it (GRT-0116),
+whose allowance the router takes from that route's own call, which the
+stock stage does not pass. route-13's placement with its own tree routes
+clean through the same repair, so the cause is the new tree's pads, placed
+where legalization put them, and each retry costs 50 minutes. Neither trim
+change is in the flow: route-14b has no result after global routing, and
+the next try gives the allowance on both ends of the stock stage's
+incremental routes and judges the trim there. The power aims stay unmet.
+
+The stage's result then went through the finish stage (``make layout``),
+``signoff run signoff/ouzel_bdp.toml --only parasitics,slack,electrical,
+clocks,corners,power`` and ``make clock-tree`` on that run's extraction.
+All six groups pass, and ``make clock-tree`` passes every item at ss and
+ff for the first time:
+
+================================= ======================== ========================
+On sign-off's extraction           release 1.3 attempt      attempt with route-14's
+                                                            ECO stage
+================================= ======================== ========================
+``clk`` at ss (make clock-tree)    5.844 to 6.547 ns,       6.071 to 6.504 ns,
+                                   skew 0.703 ns, fails     skew 0.433 ns, passes
+``clk`` at ff                      2.142 to 2.381 ns,       2.207 to 2.384 ns,
+                                   skew 0.239 ns            skew 0.177 ns
+``axil_clk`` at ss / ff            0.352 / 0.123 ns         0.352 / 0.123 ns
+``clk`` port registers from the    0.372 / 0.187 / 0.114 ns 0.225 / 0.130 / 0.076 ns
+mean at ss / tt / ff
+clock pins over 150 ps at tt       0 (147.11 ps)            0 (147.12 ps)
+setup at ss / hold at ff           +0.1393 / +0.0496 ns     +0.1527 / +0.0465 ns
+pins over slew or capacitance      1                        0
+power at tt (clock)                173.12 (62.32) mW        173.18 (62.39) mW
+================================= ======================== ========================
+
+The earliest ``clk`` sink is now a scheduler register
+(``u_sched.entry_bank[184]``), the latest ``g_window[3]``'s
+``current_fraction[4]``. The resizes leave the power as it was: the
+downsized tree buffers save what the upsized ones cost.
+
+.. image:: route_14_eco_layout.png
+
+``make eco-calibration`` on that final database and sign-off folder (2
+threads, with the stage's timing script that now also measures the tree)
+ends PASS and reads 0.0 ps between the stage's slack and sign-off's on
+every timing, so the stage balanced the tree on sign-off's own figures; its
+``clk`` skew (0.433 and 0.177 ns) equals ``make clock-tree``'s. The
+endpoint classes after the stage (``make endpoint-classes``, the stage's
+extraction) keep lane 0's paths as the worst class, +0.153 ns against
++0.142 ns before it.
+
+Against the aims
+----------------
+
+============================================ =============================================
+Aim                                          Result
+============================================ =============================================
+``clk`` within about 0.3 ns (1st to 99th     not measured on a new tree; route-13's tree,
+percentile) at ss after global routing       which the flow keeps, reads 0.316 ns
+``make clock-tree`` passing at ss and ff,    met by the ECO stage on the attempt's routed
+routed, on sign-off's extraction             database (0.433 and 0.177 ns)
+port registers within 0.5 ns of the mean     met (0.225 ns at ss, 0.076 ns at ff)
+clock power at most 56.8 mW                  not met (62.39 mW); the cheaper delay buffers
+                                             are not in the flow
+delay buffers at most 1,450 and 6.5 mW       not met (1,926 and 13.06 mW)
+total power 2% below release 1.3             not met (173.18 against 173.11 mW)
+setup at ss at least +0.3185 ns              not met (+0.1527 ns; lane 0's path, as on
+                                             release 1.3)
+hold at every corner in both modes           met (+0.0465 ns at ff)
+============================================ =============================================
+
+The flow on main balances the routed tree with the ECO stage and keeps
+route-13's trims. No clean run has judged it yet. The power job goes on
+with the trim's cheaper delay buffers, which needs the global routing
+stage's incremental routes to take the allowance at both ends.
