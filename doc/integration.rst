@@ -9,20 +9,21 @@ ports and registers are specified in the interface document (Ouzel-BDP
 interface). Your chip must provide the clocks, resets and port timing given
 here for the block's timing and function to hold.
 
-These notes describe release 1.2, commit 291c325. It is the design of
-route-12, rebuilt from a clean checkout with an empty build folder by one
-uninterrupted ``make signoff`` at 10 threads, which took 3 h 59 min. Every
-figure below names the run that made it, and most are from release 1.2
-(make signoff of 291c325): its whole ``signoff run``, the project's own
+These notes describe release 1.3, commit edefc4a. It is the design of
+route-13, rebuilt from a clean checkout with an empty build folder by one
+uninterrupted ``make signoff`` at 10 threads, which took 4 h 49 min. Every
+figure below names the run that made it, and most are from release 1.3
+(make signoff of edefc4a): its whole ``signoff run``, the project's own
 checks on its final layout, or the hand-off views that it wrote. Figures
-that were not measured again on release 1.2 say that they are release
-1.1's (make signoff of 997421c). The design is not signed off. The sign-off
-run of release 1.2 ends in SIGNOFF OPEN, and the items that remain open are
-listed at the end with their figures. Six of the ``clk`` port registers
-lie more than 0.5 ns from the clock's mean arrival at ss (see `Clocks`_);
-sign-off times every port path with those registers' own arrivals, and
-every port budget is met. Since release 1.1 the ports, the outline and the
-pin positions are unchanged (see `Changes since release 1.1`_). Since
+that were not measured again on release 1.3 say which release they are
+from. The design is not signed off. The sign-off run of release 1.3 ends in
+SIGNOFF OPEN, and the items that remain open are listed at the end with
+their figures. Every port register lies within 0.5 ns of its clock's mean
+arrival at every corner (see `Clocks`_), and every port budget is met.
+Since release 1.2 the ports, the outline and the pin positions are
+unchanged, and the ``clk`` insertion is later (see `Changes since release
+1.2`_). Since release 1.1 the ports, the outline and the pin positions are
+unchanged (see `Changes since release 1.1`_). Since
 release 1.0 the outline and the pin positions have changed, and the ports
 behave differently in a few cycles around a core reset (see `Changes since
 release 1.0`_).
@@ -56,9 +57,9 @@ File                       Content
 ``ouzel_bdp_shift_ff.sdc`` Scan shift at ff
 ========================== ===================================================
 
-The views of release 1.2 were written by its own ``make views`` from the
-final layout, and every read-back check passed in release 1.2 (make signoff
-of 291c325). The abstract was read against the layout, with the pin
+The views of release 1.3 were written by its own ``make views`` from the
+final layout, and every read-back check passed in release 1.3 (make signoff
+of edefc4a). The abstract was read against the layout, with the pin
 map of these notes, and the GDS against the abstract. Both timing models,
 both netlists and the four constraint files were read back. Each constraint
 file was read in a plain STA session with the scan-inserted netlist and the
@@ -225,36 +226,36 @@ chains shift together.
 
 Inside the block each clock reaches its sinks after the insertion delay
 below, and your tree must balance against it. The earliest and latest sinks
-and the skew are from ``make clock-tree`` on the final layout of release 1.2
-(make signoff of 291c325), with the parasitics of its sign-off run. They
+and the skew are from ``make clock-tree`` on the final layout of release 1.3
+(make signoff of edefc4a), with the parasitics of its sign-off run. They
 count every register and SRAM clock pin. The mean arrival is taken over
-the registers alone by the whole sign-off run of release 1.2, and the port
-budgets count from it. At tt the means are 3.214 ns (``clk``) and 3.282 ns
+the registers alone by the whole sign-off run of release 1.3, and the port
+budgets count from it. At tt the means are 3.450 ns (``clk``) and 3.367 ns
 (``axil_clk``).
 
 ============ ================= ============ ======== ======== ======== ===========
 Clock        Corner            Mean arrival Earliest Latest   Skew     Skew target
 ============ ================= ============ ======== ======== ======== ===========
-``clk``      ss, 1.60 V, 100 C 5.789 ns     5.393 ns 6.518 ns 1.125 ns 0.50 ns
-``axil_clk`` ss, 1.60 V, 100 C 5.939 ns     5.734 ns 6.148 ns 0.414 ns 0.50 ns
-``clk``      ff, 1.95 V, -40 C 2.119 ns     1.993 ns 2.410 ns 0.417 ns 0.25 ns
-``axil_clk`` ff, 1.95 V, -40 C 2.169 ns     2.097 ns 2.241 ns 0.144 ns 0.25 ns
+``clk``      ss, 1.60 V, 100 C 6.234 ns     5.844 ns 6.546 ns 0.703 ns 0.50 ns
+``axil_clk`` ss, 1.60 V, 100 C 6.101 ns     5.899 ns 6.251 ns 0.352 ns 0.50 ns
+``clk``      ff, 1.95 V, -40 C 2.274 ns     2.142 ns 2.381 ns 0.239 ns 0.25 ns
+``axil_clk`` ff, 1.95 V, -40 C 2.224 ns     2.152 ns 2.275 ns 0.123 ns 0.25 ns
 ============ ================= ============ ======== ======== ======== ===========
 
-Insertion stays within its targets of 6.8 ns at ss and 2.8 ns at ff. The
-skew of ``clk`` misses its target at both corners (see `Open items`_). Its
-latest sinks are six of the stream input's port registers,
-``u_stream_in.column_data[30]``, ``[52]``, ``[1]``, ``[5]``, ``[29]`` and
-``[26]``, which lie 0.729, 0.648, 0.648, 0.647, 0.587 and 0.587 ns after
-the ``clk`` mean at ss (0.291, 0.262, 0.262, 0.262, 0.235 and 0.235 ns at
-ff, and at most 0.468 ns at tt), against the 0.5 ns that sign-off allows a
-port register; the earliest is a scheduler register 0.396 ns before it.
-Sign-off times every port path with each register's own arrival, and the
-stream inputs meet their budget at every corner (see `Port budgets`_), but
-a top that assumes every port register at the mean must allow for those
-offsets. ``doc/port_registers.csv`` gives the offset of each of the 368
-port registers at ss and ff (``scripts/port_registers.py``, on the sign-off
-extraction of release 1.2).
+Insertion stays within its targets of 6.8 ns at ss and 2.8 ns at ff, on
+the midpoint of early and late arrival that these figures take. The skew
+of ``clk`` misses its target at ss (see `Open items`_) and meets it at ff.
+Its earliest sink at ss is ``g_window[17].u_window.source[6]`` and its
+latest ``g_window[2].u_window.dose[0]``, both in the band. The port
+registers lie within 0.372 ns of the ``clk`` mean at ss (0.187 ns at tt,
+0.114 ns at ff), the farthest ``g_beam[14].u_beam.beam_data[4]`` before
+it, and within 0.202 ns of the ``axil_clk`` mean. Sign-off times every port
+path with each register's own arrival. ``doc/port_registers.csv`` gives the
+offset of each of the 368 port registers at ss and ff
+(``scripts/port_registers.py``, on the sign-off extraction of release 1.3).
+
+Both instances on your chip must be balanced to the mean arrivals above,
+which are later than release 1.2's (see `Changes since release 1.2`_).
 
 Resets
 ------
@@ -325,9 +326,9 @@ Ports                               Clock        Input, max   Output, max  Load
 In scan shift each port has 15 ns in and out of the 50 ns period, with
 30 fF on each output.
 
-Every port meets these budgets in release 1.2 (make signoff of 291c325):
+Every port meets these budgets in release 1.3 (make signoff of edefc4a):
 its sign-off run passes every input and output check in both modes at
-every corner, with output setup +0.436 ns at ss and output hold +0.163 ns
+every corner, with output setup +0.474 ns at ss and output hold +0.137 ns
 at ff as the worst. The table below gives the worst slack of the paths that
 start or end at each group in release 1.1's whole sign-off run (make
 signoff of 997421c), in functional mode; it was not listed again for
@@ -349,9 +350,9 @@ Ports                      Setup, ss    Hold, ff     Worst setup path
 
 Note that the stream inputs keep the least setup margin. In release 1.1 the
 registers on port paths lay within 0.31 ns (``clk``) and 0.23 ns
-(``axil_clk``) of their clock's mean arrival at ss. In release 1.2 the
-``axil_clk`` ones lie within 0.21 ns, and six ``clk`` ones up to 0.729 ns
-after the mean (see `Clocks`_).
+(``axil_clk``) of their clock's mean arrival at ss. In release 1.3 the
+``clk`` ones lie within 0.372 ns and the ``axil_clk`` ones within 0.202 ns
+(see `Clocks`_).
 
 Timing through the SRAMs
 ------------------------
@@ -436,18 +437,18 @@ that power and must stay within 3% of the supply on each rail. The figures
 are in ``build/signoff/ouzel_bdp/report.json`` (``power_mw``,
 ``ir_drop_pct`` and the items ``drop/VDD`` and ``drop/VSS``).
 
-The table gives the figures of the whole sign-off run of release 1.2 (make
-signoff of 291c325).
+The table gives the figures of the whole sign-off run of release 1.3 (make
+signoff of edefc4a).
 
 ========================= ====================================================
 Figure                    Value
 ========================= ====================================================
-Activity                  100% of 356,061 pins annotated from the workload
+Activity                  100% of 358,019 pins annotated from the workload
                           run
-Power at tt, 1.80 V, 25 C 167.5 mW (release 1.1: 159.4 mW)
-Power by kind             internal 80.9 mW, switching 50.5 mW, leakage
+Power at tt, 1.80 V, 25 C 173.1 mW (release 1.2: 167.5 mW)
+Power by kind             internal 86.0 mW, switching 51.0 mW, leakage
                           0.1 mW, and the 36.0 mW added for the SRAMs
-Power by group            clock 56.8 mW, sequential 26.5 mW, combinational
+Power by group            clock 62.3 mW, sequential 26.5 mW, combinational
                           31.6 mW, SRAMs 52.7 mW (16.7 mW from their typical
                           view and the 36.0 mW added)
 Static drop, ``VDD``      0.043% (0.78 mV), worst at the SRAM of bank 1
@@ -461,6 +462,36 @@ estimate, since it rests on their typical view and the 6 mW taken for each.
 The drop is computed with each met5 strap held at the supply along its
 length. The drop of your grid up to the straps adds to it, so the two levels
 together must stay within the chip's budget.
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 keeps release 1.2's RTL, ports, outline, pin positions and
+six-cycle latency from window to pins. Its clock tree is rebuilt (design
+review, rows R82 and R86): the arm's tree is split by row channel and the
+port 0 branch by line, and the tree is trimmed again on its global routes.
+``make lockstep`` on edefc4a runs its RTL and release 1.1's RTL (commit
+997421c) side by side as for release 1.2; its 28 cases passed with no
+mismatch, and each of its fourteen faults showed one. No difference at the
+ports was found.
+
+============================== =============================== ===============================
+Item                           Release 1.2                     Release 1.3
+============================== =============================== ===============================
+``clk`` mean arrival at ss     5.789 ns                        6.234 ns (+0.445 ns)
+``clk`` mean arrival at ff     2.119 ns                        2.274 ns (+0.155 ns)
+``axil_clk`` mean at ss / ff   5.939 / 2.169 ns                6.101 / 2.224 ns
+``clk`` skew at ss / ff        1.125 / 0.417 ns                0.703 / 0.239 ns
+Farthest ``clk`` port          0.729 ns (six over 0.5 ns)      0.372 ns
+register from the mean, ss
+Setup at ss                    +0.318 ns                       +0.143 ns
+Power on the workload at tt    167.5 mW                        173.1 mW
+============================== =============================== ===============================
+
+Your chip balances both instances to each clock's mean arrival at ss and
+at ff, so the later ``clk`` insertion moves your tree's target by the same
+amount. The two instances together draw 11.2 mW more than with release
+1.2.
 
 Changes since release 1.1
 -------------------------
@@ -558,16 +589,18 @@ the RTL showed a mismatch. No other difference at the ports was found.
 Open items
 ----------
 
-The whole sign-off run of release 1.2 (make signoff of 291c325) ends in
-SIGNOFF OPEN with 27 groups passing: every item that fails stands on the
+The whole sign-off run of release 1.3 (make signoff of edefc4a) ends in
+SIGNOFF OPEN with 28 groups passing: every item that fails stands on the
 project's pending list. DRC, LVS (with the SRAMs as black boxes), antennas,
 routing, the power grid, IR drop, power, equivalence, clock-domain
 crossings, coverage, gate-level simulation, the goals on die area and
-throughput, setup and hold at every corner in both modes, slew and
-capacitance pass. The cell-list check, the floorplan check, the four-state
-reset simulation and the scan shift simulation passed on its final layout,
-and every view was read back. The items below are open, each with its
-figure from that run.
+throughput, setup and hold at every corner in both modes, slew,
+capacitance and the port registers' offsets pass. The record of figures
+passes but for the power, which rose 3.3% over release 1.2's and is
+recorded from this release. The cell-list check, the floorplan check, the
+four-state reset simulation and the scan shift simulation passed on its
+final layout, and every view was read back. The items below are open, each
+with its figure from that run.
 
 .. list-table::
    :header-rows: 1
@@ -576,25 +609,15 @@ figure from that run.
    * - Item
      - Figure
      - Cause or note
-   * - Port registers of ``clk``
-     - 6 of 270 more than 0.5 ns after the mean at ss, the worst
-       ``u_stream_in.column_data[30]`` at +0.729 ns (+0.468 ns at tt,
-       +0.291 ns at ff)
-     - The arm's clock tree crossed the middle bank row on its way to the
-       stream input's registers in the lower row channel, and routing went
-       round the bank. Sign-off times the port paths with these arrivals and
-       they meet their budgets. ``doc/port_registers.csv`` lists every port
-       register's offset. The rebuilt tree of route-13 holds them within
-       0.27 ns on its global routes; it is not yet a release.
    * - Clock skew
-     - ``clk`` 1.125 ns at ss against 0.5 ns, and 0.417 ns at ff against
-       0.25 ns
-     - From ``make clock-tree`` on the final layout. ``axil_clk`` and every
-       insertion delay meet their targets. Every clock pin is within 150 ps
-       at tt (worst 148.8 ps).
-   * - Placement regions
-     - None for the address unit and the scheduler
-     - The worst setup path, +0.318 ns, runs inside the address lanes.
+     - ``clk`` 0.703 ns at ss against 0.5 ns
+     - From ``make clock-tree`` on the final layout; ``clk`` at ff,
+       ``axil_clk`` and every insertion delay meet their targets, and every
+       clock pin is within 150 ps at tt (worst 147.1 ps). Routing moves the
+       band's sinks against their global routes by the region's wire
+       capacitance. The ECO stage of the flow after this release balances
+       the routed tree and brought the same layout to 0.433 ns; it is not
+       yet a release.
    * - Mutants
      - 25 of 30 caught (83.3%), against 85%; 17 of 20 control mutants
      - ``signoff/pending`` lists the five survivors and why the bench misses

@@ -380,6 +380,42 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0
      - 0
      - 1.04
+   * - release-1.3
+     - edefc4a
+     - ``make signoff``, whole ``signoff run`` and own checks
+     - +0.1429 (sign-off, ss)
+     - 0
+     - +0.0496 (sign-off, ff)
+     - 0
+     - 0
+     - 1.04
+   * - route-14
+     - ECO stage of 20939c7 on the release-1.3 attempt's routed database
+     - ECO stage, finish, ``signoff run --only`` six groups
+     - +0.1527 (sign-off, ss)
+     - 0
+     - +0.0465 (sign-off, ff)
+     - 0
+     - 0
+     - not recorded
+   * - route-14a
+     - trims of route-14a (not in main), placement of the release-1.3 attempt
+     - global routing
+     - -0.10 (flow)
+     - not recorded
+     - +0.05 (flow)
+     - 0
+     - not routed
+     - 1.08
+   * - route-14b
+     - trims of route-14b (not in main), placement of the release-1.3 attempt
+     - stopped in global routing (GRT-0232, then GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 0 on the full route
+     - not routed
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -453,3 +489,13 @@ threads, without a restart (4 h 21 min; ``runs/release_1_3_attempt.rst``).
 Its global routing stage repeated route-13's figure for figure. It did not
 qualify as a release. Its cell area is ``cell_area_um2`` of its sign-off
 run (1,035,609 um2).
+
+Release 1.3 is ``make signoff`` of edefc4a (route-13's flow with the ECO
+stage's fixed pin lookup) from a clean checkout with an empty build folder
+at 10 threads, without a restart (4 h 49 min; ``runs/release_1_3.rst``).
+route-14 is the ECO stage with the tree balance (``make route THREADS=2``)
+on a copy of the release-1.3 attempt's build from its routed database
+before the stage; route-14a and route-14b ran the tree and global routing
+at 4 and 5 threads from the attempt's placement with the trims that
+``runs/route_14.rst`` describes, which are not in main.
+

@@ -9,60 +9,57 @@ term of its neighbors' doses, and applies a gain and a level. Registers sit
 behind AXI4-Lite on a clock of half the core rate. The block is built flat as
 `ouzel_bdp` on sky130hd in an L-shaped outline.
 
-**The design is not signed off.** Release 1.2 (commit 291c325, tag
-`release-1.2`) is route-12's design rebuilt by one uninterrupted `make
-signoff` from a clean checkout with an empty build folder at 10 threads
-(3 h 59 min 14 s). It meets setup at ss (+0.3185 ns) and hold at every
-corner in both modes, with no pin over slew or capacitance and every clock
-pin within 150 ps at tt, and its whole `signoff run` ends SIGNOFF OPEN with
-27 groups passing: what fails is on `signoff/pending`. Two items stay open:
-the `clk` tree misses its skew target (1.125 ns at ss, 0.417 ns at ff), with
-six of the stream input's port registers up to 0.729 ns after the clock's
-mean at ss against 0.5 ns, which the release takes as its one stated
-exception and release 1.3 must bring back; and 25 of 30 mutants are caught
-against 26. The cell list, the floorplan check, the four-state reset
+**The design is not signed off.** Release 1.3 (commit edefc4a, tag
+`release-1.3`) is route-13's flow with the ECO stage's fixed pin lookup,
+rebuilt by one uninterrupted `make signoff` from a clean checkout with an
+empty build folder at 10 threads (4 h 49 min). It meets setup at ss
+(+0.1429 ns) and hold at every corner in both modes, with no pin over slew
+or capacitance, every clock pin within 150 ps at tt and every port register
+within 0.372 ns of its clock's mean, and its whole `signoff run` ends
+SIGNOFF OPEN with 28 groups passing: what fails is on `signoff/pending`.
+Two items stay open: the `clk` tree misses its skew target at ss (0.703 ns
+against 0.5 ns; it meets it at ff), and 25 of 30 mutants are caught
+against 26. Its setup margin is smaller than release 1.2's +0.3185 ns,
+since the repairs of route-13's tree took a longer data path in address
+lane 0, and its power is 3.3% higher (173.1 mW), from the trim's delay
+buffers. The cell list, the floorplan check, the four-state reset
 simulation, the scan shift of all eight chains at 20 MHz and every hand-off
-view pass on its final layout. `runs/release_1_2.rst` is the record of that
-run, and `doc/integration.rst` describes the release.
+view pass on its final layout. `runs/release_1_3.rst` is the record of
+that run, and `doc/integration.rst` describes the release.
 
-The release 1.3 attempt, route-13's flow by one uninterrupted `make
-signoff` of e1796f5 from a clean checkout (4 h 21 min at 10 threads), is
-not a release (`runs/release_1_3_attempt.rst`). Its clocks group passes for
-the first time, with every `clk` port register within 0.372 ns of the mean,
-and its `clk` tree spreads 0.703 ns at ss and 0.239 ns at ff (within
-target); but setup at ss is +0.1393 ns against release 1.2's +0.3185 ns, one
-SRAM input is 14 ps over the slew limit, which the ECO stage never saw
-(fixed since, review row R87: the fixed stage, rerun on a copy of the
-attempt's routed database, leaves 0 slew pins on its own extraction, but
-no sign-off or clean run has judged it), and the added clock
-buffers move power 3.3% past release 1.2's record, so its `signoff run`
-ends SIGNOFF FAIL on electrical and record, and the release rule keeps
-release 1.2.
+Main's flow since then (route-14, `runs/route_14.rst`) balances the routed
+`clk` tree in the ECO stage on its own extraction. On a copy of the release
+1.3 attempt's routed database, the same layout as release 1.3's, it brought
+`clk` to 0.433 ns at ss and 0.177 ns at ff on sign-off's extraction, so
+`make clock-tree` passes every item, with setup +0.1527 ns, hold +0.0465 ns
+at ff, no pin over slew or capacitance and the power unchanged. No clean
+run has judged that flow yet, and its power job (cheaper delay buffers in
+the trims) did not reach the end of global routing.
 
-![Routed layout of release 1.2](runs/release_1_2_layout.png)
+![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
 ## Targets and results
 
-Figures are from release 1.2's `make signoff` of 291c325 unless the row says
+Figures are from release 1.3's `make signoff` of edefc4a unless the row says
 otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Throughput | 1,360 Mpixel/s | 1,360.1 Mpixel/s (RTL, 16 beams) | `signoff run`, bench run `workload` |
-| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.3185 ns (`func`), +13.889 ns (`shift`) | `signoff run` |
-| Hold at every corner | slack >= 0 | +0.0511 ns at ff, +0.1226 ns at tt, +0.2816 ns at ss, both modes | `signoff run` |
+| Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.1429 ns (`func`), +14.075 ns (`shift`); release 1.2: +0.3185 ns | `signoff run` |
+| Hold at every corner | slack >= 0 | +0.0496 ns at ff, +0.1074 ns at tt, +0.2758 ns at ss, both modes | `signoff run` |
 | Beam and stream ports | port budgets of the interface | met in both modes at every corner | `signoff run` |
-| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 1.125 ns at ss and 0.417 ns at ff (open), insertion 5.393 to 6.518 ns and 1.993 to 2.410 ns; axil_clk 0.414 and 0.144 ns, within. Release 1.3 attempt: clk 0.703 ns at ss (open) and 0.239 ns at ff | `make clock-tree` |
-| Clock slew at tt | 150 ps at every clock pin | 0 of 11,926 over (worst 148.77 ps) | `signoff run` |
-| Port registers from the clock's mean | at most 0.5 ns | clk 0.729 ns at ss (6 of 270 over; open, the release's stated exception), 0.468 ns at tt, 0.291 ns at ff; axil_clk 0.206 ns. Release 1.3 attempt: clk 0.372 ns at ss, within | `signoff run`, `doc/port_registers.csv` |
+| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 0.703 ns at ss (open) and 0.239 ns at ff, insertion 5.844 to 6.546 ns and 2.142 to 2.381 ns (midpoint of early and late); axil_clk 0.352 and 0.123 ns, within. Main's flow on the same layout: clk 0.433 and 0.177 ns | `make clock-tree` |
+| Clock slew at tt | 150 ps at every clock pin | 0 of 11,926 over (worst 147.12 ps) | `signoff run` |
+| Port registers from the clock's mean | at most 0.5 ns | clk 0.372 ns at ss, 0.187 ns at tt, 0.114 ns at ff; axil_clk 0.202 ns | `signoff run`, `doc/port_registers.csv` |
 | Cells | about 38,000 | 84,588 cells and 11,926 flops; `BEAMS` stays 16 | synthesis |
 | Outline | L, 46% starting utilization | 2,582 x 2,582 um with the notch, die area 6,666,724 um2 (goal at most 6,670,000) | floorplan check, `signoff run` goals |
 | Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | floorplan check |
 | Routing on met1 to met4 | no overflow, clean detailed route | 0 overflow, 0 violations, no antenna net | flow, `signoff run` |
 | DRC and LVS | clean | clean (LVS with the SRAMs as black boxes) | `signoff run` |
 | Slew and capacitance | within limits | 0 pins over at every corner | `signoff run` |
-| Power and IR drop | IR drop within 3% | 167.5 mW on the workload at tt; static drop 0.044% | `signoff run` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; clocks (port registers) and mutants open, record open until recorded from this run | `signoff run` |
+| Power and IR drop | IR drop within 3% | 173.1 mW on the workload at tt (clock 62.3 mW); static drop 0.044% | `signoff run` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass; mutants open, record open on power until recorded from this run | `signoff run` |
 | Scan | 8 chains at 20 MHz | 8 chains, 11,926 flops, shifted at 20 MHz on the final netlist | `scripts/scan_shift.py` |
 | Four-state after both resets | no unknown control output | passed on the final netlist | `scripts/four_state.py` |
 | Cell list | only listed cells | final netlist clean | `scripts/check_cells.tcl` |
@@ -125,8 +122,8 @@ rebuilds the layout to the GDS, writes the hand-off views to `build/views`
 session of its own, the scan-inserted netlist, SPEF, and constraints for
 each mode and corner that read in a plain STA session), runs `signoff run` on the whole design and then the own checks of
 the final layout. It took 3 h 18 min at 10 threads for release 1.1, 3 h
-59 min for release 1.2 and 4 h 21 min for the release 1.3 attempt, and runs
-outside CI. Every step runs, and the target fails if any of them failed.
+59 min for release 1.2, 4 h 21 min for the release 1.3 attempt and 4 h 49
+min for release 1.3, and runs outside CI. Every step runs, and the target fails if any of them failed.
 
 ## Releases
 
@@ -137,11 +134,27 @@ item is pending, and every open item stands in `signoff/pending`.
 
 | Release | Commit | Layout | Setup at ss | `--release` verdict |
 |---|---|---|---|---|
+| 1.3 | edefc4a (`release-1.3`) | route-13's flow with the fixed ECO pin lookup, `make signoff` at 10 threads | +0.1429 ns | SIGNOFF FAIL, 29 passed; mutants failed |
 | 1.2 | 291c325 (`release-1.2`) | route-12's design, `make signoff` at 10 threads | +0.3185 ns | SIGNOFF FAIL, 28 passed; mutants and clocks failed |
 | 1.1 | 997421c (`release-1.1`) | route-9's design, `make signoff` at 10 threads | -1.038 ns | SIGNOFF FAIL, 25 passed; mutants, slack, clocks, electrical, record failed |
 | 1.0 | bbd549d (`release-1.0`) | route-8 after its ECO stage, RTL frozen as of 7411b9e | -2.265 ns | SIGNOFF FAIL, 25 passed; mutants, slack, clocks, electrical, goals failed |
 
-Release 1.2 is meant for chip integration and replaces release 1.1 under
+Release 1.3 is meant for chip integration and replaces release 1.2 under
+the revised release rule (review rows R81 and R88 to R90,
+`runs/release_1_3.rst`): with setup met, each item is judged against its
+limit and against the release only as pass or fail. It meets setup and
+hold, every port budget, the electrical and clock-pin bars and the clocks
+group, which release 1.2 failed, passes every other group that release
+1.2 passed, and meets every own check item by item, `make clock-tree`'s
+`clk` skew at ss missing on both. Its record moved on power alone (+3.3%,
+under the ceiling of 176.6 mW named before the run), and `runs/signoff.csv`
+is recorded from it. The integration notes give each clock's mean
+insertion at ss and ff, which your chip balances both instances to: `clk`
+6.234 ns at ss (+0.445 ns on release 1.2) and 2.274 ns at ff (+0.155 ns).
+`make lockstep` against release 1.1's RTL passes on edefc4a, so nothing
+changed at the ports.
+
+Release 1.2 replaced release 1.1 under
 the release rule of review row R81 (`runs/release_1_2.rst`): it improves on
 release 1.1 in setup at ss, in the electrical count and in the clock-pin
 count, meets hold and every port budget, and passes every group and own
@@ -161,17 +174,19 @@ flow writes, `make final-checks`) is a hand-off item: the final netlist holds
 only listed cells. To rebuild a release, check out its commit and run `make
 signoff`.
 
-`signoff/pending` on main's head lists what the next clean run of the flow
-that main builds will certainly fail, from the release 1.3 attempt: the
-record's power figure alone (ceiling 176.6 mW, the attempt's 173.12 mW plus
-2%; every other record figure stays a bar), the mutants and the `clk` skew
-at ss of `make clock-tree`. Each row gives the best figure and its cause.
-Insertion figures are on the midpoint basis that `make clock-tree` checks
-and from which the plan derives the 6.8 ns budget at ss: the attempt's
-latest `clk` sink, 6.547 ns at ss, is within it. Electrical has no row,
-since the ECO stage's fixed pin lookup is expected to clear the one SRAM
-input; the clocks group passed on the attempt and has no row either, while
-release 1.2 fails it, as its own pending list on 291c325 says.
+`signoff/pending` on main's head lists what stays open: the mutants, and
+the `clk` skew at ss of `make clock-tree`, which release 1.3 misses (0.703
+ns) and main's flow meets on the same layout (0.433 ns), not yet in a
+clean run. Each row gives the best figure and its cause. Insertion figures
+are on the midpoint basis that `make clock-tree` checks and from which the
+plan derives the 6.8 ns budget at ss: release 1.3's latest `clk` sink,
+6.546 ns at ss, is within it.
+
+The `--release` run of release 1.3 ran on the release's build with the
+checkout of edefc4a holding the pending list and `runs/signoff.csv` that
+land with the release (the file recorded from that build). It ended
+SIGNOFF FAIL with 29 groups passing, the record among them; only the
+mutants failed, since the release bars allow no open item.
 
 The `--release` run of release 1.2 ran on the release's build with the
 checkout of 291c325 holding the pending list and `runs/signoff.csv` that
@@ -193,7 +208,7 @@ register at 0.837 ns, 594 slew and 3 capacitance pins, 158.43 mW, and the
 die-area goal failed. Its `signoff run` ended SIGNOFF OPEN with 25 groups
 passing against that commit's pending list.
 
-## Since release 1.1: route-10 to route-13
+## Since release 1.1: route-10 to route-14
 
 route-10 took the causes read in route-9's record (`runs/route_10.rst`,
 review rows R56 to R65): the address unit's own copy of the stream input's
@@ -288,7 +303,15 @@ every port register within 0.27 ns of the mean, setup -0.087 ns and hold
 +0.035 ns at ff. Its clean `make signoff` of e1796f5, the release 1.3
 attempt, routed it: every port register within 0.372 ns of the mean and
 the `clk` tree 0.239 ns at ff, both within target, and 0.703 ns at ss,
-0.203 ns over (`runs/release_1_3_attempt.rst`).
+0.203 ns over (`runs/release_1_3_attempt.rst`). Its flow with the ECO
+stage's fixed pin lookup became release 1.3 (`runs/release_1_3.rst`).
+
+route-14 (`runs/route_14.rst`, review rows R91 and R92) lists where the
+trees spend insertion, spread and power (`scripts/clock_listing.sh`) and
+balances the routed `clk` tree in the ECO stage, which brought the
+attempt's layout to 0.433 ns at ss and 0.177 ns at ff on sign-off's
+extraction. Its trials of cheaper delay buffers in the trims did not reach
+a result: one padded 4,220 branches, the other stopped in global routing.
 
 **The design is not signed off.**
 
@@ -323,32 +346,30 @@ layers and scan chains. An item that `signoff/pending` lists as
 
 ## Known weaknesses
 
-Release 1.2's `clk` tree misses its skew target, 1.125 ns at ss and
-0.417 ns at ff against 0.5 and 0.25, and six port registers of the stream
-input lie up to 0.729 ns after the clock's mean at ss. The flow's trim
-after the tree had the tree within 0.40 ns on its estimate; routing took
-the stream input's registers 0.73 ns later through arm-tree nets that went
-round the middle bank row, and the scheduler's 0.4 ns earlier under long
-met3 legs that the clock wire figures made look slow (`runs/route_13.rst`).
-route-13's tree, routed in the release 1.3 attempt, holds the port
-registers within 0.372 ns but spreads 0.703 ns at ss: its spread on the
-global routes was 0.520 ns against an aim of about 0.35 ns, and routing
-widened it. Its trim on global routes costs 1,145 delay buffers and 5.55 mW
-of clock power. The router counts nets that drive registers or clock gates
-as leaf nets and routes them on any layer, and it moves other clock nets
-to met1 and met2 in congested rows; the trim after global routing measures
-that, but the detailed router can still change it.
+Release 1.3's `clk` tree misses its skew target at ss, 0.703 ns against
+0.5 ns, though it holds every port register within 0.372 ns and meets the
+ff target (0.239 ns). Its spread on the global routes was 0.451 ns on the
+trim's own basis, and routing widened it, moving the band's sinks by the
+region's wire capacitance (0.228 fF/um in the band's middle and left, 0.17
+to 0.19 fF/um at its right end), which no layer figure follows
+(`runs/route_14.rst`). Main's ECO stage now balances the routed tree, but
+no clean run has judged it. The trims balance by padding: 1,926 delay
+buffers take 13.06 mW of the 62.3 mW of clock power, and the clkbuf_16
+among them draw about 15 uW each. Setup at ss is +0.143 ns, smaller than
+release 1.2's +0.318 ns, in address lane 0's `gather_phase` to
+`visit_flag` path.
 
-The worst clock pin at tt is 148.77 ps, 1.2 ps inside the 150 ps bar, and
-hold at ff is +0.051 ns on every signed-off layout since release 1.1: both
+The worst clock pin at tt is 147.12 ps, 2.9 ps inside the 150 ps bar, and
+hold at ff is +0.050 ns on release 1.3 (+0.051 ns on release 1.2): both
 have little margin against a changed tree.
 
 The ECO stage of release 1.1 repaired in one pass on estimates and left
 155 slew pins at ss. The stage now repeats on extracted parasitics, sizes
 in place and times as sign-off does (review rows R63, R64, R77, R78); in
-release 1.2 it ran to its end inside `make signoff` in one pass, and `make
-eco-calibration` on release 1.2's final database finds the stage's slack
-equal to sign-off's on every endpoint, in both modes at both corners.
+releases 1.2 and 1.3 it ran to its end inside `make signoff` in one pass,
+and `make eco-calibration` on each release's final database finds the
+stage's slack equal to sign-off's on every endpoint, in both modes at both
+corners.
 It does not repair clock nets: a clock net over slew after routing stays.
 
 The SRAM timing comes from a typical-only view. The SRAM output cycles are
