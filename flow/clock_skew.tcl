@@ -145,13 +145,10 @@ proc ::skew_balance {inst direction} {
     return $moved
 }
 
-# Balance the clk tree
-# The late end is brought in first, to the register mean plus half the
-# tree's target at ss, and the early end then up to a window below the
-# latest sink that is left. Figures are on the late basis at ss and the
-# early basis at ff, 5% off the midpoint that the clock-tree check uses.
-proc ::balance_clock_skew {} {
-    set window [expr {1.05 * 0.45}]
+# Collect the sinks of the clk tree and walk it from its root
+# Late arrivals at ss and early ones at ff are taken from the register
+# clock pins; the SRAM clock pins count as sinks but not in the means.
+proc ::skew_setup {} {
     set ::skew_guard 0.02
     set ::skew_leaf_slew 0.22
     set ::skew_node_slew 0.35
@@ -160,36 +157,121 @@ proc ::balance_clock_skew {} {
             clkdlybuf4s25_1 clkdlybuf4s50_1} {
         lappend ::skew_masters sky130_fd_sc_hd__$name
     }
-
-    # Collect the sinks and the register means
-    set registers [all_registers -clock clk -clock_pins -rise_clock clk]
+    set ::skew_registers [all_registers -clock clk -clock_pins -rise_clock clk]
     set macros [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] \
         -filter "name == clk0 || name == clk1"]
     set ::skew_sinks [dict create]
+    foreach pin [concat $::skew_registers $macros] {
+        dict set ::skew_sinks [get_full_name $pin] 1
+    }
+    set ::skew_root [[ord::get_db_block] findInst clk_root_buffer]
+    if {$::skew_root eq "NULL"} {
+        error "eco: clk_root_buffer is missing"
+    }
+    ::skew_walk $::skew_root
+}
+
+# Take the register means again
+proc ::skew_means {} {
     set sum_slow 0.0
     set sum_fast 0.0
-    foreach pin $registers {
-        dict set ::skew_sinks [get_full_name $pin] 1
+    foreach pin $::skew_registers {
         set sum_slow [expr {$sum_slow + [get_property $pin arrival_max_rise]}]
         set sum_fast [expr {$sum_fast + [get_property $pin arrival_min_rise]}]
     }
-    foreach pin $macros {
-        dict set ::skew_sinks [get_full_name $pin] 1
-    }
-    set ::skew_mean_slow [expr {$sum_slow / [llength $registers]}]
-    set ::skew_mean_fast [expr {$sum_fast / [llength $registers]}]
+    set ::skew_mean_slow [expr {$sum_slow / [llength $::skew_registers]}]
+    set ::skew_mean_fast [expr {$sum_fast / [llength $::skew_registers]}]
+}
 
-    # Walk the tree
-    set root [[ord::get_db_block] findInst clk_root_buffer]
-    if {$root eq "NULL"} {
-        error "eco: clk_root_buffer is missing"
+# The tree's target window at ss
+# Figures are on the late basis at ss and the early basis at ff, 5% off the
+# midpoint that the clock-tree check uses.
+set ::skew_window [expr {1.05 * 0.45}]
+
+# Give the delay buffers of the clk tree the lightest drive that serves
+# The trims build their chains from clock buffers of nearly the same delay
+# but not the same power: on the release 1.3 attempt the 432 clkbuf_16
+# delay buffers drew about 15 uW each at tt on the workload and the 1,328
+# clkbuf_4 about 4.6 uW, against 2.1 uW for a clkbuf_1, 13.06 mW for all
+# 1,926 (route-14's listing). Each delay buffer with at most 64 sinks below
+# it tries the lighter sizes from the lightest up, each timed on the
+# extraction, and keeps the first whose output slew stays under the bars
+# (0.20 ns on a leaf net, for the clock pins' 150 ps bar at tt, and 0.35 ns
+# above) and whose sinks stay within the target window about the register
+# mean at ss, or no further out than they were, and within the tree's ends
+# at ff. The balance that follows evens out what the swaps moved.
+proc ::lighten_delay_buffers {} {
+    set half [expr {$::skew_window / 2}]
+    set lighter {}
+    foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} {
+        lappend lighter sky130_fd_sc_hd__$name
     }
-    ::skew_walk $root
-    lassign [::skew_offsets $root] low_slow high_slow low_fast high_fast
+    ::skew_means
+    lassign [::skew_offsets $::skew_root] tree_low tree_high tree_low_fast tree_high_fast
+    puts [format "eco: clk sinks %+.3f to %+.3f ns at ss, %+.3f to %+.3f ns at ff, before the delay buffers are made lighter" \
+        $tree_low $tree_high $tree_low_fast $tree_high_fast]
+    set leaf_slew $::skew_leaf_slew
+    set ::skew_leaf_slew 0.20
+    set swaps [dict create]
+    set tried 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clock_(grt_)?delay_\d+$} [$inst getName]] || ![info exists ::skew_below($inst)]
+                || [$inst isDoNotTouch]} {
+            continue
+        }
+        set count [llength $::skew_below($inst)]
+        set master [[$inst getMaster] getName]
+        set current [lsearch $lighter $master]
+        if {$count == 0 || $count > 64 || $current <= 0} {
+            continue
+        }
+        incr tried
+        lassign [::skew_offsets $inst] low_slow high_slow low_fast high_fast
+        foreach name [lrange $lighter 0 [expr {$current - 1}]] {
+            set next [[ord::get_db] findMaster $name]
+            set x [fit_position $inst [$next getWidth]]
+            if {$x eq ""} {
+                continue
+            }
+            $inst swapMaster $next
+            lassign [::skew_offsets $inst] new_low_slow new_high_slow new_low_fast new_high_fast
+            set good [expr {$new_low_slow >= min($low_slow, -$half) && $new_high_slow <= max($high_slow, $half)
+                && $new_low_fast >= min($low_fast, $tree_low_fast)
+                && $new_high_fast <= max($high_fast, $tree_high_fast)}]
+            if {$good && [::skew_slew_ok $inst]} {
+                settle $inst $x
+                dict incr swaps "[string map {sky130_fd_sc_hd__ {}} $master] to [string map {sky130_fd_sc_hd__ {}} $name]"
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
+    set ::skew_leaf_slew $leaf_slew
+    set total 0
+    set text {}
+    dict for {swap count} $swaps {
+        incr total $count
+        lappend text "$count $swap"
+    }
+    ::skew_means
+    lassign [::skew_offsets $::skew_root] low_slow high_slow low_fast high_fast
+    puts [format "eco: %d of %d clk delay buffers made lighter (%s), clk sinks %+.3f to %+.3f ns at ss, %+.3f to %+.3f ns at ff" \
+        $total $tried [join $text ", "] $low_slow $high_slow $low_fast $high_fast]
+}
+
+# Balance the clk tree
+# The late end is brought in first, to the register mean plus half the
+# tree's target at ss, and the early end then up to a window below the
+# latest sink that is left.
+proc ::balance_clock_skew {} {
+    set window $::skew_window
+    ::skew_means
+    lassign [::skew_offsets $::skew_root] low_slow high_slow low_fast high_fast
     puts [format "eco: clk sinks %+.3f to %+.3f ns from the mean at ss (late), %+.3f to %+.3f ns at ff (early)" \
         $low_slow $high_slow $low_fast $high_fast]
 
     # Bring the late end in, then the early end up
+    set root $::skew_root
     set ::skew_high [expr {$window / 2}]
     set ::skew_low $low_slow
     set ::skew_low_fast $low_fast

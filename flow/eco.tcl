@@ -588,7 +588,10 @@ proc net_clean {name} {
 # at ss, by the region's wiring, so that the routed tree spread 0.703 ns at
 # ss against 0.520 ns on the global routes. Clock and delay buffers whose
 # sinks all lie at one end are resized in place on the extraction
-# (flow/clock_skew.tcl).
+# (flow/clock_skew.tcl). The tree's delay buffers first take the lightest
+# drive that keeps their sinks in place.
+::skew_setup
+::lighten_delay_buffers
 ::balance_clock_skew
 
 # Size the clock drivers whose sinks are slow
