@@ -41,8 +41,9 @@ revisions after route-12, by one reviewer with the requirements, the plan,
 route-12's record, the pending list, the clock hooks, the ECO stage and the
 clock-tree check, row R86 from the listing of route-12's routed clock
 tree by sink group and tree node, row R87 from the sign-off of the
-release 1.3 attempt, and rows R88 to R92 (findings X1 to X5) from the
-review of the revisions after the release 1.3 attempt. The table gives
+release 1.3 attempt, rows R88 to R92 (findings X1 to X5) from the
+review of the revisions after the release 1.3 attempt, and row R93 from
+route-14's trials of the trims. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -1301,3 +1302,23 @@ covers it. Bench runs are named by their ``+test`` value.
        database passes ``make clock-tree`` at ss and ff on sign-off's
        extraction; the trims' trials route-14a and route-14b
 
+   * - R93
+     - The trims' delay buffers drew 13.06 mW of clock power through
+       clkbuf_16 and clkbuf_4 cells, and no cheaper tree could be reached
+       by changing the trims: two trees with 973 and 1,110 delay buffers
+       after the tree (route-13: 762) stopped in the global routing
+       stage's slew repair on a GCell one track over (GRT-0232), or with
+       the allowance after its antenna repair (EST-0005), and the one that
+       passed (1,946) padded nearly every branch. The band's global grid
+       runs full in a few GCells after the repair.
+     - high
+     - The trims keep route-13's pads and places. The ECO stage, before
+       the tree balance, gives each delay buffer of the ``clk`` tree the
+       lightest clock buffer that keeps its sinks within the target
+       window at ss, or no further out, and within the tree's ends at ff,
+       and its output slew under the bars, each swap timed on its own
+       extraction.
+     - run record route-14: route-14c and route-14d (the stops) and
+       route-14e (the ECO stage on release 1.3's routed database: clock
+       power 53.80 mW, total 164.59 mW, ``make clock-tree`` passing at
+       ss and ff, on sign-off's extraction)

@@ -159,6 +159,45 @@ hold at ff                        -0.015 ns           +0.047 ns
 pins over slew / capacitance      49 / 1              0 / 0
 ================================ =================== ===================
 
+The stage's result then went through the finish stage (``make layout``),
+``signoff run signoff/ouzel_bdp.toml --only parasitics,slack,electrical,
+clocks,corners,power`` and ``make clock-tree`` on that run's extraction.
+All six groups pass, and ``make clock-tree`` passes every item at ss and
+ff for the first time:
+
+================================= ======================== ========================
+On sign-off's extraction           release 1.3 attempt      attempt with route-14's
+                                                            ECO stage
+================================= ======================== ========================
+``clk`` at ss (make clock-tree)    5.844 to 6.547 ns,       6.071 to 6.504 ns,
+                                   skew 0.703 ns, fails     skew 0.433 ns, passes
+``clk`` at ff                      2.142 to 2.381 ns,       2.207 to 2.384 ns,
+                                   skew 0.239 ns            skew 0.177 ns
+``axil_clk`` at ss / ff            0.352 / 0.123 ns         0.352 / 0.123 ns
+``clk`` port registers from the    0.372 / 0.187 / 0.114 ns 0.225 / 0.130 / 0.076 ns
+mean at ss / tt / ff
+clock pins over 150 ps at tt       0 (147.11 ps)            0 (147.12 ps)
+setup at ss / hold at ff           +0.1393 / +0.0496 ns     +0.1527 / +0.0465 ns
+pins over slew or capacitance      1                        0
+power at tt (clock)                173.12 (62.32) mW        173.18 (62.39) mW
+================================= ======================== ========================
+
+The earliest ``clk`` sink is now a scheduler register
+(``u_sched.entry_bank[184]``), the latest ``g_window[3]``'s
+``current_fraction[4]``. The resizes leave the power as it was: the
+downsized tree buffers save what the upsized ones cost.
+
+.. image:: route_14_eco_layout.png
+
+``make eco-calibration`` on that final database and sign-off folder (2
+threads, with the stage's timing script that now also measures the tree)
+ends PASS and reads 0.0 ps between the stage's slack and sign-off's on
+every timing, so the stage balanced the tree on sign-off's own figures; its
+``clk`` skew (0.433 and 0.177 ns) equals ``make clock-tree``'s. The
+endpoint classes after the stage (``make endpoint-classes``, the stage's
+extraction) keep lane 0's paths as the worst class, +0.153 ns against
++0.142 ns before it.
+
 Power: cheaper delay buffers
 ----------------------------
 
@@ -208,71 +247,159 @@ allowance on the full route, on the incremental route after it (GRT-0116),
 whose allowance the router takes from that route's own call, which the
 stock stage does not pass. route-13's placement with its own tree routes
 clean through the same repair, so the cause is the new tree's pads, placed
-where legalization put them, and each retry costs 50 minutes. Neither trim
-change is in the flow: route-14b has no result after global routing, and
-the next try gives the allowance on both ends of the stock stage's
-incremental routes and judges the trim there. The power aims stay unmet.
+where legalization put them, and each retry costs 50 minutes.
 
-The stage's result then went through the finish stage (``make layout``),
-``signoff run signoff/ouzel_bdp.toml --only parasitics,slack,electrical,
-clocks,corners,power`` and ``make clock-tree`` on that run's extraction.
-All six groups pass, and ``make clock-tree`` passes every item at ss and
-ff for the first time:
+A fourth run (``route-14c``: route-14b's trims) gave the allowance at
+both ends of the stock stage's incremental routes (4 threads, beside
+release 1.3's clean run).
+It passed the slew repair (834 buffers in 679 nets, 2,627 s against 745 s
+on release 1.3) and the timing repair (322 endpoints, 984 s), each ending
+with congestion (GRT-0115), and five rounds of antenna repair (2,861
+diodes), and then stopped where the stage estimates parasitics after them
+(EST-0005, no global routes held): the antenna repair reroutes without the
+allowance and keeps no congested route. The last route's report held 15
+GCells one track over, all horizontal, ten of them in the band's right
+half (x 1,100 to 1,360 um, y 700 to 920 um) and three at its left end
+(524 to 559 um, 635 to 642 um), each among twelve to eighteen nets,
+clock leaf and delay-buffer nets among them. The allowance only moves the
+stop, so it is not in the flow either.
 
-================================= ======================== ========================
-On sign-off's extraction           release 1.3 attempt      attempt with route-14's
-                                                            ECO stage
-================================= ======================== ========================
-``clk`` at ss (make clock-tree)    5.844 to 6.547 ns,       6.071 to 6.504 ns,
-                                   skew 0.703 ns, fails     skew 0.433 ns, passes
-``clk`` at ff                      2.142 to 2.381 ns,       2.207 to 2.384 ns,
-                                   skew 0.239 ns            skew 0.177 ns
-``axil_clk`` at ss / ff            0.352 / 0.123 ns         0.352 / 0.123 ns
-``clk`` port registers from the    0.372 / 0.187 / 0.114 ns 0.225 / 0.130 / 0.076 ns
+The third trial (``route-14d``) kept route-13's rules whole (its figures,
+the 15% on global routes, the aim short of the target) and changed only
+the cells: a clkbuf_1 (0.22 ns) took the clkbuf_16's place as the
+smallest step, and a chain ahead of a single gate ended in a clkbuf_1 in
+place of a clkbuf_4. It ran the tree and global routing under make from
+the attempt's placement (4 threads, beside the clean run of main's head).
+Its trim after the tree placed 690 and 420 delay buffers (route-13: 593
+and 169), 831 of them clkbuf_1, for about 3.0 mW against route-13's 5.0 mW
+on the per-cell figures, with ``clk`` at 5.878 to 6.277 ns (route-13:
+5.895 to 6.257 ns). Timed on the placement estimate at ss, a clkbuf_1
+ahead of a gate took 0.217 ns (575 cells), as its figure says, but one
+ahead of another clock buffer 0.174 ns (256) and a clkbuf_2 0.179 ns
+against its 0.31 ns (48), so the second pass padded what the first left
+short; route-13's clkbuf_4 ahead of a gate (0.255 ns) and clkbuf_16
+(0.240 ns) had run over their figures instead. Its global routing stage
+routed the full route without overflow and then stopped in the stock slew
+repair's reroutes (GRT-0232), as route-14b did.
+
+Two trees (973 and 1,110 delay buffers after the tree) stopped in that
+repair, while route-13's (762) and route-14a's (1,946) routed through it:
+after the repair the band's global grid runs full in a few GCells, and
+which tree passes does not follow the count of pads alone. Until that
+margin is understood, a change to the trims cannot be judged before global
+routing, so a cheaper tree keeps route-13's pads where they are, which the
+ECO stage can do on the routed database.
+
+Power: the ECO stage gives the delay buffers the lightest drive
+--------------------------------------------------------------
+
+``route-14e`` keeps route-13's trims, their 1,926 delay buffers and their
+places, and changes only their cells, in the ECO stage on the routed
+database, where the stage's extraction equals sign-off's. Before the tree
+balance, each delay buffer of the ``clk`` tree with at most 64 sinks below
+it tries the lighter clock buffers from clkbuf_1 up, each swap timed, and
+keeps the first whose output slew stays within 0.20 ns on a leaf net
+(0.35 ns above) and whose sinks stay within the target window about the
+register mean at ss (or no further out than they were) and within the
+tree's ends at ff (``flow/clock_skew.tcl``). The balance then evens out
+what the swaps moved. The stage ran under ``make route THREADS=4`` on a
+copy of release 1.3's build from its routed database (``5_3_fillcell``,
+the same layout as the attempt's), beside the clean run of main's head::
+
+    eco: 1412 of 1435 clk delay buffers made lighter (954 clkbuf_4 to clkbuf_1, 35 clkbuf_2 to clkbuf_1,
+         386 clkbuf_16 to clkbuf_1, 23 clkbuf_16 to clkbuf_4, 14 clkbuf_4 to clkbuf_2),
+         clk sinks -0.392 to +0.309 ns at ss, -0.117 to +0.110 ns at ff
+    eco: 57 clock nodes resized for skew, clk sinks -0.203 to +0.266 ns at ss, -0.065 to +0.110 ns at ff
+    eco: pass 1, func setup 0.020 / 3.506 ns, hold 0.342 / 0.053 ns at ss / ff, ...; clk skew 0.444 / 0.187 ns
+         at ss / ff, 10 and 0 sinks outside the windows; 0 routing violations, ...
+    eco: 71 of 72 clk delay buffers made lighter (32 clkbuf_2 to clkbuf_1, 28 clkbuf_4 to clkbuf_1,
+         11 clkbuf_16 to clkbuf_1), clk sinks -0.279 to +0.209 ns at ss, -0.086 to +0.096 ns at ff
+    eco: 11 clock nodes resized for skew, clk sinks -0.235 to +0.210 ns at ss, -0.077 to +0.096 ns at ff
+    eco: pass 2, func setup 0.141 / 3.506 ns, hold 0.342 / 0.042 ns at ss / ff, ...; clk skew 0.434 / 0.183 ns
+         at ss / ff, 0 and 0 sinks outside the windows; 0 routing violations, 0 antenna nets, 0 long reroutes
+    eco: pass 2 kept, 0 misses against 10
+
+The swaps hardly moved the sinks (the tree's ends moved 0.018 ns at ss),
+since a clkbuf_1 takes nearly the delay of the clkbuf_4 or clkbuf_16 that
+it replaces for these loads. Pass 1's hold repair (37 buffers) put a
+dlygate4sd3_1 (1.34 ns at ss) on ``g_beam[0]``'s path from
+``digit_select[0]`` (``axil_clk``) to ``overlap[17]``, whose capture
+register was then among the tree's earliest sinks: setup fell to +0.020
+ns there. Pass 2's balance brought that sink up and setup back to +0.141
+ns. Of the 1,926 delay buffers, 1,537 are now clkbuf_1 (103 on release
+1.3), 354 clkbuf_4 (1,328), 12 clkbuf_16 (432), 4 clkbuf_2, 1 clkbuf_8 and
+18 clkdlybuf4s cells, as before; every swap is in place, and the stage
+rerouted 2,193 nets in pass 1 and 149 in pass 2 without a routing
+violation.
+
+The step that main's flow holds also prints the tree's ends before the
+swaps; that report line was added after this run and changes nothing
+else.
+
+The stage's result went through the finish stage (``make layout``), the
+same six groups of ``signoff run`` (all pass) and ``make clock-tree`` on
+that run's extraction (every item passes at ss and ff):
+
+================================= ======================== ======================== ========================
+On sign-off's extraction           release 1.3              route-14 (tree balance)  route-14e (lighter delay
+                                                            on the attempt           buffers and balance)
+================================= ======================== ======================== ========================
+``clk`` at ss (make clock-tree)    5.844 to 6.546 ns,       6.071 to 6.504 ns,       6.059 to 6.493 ns,
+                                   skew 0.703 ns, fails     skew 0.433 ns, passes    skew 0.434 ns, passes
+``clk`` at ff                      2.142 to 2.381 ns,       2.207 to 2.384 ns,       2.200 to 2.383 ns,
+                                   skew 0.239 ns            skew 0.177 ns            skew 0.183 ns
+``clk`` mean at ss / ff            6.234 / 2.274 ns         6.307 / 2.293 ns         6.294 / 2.285 ns
+``axil_clk`` at ss / ff            0.352 / 0.123 ns         0.352 / 0.123 ns         0.352 / 0.123 ns
+``clk`` port registers from the    0.372 / 0.187 / 0.114 ns 0.225 / 0.130 / 0.076 ns 0.225 / 0.110 / 0.068 ns
 mean at ss / tt / ff
-clock pins over 150 ps at tt       0 (147.11 ps)            0 (147.12 ps)
-setup at ss / hold at ff           +0.1393 / +0.0496 ns     +0.1527 / +0.0465 ns
-pins over slew or capacitance      1                        0
-power at tt (clock)                173.12 (62.32) mW        173.18 (62.39) mW
-================================= ======================== ========================
+clock pins over 150 ps at tt       0 (147.12 ps)            0 (147.12 ps)            0 (147.01 ps)
+setup at ss / hold at ff           +0.1429 / +0.0496 ns     +0.1527 / +0.0465 ns     +0.1414 / +0.0418 ns
+pins over slew or capacitance      0                        0                        0
+power at tt                        173.11 mW                173.18 mW                164.59 mW
+clock power at tt                  62.32 mW                 62.39 mW                 53.80 mW
+================================= ======================== ======================== ========================
 
-The earliest ``clk`` sink is now a scheduler register
-(``u_sched.entry_bank[184]``), the latest ``g_window[3]``'s
-``current_fraction[4]``. The resizes leave the power as it was: the
-downsized tree buffers save what the upsized ones cost.
-
-.. image:: route_14_eco_layout.png
+Total power falls 8.52 mW (4.9%) below release 1.3's and clock power
+8.52 mW, below release 1.2's 56.77 mW: the per-cell figures of the listing
+estimate the delay buffers at about 5.2 mW against 13.06 mW. The ``clk``
+tree's mean insertion at ss rose 0.06 ns from release 1.3's, the balance's
+share, and its latest sink (6.493 ns) is within the 6.8 ns budget.
 
 ``make eco-calibration`` on that final database and sign-off folder (2
-threads, with the stage's timing script that now also measures the tree)
-ends PASS and reads 0.0 ps between the stage's slack and sign-off's on
-every timing, so the stage balanced the tree on sign-off's own figures; its
-``clk`` skew (0.433 and 0.177 ns) equals ``make clock-tree``'s. The
-endpoint classes after the stage (``make endpoint-classes``, the stage's
-extraction) keep lane 0's paths as the worst class, +0.153 ns against
-+0.142 ns before it.
+threads) ends PASS and reads 0.0 ps between the stage's slack and
+sign-off's on every timing, so the swaps and the balance were timed on
+sign-off's own figures.
+
+.. image:: route_14e_layout.png
 
 Against the aims
 ----------------
+
+Results of route-14e (main's flow, on release 1.3's routed database), on
+sign-off's extraction:
 
 ============================================ =============================================
 Aim                                          Result
 ============================================ =============================================
 ``clk`` within about 0.3 ns (1st to 99th     not measured on a new tree; route-13's tree,
 percentile) at ss after global routing       which the flow keeps, reads 0.316 ns
-``make clock-tree`` passing at ss and ff,    met by the ECO stage on the attempt's routed
-routed, on sign-off's extraction             database (0.433 and 0.177 ns)
-port registers within 0.5 ns of the mean     met (0.225 ns at ss, 0.076 ns at ff)
-clock power at most 56.8 mW                  not met (62.39 mW); the cheaper delay buffers
-                                             are not in the flow
-delay buffers at most 1,450 and 6.5 mW       not met (1,926 and 13.06 mW)
-total power 2% below release 1.3             not met (173.18 against 173.11 mW)
-setup at ss at least +0.3185 ns              not met (+0.1527 ns; lane 0's path, as on
-                                             release 1.3)
-hold at every corner in both modes           met (+0.0465 ns at ff)
+``make clock-tree`` passing at ss and ff,    met (0.434 and 0.183 ns)
+routed, on sign-off's extraction
+port registers within 0.5 ns of the mean     met (0.225 ns at ss, 0.068 ns at ff)
+clock power at most 56.8 mW                  met (53.80 mW)
+delay buffers at most 1,450 and 6.5 mW       power met by the listing's per-cell figures
+                                             (about 5.2 mW); count not met (1,926, as
+                                             route-13's trims place them)
+total power 2% below release 1.3             met (164.59 against 173.11 mW, -4.9%)
+setup at ss at least +0.3185 ns              not met (+0.1414 ns; ``g_beam[0]``'s path
+                                             from ``digit_select[0]`` through a hold
+                                             buffer of the stage's first pass)
+hold at every corner in both modes           met (+0.0418 ns at ff)
 ============================================ =============================================
 
-The flow on main balances the routed tree with the ECO stage and keeps
-route-13's trims. No clean run has judged it yet. The power job goes on
-with the trim's cheaper delay buffers, which needs the global routing
-stage's incremental routes to take the allowance at both ends.
+The flow on main keeps route-13's trims, gives their delay buffers the
+lightest drive in the ECO stage and balances the routed tree there. No
+clean run has judged that flow yet.
+The trims' trials (route-14a to route-14d) reached no routed result, so
+the count aim stays open until the trims need fewer pads, for instance
+from a shorter latest branch, and pass global routing.

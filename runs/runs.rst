@@ -416,6 +416,33 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0 on the full route
      - not routed
      - not recorded
+   * - route-14c
+     - trims of route-14b with the allowance at both ends of the incremental routes (not in main)
+     - stopped in global routing after the antenna repair (EST-0005)
+     - not reached
+     - not reached
+     - not reached
+     - 15 GCells one track over after the repairs
+     - not routed
+     - not recorded
+   * - route-14d
+     - route-13's trims with clkbuf_1 in place of the clkbuf_16 step and the clkbuf_4 end ahead of a gate (not in main)
+     - stopped in global routing (GRT-0232)
+     - not reached
+     - not reached
+     - not reached
+     - 0 on the full route
+     - not routed
+     - not recorded
+   * - route-14e
+     - ECO stage with the delay buffers made lighter, on release 1.3's routed database
+     - ECO stage, finish, ``signoff run --only`` six groups
+     - +0.1414 (sign-off, ss)
+     - 0
+     - +0.0418 (sign-off, ff)
+     - 0
+     - 0
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -497,5 +524,8 @@ route-14 is the ECO stage with the tree balance (``make route THREADS=2``)
 on a copy of the release-1.3 attempt's build from its routed database
 before the stage; route-14a and route-14b ran the tree and global routing
 at 4 and 5 threads from the attempt's placement with the trims that
-``runs/route_14.rst`` describes, which are not in main.
+``runs/route_14.rst`` describes, which are not in main, and route-14c and
+route-14d did so at 4 threads; route-14e is the ECO stage with the lighter
+delay buffers (``make route THREADS=4``) on a copy of release 1.3's build
+from its routed database before the stage.
 

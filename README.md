@@ -27,14 +27,16 @@ simulation, the scan shift of all eight chains at 20 MHz and every hand-off
 view pass on its final layout. `runs/release_1_3.rst` is the record of
 that run, and `doc/integration.rst` describes the release.
 
-Main's flow since then (route-14, `runs/route_14.rst`) balances the routed
-`clk` tree in the ECO stage on its own extraction. On a copy of the release
-1.3 attempt's routed database, the same layout as release 1.3's, it brought
-`clk` to 0.433 ns at ss and 0.177 ns at ff on sign-off's extraction, so
-`make clock-tree` passes every item, with setup +0.1527 ns, hold +0.0465 ns
-at ff, no pin over slew or capacitance and the power unchanged. No clean
-run has judged that flow yet, and its power job (cheaper delay buffers in
-the trims) did not reach the end of global routing.
+Main's flow since then (route-14, `runs/route_14.rst`) keeps route-13's
+clock trims and, in the ECO stage on its own extraction, gives the `clk`
+tree's delay buffers the lightest clock buffer that keeps their sinks in
+place and then balances the routed tree. On a copy of release 1.3's routed
+database (route-14e, the same layout) it brought clock power from 62.32 to
+53.80 mW and total power to 164.59 mW (4.9% below release 1.3), and `clk`
+to 0.434 ns at ss and 0.183 ns at ff on sign-off's extraction, so `make
+clock-tree` passes every item, with setup +0.1414 ns, hold +0.0418 ns at
+ff and no pin over slew or capacitance. No clean run has judged that flow
+yet.
 
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
@@ -49,7 +51,7 @@ otherwise.
 | Core clock, setup at ss 1.60 V 100 C | 11.764 ns, slack >= 0 | +0.1429 ns (`func`), +14.075 ns (`shift`); release 1.2: +0.3185 ns | `signoff run` |
 | Hold at every corner | slack >= 0 | +0.0496 ns at ff, +0.1074 ns at tt, +0.2758 ns at ss, both modes | `signoff run` |
 | Beam and stream ports | port budgets of the interface | met in both modes at every corner | `signoff run` |
-| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 0.703 ns at ss (open) and 0.239 ns at ff, insertion 5.844 to 6.546 ns and 2.142 to 2.381 ns (midpoint of early and late); axil_clk 0.352 and 0.123 ns, within. Main's flow on the same layout: clk 0.433 and 0.177 ns | `make clock-tree` |
+| Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 0.703 ns at ss (open) and 0.239 ns at ff, insertion 5.844 to 6.546 ns and 2.142 to 2.381 ns (midpoint of early and late); axil_clk 0.352 and 0.123 ns, within. Main's flow on the same layout (route-14e): clk 0.434 and 0.183 ns | `make clock-tree` |
 | Clock slew at tt | 150 ps at every clock pin | 0 of 11,926 over (worst 147.12 ps) | `signoff run` |
 | Port registers from the clock's mean | at most 0.5 ns | clk 0.372 ns at ss, 0.187 ns at tt, 0.114 ns at ff; axil_clk 0.202 ns | `signoff run`, `doc/port_registers.csv` |
 | Cells | about 38,000 | 84,588 cells and 11,926 flops; `BEAMS` stays 16 | synthesis |
@@ -58,7 +60,7 @@ otherwise.
 | Routing on met1 to met4 | no overflow, clean detailed route | 0 overflow, 0 violations, no antenna net | flow, `signoff run` |
 | DRC and LVS | clean | clean (LVS with the SRAMs as black boxes) | `signoff run` |
 | Slew and capacitance | within limits | 0 pins over at every corner | `signoff run` |
-| Power and IR drop | IR drop within 3% | 173.1 mW on the workload at tt (clock 62.3 mW); static drop 0.044% | `signoff run` |
+| Power and IR drop | IR drop within 3% | 173.1 mW on the workload at tt (clock 62.3 mW); static drop 0.044%. Main's flow on the same layout (route-14e): 164.6 mW (clock 53.8 mW) | `signoff run` |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass; mutants open, record open on power until recorded from this run | `signoff run` |
 | Scan | 8 chains at 20 MHz | 8 chains, 11,926 flops, shifted at 20 MHz on the final netlist | `scripts/scan_shift.py` |
 | Four-state after both resets | no unknown control output | passed on the final netlist | `scripts/four_state.py` |
@@ -174,10 +176,12 @@ flow writes, `make final-checks`) is a hand-off item: the final netlist holds
 only listed cells. To rebuild a release, check out its commit and run `make
 signoff`.
 
-`signoff/pending` on main's head lists what stays open: the mutants, and
-the `clk` skew at ss of `make clock-tree`, which release 1.3 misses (0.703
-ns) and main's flow meets on the same layout (0.433 ns), not yet in a
-clean run. Each row gives the best figure and its cause. Insertion figures
+`signoff/pending` on main's head lists what stays open: the mutants; the
+`clk` skew at ss of `make clock-tree`, which release 1.3 misses (0.703
+ns) and main's flow meets on the same layout (0.434 ns), not yet in a
+clean run; and the record's power figure, since main's flow reads 164.59
+mW on that layout against release 1.3's recorded 173.11 mW. Each row gives
+the best figure and its cause. Insertion figures
 are on the midpoint basis that `make clock-tree` checks and from which the
 plan derives the 6.8 ns budget at ss: release 1.3's latest `clk` sink,
 6.546 ns at ss, is within it.
@@ -306,12 +310,15 @@ the `clk` tree 0.239 ns at ff, both within target, and 0.703 ns at ss,
 0.203 ns over (`runs/release_1_3_attempt.rst`). Its flow with the ECO
 stage's fixed pin lookup became release 1.3 (`runs/release_1_3.rst`).
 
-route-14 (`runs/route_14.rst`, review rows R91 and R92) lists where the
+route-14 (`runs/route_14.rst`, review rows R91 to R93) lists where the
 trees spend insertion, spread and power (`scripts/clock_listing.sh`) and
 balances the routed `clk` tree in the ECO stage, which brought the
 attempt's layout to 0.433 ns at ss and 0.177 ns at ff on sign-off's
-extraction. Its trials of cheaper delay buffers in the trims did not reach
-a result: one padded 4,220 branches, the other stopped in global routing.
+extraction. Its four trials of cheaper delay buffers in the trims did not
+reach a routed result: one padded 4,220 branches, and two others stopped
+in the global routing stage's slew repair on a GCell one track over. The ECO stage now gives the delay buffers the
+lightest drive instead (route-14e): 53.80 mW of clock power and 164.59 mW
+in all on release 1.3's layout, with the tree at 0.434 and 0.183 ns.
 
 **The design is not signed off.**
 
@@ -352,12 +359,15 @@ ff target (0.239 ns). Its spread on the global routes was 0.451 ns on the
 trim's own basis, and routing widened it, moving the band's sinks by the
 region's wire capacitance (0.228 fF/um in the band's middle and left, 0.17
 to 0.19 fF/um at its right end), which no layer figure follows
-(`runs/route_14.rst`). Main's ECO stage now balances the routed tree, but
-no clean run has judged it. The trims balance by padding: 1,926 delay
-buffers take 13.06 mW of the 62.3 mW of clock power, and the clkbuf_16
-among them draw about 15 uW each. Setup at ss is +0.143 ns, smaller than
-release 1.2's +0.318 ns, in address lane 0's `gather_phase` to
-`visit_flag` path.
+(`runs/route_14.rst`). Main's ECO stage now balances the routed tree and
+gives the trims' delay buffers the lightest drive, but no clean run has
+judged it. The trims balance by padding: release 1.3's 1,926 delay buffers
+take 13.06 mW of its 62.3 mW of clock power; main's flow keeps them all,
+1,537 of them as clkbuf_1, and a trim with fewer pads has not yet passed
+global routing. Setup at ss is +0.143 ns, smaller than release 1.2's
++0.318 ns, in address lane 0's `gather_phase` to `visit_flag` path; on
+route-14e it is +0.141 ns in `g_beam[0]`'s overlap path, through a hold
+buffer of the ECO stage.
 
 The worst clock pin at tt is 147.12 ps, 2.9 ps inside the 150 ps bar, and
 hold at ff is +0.050 ns on release 1.3 (+0.051 ns on release 1.2): both
