@@ -1,5 +1,5 @@
 route-14: the clk tree's power and its skew at ss
-================================================
+=================================================
 
 route-14 works on the clock trees of route-13's flow, whose release 1.3
 attempt (``runs/release_1_3_attempt.rst``) spreads ``clk`` 0.703 ns at ss
@@ -174,7 +174,7 @@ On sign-off's extraction           release 1.3 attempt      attempt with route-1
 ``clk`` at ff                      2.142 to 2.381 ns,       2.207 to 2.384 ns,
                                    skew 0.239 ns            skew 0.177 ns
 ``axil_clk`` at ss / ff            0.352 / 0.123 ns         0.352 / 0.123 ns
-``clk`` port registers from the    0.372 / 0.187 / 0.114 ns 0.225 / 0.130 / 0.076 ns
+``clk`` port registers from the    0.372/0.187/0.114 ns     0.225/0.130/0.076 ns
 mean at ss / tt / ff
 clock pins over 150 ps at tt       0 (147.11 ps)            0 (147.12 ps)
 setup at ss / hold at ff           +0.1393 / +0.0496 ns     +0.1527 / +0.0465 ns
@@ -291,7 +291,7 @@ routing, so a cheaper tree keeps route-13's pads where they are, which the
 ECO stage can do on the routed database.
 
 Power: the ECO stage gives the delay buffers the lightest drive
---------------------------------------------------------------
+---------------------------------------------------------------
 
 ``route-14e`` keeps route-13's trims, their 1,926 delay buffers and their
 places, and changes only their cells, in the ECO stage on the routed
@@ -350,7 +350,7 @@ On sign-off's extraction           release 1.3              route-14 (tree balan
                                    skew 0.239 ns            skew 0.177 ns            skew 0.183 ns
 ``clk`` mean at ss / ff            6.234 / 2.274 ns         6.307 / 2.293 ns         6.294 / 2.285 ns
 ``axil_clk`` at ss / ff            0.352 / 0.123 ns         0.352 / 0.123 ns         0.352 / 0.123 ns
-``clk`` port registers from the    0.372 / 0.187 / 0.114 ns 0.225 / 0.130 / 0.076 ns 0.225 / 0.110 / 0.068 ns
+``clk`` port registers from the    0.372/0.187/0.114 ns     0.225/0.130/0.076 ns     0.225/0.110/0.068 ns
 mean at ss / tt / ff
 clock pins over 150 ps at tt       0 (147.12 ps)            0 (147.12 ps)            0 (147.01 ps)
 setup at ss / hold at ff           +0.1429 / +0.0496 ns     +0.1527 / +0.0465 ns     +0.1414 / +0.0418 ns

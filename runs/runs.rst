@@ -398,6 +398,15 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0
      - 0
      - not recorded
+   * - release-1.4-attempt
+     - 6255817
+     - ``make signoff``, whole ``signoff run`` and own checks
+     - +0.1527 (sign-off, ss)
+     - 0
+     - +0.0465 (sign-off, ff)
+     - 0
+     - 0
+     - 1.04
    * - route-14a
      - trims of route-14a (not in main), placement of the release-1.3 attempt
      - global routing
@@ -520,6 +529,9 @@ run (1,035,609 um2).
 Release 1.3 is ``make signoff`` of edefc4a (route-13's flow with the ECO
 stage's fixed pin lookup) from a clean checkout with an empty build folder
 at 10 threads, without a restart (4 h 49 min; ``runs/release_1_3.rst``).
+The release 1.4 attempt is ``make signoff`` of 6255817 (route-14's tree
+balance in the ECO stage) from a clean checkout with an empty build folder
+at 10 threads, without a restart (``runs/release_1_4_attempt.rst``).
 route-14 is the ECO stage with the tree balance (``make route THREADS=2``)
 on a copy of the release-1.3 attempt's build from its routed database
 before the stage; route-14a and route-14b ran the tree and global routing

@@ -36,7 +36,11 @@ database (route-14e, the same layout) it brought clock power from 62.32 to
 to 0.434 ns at ss and 0.183 ns at ff on sign-off's extraction, so `make
 clock-tree` passes every item, with setup +0.1414 ns, hold +0.0418 ns at
 ff and no pin over slew or capacitance. No clean run has judged that flow
-yet.
+yet. The clean `make signoff` of 6255817, main's flow with the tree
+balance alone (the release 1.4 attempt, `runs/release_1_4_attempt.rst`),
+ended SIGNOFF OPEN with 29 groups passing (only the mutants open) and
+passed `make clock-tree` at ss and ff (0.433 and 0.177 ns), but its power
+stayed at 173.18 mW, so it is not a release.
 
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
@@ -178,9 +182,10 @@ signoff`.
 
 `signoff/pending` on main's head lists what stays open: the mutants; the
 `clk` skew at ss of `make clock-tree`, which release 1.3 misses (0.703
-ns) and main's flow meets on the same layout (0.434 ns), not yet in a
-clean run; and the record's power figure, since main's flow reads 164.59
-mW on that layout against release 1.3's recorded 173.11 mW. Each row gives
+ns), the release 1.4 attempt meets in a clean run (0.433 ns) and main's
+flow meets on release 1.3's layout (0.434 ns); and the record's power
+figure, since main's flow reads 164.59 mW on that layout against release
+1.3's recorded 173.11 mW. Each row gives
 the best figure and its cause. Insertion figures
 are on the midpoint basis that `make clock-tree` checks and from which the
 plan derives the 6.8 ns budget at ss: release 1.3's latest `clk` sink,
