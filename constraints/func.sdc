@@ -92,6 +92,13 @@ set_input_delay {*}$axil_outside -min 0.0 $register_inputs
 set_output_delay {*}$axil_outside -max 10.6 $register_outputs
 set_output_delay {*}$axil_outside -min 0.0 $register_outputs
 
+# The write VALIDs reach clk registers only through the bow-table
+# announcement, in the clk cycle that ends at the write's axil_clk edge, so
+# they get two clk cycles from the axil_clk edge that launches them. The
+# register tests assert that this cycle never ends at a clk edge alone.
+set_multicycle_path -setup -end 2 -from [get_ports {s_axil_awvalid s_axil_wvalid}] -to [get_clocks clk]
+set_multicycle_path -hold -end 1 -from [get_ports {s_axil_awvalid s_axil_wvalid}] -to [get_clocks clk]
+
 # Resets
 set_input_delay {*}$clk_outside -max 5.9 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]

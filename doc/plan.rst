@@ -275,7 +275,9 @@ highest other entry of that class, or else the highest entry of the next
 class. The port 1 pick leaves the table at once. One cycle later the second
 stage loads the port 1 address registers and gives the spare read to the
 oldest candidate among the banks whose port 0 the packer leaves free at the
-next edge. Grants therefore stay at edges ``t + 9`` to ``t + 16``.
+next edge, and on a tie of age class to the bank with more requests due no
+later than its candidate, a count that the first stage registers. Grants
+therefore stay at edges ``t + 9`` to ``t + 16``.
 
 The scheduler needs to know which banks the packer writes at the next edge.
 It keeps its own one-hot copy of the packer's drain counter, started by a
@@ -290,7 +292,7 @@ is cancelled. A request with no grant by ``t + 16`` is dropped and counted as
 an underrun. A cancel at ``t + 8`` clears the window's entries and masks its
 registered picks in the same cycle, so no grant at ``t + 9`` or later serves
 a cancelled request. Requests for the same word are not merged, since the
-nine-stream bound does not need it.
+bank-load bound does not need it.
 
 One edge after a grant, each bank's port 1 read and the spare read go out on
 a grant bus with the window and the row slot. With an even bank count the
@@ -313,14 +315,43 @@ among every bank and the spare bus.
 Bank load
 ~~~~~~~~~
 
-A configuration within the limits of the interface document puts at most
-nine distinct row streams on a bank. Each window has one row in each of three
-adjacent rows ``w + 3 + m``, ``w + 4 + m`` and ``w + 5 + m`` when its shift
-``m`` is one of two adjacent integers. A bank ``k`` then serves at most three
-windows from each of the three residues, nine in all, and port 1 gives eight
-in eight cycles. The ninth goes to the spare read. Nine streams on a bank
-leave fewer on others, so at most four banks carry nine at once, and one
-spare read per cycle covers them.
+Within the limits of the interface document, window ``w`` reads rows
+``w + 3 + m`` and ``w + 4 + m``, where the shift ``m`` is one of two adjacent
+integers for every window, and both rows lie in the buffer. A bank ``k``
+then serves the windows of three residues modulo ``banks``, and a row
+stream is one window's reads on one bank, one word every 8 columns. Port 1
+gives 8 reads in 8 cycles, so a bank with more than 8 streams needs the rest
+from spare reads. At full rate the packer writes each bank's port 0 in at most
+4 cycles of 8, all of the bank's parity, so the spare read has 4 cycles in 8
+for the even banks and 4 for the odd ones. ``scripts/bank_load.py`` goes
+through every choice of shifts for each ``BEAMS`` and prints the worst case.
+
+===== ======= ===== ================ ========================
+BEAMS Windows Banks Streams on a     Spare reads in 8 cycles,
+                    bank, at most    even / odd banks, at most
+===== ======= ===== ================ ========================
+12    14      5     9                2 / 1
+13    15      6     9                1 / 1
+14    16      6     9                1 / 1
+15    17      6     9                1 / 1
+16    18      6     9                1 / 1
+17    19      7     9                2 / 1
+18    20      7     9                2 / 2
+19    21      7     9                2 / 2
+20    22      7     10               3 / 3
+===== ======= ===== ================ ========================
+
+At 20 beams the 22 windows fall into 7 residues, one of which holds four
+windows, so one bank can carry 10 streams and needs two spare reads within
+one request's 8 chances. Every parity needs at most 3 of its 4 spare cycles.
+The spare read goes to the oldest candidate, and among candidates of one
+age class to the bank with the most requests due no later than its
+candidate, since that bank runs out of port 1 reads first. Ranking by age
+class alone gave a tie to the lower bank and dropped the tenth request of a
+10-stream bank. The count is only a bound on the load. That the pick meets
+every deadline within it is simulated, not proved: the beam-count test runs
+the two 20-beam configurations that load a bank with 10 streams and random
+configurations within the limits at every ``BEAMS`` from 12 to 20.
 
 A shift spread beyond one row can put more streams on a bank. For example,
 with offsets 0, ``bow_shift`` 3, ``delay[w] = 8 w`` and ``bow[j] = (j mod 6) - 3``
@@ -335,7 +366,12 @@ Clocking
 constrained as a clock generated from ``clk`` at that port, divided by 2. The
 two are timed together. A transfer from ``axil_clk`` to ``clk`` has one
 ``clk`` period, as does one from ``clk`` to ``axil_clk``, because every
-``axil_clk`` edge is also a ``clk`` edge. The two clock ports come from
+``axil_clk`` edge is also a ``clk`` edge. The write VALIDs are the
+exception. They reach ``clk`` registers only through the bow-table
+announcement, which lasts the ``clk`` cycle that ends at the write's
+``axil_clk`` edge, so the constraints give them two ``clk`` periods, and the
+register tests assert that the announcement never ends at a ``clk`` edge
+alone. The two clock ports come from
 separate branches of the chip's clock generator, so their edges can differ by
 up to 0.10 ns at the block's ports. The constraints add that skew to the
 setup and hold uncertainty between the two clocks, and the integration notes

@@ -75,8 +75,13 @@ module bdp_regs #(
     logic [31:0]    write_data;
     logic [3:0]     write_strobe;
     logic           write_start;
+    logic           write_fire;
 
     assign write_start = s_axil_awvalid && s_axil_wvalid && !write_ready && !write_response;
+
+    // Complete a write only where both VALIDs meet READY, since a master in
+    // reset withdraws them without a handshake
+    assign write_fire = write_ready && s_axil_awvalid && s_axil_wvalid;
 
     always_ff @(posedge axil_clk) begin
         if (reset) begin
@@ -84,7 +89,7 @@ module bdp_regs #(
             write_response <= 1'b0;
         end else begin
             write_ready <= write_start;
-            if (write_ready) begin
+            if (write_fire) begin
                 write_response <= 1'b1;
             end else if (s_axil_bready) begin
                 write_response <= 1'b0;
@@ -133,7 +138,7 @@ module bdp_regs #(
     always_ff @(posedge axil_clk) begin
         if (reset) begin
             write_status <= OKAY;
-        end else if (write_ready) begin
+        end else if (write_fire) begin
             write_status <= write_known ? OKAY : SLVERR;
         end
     end
@@ -159,7 +164,7 @@ module bdp_regs #(
 
     bdp_clock_gate u_control_gate (
         .clk         (axil_clk),
-        .enable      ((write_ready && write_control && write_strobe[0]) || reset),
+        .enable      ((write_fire && write_control && write_strobe[0]) || reset),
         .test_enable (scan_en),
         .gated_clk   (control_clk)
     );
@@ -181,7 +186,7 @@ module bdp_regs #(
         for (genvar lane = 0; lane < 3; lane++) begin : g_lane
             bdp_clock_gate u_gate (
                 .clk         (axil_clk),
-                .enable      ((write_ready && write_window[window] && write_strobe[lane]) || reset),
+                .enable      ((write_fire && write_window[window] && write_strobe[lane]) || reset),
                 .test_enable (scan_en),
                 .gated_clk   (lane_clk[lane])
             );
@@ -211,7 +216,7 @@ module bdp_regs #(
 
         bdp_clock_gate u_gate (
             .clk         (axil_clk),
-            .enable      ((write_ready && write_bow[entry / 4] && write_strobe[entry % 4]) || reset),
+            .enable      ((write_fire && write_bow[entry / 4] && write_strobe[entry % 4]) || reset),
             .test_enable (scan_en),
             .gated_clk   (bow_clk)
         );
@@ -230,8 +235,11 @@ module bdp_regs #(
     // ends at that edge. A reset loads zero at its first axil_clk edge, so
     // announcing zero in every later cycle of it changes nothing. In
     // test_mode every clk edge is an axil_clk edge.
+    // The VALID ports reach the clk registers only in write_due_cycle, which
+    // ends at an axil_clk edge, so the constraints give them two clk cycles.
     logic ready_seen;
     logic reset_seen;
+    logic write_due_cycle;
     logic bow_write_due;
     logic bow_reset_due;
 
@@ -240,14 +248,15 @@ module bdp_regs #(
         reset_seen <= reset;
     end
 
-    assign bow_write_due = write_ready && (ready_seen || test_mode);
+    assign write_due_cycle = write_ready && (ready_seen || test_mode);
+    assign bow_write_due = write_due_cycle && s_axil_awvalid && s_axil_wvalid;
     assign bow_reset_due = reset && (reset_seen || test_mode);
     assign bow_load_group = ({16{bow_write_due}} & write_bow) | {16{bow_reset_due}};
     assign bow_load_strobe = write_strobe | {4{bow_reset_due}};
     assign bow_load_value = write_value;
 
     // Beam coefficient bus
-    assign coefficient_write = write_ready && write_beam;
+    assign coefficient_write = write_fire && write_beam;
     assign coefficient_beam = write_address[4:0];
     assign coefficient_data = write_data[26:0];
     assign coefficient_strobe = write_strobe;
@@ -266,12 +275,12 @@ module bdp_regs #(
         if (reset) begin
             clear_request <= 1'b0;
         end else begin
-            clear_request <= write_ready && write_status_clear && write_strobe[0];
+            clear_request <= write_fire && write_status_clear && write_strobe[0];
         end
     end
 
     always_ff @(posedge axil_clk) begin
-        if (write_ready && write_status_clear) begin
+        if (write_fire && write_status_clear) begin
             clear_mask <= write_data[2:0];
         end
     end
@@ -296,10 +305,12 @@ module bdp_regs #(
     logic           read_response;
     logic [9:0]     read_address;
     logic           read_start;
+    logic           read_fire;
     logic [31:0]    read_value;
     logic           read_known;
 
     assign read_start = s_axil_arvalid && !read_ready && !read_response;
+    assign read_fire = read_ready && s_axil_arvalid;
 
     always_ff @(posedge axil_clk) begin
         if (reset) begin
@@ -307,7 +318,7 @@ module bdp_regs #(
             read_response <= 1'b0;
         end else begin
             read_ready <= read_start;
-            if (read_ready) begin
+            if (read_fire) begin
                 read_response <= 1'b1;
             end else if (s_axil_rready) begin
                 read_response <= 1'b0;
@@ -374,7 +385,7 @@ module bdp_regs #(
 
     bdp_clock_gate u_read_gate (
         .clk         (axil_clk),
-        .enable      (read_ready),
+        .enable      (read_fire),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
@@ -387,7 +398,7 @@ module bdp_regs #(
     always_ff @(posedge axil_clk) begin
         if (reset) begin
             s_axil_rresp <= OKAY;
-        end else if (read_ready) begin
+        end else if (read_fire) begin
             s_axil_rresp <= read_known ? OKAY : SLVERR;
         end
     end

@@ -68,6 +68,21 @@ module bdp_sched #(
         return bits & ~(above >> 1);
     endfunction
 
+    // Count the set bits with a balanced adder tree, saturating at 15
+    function automatic logic [3:0] count_set(input logic [SIDE-1:0] bits);
+        logic [LEAVES-1:0][5:0] partial;
+        partial = '0;
+        for (int i = 0; i < SIDE; i++) begin
+            partial[i] = 6'(bits[i]);
+        end
+        for (int span = 1; span < LEAVES; span = 2 * span) begin
+            for (int i = 0; i + span < LEAVES; i = i + 2 * span) begin
+                partial[i] = partial[i] + partial[i + span];
+            end
+        end
+        return partial[0] > 6'd15 ? 4'd15 : partial[0][3:0];
+    endfunction
+
     // Request table, entry 2w+s for row slot s of window w. Age bit k stands
     // for age k, counted in cycles from the request's arrival at age 0.
     logic [ENTRIES-1:0]              pending;
@@ -80,6 +95,7 @@ module bdp_sched #(
     logic [ENTRIES-1:0]              pick;
     logic [ENTRIES-1:0]              spare_candidate;
     logic [BANKS-1:0][CLASSES-1:0]   candidate_class;
+    logic [BANKS-1:0][3:0]           candidate_depth;
 
     assign incoming = request_valid;
 
@@ -122,9 +138,12 @@ module bdp_sched #(
     // highest other entry of that class, or else the highest entry of the
     // next class. Taking it only from the oldest class leaves an overloaded
     // bank without a candidate once its backlog holds one request per class.
+    // The candidate's depth counts the bank's requests that are due no later
+    // than it, which port 1 alone must serve before that deadline.
     logic [ENTRIES-1:0]              pick_now;
     logic [ENTRIES-1:0]              spare_now;
     logic [BANKS-1:0][CLASSES-1:0]   class_now;
+    logic [BANKS-1:0][3:0]           depth_now;
 
     always_comb begin
         pick_now = '0;
@@ -208,6 +227,7 @@ module bdp_sched #(
                 spare_now[entry_of(b, i)] = spare_now[entry_of(b, i)] || other[i];
             end
             class_now[b] = shared ? best : next;
+            depth_now[b] = count_set(in_best | ({SIDE{!shared}} & in_next));
         end
     end
 
@@ -221,6 +241,7 @@ module bdp_sched #(
             spare_candidate <= spare_now;
         end
         candidate_class <= class_now;
+        candidate_depth <= depth_now;
     end
 
     // Second pick stage: port 1 reads of the registered picks
@@ -272,19 +293,22 @@ module bdp_sched #(
         end
     end
 
-    // Rank the candidates by their age class, the lower bank first on a tie
+    // Rank the candidates by their age class, then by depth, since of two
+    // banks with one deadline the deeper one runs out of port 1 reads first.
+    // The lower bank wins a full tie.
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             for (int j = 0; j < BANKS; j++) begin
                 logic [CLASSES-1:0] younger;
-                younger = '0;
+                logic               same;
+                logic               deeper;
                 for (int a = 0; a < CLASSES; a++) begin
                     younger[a] = |(candidate_class[j] & ((CLASSES'(1) << a) - CLASSES'(1)));
-                    if (b < j) begin
-                        younger[a] = younger[a] || candidate_class[j][a];
-                    end
                 end
-                beats[b][j] = |(candidate_class[b] & younger);
+                same = |(candidate_class[b] & candidate_class[j]);
+                deeper = candidate_depth[b] > candidate_depth[j]
+                      || (candidate_depth[b] == candidate_depth[j] && b < j);
+                beats[b][j] = |(candidate_class[b] & younger) || (same && deeper);
             end
         end
     end
