@@ -622,6 +622,11 @@ with its figure from that run.
      - 25 of 30 caught (83.3%), against 85%; 17 of 20 control mutants
      - ``signoff/pending`` lists the five survivors and why the bench misses
        them.
+   * - Size
+     - 84,588 cells from synthesis (85,837 with main's RTL), against the
+       specification's limit of 57,000 (1.5 times the planned 38,000)
+     - The units' functions alone need 59,930 cells as the design plan
+       counts them (Ouzel-BDP design plan, Size). ``BEAMS`` stays 16.
    * - Bank read and write
      - Carried by release 1.0 on lines off a word boundary
      - Fixed in the RTL of release 1.1 (see `Changes since release 1.0`_).

@@ -760,13 +760,14 @@ beam coefficient read chain      16 selects in series along the band, in
 Size
 ----
 
-At 16 beams the flow's flat synthesis of the frozen RTL gives 76,152
+The planned size is the requirements' estimate of about 38,000 cells, and
+the synthesized netlist may hold at most 1.5 times it, 57,000 cells. At 16
+beams the flow's flat synthesis of the frozen RTL gives 76,152
 standard cells, of which 3,121 are buffers, and 11,356 flops, with 225 clock
-gates and 601,224 um2 of standard cells beside the six SRAMs. This measured
-count is the planned size, and ``BEAMS`` stays 16. It is twice the estimate
-of about 38,000 cells in the requirements. The units' functions, counted as
-the table's last column counts them, need 59,930 cells, and every unit lies
-within 1.65 times its own count.
+gates and 601,224 um2 of standard cells beside the six SRAMs. This misses
+that limit, and ``BEAMS`` stays 16. The units' functions alone, counted as
+the table's last column counts them, need 59,930 cells, more than the limit,
+and every unit lies within 1.65 times its own count.
 
 ``make unit-sizes`` gives each unit's share. It synthesizes the design with
 the flow's settings once flat and once with each unit as a black box, and a
