@@ -76,11 +76,11 @@ Each timing model is written in an OpenROAD session with only its corner
 loaded. With both corners loaded, the fast model would take the slow
 clock-to-output delays and hide hold misses at your level. The models describe
 the functional mode. Each gives the clock insertion delay of ``clk`` and
-``axil_clk`` as clock tree path arcs, so balance your tree against them. Some
-ports have no arc. These are ``scan_en`` and ``test_mode``, which are static
-in every mode, bits 1:0 of ``s_axil_awaddr`` and ``s_axil_araddr``, which are
-not decoded, and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp``, which is
-always 0.
+``axil_clk`` as clock tree path arcs. Balance your tree against the ``clk``
+arc, as `Clocks`_ explains. Some ports have no arc. These are ``scan_en`` and
+``test_mode``, which are static in every mode, bits 1:0 of ``s_axil_awaddr``
+and ``s_axil_araddr``, which are not decoded, and bit 0 of ``s_axil_bresp``
+and ``s_axil_rresp``, which is always 0.
 
 The constraints are written for each mode and corner, and each file reads in
 a plain STA session. Every port delay in them is a value that counts from the
@@ -225,8 +225,8 @@ so that both clocks run at the 20 MHz tester clock, in phase, and all eight
 chains shift together.
 
 Inside the block each clock reaches its sinks after the insertion delay
-below, and your tree must balance against it. The earliest and latest sinks
-and the skew are from ``make clock-tree`` on the final layout of release 1.3
+below. The earliest and latest sinks and the skew are from
+``make clock-tree`` on the final layout of release 1.3
 (make signoff of edefc4a), with the parasitics of its sign-off run. They
 count every register and SRAM clock pin. The mean arrival is taken over
 the registers alone by the whole sign-off run of release 1.3, and the port
@@ -254,8 +254,12 @@ path with each register's own arrival. ``doc/port_registers.csv`` gives the
 offset of each of the 368 port registers at ss and ff
 (``scripts/port_registers.py``, on the sign-off extraction of release 1.3).
 
-Both instances on your chip must be balanced to the mean arrivals above,
-which are later than release 1.2's (see `Changes since release 1.2`_).
+Keep the two clock ports within 0.10 ns of each other, and balance the
+``clk`` port of both instances to the ``clk`` mean arrival above, which is
+later than release 1.2's (see `Changes since release 1.2`_). With the ports
+aligned, the ``axil_clk`` registers then lie 0.133 ns ahead of that target at
+ss (0.050 ns at ff), and any skew between the ports moves them by as much.
+The ``s_axil_*`` budgets still count from the ``axil_clk`` mean.
 
 Resets
 ------
@@ -274,7 +278,7 @@ synchronously. Hold each one for at least its minimum length, with the clocks
 running. The core reset is asserted inside the block 3 or 4 ``clk`` edges
 after ``rst_n`` falls and released 3 or 4 edges after it rises. The register
 reset is asserted 2 or 3 ``axil_clk`` edges after ``axil_rst_n`` falls, and
-the registers take their defaults at the next ``axil_clk`` edge.
+the RW registers take their defaults at the next ``axil_clk`` edge.
 
 While the core reset is asserted inside the block, ``s_axis_tready`` is low
 and the beam bus is idle, with ``beam_valid``, ``beam_line_start`` and
@@ -288,8 +292,9 @@ beam bus stays idle until the first line that starts after the reset reaches
 the outputs, 17 cycles after its first column is accepted.
 
 While the register reset is asserted inside the block, the AXI4-Lite slave
-holds the ``READY`` and ``VALID`` outputs low and returns each register to
-its default. The core runs on.
+holds the ``READY`` and ``VALID`` outputs low and returns each RW register to
+its default. ``STATUS`` and ``COLUMNS`` keep their values, and the core runs
+on.
 
 At power-up the register reset must act before the core reset ends, because
 the core uses the register values from its first cycle. Assert both resets,
@@ -488,10 +493,10 @@ Setup at ss                    +0.318 ns                       +0.143 ns
 Power on the workload at tt    167.5 mW                        173.1 mW
 ============================== =============================== ===============================
 
-Your chip balances both instances to each clock's mean arrival at ss and
-at ff, so the later ``clk`` insertion moves your tree's target by the same
-amount. The two instances together draw 11.2 mW more than with release
-1.2.
+Your chip balances the ``clk`` port of both instances to the ``clk`` mean
+arrival at ss and at ff, so the later insertion moves your tree's target by
+the same amount. The two instances together draw 11.2 mW more than with
+release 1.2.
 
 Changes since release 1.1
 -------------------------

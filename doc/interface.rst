@@ -39,16 +39,20 @@ synchronously. The core reset has three stages and the register reset two.
 ``rst_n`` must be held low for at least 3 ``clk``
 cycles and ``axil_rst_n`` for at least 3 ``axil_clk`` cycles. One cycle can be
 lost while the synchronizer samples the asynchronous edge. Of the two cycles
-that remain, the first clears every control register and opens the clock
-gates of the register groups, and the second lets the gated registers take
-their defaults.
+that remain, the first ends at the first edge after the reset is asserted
+inside the block. At that edge every control register clears, and the
+register groups take their defaults through the clock gates that the register
+reset opens. The second cycle keeps the beam outputs at zero until the core
+pipeline behind them has cleared, because their registers clear one edge
+ahead of the core. The register reset needs only the first cycle.
 
 While the core reset is asserted inside the block, the block behaves as
 follows:
 
 * ``s_axis_tready`` is low, so no column is accepted.
 * ``beam_valid``, ``beam_line_start`` and ``beam_data`` are zero.
-* The status flags and the written-column count are cleared.
+* The status flags and the written-column count are cleared at the first
+  ``clk`` edge after the core reset is asserted inside the block.
 * The registers keep their values.
 
 The core reset is asserted inside the block 3 or 4 ``clk`` edges after
@@ -64,15 +68,16 @@ in every cycle of the core reset. In test mode the core reset follows
 ``clk`` edge at which ``rst_n`` is low.
 
 While the register reset is asserted inside the block, the AXI4-Lite slave
-holds every ``READY`` and ``VALID`` output low, and every register returns to
-its default. The core runs on with the default values, which take effect by
-the rules of `When writes take effect`_. A transaction whose handshake
-has not completed when the register reset is asserted is dropped, and the
-master must issue it again after the reset. A write whose handshake completes
-at the edge where the register reset is asserted is overwritten by the
-defaults, and its response is dropped. The register reset is asserted inside
-the block 2 or 3 ``axil_clk`` edges after ``axil_rst_n`` falls, and the
-registers take their defaults at the next ``axil_clk`` edge.
+holds every ``READY`` and ``VALID`` output low, every RW register returns to
+its default, and ``STATUS`` and ``COLUMNS`` keep their values. The core runs
+on with the default values, which take effect by the rules of `When writes
+take effect`_. A transaction whose handshake has not completed when the
+register reset is asserted is dropped, and the master must issue it again
+after the reset. A write whose handshake completes at the edge where the
+register reset is asserted has its response dropped, and the defaults
+overwrite what it wrote to an RW register. The register reset is asserted
+inside the block 2 or 3 ``axil_clk`` edges after ``axil_rst_n`` falls, and the
+RW registers take their defaults at the next ``axil_clk`` edge.
 
 The two resets are independent. Asserted together, each acts as above. At
 power-up the register reset must have acted before the core reset ends,
@@ -111,8 +116,8 @@ A scan line must follow these rules for the beams to be correct:
 
 A line whose first column does not fall on a word boundary, or whose
 ``s_axis_tlast`` column does not end a word, sets ``STATUS.line_length``. The
-columns are still written in their order, and the bow position then counts
-from the start of the word that holds the ``s_axis_tuser`` column.
+columns are still written in their order, and the beams of such a line are
+not specified.
 
 Beam bus
 --------
@@ -134,10 +139,10 @@ for every beam ``b``
 * ``beam_data[b]`` = the intensity of beam ``b`` computed from column
   ``c - 16 - delay[b + 1]`` (see `Beam computation`_).
 
-Discarded columns after a core reset produce no output. In every cycle that
-does not carry an accepted column, ``beam_valid`` and ``beam_line_start`` are
-zero, and ``beam_data`` is zero. A pause in the stream therefore appears as a
-gap on the beam bus.
+Discarded columns after a core reset produce no output, are not counted and
+set no flag. In every cycle that does not carry an accepted column,
+``beam_valid`` and ``beam_line_start`` are zero, and ``beam_data`` is zero. A
+pause in the stream therefore appears as a gap on the beam bus.
 
 Beam computation
 ----------------
@@ -188,7 +193,10 @@ it keeps to these limits at every column:
 * every delay is from 0 to 976,
 * the rows ``r0`` and ``r0 + 1`` of every window lie from 0 to ``rows - 1``,
 * the combined shifts ``offset[w] + bow[i]`` of all windows, each taken at
-  that window's own shown column, lie within 32 (one row) of each other.
+  that window's own shown column, differ by at most 32 (one row).
+
+A delay above 976 is not allowed. The ring no longer holds the shown column,
+and the beams are not specified.
 
 The last limit counts the bow entry of each window at its own delayed column.
 Windows with different delays therefore use different bow entries, and a bow
@@ -216,7 +224,8 @@ Address       Name    Access    Fields
 ``0x00C``     BEAMS   R         bits 7:0 ``BEAMS``
 ``0x100+4w``  WINDOW  RW        bits 9:0 ``delay[w]``, bits 23:16
                                 ``offset[w]`` (signed, 1/32 row), for window
-                                ``w`` from 0 to ``BEAMS + 1``
+                                ``w`` from 0 to ``BEAMS + 1``. A delay above
+                                976 is not allowed.
 ``0x200+4b``  BEAM    RW        bits 7:0 ``k[b]``, bits 17:8 ``gain[b]``,
                                 bits 26:18 ``level[b]`` (signed), for beam
                                 ``b`` from 0 to ``BEAMS - 1``
@@ -229,11 +238,14 @@ Unused bits read 0. The defaults are 0 except ``enable`` = 1, ``bow_shift`` =
 12 act as 12. ``k`` and ``gain`` are unsigned with 8 fraction bits.
 
 The status flags are kept in the ``clk`` domain. An event sets its flag at
-the ``clk`` edge at which it occurs. Writing 1 to a flag's bit clears it at the
-first ``clk`` edge after the write's handshake. An event at that edge or later
-sets it again. ``COLUMNS`` counts every column written since the last core
-reset, from the edge after the one at which the column is accepted, and
-wraps at 2^32.
+the ``clk`` edge at which it occurs. A ``line_length`` event occurs at edge
+``t + 2`` of the column, accepted at ``t``, that breaks the word rule. A
+window's ``range`` and ``underrun`` events for a word occur at edges ``t + 9``
+and ``t + 17`` of the column, accepted at ``t``, at which the window requests
+that word. Writing 1 to a flag's bit clears it at the first ``clk`` edge after
+the write's handshake. An event at that edge or later sets it again.
+``COLUMNS`` counts every column written since the last core reset, from the
+edge after the one at which the column is accepted, and wraps at 2^32.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
@@ -241,20 +253,27 @@ AXI4-Lite timing
 Edges in this section are rising edges of ``axil_clk``.
 
 A write starts when ``AWVALID`` and ``WVALID`` are both high and no write
-response is waiting. The slave then raises ``AWREADY`` and ``WREADY`` for one
-cycle. At the edge where both handshakes complete, the register takes the new
-data and ``BVALID`` rises. ``BVALID`` stays high until ``BREADY`` is seen at an
-edge. Address and data must arrive together, since the slave waits for both.
+response is waiting. The slave then raises ``AWREADY`` and ``WREADY`` for the
+next cycle. At the edge where both handshakes complete, the register takes the
+new data and ``BVALID`` rises. ``BVALID`` stays high until ``BREADY`` is seen
+at an edge. The slave waits until ``AWVALID`` and ``WVALID`` are both high, so
+address and data can arrive in either order.
 
 A read starts when ``ARVALID`` is high and no read response is waiting. The
-slave raises ``ARREADY`` for one cycle. At the edge where the handshake
+slave raises ``ARREADY`` for the next cycle. At the edge where the handshake
 completes, ``RDATA`` takes the register's value and ``RVALID`` rises. ``RVALID``
 stays high until ``RREADY`` is seen at an edge.
+
+A write or read completes only at an edge where its ``READY`` and ``VALID``
+signals are high together, and one whose ``VALID`` signals the master
+withdraws first (at the master's reset, for example) does not complete and
+changes nothing.
 
 Reads and writes proceed independently. A read whose handshake completes at
 the same edge as a write to the same register returns the old value, and a
 read that completes at any later edge returns the new one. A read of
-``STATUS`` returns the flags as they stand just before its handshake edge.
+``STATUS`` or ``COLUMNS`` returns the value as it stands just before its
+handshake edge.
 
 When writes take effect
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +288,10 @@ CONTROL enable   ``s_axis_tready`` follows from ``clk`` edge ``e + 2``. Before
 CONTROL          A line whose first column is accepted at edge ``e + 2`` or
 bow_shift,       later uses the new value, and a line whose first column is
 WINDOW           accepted at edge ``e`` or earlier uses the old one. A line
-                 that starts at ``e + 1`` can use either.
+                 that starts at ``e + 1`` can use either. For a shown column
+                 in an earlier line than column ``c``, ``offset[w]`` and
+                 ``bow_shift`` are those of the line of column ``c``, and
+                 ``p`` counts in the line of the shown column.
 BEAM             ``beam_data`` driven at edge ``e + 4`` and later uses the
                  new value. Between ``e`` and ``e + 3`` the beam can use
                  either, and one output cycle can mix old and new fields.
@@ -286,13 +308,15 @@ columns ahead of every window.
 
 A window whose delay changes at a line start begins that line empty. It shows
 dose 0 until its shown column reaches the first column of that line, and then
-runs as usual. The columns that it skips are the previous line's blank columns
-by the overscan rule, so the beam bus is the same as if the window had run on.
-The same holds for every window after a core reset. The skipped columns make no
-request, so they set neither ``range`` nor ``underrun``.
+runs as usual. The columns that it skips are the previous line's blank
+columns by the overscan rule, so the beam bus is the same as if the window had
+run on. Where the previous line broke that rule, the doses of the skipped
+columns are free. The same holds for every window after a core reset. The
+skipped columns make no request, so they set neither ``range`` nor
+``underrun``.
 
-A register reset is a write of every default. Its ``e`` is the edge at which
-the registers take their defaults.
+A register reset is a write of the default to every RW register. Its ``e`` is
+the edge at which they take their defaults.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -321,8 +345,8 @@ written
 Status event and clear at one edge          The flag stays set.
 Core reset alone                            Registers kept, stream and beam
                                             bus idle as above
-Register reset alone                        Core runs on, registers return to
-                                            defaults, slave idle
+Register reset alone                        Core runs on, RW registers
+                                            return to defaults, slave idle
 Both resets together                        Each acts as above
 =========================================== =================================
 
