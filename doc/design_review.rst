@@ -42,8 +42,9 @@ route-12's record, the pending list, the clock hooks, the ECO stage and the
 clock-tree check, row R86 from the listing of route-12's routed clock
 tree by sink group and tree node, row R87 from the sign-off of the
 release 1.3 attempt, rows R88 to R92 (findings X1 to X5) from the
-review of the revisions after the release 1.3 attempt, and row R93 from
-route-14's trials of the trims. The table gives
+review of the revisions after the release 1.3 attempt, row R93 from
+route-14's trials of the trims, and rows R94 and R95 from failing cases in
+the RTL of release 1.3. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -1322,3 +1323,31 @@ covers it. Bench runs are named by their ``+test`` value.
        route-14e (the ECO stage on release 1.3's routed database: clock
        power 53.80 mW, total 164.59 mW, ``make clock-tree`` passing at
        ss and ff, on sign-off's extraction)
+
+   * - R94
+     - A master in reset withdraws AWVALID, WVALID and ARVALID while the
+       slave's READY is high, before the register reset is asserted inside
+       the block. The slave took the READY cycle as the handshake, so the
+       withdrawn write of BEAM 0 (0x03FFFF00) changed the register and the
+       beams, and BVALID and RVALID rose with no handshake.
+     - high
+     - A write or read completes only where READY and its VALIDs are high
+       together, at every place the slave acts on it. The bow-table
+       announcement keeps its edge, so the write VALIDs have two ``clk``
+       cycles to the address lanes (a multicycle path, with an assertion
+       in the register tests).
+     - ``make register-reset``, the withdrawn transfers
+   * - R95
+     - At 20 beams, every delay 0, ``bow_shift`` 3 and offsets of -4 for
+       windows 2, 9 and 16 and +7 for the rest put ten streams of one
+       deadline on bank 4. The spare pick ranked candidates by age class
+       alone and gave ties to the lower bank, so bank 4 got one spare read
+       and window 16 showed dose 0 for a word, with STATUS.underrun set. The
+       plan's bank-load bound of nine streams held for 16 beams only.
+     - high
+     - The bank-load bound is derived for every ``BEAMS`` from 12 to 20
+       (10 streams at 20 beams, at most 3 spare reads in 8 cycles for each
+       bank parity). Among candidates of one age class the spare read goes
+       to the bank with the most pending requests.
+     - ``make beams``: the two 20-beam configurations that load a bank with
+       ten streams, and random configurations within the limits

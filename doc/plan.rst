@@ -275,9 +275,9 @@ highest other entry of that class, or else the highest entry of the next
 class. The port 1 pick leaves the table at once. One cycle later the second
 stage loads the port 1 address registers and gives the spare read to the
 oldest candidate among the banks whose port 0 the packer leaves free at the
-next edge, and on a tie of age class to the bank with more requests due no
-later than its candidate, a count that the first stage registers. Grants
-therefore stay at edges ``t + 9`` to ``t + 16``.
+next edge, and on a tie of age class to the bank with more pending
+requests, a count that the first stage takes from the table's registers.
+Grants therefore stay at edges ``t + 9`` to ``t + 16``.
 
 The scheduler needs to know which banks the packer writes at the next edge.
 It keeps its own one-hot copy of the packer's drain counter, started by a
@@ -345,8 +345,10 @@ At 20 beams the 22 windows fall into 7 residues, one of which holds four
 windows, so one bank can carry 10 streams and needs two spare reads within
 one request's 8 chances. Every parity needs at most 3 of its 4 spare cycles.
 The spare read goes to the oldest candidate, and among candidates of one
-age class to the bank with the most requests due no later than its
-candidate, since that bank runs out of port 1 reads first. Ranking by age
+age class to the bank with the most pending requests, since that bank runs
+out of port 1 reads first. The count saturates at 11, above the bound, and
+is kept as a thermometer code, which the first stage forms in about 4 ns at
+ss where a binary adder tree took 9.7 ns. Ranking by age
 class alone gave a tie to the lower bank and dropped the tenth request of a
 10-stream bank. The count is only a bound on the load. That the pick meets
 every deadline within it is simulated, not proved: the beam-count test runs

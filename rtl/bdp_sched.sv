@@ -68,19 +68,30 @@ module bdp_sched #(
         return bits & ~(above >> 1);
     endfunction
 
-    // Count the set bits with a balanced adder tree, saturating at 15
-    function automatic logic [3:0] count_set(input logic [SIDE-1:0] bits);
-        logic [LEAVES-1:0][5:0] partial;
+    // Count the set bits as a thermometer code, bit k for a count of at
+    // least k, saturating at COUNT_LIMIT. Merging thermometers takes two gate
+    // levels a stage, where binary adders would take a full adder each.
+    localparam int COUNT_LIMIT = 11;
+
+    function automatic logic [COUNT_LIMIT:1] count_set(input logic [SIDE-1:0] bits);
+        logic [LEAVES-1:0][COUNT_LIMIT:1] partial;
         partial = '0;
         for (int i = 0; i < SIDE; i++) begin
-            partial[i] = 6'(bits[i]);
+            partial[i][1] = bits[i];
         end
         for (int span = 1; span < LEAVES; span = 2 * span) begin
             for (int i = 0; i + span < LEAVES; i = i + 2 * span) begin
-                partial[i] = partial[i] + partial[i + span];
+                logic [COUNT_LIMIT:1] merged;
+                merged = partial[i] | partial[i + span];
+                for (int k = 2; k <= COUNT_LIMIT && k <= 2 * span; k++) begin
+                    for (int low = k > span ? k - span : 1; low < k && low <= span; low++) begin
+                        merged[k] = merged[k] | (partial[i][low] & partial[i + span][k - low]);
+                    end
+                end
+                partial[i] = merged;
             end
         end
-        return partial[0] > 6'd15 ? 4'd15 : partial[0][3:0];
+        return partial[0];
     endfunction
 
     // Request table, entry 2w+s for row slot s of window w. Age bit k stands
@@ -95,7 +106,7 @@ module bdp_sched #(
     logic [ENTRIES-1:0]              pick;
     logic [ENTRIES-1:0]              spare_candidate;
     logic [BANKS-1:0][CLASSES-1:0]   candidate_class;
-    logic [BANKS-1:0][3:0]           candidate_depth;
+    logic [BANKS-1:0][COUNT_LIMIT:1]       backlog;
 
     assign incoming = request_valid;
 
@@ -138,12 +149,12 @@ module bdp_sched #(
     // highest other entry of that class, or else the highest entry of the
     // next class. Taking it only from the oldest class leaves an overloaded
     // bank without a candidate once its backlog holds one request per class.
-    // The candidate's depth counts the bank's requests that are due no later
-    // than it, which port 1 alone must serve before that deadline.
+    // The backlog counts the bank's pending requests from the table's
+    // registers alone, so that the count does not wait for the pick.
     logic [ENTRIES-1:0]              pick_now;
     logic [ENTRIES-1:0]              spare_now;
     logic [BANKS-1:0][CLASSES-1:0]   class_now;
-    logic [BANKS-1:0][3:0]           depth_now;
+    logic [BANKS-1:0][COUNT_LIMIT:1]       backlog_now;
 
     always_comb begin
         pick_now = '0;
@@ -227,8 +238,19 @@ module bdp_sched #(
                 spare_now[entry_of(b, i)] = spare_now[entry_of(b, i)] || other[i];
             end
             class_now[b] = shared ? best : next;
-            depth_now[b] = count_set(in_best | ({SIDE{!shared}} & in_next));
         end
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_backlog
+        logic [SIDE-1:0] waiting;
+
+        always_comb begin
+            for (int i = 0; i < SIDE; i++) begin
+                waiting[i] = pending[entry_of(b, i)] && entry_bank[entry_of(b, i)][b];
+            end
+        end
+
+        assign backlog_now[b] = count_set(waiting);
     end
 
 
@@ -241,7 +263,7 @@ module bdp_sched #(
             spare_candidate <= spare_now;
         end
         candidate_class <= class_now;
-        candidate_depth <= depth_now;
+        backlog <= backlog_now;
     end
 
     // Second pick stage: port 1 reads of the registered picks
@@ -293,22 +315,21 @@ module bdp_sched #(
         end
     end
 
-    // Rank the candidates by their age class, then by depth, since of two
-    // banks with one deadline the deeper one runs out of port 1 reads first.
+    // Rank the candidates by their age class, then by backlog, since of two
+    // banks with one deadline the busier one runs out of port 1 reads first.
     // The lower bank wins a full tie.
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             for (int j = 0; j < BANKS; j++) begin
                 logic [CLASSES-1:0] younger;
                 logic               same;
-                logic               deeper;
+                logic               busier;
                 for (int a = 0; a < CLASSES; a++) begin
                     younger[a] = |(candidate_class[j] & ((CLASSES'(1) << a) - CLASSES'(1)));
                 end
                 same = |(candidate_class[b] & candidate_class[j]);
-                deeper = candidate_depth[b] > candidate_depth[j]
-                      || (candidate_depth[b] == candidate_depth[j] && b < j);
-                beats[b][j] = |(candidate_class[b] & younger) || (same && deeper);
+                busier = |(backlog[b] & ~backlog[j]) || (backlog[b] == backlog[j] && b < j);
+                beats[b][j] = |(candidate_class[b] & younger) || (same && busier);
             end
         end
     end
