@@ -10,12 +10,12 @@ SIGNOFF = signoff run signoff/ouzel_bdp.toml
 STAGES = python3 scripts/stages.py
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
-.PHONY: ci bench beams overlap-exhaustive overlap-reference lockstep synth floorplan place check-placed check-floorplan \
+.PHONY: ci bench beams register-reset overlap-exhaustive overlap-reference lockstep synth floorplan place check-placed check-floorplan \
 	check-cells four-state scan-shift image early cts route layout views \
 	final-checks clock-tree endpoint-classes sram-read-nets signoff unit-sizes clean
 
 # Continuous integration
-ci: bench beams overlap-exhaustive place check-placed check-floorplan check-cells four-state early image
+ci: bench beams register-reset overlap-exhaustive place check-placed check-floorplan check-cells four-state early image
 
 # Testbench on the RTL, with coverage and mutants
 bench:
@@ -23,6 +23,9 @@ bench:
 
 beams:
 	tests/run_beams.sh
+
+register-reset:
+	tests/run_register_reset.sh
 
 # Overlap stage against release 1.1's over every input
 # Each fault of tests/cases must then fail on its own count, the digit fault

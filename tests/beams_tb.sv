@@ -6,7 +6,9 @@ module beams_tb #(
 
     localparam int ROWS = BEAMS + 8;
     localparam int WINDOWS = BEAMS + 2;
+    localparam int BANKS = (ROWS + 3) / 4;
     localparam int LAG = 16;
+    localparam int L0 = 17;
     localparam real PERIOD_NS = 11.764;
 
     logic clk;
@@ -213,6 +215,7 @@ module beams_tb #(
 
     int unsigned random_state;
     int errors;
+    longint columns_sent;
 
     function automatic int unsigned next_random();
         random_state ^= random_state << 13;
@@ -220,6 +223,24 @@ module beams_tb #(
         random_state ^= random_state << 5;
         return random_state;
     endfunction
+
+    function automatic int pick(int low, int high);
+        return low + int'(next_random() % (high - low + 1));
+    endfunction
+
+    // Check the write announcement cycle
+    // The constraints give the write VALIDs two clk cycles into the bow
+    // table's announcement, so the announcement must never fill a clk cycle
+    // that ends without an axil_clk edge. It is sampled 0.5 ns before the
+    // edge, where axil_clk high means that it falls at that edge.
+    always @(negedge clk) begin
+        #(PERIOD_NS / 2.0 - 0.5);
+        if (axil_clk && dut.u_regs.write_due_cycle) begin
+            errors++;
+            $display("%.0f ns: MISMATCH write_due_cycle high in a clk cycle that ends without an axil_clk edge",
+                     $realtime);
+        end
+    end
 
     task automatic write_register(logic [11:0] address, logic [31:0] data);
         logic [1:0] response;
@@ -231,10 +252,16 @@ module beams_tb #(
         end
     endtask
 
-    // Full-rate line; inputs change 1 ns after the edge
-    task automatic send_line(int length, int exposed);
+    // Send a line, with inputs 1 ns after the edge and tvalid high in about
+    // percent of the cycles
+    task automatic send_line(int length, int exposed, int percent = 100);
         bit accepted;
         for (int position = 0; position < length; position++) begin
+            while (pick(0, 99) >= percent) begin
+                s_axis_tvalid = 0;
+                @(posedge clk);
+                #1;
+            end
             for (int r = 0; r < ROWS; r++)
                 s_axis_tdata[4*r +: 4] = position < exposed ? 4'(next_random()) : 4'h0;
             s_axis_tuser = position == 0;
@@ -247,6 +274,7 @@ module beams_tb #(
             end while (!accepted);
         end
         s_axis_tvalid = 0;
+        columns_sent += length;
     endtask
 
     initial begin
@@ -261,12 +289,200 @@ module beams_tb #(
         end
     end
 
+    // Pulse both resets with the stream idle
+    task automatic reset_both();
+        repeat (L0 + 8) @(posedge clk);
+        #1;
+        rst_n = 0;
+        axil_rst_n = 0;
+        repeat (8) @(posedge clk);
+        #1;
+        rst_n = 1;
+        axil_rst_n = 1;
+        repeat (8) @(posedge clk);
+        #1;
+    endtask
+
+    function automatic logic [31:0] window_word(int delay, int offset);
+        return {8'h0, 8'(offset), 6'h0, 10'(delay)};
+    endfunction
+
+    function automatic logic [31:0] beam_word(int k, int gain, int level);
+        return {5'h0, 9'(level), 10'(gain), 8'(k)};
+    endfunction
+
+    // Read STATUS clear and take the reference model's verdict on the configuration
+    task automatic check_configuration(string name);
+        logic [31:0] value;
+        logic [1:0] response;
+        bit done;
+        repeat (L0 + 8) @(posedge clk);
+        #1;
+        axil.read(12'h004, value, response, done);
+        if (!done || value[2:0] != 0) begin
+            errors++;
+            $display("MISMATCH STATUS %b after %s", value[2:0], name);
+        end
+        if (!model.within_limits) begin
+            errors++;
+            $display("MISMATCH %s breaks the full-rate limits in the reference model", name);
+        end
+        $display("beams %0d: %s, bank load %0d, %0d scoreboard mismatches so far",
+                 BEAMS, name, model.bank_load, scoreboard.errors);
+    endtask
+
+    // Show the first mismatches of every configuration
+    task automatic begin_configuration(string name);
+        $display("beams %0d: %s", BEAMS, name);
+        scoreboard.reported = 0;
+    endtask
+
+    // Put windows 2, 9 and 16 on the row pair below the rest, at 20 beams
+    task automatic spare_offsets();
+        for (int w = 0; w < WINDOWS; w++)
+            write_register(12'h100 + 12'(4 * w), window_word(0, (w % 7 == 2) ? -4 : 7));
+        for (int b = 0; b < BEAMS; b++)
+            write_register(12'h200 + 12'(4 * b), beam_word(0, 256, 0));
+        for (int g = 0; g < 16; g++)
+            write_register(12'h300 + 12'(4 * g), 32'h0);
+        write_register(12'h000, 32'h0000_0031);
+        model.clear_figures();
+        for (int line = 0; line < 2; line++)
+            send_line(600, 560, 60);
+        check_configuration("offsets -4 and +7, random tvalid");
+    endtask
+
+    // Load a two-valued bow table under staggered delays, at 20 beams
+    task automatic spare_bow();
+        string bits;
+        int delays [22];
+        logic [31:0] word;
+        bits = "1001110010110011001110110100111101110101111111000100011010000110";
+        delays = '{256, 368, 24, 464, 48, 128, 304, 288, 440, 400, 120, 320, 104, 256, 176, 288, 224, 184,
+                   376, 136, 296, 8};
+        for (int w = 0; w < WINDOWS; w++)
+            write_register(12'h100 + 12'(4 * w), window_word(delays[w], 8));
+        for (int b = 0; b < BEAMS; b++)
+            write_register(12'h200 + 12'(4 * b), beam_word(0, 256, 0));
+        for (int g = 0; g < 16; g++) begin
+            for (int j = 0; j < 4; j++)
+                word[8*j +: 8] = bits[4 * g + j] == "1" ? 8'd32 : 8'd0;
+            write_register(12'h300 + 12'(4 * g), word);
+        end
+        write_register(12'h000, 32'h0000_0031);
+        model.clear_figures();
+        for (int line = 0; line < 2; line++)
+            send_line(1024, 544);
+        check_configuration("bow entries 0 and 32 under staggered delays, full rate");
+    endtask
+
+    // Load a random configuration within the full-rate limits
+    // The offsets span offset_span and the bow entries bow_span, together at
+    // most 32, so every window's combined shift at every column lies within
+    // one row of every other, and within -96 to 95 so that both rows stay in
+    // the buffer. Most configurations straddle a row boundary, where the
+    // windows split between two row pairs. In a third of them the windows one
+    // bank count apart sit below the boundary and the rest above it, which
+    // piles rows of both pairs on the same banks.
+    task automatic random_configuration(int index);
+        int spread;
+        int lowest;
+        int offset_span;
+        int bow_span;
+        int offset_base;
+        int bow_base;
+        int offset_style;
+        bit bow_two;
+        int phase;
+        int most_delay;
+        int delay_style;
+        int delays [WINDOWS];
+        int offsets [WINDOWS];
+        int length;
+        int exposed;
+        int field;
+        logic [31:0] word;
+
+        // Choose the shifts
+        offset_style = pick(0, 2);
+        spread = pick(0, 1) ? 32 : pick(1, 32);
+        if (offset_style == 2 || pick(0, 1))
+            lowest = 32 * pick(-2, 2) - pick(1, spread);
+        else
+            lowest = pick(-96, 95 - spread);
+        offset_span = offset_style == 2 ? spread : pick(0, spread);
+        bow_span = spread - offset_span;
+        offset_base = pick(lowest + bow_span - 127 > -128 ? lowest + bow_span - 127 : -128,
+                           lowest + 128 < 127 - offset_span ? lowest + 128 : 127 - offset_span);
+        bow_base = lowest - offset_base;
+        bow_two = pick(0, 1);
+        phase = pick(0, BANKS - 1);
+        for (int w = 0; w < WINDOWS; w++) begin
+            case (offset_style)
+                0: offsets[w] = offset_base + offset_span * pick(0, 1);
+                1: offsets[w] = offset_base + pick(0, offset_span);
+                default: offsets[w] = offset_base + (w % BANKS == phase ? 0 : offset_span);
+            endcase
+        end
+
+        // Choose delays up to the largest in use
+        case (pick(0, 4))
+            0: most_delay = 0;
+            1: most_delay = pick(1, 64);
+            2: most_delay = pick(65, 400);
+            3: most_delay = pick(401, 976);
+            default: most_delay = 976;
+        endcase
+        delay_style = pick(0, 2);
+        for (int w = 0; w < WINDOWS; w++) begin
+            delays[w] = pick(0, most_delay);
+            if (delay_style == 1)
+                delays[w] = delays[w] & ~7;
+            if (delay_style == 2)
+                delays[w] = most_delay - pick(0, most_delay < 16 ? most_delay : 16);
+        end
+        delays[pick(0, WINDOWS - 1)] = most_delay;
+
+        // Write the registers
+        for (int w = 0; w < WINDOWS; w++)
+            write_register(12'h100 + 12'(4 * w), window_word(delays[w], offsets[w]));
+        for (int b = 0; b < BEAMS; b++)
+            write_register(12'h200 + 12'(4 * b), beam_word(pick(8, 40), pick(224, 288), pick(-8, 8)));
+        for (int g = 0; g < 16; g++) begin
+            for (int j = 0; j < 4; j++)
+                word[8*j +: 8] = 8'(bow_base + (bow_two ? bow_span * pick(0, 1) : pick(0, bow_span)));
+            write_register(12'h300 + 12'(4 * g), word);
+        end
+        field = pick(0, 3) == 0 ? pick(0, 15) : pick(3, 5);
+        write_register(12'h000, {24'h0, 4'(field), 4'h1});
+        model.clear_figures();
+
+        // Send lines at full rate, then with random tvalid
+        exposed = 8 * pick(8, 60);
+        length = (exposed + most_delay + 16 + 7) / 8 * 8;
+        begin_configuration($sformatf("random configuration %0d, shifts %0d to %0d (offsets %0d+%0d style %0d, bow %0d+%0d), delays to %0d, bow_shift %0d, lines of %0d",
+                            index, lowest, lowest + spread, offset_base, offset_span, offset_style, bow_base, bow_span,
+                            most_delay, field, length));
+        for (int line = 0; line < 2; line++)
+            send_line(length, exposed);
+        for (int line = 0; line < 2; line++)
+            send_line(length, exposed, 60);
+        check_configuration($sformatf("random configuration %0d", index));
+    endtask
+
     initial begin
         logic [31:0] value;
         logic [1:0] response;
         bit done;
+        int configurations;
+        int seed;
         random_state = 32'h2545_f491 + BEAMS;
         errors = 0;
+        columns_sent = 0;
+        if (!$value$plusargs("configurations=%d", configurations))
+            configurations = 4;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
         rst_n = 0;
         axil_rst_n = 0;
         s_axis_tdata = '0;
@@ -307,10 +523,39 @@ module beams_tb #(
             errors++;
             $display("MISMATCH STATUS %b", value[2:0]);
         end
+
+        // Run the spare-read configurations at 20 beams, each after both resets
+        if (BEAMS == 20) begin
+            begin_configuration("offsets -4 and +7, lines of 600, random tvalid");
+            reset_both();
+            spare_offsets();
+            begin_configuration("two-valued bow table, staggered delays, full rate");
+            reset_both();
+            spare_bow();
+        end
+
+        // Run random configurations, each after a core reset
+        random_state = random_state ^ (32'(seed) * 32'h6c07_8965);
+        for (int index = 0; index < configurations; index++) begin
+            repeat (L0 + 8) @(posedge clk);
+            #1;
+            rst_n = 0;
+            repeat (4) @(posedge clk);
+            #1;
+            rst_n = 1;
+            repeat (8) @(posedge clk);
+            #1;
+            random_configuration(index);
+        end
+
         $display("beams %0d: %0d cycles, %0d valid, %0d nonzero beam values, %0d unchecked, bank load %0d",
                  BEAMS, scoreboard.beam_cycles, scoreboard.valid_cycles, scoreboard.lit_beams,
                  scoreboard.free_beams, model.bank_load);
-        if (errors == 0 && scoreboard.errors == 0 && axil.timeouts == 0 && scoreboard.valid_cycles == 3 * 384)
+        if (model.overscan_errors != 0) begin
+            errors++;
+            $display("MISMATCH %0d lines without enough blank columns", model.overscan_errors);
+        end
+        if (errors == 0 && scoreboard.errors == 0 && axil.timeouts == 0 && scoreboard.valid_cycles == columns_sent)
             $display("BEAMS %0d PASS", BEAMS);
         else
             $display("BEAMS %0d FAIL", BEAMS);

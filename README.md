@@ -80,7 +80,7 @@ otherwise.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model, cycle-accurate at the beam bus |
 | `tb/` | self-checking testbench |
-| `tests/` | beam-count test at 12, 16 and 20 beams, the exhaustive comparison of the overlap stage, the lockstep comparison with the RTL before the retiming of the band's control paths, and the bad inputs of the project's own checks |
+| `tests/` | beam-count test at every `BEAMS` from 12 to 20, the register reset test, the exhaustive comparison of the overlap stage, the lockstep comparison with the RTL before the retiming of the band's control paths, and the bad inputs of the project's own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hooks |
 | `scripts/` | the project's own checks |
@@ -101,7 +101,12 @@ design off.
     make ci
 
 It runs the testbench, coverage and mutants under `signoff`, the beam-count
-test, the comparison of the beams' overlap stage with release 1.1's over
+test at every `BEAMS` from 12 to 20 (random configurations within the
+full-rate limits, and at 20 beams the two configurations that put ten row
+streams on a bank), the register reset test (writes and reads that the
+master withdraws at its reset, and an assertion that the write VALIDs reach
+the `clk` registers only in the cycle that the multicycle constraint
+allows, which must also fail on a bad input), the comparison of the beams' overlap stage with release 1.1's over
 every input (`make overlap-exhaustive`, which must also fail on two broken
 copies), the flow through global placement with the checks of the placed
 design, the floorplan and the cell list, the four-state reset simulation
