@@ -632,6 +632,19 @@ with its figure from that run.
        specification's limit of 57,000 (1.5 times the planned 38,000)
      - The units' functions alone need 59,930 cells as the design plan
        counts them (Ouzel-BDP design plan, Size). ``BEAMS`` stays 16.
+   * - Withdrawn register transfer
+     - Release 1.3 completes a write or read whose VALIDs the master
+       withdraws while READY is high, at the master's reset: the register
+       changes and BVALID or RVALID rises with no handshake
+     - Mended in main's RTL, which completes a transfer only where READY and
+       VALID are high together. Until a release carries it, a master must
+       keep AWVALID, WVALID and ARVALID high until their handshake, also
+       through its own reset.
+   * - Spare reads at 20 beams
+     - Release 1.3's RTL at ``BEAMS`` = 20 can lose a word inside the
+       full-rate limits when ten row streams of one deadline fall on a bank
+     - The laid-out block has 16 beams, where no loss was seen. Mended in
+       main's RTL (Ouzel-BDP design plan, Bank load).
    * - Bank read and write
      - Carried by release 1.0 on lines off a word boundary
      - Fixed in the RTL of release 1.1 (see `Changes since release 1.0`_).

@@ -42,6 +42,16 @@ ended SIGNOFF OPEN with 29 groups passing (only the mutants open) and
 passed `make clock-tree` at ss and ff (0.433 and 0.177 ns), but its power
 stayed at 173.18 mW, so it is not a release.
 
+Main's RTL mends two faults that release 1.3 carries (design review rows
+R94 and R95). The AXI4-Lite slave completed a write or read whose VALIDs
+the master withdrew at its reset, and now completes a transfer only where
+READY and VALID are high together. At 20 beams the scheduler's spare pick
+could lose a word inside the full-rate limits, and now gives a tie of age
+class to the bank with more pending requests. The mends add two multicycle
+commands for the write VALIDs and bring the netlist to 86,925 cells. They
+need a new layout, and no clean `make signoff` of main's RTL has finished
+yet, so the figures below are release 1.3's.
+
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
 ## Targets and results
