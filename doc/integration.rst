@@ -628,7 +628,7 @@ with its figure from that run.
      - ``signoff/pending`` lists the five survivors and why the bench misses
        them.
    * - Size
-     - 84,588 cells from synthesis (86,925 with main's RTL), against the
+     - 84,588 cells from synthesis (86,653 with main's RTL), against the
        specification's limit of 57,000 (1.5 times the planned 38,000)
      - The units' functions alone need 59,930 cells as the design plan
        counts them (Ouzel-BDP design plan, Size). ``BEAMS`` stays 16.

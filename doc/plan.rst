@@ -348,7 +348,9 @@ The spare read goes to the oldest candidate, and among candidates of one
 age class to the bank with the most pending requests, since that bank runs
 out of port 1 reads first. The count saturates at 11, above the bound, and
 is kept as a thermometer code, which the first stage forms in 4.4 ns at ss
-where a binary adder tree took 9.7 ns (flat synthesis, before placement). Ranking by age
+where a binary adder tree took 9.7 ns (flat synthesis, before placement).
+The first stage also ranks each pair of banks by it, so the spare pick
+gains only one gate level over a pick by age class alone. Ranking by age
 class alone gave a tie to the lower bank and dropped the tenth request of a
 10-stream bank. The count is only a bound on the load. That the pick meets
 every deadline within it is simulated, not proved: the beam-count test runs

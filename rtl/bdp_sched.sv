@@ -106,7 +106,7 @@ module bdp_sched #(
     logic [ENTRIES-1:0]              pick;
     logic [ENTRIES-1:0]              spare_candidate;
     logic [BANKS-1:0][CLASSES-1:0]   candidate_class;
-    logic [BANKS-1:0][COUNT_LIMIT:1]       backlog;
+    logic [BANKS-1:0][BANKS-1:0]     busier;
 
     assign incoming = request_valid;
 
@@ -150,11 +150,13 @@ module bdp_sched #(
     // next class. Taking it only from the oldest class leaves an overloaded
     // bank without a candidate once its backlog holds one request per class.
     // The backlog counts the bank's pending requests from the table's
-    // registers alone, so that the count does not wait for the pick.
+    // registers alone, so that the count does not wait for the pick, and the
+    // banks are ranked by it here, a stage ahead of the spare pick.
     logic [ENTRIES-1:0]              pick_now;
     logic [ENTRIES-1:0]              spare_now;
     logic [BANKS-1:0][CLASSES-1:0]   class_now;
-    logic [BANKS-1:0][COUNT_LIMIT:1]       backlog_now;
+    logic [BANKS-1:0][COUNT_LIMIT:1] backlog_now;
+    logic [BANKS-1:0][BANKS-1:0]     busier_now;
 
     always_comb begin
         pick_now = '0;
@@ -253,6 +255,17 @@ module bdp_sched #(
         assign backlog_now[b] = count_set(waiting);
     end
 
+    // Rank each pair of banks by backlog, the lower bank first on a tie
+    always_comb begin
+        busier_now = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            for (int j = b + 1; j < BANKS; j++) begin
+                busier_now[b][j] = !(|(backlog_now[j] & ~backlog_now[b]));
+                busier_now[j][b] = !busier_now[b][j];
+            end
+        end
+    end
+
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -263,7 +276,7 @@ module bdp_sched #(
             spare_candidate <= spare_now;
         end
         candidate_class <= class_now;
-        backlog <= backlog_now;
+        busier <= busier_now;
     end
 
     // Second pick stage: port 1 reads of the registered picks
@@ -323,13 +336,11 @@ module bdp_sched #(
             for (int j = 0; j < BANKS; j++) begin
                 logic [CLASSES-1:0] younger;
                 logic               same;
-                logic               busier;
                 for (int a = 0; a < CLASSES; a++) begin
                     younger[a] = |(candidate_class[j] & ((CLASSES'(1) << a) - CLASSES'(1)));
                 end
                 same = |(candidate_class[b] & candidate_class[j]);
-                busier = |(backlog[b] & ~backlog[j]) || (backlog[b] == backlog[j] && b < j);
-                beats[b][j] = |(candidate_class[b] & younger) || (same && busier);
+                beats[b][j] = |(candidate_class[b] & younger) || (same && busier[b][j]);
             end
         end
     end

@@ -48,7 +48,7 @@ the master withdrew at its reset, and now completes a transfer only where
 READY and VALID are high together. At 20 beams the scheduler's spare pick
 could lose a word inside the full-rate limits, and now gives a tie of age
 class to the bank with more pending requests. The mends add two multicycle
-commands for the write VALIDs and bring the netlist to 86,925 cells. They
+commands for the write VALIDs and bring the netlist to 86,653 cells. They
 need a new layout, and no clean `make signoff` of main's RTL has finished
 yet, so the figures below are release 1.3's.
 
@@ -68,7 +68,7 @@ otherwise.
 | Clock trees | skew 0.5 ns at ss, 0.25 ns at ff; insertion 6.8 and 2.8 ns | clk skew 0.703 ns at ss (open) and 0.239 ns at ff, insertion 5.844 to 6.546 ns and 2.142 to 2.381 ns (midpoint of early and late); axil_clk 0.352 and 0.123 ns, within. Main's flow on the same layout (route-14e): clk 0.434 and 0.183 ns | `make clock-tree` |
 | Clock slew at tt | 150 ps at every clock pin | 0 of 11,926 over (worst 147.12 ps) | `signoff run` |
 | Port registers from the clock's mean | at most 0.5 ns | clk 0.372 ns at ss, 0.187 ns at tt, 0.114 ns at ff; axil_clk 0.202 ns | `signoff run`, `doc/port_registers.csv` |
-| Cells | planned 38,000; sign-off allows 1.5 times it, 57,000 | 84,588 cells and 11,926 flops (main's RTL: 86,925 cells), open: the units' functions alone need 59,930 cells (design plan, Size); `BEAMS` stays 16 | `signoff run` `size` |
+| Cells | planned 38,000; sign-off allows 1.5 times it, 57,000 | 84,588 cells and 11,926 flops (main's RTL: 86,653 cells), open: the units' functions alone need 59,930 cells (design plan, Size); `BEAMS` stays 16 | `signoff run` `size` |
 | Outline | L, 46% starting utilization | 2,582 x 2,582 um with the notch, die area 6,666,724 um2 (goal at most 6,670,000) | floorplan check, `signoff run` goals |
 | Pin sides | stream at the notch, beams at the bottom, AXI4-Lite at the left | met | floorplan check |
 | Routing on met1 to met4 | no overflow, clean detailed route | 0 overflow, 0 violations, no antenna net | flow, `signoff run` |
