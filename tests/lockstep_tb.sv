@@ -174,18 +174,204 @@ module lockstep_tb #(
         return low + int'(shuffle(state) % (high - low + 1));
     endfunction
 
-    // Compare every output port in every cycle
-    int cycle;
-    int compared;
-    int mismatches;
-    int valid_cycles;
-    int lit_cycles;
+    // Reference model, for the full-rate limits of each column
+    bdp_model #(
+        .BEAMS (BEAMS)
+    ) model (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .axil_clk       (axil_clk),
+        .axil_rst_n     (axil_rst_n),
+        .s_axis_tdata   (s_axis_tdata),
+        .s_axis_tvalid  (s_axis_tvalid),
+        .s_axis_tready  (now.s_axis_tready),
+        .s_axis_tuser   (s_axis_tuser),
+        .s_axis_tlast   (s_axis_tlast),
+        .s_axil_awaddr  (s_axil_awaddr),
+        .s_axil_awvalid (s_axil_awvalid),
+        .s_axil_awready (now.s_axil_awready),
+        .s_axil_wdata   (s_axil_wdata),
+        .s_axil_wstrb   (s_axil_wstrb),
+        .s_axil_wvalid  (s_axil_wvalid),
+        .s_axil_wready  (now.s_axil_wready),
+        .s_axil_araddr  (s_axil_araddr),
+        .s_axil_arvalid (s_axil_arvalid),
+        .s_axil_arready (now.s_axil_arready)
+    );
+
+    // Columns in accept order, by the clk edge that accepts them
+    localparam int L0 = 17;
+    localparam longint NONE = -1;
+
+    int     cycle;
+    longint column_at_edge [64];
+    longint columns;
+    bit     column_within [$];
+
+    initial begin
+        for (int e = 0; e < 64; e++)
+            column_at_edge[e] = NONE;
+    end
+
+    // Take the model's verdict on the column it has just taken, then start afresh
+    always @(posedge clk) begin
+        if (column_at_edge[(cycle + 1) % 64] != NONE)
+            column_within.push_back(model.within_limits);
+        model.clear_figures();
+    end
+
+    // Dropped words
+    // A request that no read serves by its last chance is dropped in the
+    // cycle after edge t + 15 of the column accepted at t, so its underrun
+    // event follows at t + 16. The window then shows dose 0 for the word
+    // that it needs 8 to 15 columns later, and each of those columns reaches
+    // the beam bus L0 edges after its own acceptance. The dose feeds its beam
+    // and the neighbor sums of the beams on either side.
+    localparam int DROP_AGE = 15;
+
+    typedef struct {
+        longint cycle;
+        longint column;
+        int     entry;
+        bit     by_base;
+    } drop_t;
+
+    typedef struct {
+        longint           first;
+        longint           last;
+        logic [BEAMS-1:0] beams;
+    } excuse_t;
+
+    // Keep the excuses of all beams in one queue, because Verilator 5.046
+    // mixes up the queues of an array whose size is not a power of two
+    drop_t   lone_drops [$];
+    excuse_t excuses [$];
+    int      shared_drops;
+    int      base_drops;
+    int      rtl_drops;
+    int      lost_drops;
+    bit      rtl_lone_drop;
+    bit      base_lone_drop;
+
+    task automatic take_drops(input logic [2*WINDOWS-1:0] rtl_dropped, input logic [2*WINDOWS-1:0] base_dropped);
+        longint           column;
+        logic [BEAMS-1:0] beams;
+        column = cycle >= DROP_AGE ? column_at_edge[(cycle - DROP_AGE) % 64] : NONE;
+        rtl_lone_drop = |(rtl_dropped & ~base_dropped);
+        base_lone_drop = |(base_dropped & ~rtl_dropped);
+        for (int e = 0; e < 2 * WINDOWS; e++) begin
+            if (rtl_dropped[e] && base_dropped[e]) begin
+                shared_drops++;
+            end else if (rtl_dropped[e] || base_dropped[e]) begin
+                if (base_dropped[e])
+                    base_drops++;
+                else
+                    rtl_drops++;
+
+                // A drop must belong to a column, or the excuse would miss its outputs
+                if (column == NONE) begin
+                    lost_drops++;
+                    $display("lockstep: cycle %0d drops window %0d row slot %0d, but no column was accepted %0d edges before",
+                             cycle, e / 2, e % 2, DROP_AGE);
+                    continue;
+                end
+                lone_drops.push_back('{cycle, column, e, base_dropped[e]});
+                beams = '0;
+                for (int b = e / 2 - 2; b <= e / 2; b++)
+                    if (b >= 0 && b < BEAMS)
+                        beams[b] = 1'b1;
+                excuses.push_back('{column + 8, column + 15, beams});
+            end
+        end
+    endtask
+
+    // A beam difference at a column is excused by a word that one side alone dropped
+    function automatic logic [BEAMS-1:0] excused_beams_at(input longint column);
+        logic [BEAMS-1:0] beams;
+        while (excuses.size() > 0 && excuses[0].last < column)
+            void'(excuses.pop_front());
+        beams = '0;
+        foreach (excuses[k])
+            if (excuses[k].first <= column)
+                beams |= excuses[k].beams;
+        return beams;
+    endfunction
+
+    // Underrun flags set by a word that one side alone dropped since the
+    // last clear. A drop reaches the flag two edges later. A STATUS read
+    // returns the flags as they stand before its handshake edge, and a
+    // write of 1 clears them at the clk edge after its own.
+    bit rtl_lone_flag;
+    bit base_lone_flag;
+    bit clear_next;
+    bit status_rtl_excused;
+    bit status_base_excused;
+
+    task automatic follow_flags();
+        bit axil_edge;
+        axil_edge = !axil_clk;
+
+        // Note what a read at the coming edge returns
+        if (axil_edge && s_axil_arvalid && now.s_axil_arready) begin
+            status_rtl_excused = s_axil_araddr[11:2] == 10'd1 && rtl_lone_flag;
+            status_base_excused = s_axil_araddr[11:2] == 10'd1 && base_lone_flag;
+        end
+
+        // Clear, set by one side alone, then hold in core reset
+        if (clear_next) begin
+            rtl_lone_flag = 0;
+            base_lone_flag = 0;
+        end
+        clear_next = axil_edge && s_axil_awvalid && now.s_axil_awready && s_axil_wvalid && now.s_axil_wready
+                     && s_axil_awaddr[11:2] == 10'd1 && s_axil_wstrb[0] && s_axil_wdata[0];
+        if (rtl_lone_drop)
+            rtl_lone_flag = 1;
+        if (base_lone_drop)
+            base_lone_flag = 1;
+        if (dut.u_regs.core_reset)
+            rtl_lone_flag = 0;
+        if (reference.u_regs.core_reset)
+            base_lone_flag = 0;
+    endtask
+
+    // Compare every output port in every cycle. Beam data may differ only at
+    // the columns of a word that one side alone dropped, and STATUS only in
+    // its underrun bit after such a drop.
+    int      compared;
+    int      mismatches;
+    int      excused_cycles;
+    int      excused_beams;
+    int      excused_status_cycles;
+    int      valid_cycles;
+    int      lit_cycles;
 
     always @(negedge clk) begin
+        ports_t           now_rest;
+        ports_t           base_rest;
+        longint           shown;
+        logic [BEAMS-1:0] beam_differs;
+        logic [BEAMS-1:0] beam_excused;
+        bit               other_differs;
+        bit               read_differs;
+        bit               read_excused;
         cycle++;
+        shown = cycle >= L0 ? column_at_edge[(cycle - L0) % 64] : NONE;
         if (cycle >= compare_from) begin
             compared++;
-            if (now !== base) begin
+            now_rest = now;
+            base_rest = base;
+            now_rest.beam_data = '0;
+            base_rest.beam_data = '0;
+            now_rest.s_axil_rdata = '0;
+            base_rest.s_axil_rdata = '0;
+            other_differs = now_rest !== base_rest;
+            read_differs = now.s_axil_rdata !== base.s_axil_rdata;
+            read_excused = (now.s_axil_rdata ^ base.s_axil_rdata) === 32'd1
+                           && (now.s_axil_rdata[0] ? status_rtl_excused : status_base_excused);
+            for (int b = 0; b < BEAMS; b++)
+                beam_differs[b] = now.beam_data[8*b +: 8] !== base.beam_data[8*b +: 8];
+            beam_excused = shown != NONE ? beam_differs & excused_beams_at(shown) : '0;
+            if (other_differs || (read_differs && !read_excused) || beam_differs != beam_excused) begin
                 mismatches++;
                 if (mismatches <= 10) begin
                     $display("MISMATCH cycle %0d at %0t ns", cycle, $time);
@@ -194,16 +380,40 @@ module lockstep_tb #(
                     if (now.beam_valid !== base.beam_valid || now.beam_line_start !== base.beam_line_start)
                         $display("  beam_valid %b line_start %b, base %b %b", now.beam_valid,
                                  now.beam_line_start, base.beam_valid, base.beam_line_start);
-                    if (now.beam_data !== base.beam_data)
-                        $display("  beam_data %h\n       base %h", now.beam_data, base.beam_data);
+                    if (beam_differs != beam_excused)
+                        $display("  beam_data %h\n       base %h\n  beams without a drop %b", now.beam_data,
+                                 base.beam_data, beam_differs & ~beam_excused);
                     if (now[48:0] !== base[48:0])
                         $display("  AXI4-Lite and scan %h, base %h", now[48:0], base[48:0]);
                 end
+            end else if (read_differs || |beam_differs) begin
+                excused_cycles++;
+                excused_beams += $countones(beam_differs);
+                if (read_differs)
+                    excused_status_cycles++;
+                if (excused_cycles <= 3 && read_differs)
+                    $display("lockstep: cycle %0d differs after a dropped word, beams %b and the STATUS underrun bit",
+                             cycle, beam_differs);
+                else if (excused_cycles <= 3)
+                    $display("lockstep: cycle %0d differs after a dropped word, beams %b", cycle, beam_differs);
             end
             if (now.beam_valid)
                 valid_cycles++;
             if (|now.beam_data)
                 lit_cycles++;
+        end
+
+        // Follow the flags with the last cycle's drops, then take this cycle's
+        follow_flags();
+        if (cycle >= compare_from)
+            take_drops(dut.u_sched.reset ? '0 : dut.u_sched.dropped,
+                       reference.u_sched.reset ? '0 : reference.u_sched.dropped);
+
+        // Number the column that the coming edge accepts
+        column_at_edge[(cycle + 1) % 64] = NONE;
+        if (s_axis_tvalid && now.s_axis_tready) begin
+            column_at_edge[(cycle + 1) % 64] = columns;
+            columns++;
         end
     end
 
@@ -615,10 +825,22 @@ module lockstep_tb #(
         end
     end
 
+    // A drop competes with the requests of 8 columns on each side
+    function automatic bit drop_within(input longint column);
+        for (longint k = column - 8; k <= column + 8; k++)
+            if (k >= 0 && k < column_within.size() && !column_within[k])
+                return 0;
+        return 1;
+    endfunction
+
     // Report progress and the verdict
     initial begin
         bit covered;
         string mode;
+        int within_columns;
+        int base_within;
+        int rtl_within;
+        int listed;
         #1;
         mode = "";
         if (test_run)
@@ -632,8 +854,8 @@ module lockstep_tb #(
         $display("lockstep: seed %0d, %0d cycles, %0d beams%s", seed, cycles, BEAMS, mode);
         for (int step = 1; step <= 10; step++) begin
             repeat (cycles / 10) @(posedge clk);
-            $display("lockstep: %0d cycles compared, %0d mismatches, %0d lines, %0d writes (%0d bow), %0d reads",
-                     compared, mismatches, lines, writes, bow_writes, reads);
+            $display("lockstep: %0d cycles compared, %0d mismatches, %0d excused, %0d lines, %0d writes (%0d bow), %0d reads",
+                     compared, mismatches, excused_cycles, lines, writes, bow_writes, reads);
             if (mismatches > 10)
                 break;
         end
@@ -644,13 +866,44 @@ module lockstep_tb #(
         $display("lockstep: bow lookups meeting a load: %0d by write (%0d in the first cycle, %0d on line starts), %0d by reset (%0d in the first cycle)",
                  write_meets, early_write_meets, first_meets, reset_meets, early_reset_meets);
 
+        // Judge each word that one side alone dropped by the limits around its column
+        within_columns = 0;
+        foreach (column_within[k])
+            within_columns += column_within[k];
+        base_within = 0;
+        rtl_within = 0;
+        foreach (lone_drops[k]) begin
+            if (drop_within(lone_drops[k].column)) begin
+                if (lone_drops[k].by_base)
+                    base_within++;
+                else
+                    rtl_within++;
+            end
+        end
+        $display("lockstep: %0d of %0d columns within the full-rate limits", within_columns, column_within.size());
+        $display("lockstep: dropped words: %0d by both, %0d by the base alone (%0d within the limits), %0d by the RTL alone (%0d within the limits)",
+                 shared_drops, base_drops, base_within, rtl_drops, rtl_within);
+        $display("lockstep: differences excused in %0d cycles: %0d beam outputs, %0d cycles of STATUS read data",
+                 excused_cycles, excused_beams, excused_status_cycles);
+        listed = 0;
+        foreach (lone_drops[k]) begin
+            if (!lone_drops[k].by_base && listed < 10) begin
+                $display("lockstep: the RTL alone drops window %0d row slot %0d at cycle %0d (column %0d, %s the limits)",
+                         lone_drops[k].entry / 2, lone_drops[k].entry % 2, lone_drops[k].cycle, lone_drops[k].column,
+                         drop_within(lone_drops[k].column) ? "within" : "outside");
+                listed++;
+            end
+        end
+
         // The directed case must meet every load it aims at
         covered = write_meets > 0 && first_meets > 0 && reset_meets > 0;
         if (!test_run)
             covered = covered && early_write_meets > 0 && early_reset_meets > 0;
         if (directed && !covered)
             $display("lockstep: the directed case met too few table loads");
-        if (mismatches == 0 && valid_cycles > cycles / 4 && lit_cycles > cycles / 8 && (covered || !directed))
+        // Outside the full-rate limits the interface leaves free which
+        // window misses, so only a lone RTL drop within them fails
+        if (mismatches == 0 && rtl_within == 0 && lost_drops == 0 && valid_cycles > cycles / 4 && lit_cycles > cycles / 8 && (covered || !directed))
             $display("LOCKSTEP PASS seed %0d", seed);
         else
             $display("LOCKSTEP FAIL seed %0d", seed);

@@ -25,7 +25,13 @@ for file in $(git ls-tree --name-only "$base" rtl/ | grep '\.sv$'); do
     git show "$base:$file" | sed -E 's/\b(bdp_[a-z_]+|ouzel_bdp)\b/base_\1/g' > $work/base/$(basename $file)
 done
 echo "lockstep: $rtl against $(git rev-parse --short "$base") ($(ls $work/base | wc -l) files)"
-echo "lockstep: both designs take the same rst_n, and no port is masked in any cycle"
+
+# Release 1.1 completes AXI4-Lite transfers whose VALIDs were withdrawn, and
+# its spare pick drops words that the current pick serves. The comparison
+# therefore excuses beam data that follows a word dropped by one side alone,
+# and the underrun bit that such a drop sets in STATUS, and nothing else.
+echo "lockstep: both designs take the same rst_n and traffic"
+echo "lockstep: release 1.1 has both faults that the RTL mends, so only beam data and the STATUS underrun bit that follow a word dropped by one side alone are excused"
 
 # Run-time copies of the kit's SRAM model, quiet, and a behavioural clock gate
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
@@ -43,7 +49,8 @@ echo "lockstep: building at $beams beams"
 rm -f $work/obj/lockstep_tb
 verilator --binary --timing -j $jobs --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module lockstep_tb -GBEAMS=$beams -Mdir $work/obj -o lockstep_tb \
-    $work/sram.v $work/clock_gate.v $rtl/*.sv $work/base/*.sv tests/lockstep_tb.sv > $work/build.log 2>&1 || {
+    $work/sram.v $work/clock_gate.v $rtl/*.sv $work/base/*.sv model/bdp_model.sv tests/lockstep_tb.sv \
+    > $work/build.log 2>&1 || {
     echo "lockstep: build failed, see $work/build.log"
     exit 1
 }
@@ -80,7 +87,8 @@ xargs -P $jobs -L 1 sh -c 'work=$0; name=$1; seed=$2; shift 2
 status=0
 while read name seed plusargs; do
     log=$work/$name.log
-    grep -v "WARNING: Writing and reading" $log | grep "^lockstep\|MISMATCH\|LOCKSTEP\|^ " | head -40
+    grep -v "WARNING: Writing and reading" $log | grep "^lockstep\|MISMATCH\|LOCKSTEP\|^ " |
+        awk '/^MISMATCH/ { shown++ } !/^MISMATCH|^ / || shown <= 5'
     if grep -q "^LOCKSTEP PASS seed $seed" $log; then
         echo "lockstep: case $name passed"
     else

@@ -31,16 +31,16 @@ FAULTS = {
               "assign bow_reset_due = 1'b0;"),
     # Announce a write in its first clk cycle instead of the second
     "ready_seen": ("bdp_regs.sv",
-                   "assign bow_write_due = write_ready && (ready_seen || test_mode);",
-                   "assign bow_write_due = write_ready && (!ready_seen || test_mode);"),
+                   "assign write_due_cycle = write_ready && (ready_seen || test_mode);",
+                   "assign write_due_cycle = write_ready && (!ready_seen || test_mode);"),
     # Announce a register reset in its first clk cycle instead of the second
     "reset_seen": ("bdp_regs.sv",
                    "assign bow_reset_due = reset && (reset_seen || test_mode);",
                    "assign bow_reset_due = reset && (!reset_seen || test_mode);"),
     # Wait for the second clk cycle of a write in test mode too
     "test_write": ("bdp_regs.sv",
-                   "assign bow_write_due = write_ready && (ready_seen || test_mode);",
-                   "assign bow_write_due = write_ready && ready_seen;"),
+                   "assign write_due_cycle = write_ready && (ready_seen || test_mode);",
+                   "assign write_due_cycle = write_ready && ready_seen;"),
     # Wait for the second clk cycle of a register reset in test mode too
     "test_reset": ("bdp_regs.sv",
                    "assign bow_reset_due = reset && (reset_seen || test_mode);",

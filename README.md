@@ -128,8 +128,15 @@ design, the floorplan and the cell list, the four-state reset simulation
 
 runs the RTL and the RTL of release 1.1 (commit 997421c) side by side on the
 same random stream, register traffic and resets, and compares every output
-port in every cycle. Both take the same `rst_n`, and no port is masked in
-any cycle. At 16 beams it runs eight seeds, two in test mode (`clk` passed
+port in every cycle. Both take the same `rst_n`. Release 1.1 has the two
+faults that main's RTL mends, so the comparison excuses exactly their
+effects: beam data of the window's beam and its two neighbors for the 8
+columns after a word that one side dropped, and the STATUS underrun bit
+after such a drop. Its master never withdraws a VALID, so the register
+fault cannot show. A word that main's RTL alone drops fails the run where
+the columns around it lie within the full-rate limits, and is listed where
+they do not, since the interface leaves free which window misses under
+overload. At 16 beams it runs eight seeds, two in test mode (`clk` passed
 straight to `axil_clk`), one with lines off a word boundary, one random start
 and two directed runs that time bow writes and register resets to land on a
 lane's lookup; at 12 and 20 beams a smaller set. Fourteen faults in copies of the
