@@ -452,6 +452,33 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0
      - 0
      - not recorded
+   * - mend-1
+     - 315ec17
+     - placement (stopped)
+     - -4.70
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+   * - mend-2
+     - b17ac0b
+     - global routing (stopped in the stage's repairs)
+     - -1.03
+     - not recorded
+     - -0.03
+     - not recorded
+     - not routed
+     - not recorded
+   * - mend-3
+     - 64b3ba7
+     - running; placement 0.00 ns
+     - 0.00 (placement)
+     - 0.00 (placement)
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
 
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
@@ -540,4 +567,7 @@ at 4 and 5 threads from the attempt's placement with the trims that
 route-14d did so at 4 threads; route-14e is the ECO stage with the lighter
 delay buffers (``make route THREADS=4``) on a copy of release 1.3's build
 from its routed database before the stage.
+mend-1 to mend-3 are ``make signoff`` of the commits named, main's RTL with
+the two mends, from clean checkouts with empty build folders at 12 threads
+(``runs/rtl_mends.rst``).
 

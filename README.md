@@ -50,7 +50,10 @@ could lose a word inside the full-rate limits, and now gives a tie of age
 class to the bank with more pending requests. The mends add two multicycle
 commands for the write VALIDs and bring the netlist to 86,653 cells. They
 need a new layout, and no clean `make signoff` of main's RTL has finished
-yet, so the figures below are release 1.3's.
+yet, so the figures below are release 1.3's. Of the three clean runs
+started (`runs/rtl_mends.rst`), two were stopped on setup in the
+scheduler, and the third, of 64b3ba7, had passed placement with no setup
+violation when main was last updated.
 
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
