@@ -57,9 +57,14 @@ Mend-3
 ------
 
 Its placement ends with no setup violation at the flow's estimate (worst
-slack 0.00 ns, total 0.00 ns), as did mend-2's. The clock tree's first
-trim padded to 6.200 ns with 629 delay buffers in its first pass. The
-run's later stages had not finished when this record was written, and
+slack 0.00 ns, total 0.00 ns), as did mend-2's. The clock tree stage's trim
+padded to 6.200 ns with 629 and 417 delay buffers in its two passes
+(release 1.3: 593 and 169), and its log reads::
+
+    post_cts: trimmed clk 10199 sinks, arrival 5.955 / 6.023 / 6.157 / 6.346 ns (min, 5%, median, max)
+    post_cts: trimmed axil_clk 1757 sinks, arrival 5.988 / 6.056 / 6.160 / 6.282 ns (min, 5%, median, max)
+
+The run was in its global routing stage when this record was written, and
 nothing beyond that is claimed here.
 
 What was not run

@@ -144,7 +144,10 @@ straight to `axil_clk`), one with lines off a word boundary, one random start
 and two directed runs that time bow writes and register resets to land on a
 lane's lookup; at 12 and 20 beams a smaller set. Fourteen faults in copies of the
 RTL (`tests/cases/lockstep_faults.py`) must then each show a mismatch. It
-takes about 10 minutes and runs outside CI.
+runs outside CI and took 30 minutes beside a layout run. On e22fcd6 every
+case passes: release 1.1 alone drops words in 12 cases (1 to 362 each, none
+within the limits), main's RTL alone drops one word at 20 beams (test seed
+1, outside the limits), and each of the 14 faults shows a mismatch.
 
     make signoff
 
