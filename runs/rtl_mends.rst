@@ -6,8 +6,8 @@ The register slave now completes a transfer only where READY and VALID are
 high together, and the scheduler's spare pick gives a tie of age class to the
 bank with more pending requests. Both go into one new layout, a clean
 ``make signoff`` from an empty build folder. Three such runs were started at
-12 threads. The first two were stopped on their timing, and the third was
-still running when this record was written. No layout of main's RTL has
+12 threads. The first two were stopped on their timing, and the third
+stopped in global routing on congestion. No layout of main's RTL has
 been signed off, so release 1.3 stays the release.
 
 Runs
@@ -26,7 +26,9 @@ mend-2      b17ac0b global routing, in the       -1.090 ns over 330 endpoints be
                                                  after the slew repair, worst at
                                                  ``u_sched.underrun_event``, ``spare_candidate``
                                                  and ``pending``
-mend-3      64b3ba7 running                      see below
+mend-3      64b3ba7 global routing, in the       GRT-0232 (routing congestion too high) in the
+                    stock slew repair            incremental routes of the stock slew repair,
+                                                 after 81,000 of its nets; see below
 =========== ======= ============================ ===============================================
 
 Mend-1 counted, for each bank, the requests due no later than its spare
@@ -64,8 +66,20 @@ padded to 6.200 ns with 629 and 417 delay buffers in its two passes
     post_cts: trimmed clk 10199 sinks, arrival 5.955 / 6.023 / 6.157 / 6.346 ns (min, 5%, median, max)
     post_cts: trimmed axil_clk 1757 sinks, arrival 5.988 / 6.056 / 6.160 / 6.282 ns (min, 5%, median, max)
 
-The run was in its global routing stage when this record was written, and
-nothing beyond that is claimed here.
+Its global route had no overflow (43.8% of the met1 to met4 resources,
+9,580,346 um). The stock slew repair that follows (``repair_design -cap_margin
+30 -slew_margin 30``) then stopped the stage after 34 min 49 s::
+
+    81000 |     +0.5% |    1347 |     380 |           358 |     35941
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+This is the stop of route-14b and route-14d (``runs/route_14.rst``, review
+row R93), whose trims had also padded more branches than route-13's. The
+clock tree stage here padded 1,046 branches against release 1.3's 762,
+since the scheduler's added cells move the tree's sinks, and the trim's
+pads crowd the band's global grid. The next run must keep the trim's pad
+count near release 1.3's or give the slew repair's incremental routes room,
+and it has not been tried.
 
 What was not run
 ----------------

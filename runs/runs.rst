@@ -472,11 +472,11 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not recorded
    * - mend-3
      - 64b3ba7
-     - running; placement 0.00 ns
+     - global routing (stopped, GRT-0232 in the slew repair)
      - 0.00 (placement)
      - 0.00 (placement)
      - not recorded
-     - not recorded
+     - 0 before the slew repair
      - not routed
      - not recorded
 

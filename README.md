@@ -52,8 +52,9 @@ commands for the write VALIDs and bring the netlist to 86,653 cells. They
 need a new layout, and no clean `make signoff` of main's RTL has finished
 yet, so the figures below are release 1.3's. Of the three clean runs
 started (`runs/rtl_mends.rst`), two were stopped on setup in the
-scheduler, and the third, of 64b3ba7, had passed placement with no setup
-violation when main was last updated.
+scheduler. The third, of 64b3ba7, passed placement with no setup violation
+and stopped in global routing on congestion (GRT-0232) in the stock slew
+repair after the clock trim padded 1,046 branches (release 1.3: 762).
 
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
