@@ -36,10 +36,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance again
-# The flow's own repair ran before timing repair, its incremental routes
-# and antenna repair, which left route-7 with 837 pins over the slew limit
-# at global route.
+# Repair slew and capacitance
+# The stock stage's repairs are skipped (flow/pre_route.tcl), so this is the
+# stage's slew repair, after the trim. On route-7 the stock repair, which
+# ran before timing repair, its incremental routes and antenna repair, left
+# 837 pins over the slew limit at global route.
 # The incremental route may leave a few GCells one track over, which the
 # detailed router resolves. On route-11 its buffers left two such GCells in
 # the band, and without the allowance the stage stopped (GRT-0232) after
@@ -78,8 +79,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair hold again after the slew repair
-# The slew repair above runs after the flow's hold repair and can undo it.
+# Repair hold after the slew and setup repairs
+# The slew repair can undo a hold repair that runs before it.
 # On route-11 the hold repair left bank 3's din0[8] at -0.13 ns, and after
 # the slew repair bank 1's din0[23] read -0.43 ns. On route-12 the slew
 # repair left eight of the packer's write registers at -0.02 ns.

@@ -164,6 +164,20 @@ if {![regsub -- {-congestion_iterations \d+} $::env(GLOBAL_ROUTE_ARGS) {-congest
     error "pre_route: GLOBAL_ROUTE_ARGS names no -congestion_iterations"
 }
 
+# Leave the repairs after global routing to the hook that follows it
+# The stock stage repairs slew and timing before its hook and reroutes each
+# repair's nets without the congestion allowance, so a GCell one track over
+# stops the stage (GRT-0232). It stopped so on route-14b, route-14d and
+# mend-3, each time after a full route with no overflow (mend-3: one GCell
+# at bank 3's read data pins, usage 22 of 19 horizontal tracks, after 397
+# slew repair cells). The hook runs the same slew, setup and hold repairs
+# with the allowance at both ends of each incremental route, and the
+# detailed router resolves the few GCells one track over. The stock antenna
+# repair then runs on the full route, before any repair, where its reroutes
+# need no allowance (with the allowance, route-14c stopped after it on
+# EST-0005).
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
 # Keep the clock nets on met3 and met4
 # The tree was built and timed with met3's resistance.
 set_routing_layers -signal met1-met4 -clock met3-met4
