@@ -21,8 +21,11 @@ ci: bench beams register-reset overlap-exhaustive place check-placed check-floor
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# The scheduler mutant rank_5_over_3 (tests/cases/sched_mutants.py) lets two
+# banks take one spare read on a tie, as the all-logic draw's survivor of
+# the tie ranking does; the beam count test must fail on it.
 beams:
-	tests/run_beams.sh
+	BEAMS_MUTANTS=rank_5_over_3 tests/run_beams.sh
 
 register-reset:
 	tests/run_register_reset.sh

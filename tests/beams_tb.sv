@@ -337,10 +337,11 @@ module beams_tb #(
         scoreboard.reported = 0;
     endtask
 
-    // Put windows 2, 9 and 16 on the row pair below the rest, at 20 beams
-    task automatic spare_offsets();
+    // Put the windows of one residue modulo 7 on the row pair below the rest,
+    // at 20 beams. Residue r puts nine or ten streams on bank r + 2 (mod 7).
+    task automatic spare_offsets(int residue);
         for (int w = 0; w < WINDOWS; w++)
-            write_register(12'h100 + 12'(4 * w), window_word(0, (w % 7 == 2) ? -4 : 7));
+            write_register(12'h100 + 12'(4 * w), window_word(0, (w % 7 == residue) ? -4 : 7));
         for (int b = 0; b < BEAMS; b++)
             write_register(12'h200 + 12'(4 * b), beam_word(0, 256, 0));
         for (int g = 0; g < 16; g++)
@@ -349,7 +350,7 @@ module beams_tb #(
         model.clear_figures();
         for (int line = 0; line < 2; line++)
             send_line(600, 560, 60);
-        check_configuration("offsets -4 and +7, random tvalid");
+        check_configuration($sformatf("offsets -4 and +7 at residue %0d, random tvalid", residue));
     endtask
 
     // Load a two-valued bow table under staggered delays, at 20 beams
@@ -526,9 +527,9 @@ module beams_tb #(
 
         // Run the spare-read configurations at 20 beams, each after both resets
         if (BEAMS == 20) begin
-            begin_configuration("offsets -4 and +7, lines of 600, random tvalid");
+            begin_configuration("offsets -4 and +7 at residue 2, lines of 600, random tvalid");
             reset_both();
-            spare_offsets();
+            spare_offsets(2);
             begin_configuration("two-valued bow table, staggered delays, full rate");
             reset_both();
             spare_bow();
@@ -546,6 +547,19 @@ module beams_tb #(
             repeat (8) @(posedge clk);
             #1;
             random_configuration(index);
+        end
+
+        // Run the other residues at 20 beams, which move the spare pick's ties
+        // to other pairs of banks. They follow the random configurations so
+        // that those keep their draw.
+        if (BEAMS == 20) begin
+            for (int residue = 0; residue < 7; residue++) begin
+                if (residue != 2) begin
+                    begin_configuration($sformatf("offsets -4 and +7 at residue %0d, lines of 600, random tvalid", residue));
+                    reset_both();
+                    spare_offsets(residue);
+                end
+            end
         end
 
         $display("beams %0d: %0d cycles, %0d valid, %0d nonzero beam values, %0d unchecked, bank load %0d",

@@ -117,7 +117,9 @@ design off.
 It runs the testbench, coverage and mutants under `signoff`, the beam-count
 test at every `BEAMS` from 12 to 20 (random configurations within the
 full-rate limits, and at 20 beams the two configurations that put ten row
-streams on a bank), the register reset test (writes and reads that the
+streams on a bank and the offsets that put nine or ten streams on each
+bank in turn; it must also fail on a scheduler mutant that lets two banks
+take one spare read on a tie), the register reset test (writes and reads that the
 master withdraws at its reset, and an assertion that the write VALIDs reach
 the `clk` registers only in the cycle that the multicycle constraint
 allows, which must also fail on a bad input), the comparison of the beams' overlap stage with release 1.1's over
