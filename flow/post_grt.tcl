@@ -18,6 +18,70 @@ set ::flow_dir [file dirname [info script]]
 # about a third of it at ff to every path that the branch captures, so the
 # slew, setup and hold repairs follow, then the SRAM input pads and the
 # last incremental route.
+# Reroute the clock nets that the full route detoured
+# The clock layers (met3 and met4) do not keep the tree's upper nets off
+# met1 and met2. On mend-4 the net from clk_tree_1505 to the foot of the
+# channel between banks 0 and 1 ran 1,760 um for a 781 um span, 1,601 um
+# of it on met1 and met2 along bank 1's top edge, and the 74 sinks below
+# it came up to 0.8 ns after the median. Routed again alone on the full
+# route, such a net runs direct on met3 and met4 (clk latest 7.147 to
+# 6.525 ns on a copy of that route). The router reroutes only a net whose
+# pins moved within the incremental pass, so each driver goes 20 um aside
+# in one pass and back to its place in the next.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gcell [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch]}]
+set detoured {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match *leaf* [$net getName]]} {
+        continue
+    }
+    set length 0.0
+    set low 0.0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set span [expr {(max([$box dx], [$box dy]) - $gcell) / double($dbu)}]
+        if {$span <= 0} {
+            continue
+        }
+        set length [expr {$length + $span}]
+        if {[[$guide getLayer] getName] in {met1 met2}} {
+            set low [expr {$low + $span}]
+        }
+    }
+    set box [$net getTermBBox]
+    set pins [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {$length > 1.5 * $pins + 50 || $low > 100} {
+        lappend detoured $net
+        puts [format "post_grt: %s routed %.1f um for pins %.1f um apart, %.1f um on met1 and met2" \
+            [$net getName] $length $pins $low]
+    }
+}
+
+# Move each driver aside and back
+set drivers {}
+foreach net $detoured {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            lappend drivers [list $inst {*}[$inst getLocation]]
+        }
+    }
+}
+global_route -start_incremental -allow_congestion
+foreach driver $drivers {
+    lassign $driver inst x y
+    $inst setLocation [expr {$x + 20 * $dbu}] $y
+}
+global_route -end_incremental -allow_congestion
+global_route -start_incremental -allow_congestion
+foreach driver $drivers {
+    lassign $driver inst x y
+    $inst setLocation $x $y
+}
+global_route -end_incremental -allow_congestion
+puts "post_grt: [llength $detoured] detoured clock nets routed again"
+
 set ::trim_label post_grt
 set ::delay_prefix clock_grt_delay
 set ::delay_count 0
