@@ -43,8 +43,9 @@ clock-tree check, row R86 from the listing of route-12's routed clock
 tree by sink group and tree node, row R87 from the sign-off of the
 release 1.3 attempt, rows R88 to R92 (findings X1 to X5) from the
 review of the revisions after the release 1.3 attempt, row R93 from
-route-14's trials of the trims, and rows R94 and R95 from failing cases in
-the RTL of release 1.3. The table gives
+route-14's trials of the trims, rows R94 and R95 from failing cases in
+the RTL of release 1.3, and rows R96 and R97 from the runs of the mended
+RTL. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -1350,4 +1351,31 @@ covers it. Bench runs are named by their ``+test`` value.
        bank parity). Among candidates of one age class the spare read goes
        to the bank with the most pending requests.
      - ``make beams``: the two 20-beam configurations that load a bank with
-       ten streams, and random configurations within the limits
+       ten streams, the offsets that load each bank in turn with nine or
+       ten streams, random configurations within the limits, and a
+       scheduler copy that gives one spare read to two banks, which must
+       fail
+   * - R96
+     - The stock global routing stage repairs slew and timing before its
+       hook and routes each repair's nets without the congestion
+       allowance. After a full route with no overflow, one GCell left one
+       track over at bank 3's read data pins stopped mend-3 (GRT-0232), as
+       it had stopped route-14b and route-14d.
+     - high
+     - The stock stage's repairs are skipped. The hook after global
+       routing runs the slew, setup and hold repairs with the allowance at
+       both ends of each incremental route.
+     - run record mend-4 (past the stop, no GCell reported over after the
+       slew repair)
+   * - R97
+     - The router put an upper ``clk`` net on met1 and met2 round bank 1's
+       top edge (1,760 um for pins 781 um apart), and the 74 sinks below it
+       came up to 0.8 ns after the median on the global routes. The trim
+       then padded the whole tree to 7.075 ns, 0.4 ns above release 1.3's,
+       and setup repair after it did not converge.
+     - high
+     - Open. Routing the detoured nets again before the trim, by moving
+       each driver aside and back, brought the latest sink to 6.525 ns on a
+       copy of the route, but stopped mend-5's router later on an edge of
+       the old detour (GRT-0228), and is not in the flow.
+     - run records mend-4 and mend-5

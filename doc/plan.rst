@@ -490,6 +490,17 @@ them as leaf nets. The figures before, met3's resistance with the signal
 nets' 18% more capacitance, made the long met3 legs look 10 to 15% slow,
 and the trim delayed the rest of the tree against them.
 
+The router does not keep the tree's upper nets on the clock layers. On
+mend-4's full route one ``clk`` net ran 1,760 um for pins 781 um apart,
+1,601 um of it on met1 and met2 round bank 1's top edge, and the 74 sinks
+below it came up to 0.8 ns after the median, so the trim padded the tree
+to 7.075 ns (``runs/rtl_mends.rst``). Routing the detoured nets again
+alone, by moving each driver aside and back in two incremental passes,
+brought the latest sink from 7.147 to 6.525 ns on a copy of that route,
+but in mend-5's stage the router later stopped on an edge of the old
+detour with a usage of 65,535 (GRT-0228), so that step is not in the
+flow. No fix of the detour is in the flow yet.
+
 The hook after global routing (``flow/post_grt.tcl``) trims the trees again
 on their global routes, since on route-12 the sinks' offsets after the
 trim predicted the routed ones with a residual of 0.144 ns and those on the
@@ -498,7 +509,14 @@ clock nets' own layer figures (``flow/clock_layer_rc.tcl``), pads the early
 branches to the same 99.5th percentile in two passes, each routed before
 the next is measured, sets the flow's layer figures again, and then runs
 the slew repair, a setup repair and the hold repair at both corners ahead
-of the SRAM input pads and the last incremental route.
+of the SRAM input pads and the last incremental route. These are the
+stage's only repairs. The stock stage's own slew and timing repairs are
+skipped (``SKIP_INCREMENTAL_REPAIR``, set by the hook before global
+routing), because their incremental routes carry no congestion allowance,
+and one GCell left one track over by a repair stopped three runs after a
+full route with no overflow. The hook's incremental routes carry the
+allowance, so such a GCell goes on to the detailed router, as two did on
+route-11.
 
 Routing still moves the sinks against their global routes, by the wire
 capacitance of each region, which sign-off extracts at about 0.228 fF per

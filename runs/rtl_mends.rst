@@ -4,11 +4,14 @@ Runs of the RTL mends
 Main's RTL mends two faults of release 1.3 (design review rows R94 and R95).
 The register slave now completes a transfer only where READY and VALID are
 high together, and the scheduler's spare pick gives a tie of age class to the
-bank with more pending requests. Both go into one new layout, a clean
-``make signoff`` from an empty build folder. Three such runs were started at
-12 threads. The first two were stopped on their timing, and the third
-stopped in global routing on congestion. No layout of main's RTL has
-been signed off, so release 1.3 stays the release.
+bank with more pending requests. Both go into one new layout. Three clean
+``make signoff`` runs from empty build folders were started at 12 threads.
+The first two were stopped on their timing, and the third stopped in global
+routing on congestion. Mend-4 and mend-5 then ran ``make signoff`` at 12
+threads on mend-3's build, whose stages up to the clock tree have the same
+inputs, so each redid global routing onward. Mend-4 was stopped in global
+routing, and mend-5 stopped there on a router error. No layout of main's
+RTL has been signed off, so release 1.3 stays the release.
 
 Runs
 ----
@@ -29,6 +32,13 @@ mend-2      b17ac0b global routing, in the       -1.090 ns over 330 endpoints be
 mend-3      64b3ba7 global routing, in the       GRT-0232 (routing congestion too high) in the
                     stock slew repair            incremental routes of the stock slew repair,
                                                  after 81,000 of its nets; see below
+mend-4      9ff77ee global routing, in the       the trim on global routes padded the tree to
+                    hook's setup repair          7.075 ns behind one detoured clock net, and
+                                                 the setup repair stayed between -0.39 and
+                                                 -0.90 ns over 1,440 moves; see below
+mend-5      4c246f4 global routing, in the       GRT-0228 (an edge usage of 65,535) in the
+                    hook's setup repair          setup repair's incremental routes, at -0.26 ns
+                                                 after 1,814 moves; see below
 =========== ======= ============================ ===============================================
 
 Mend-1 counted, for each bank, the requests due no later than its spare
@@ -78,13 +88,105 @@ row R93), whose trims had also padded more branches than route-13's. The
 clock tree stage here padded 1,046 branches against release 1.3's 762,
 since the scheduler's added cells move the tree's sinks, and the trim's
 pads crowd the band's global grid. The next run must keep the trim's pad
-count near release 1.3's or give the slew repair's incremental routes room,
-and it has not been tried.
+count near release 1.3's or give the slew repair's incremental routes room.
+The one GCell over after the repair lay at bank 3's read data pins, at
+(787, 1994) um, with 22 nets on 19 horizontal tracks.
 
+Mend-4
+------
+
+Mend-4 (9ff77ee) skips the stock stage's repairs, so that the hook after
+global routing, whose incremental routes carry the congestion allowance,
+runs the only slew, setup and hold repairs. Its full route repeated
+mend-3's (0 overflow, 9,580,346 um), and the stage then passed the point
+where mend-3 stopped. The trim on the global routes measured a late tail
+that the estimate after the tree had not shown::
+
+    post_grt: routed globally clk 10199 sinks, arrival 6.090 / 6.168 / 6.331 / 7.130 ns (min, 5%, median, max)
+    post_grt: pass 1 padded to 7.075 ns with 695 delay buffers, 0 taken out again after legalization moved them
+    post_grt: pass 2 padded to 7.075 ns with 479 delay buffers, 0 taken out again after legalization moved them
+    post_grt: trimmed clk 10199 sinks, arrival 6.806 / 6.875 / 7.001 / 7.281 ns (min, 5%, median, max)
+
+Release 1.3's trim padded to 6.666 ns. The slew repair then took 2,386
+violations to 45 pins (1,063 buffers, 1,912 resized cells) with no GCell
+reported over. The setup repair started from -1.55 ns over 394 endpoints
+and, after 1,440 moves in 40 minutes, still read -0.39 to -0.90 ns at
+``u_addr.request_bank[40]`` with all 394 endpoints failing. The run was
+stopped there, since it was not converging and its tree stood 0.4 ns above
+release 1.3's at the insertion bar of 6.8 ns.
+
+The tail comes from one net. Routed globally on a copy of the tree
+stage's database, with the flow's layer settings, the 74 ``clk`` sinks at
+7.0 ns or later all hang below ``clk_tree_net_1505``, which runs from a
+``clkbuf_16`` at (1461, 858) um in the band to the foot of the channel
+between banks 0 and 1 at (775, 953) um. Its pins lie 781 um apart, and its
+route ran 1,760 um, 1,601 um of it on met1 and met2, up the channel,
+683 um along bank 1's top edge and down the right channel. Its stage took
+1.498 ns against 0.878 ns on the placement estimate, with 1.007 ns of slew
+at the next buffer. The tree's clock layers (met3 and met4) do not keep
+the router off met1 and met2, and moving the next buffer only moved the
+detour. Routed again alone on the full route, the net ran 807 um on met3
+and met4:
+
+=============================== ============================= ==========
+Route of the copy               ``clk`` arrival, min / 5% /   sinks at
+                                median / max (ns)             7.0 ns or
+                                                              later
+=============================== ============================= ==========
+full route                      6.098 / 6.164 / 6.332 / 7.147 74
+13 detoured nets routed again   6.101 / 6.159 / 6.295 / 6.525 0
+=============================== ============================= ==========
+
+4c246f4 put that step into the hook, before the trim, for every clock net
+above the leaves whose route is longer than 1.5 times its pins' half
+perimeter plus 50 um or has more than 100 um on met1 and met2.
+
+Mend-5
+------
+
+Mend-5 (4c246f4) adds that step. Its stage's pre-hook figures equal
+mend-4's (worst slack -1.97 ns, 0 overflow), and the step rerouted 17 nets
+on the flow's route, which also carries the antenna diodes::
+
+    post_grt: clk_tree_net_1505 routed 1745.7 um for pins 781.0 um apart, 1524.9 um on met1 and met2
+    post_grt: 17 detoured clock nets routed again
+    post_grt: routed globally clk 10199 sinks, arrival 6.104 / 6.218 / 6.454 / 6.934 ns (min, 5%, median, max)
+    post_grt: pass 1 padded to 6.890 ns with 546 delay buffers, 0 taken out again after legalization moved them
+    post_grt: pass 2 padded to 6.890 ns with 516 delay buffers, 0 taken out again after legalization moved them
+    post_grt: trimmed clk 10199 sinks, arrival 6.602 / 6.690 / 6.809 / 7.204 ns (min, 5%, median, max)
+
+The latest sink came 0.196 ns earlier than on mend-4's route, against
+0.622 ns on the copy, and the median rose by 0.123 ns where the copy's fell
+by 0.037 ns. Why the flow's reroute does less than the copy's is not known.
+The trim padded to 6.890 ns (mend-4: 7.075 ns, release 1.3: 6.666 ns). The
+slew repair then left 117 pins over the limit, and the setup repair started
+from -1.44 ns over 393 endpoints (mend-4: -1.55 ns over 394). After 1,814
+moves in 52 minutes it read -0.26 ns (total -87.9 ns), with all 393
+endpoints still below zero, and the router then stopped the stage, 3 h 16
+min after it began::
+
+    1814* |      27 |     838 |      152 |      3 |    79 |    +0.1% |   -0.261 |      -87.9 |       -7.7 |    393 | g_beam\[0\].u_beam.product_low\[23\]$_DFF_P_/D
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (215, 142) usage=65535 limit=3000
+
+A usage of 65,535 is a count that fell below zero. GCell (215, 142) lies at
+(1,483, 980) um, on the right-hand channel that ``clk_tree_net_1505``'s
+detour took before the step routed it again, so the step's reroute is
+the likely cause, although the stop was not reproduced. The step was taken
+out of the flow again, and main's hook is mend-4's.
+
+Neither run ended its setup repair near zero. The worst endpoints lie in
+the address lanes (``request_bank``, ``request_address``), the
+scheduler's spare pick (``spare_candidate``, ``pending``, ``pick``) and the
+beams' products. On a copy of the tree stage's database routed globally
+with the detours, 379 endpoints missed before any repair, the worst
+``u_addr.request_bank[103]`` at -1.85 ns. One such path,
+``u_addr.g_lane[2].visit_flag`` to ``u_addr.g_window[5].request_go``, took
+12.3 ns of data path with input slews up to 0.86 ns before the slew
+repair, and its capture came 0.57 ns before its launch after the trim.
 What was not run
 ----------------
 
 No run of main's RTL reached detailed routing, the ECO stage or the sign-off
-run, so setup and hold after routing, power, the clock-tree check and the
-hand-off views of the mended design are not known. The cell count of every
+run in this record, so setup and hold after routing, power, the clock-tree
+check and the hand-off views of the mended design are not known. The cell count of every
 commit above misses sign-off's bar of 57,000 cells (``signoff/pending``).

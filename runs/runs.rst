@@ -479,7 +479,24 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0 before the slew repair
      - not routed
      - not recorded
-
+   * - mend-4
+     - 9ff77ee
+     - global routing (stopped in the hook's setup repair)
+     - -0.39 to -0.90 (setup repair, 394 endpoints)
+     - -96.4 (setup repair)
+     - -0.04 (before the setup repair)
+     - 0 GCells reported after the slew repair
+     - not routed
+     - not recorded
+   * - mend-5
+     - 4c246f4
+     - global routing (GRT-0228 in the hook's setup repair)
+     - -0.26 (setup repair, 393 endpoints)
+     - -87.9 (setup repair)
+     - -0.06 (before the setup repair)
+     - 0 GCells reported after the slew repair
+     - not routed
+     - not recorded
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
 placement. Hold is not repaired before the clock tree.
@@ -569,5 +586,7 @@ delay buffers (``make route THREADS=4``) on a copy of release 1.3's build
 from its routed database before the stage.
 mend-1 to mend-3 are ``make signoff`` of the commits named, main's RTL with
 the two mends, from clean checkouts with empty build folders at 12 threads
-(``runs/rtl_mends.rst``).
+(``runs/rtl_mends.rst``). mend-4 and mend-5 are ``make signoff`` at 12
+threads of clean checkouts of the commits named on mend-3's build, whose
+stages up to the clock tree have the same inputs.
 

@@ -49,12 +49,24 @@ READY and VALID are high together. At 20 beams the scheduler's spare pick
 could lose a word inside the full-rate limits, and now gives a tie of age
 class to the bank with more pending requests. The mends add two multicycle
 commands for the write VALIDs and bring the netlist to 86,653 cells. They
-need a new layout, and no clean `make signoff` of main's RTL has finished
-yet, so the figures below are release 1.3's. Of the three clean runs
-started (`runs/rtl_mends.rst`), two were stopped on setup in the
-scheduler. The third, of 64b3ba7, passed placement with no setup violation
-and stopped in global routing on congestion (GRT-0232) in the stock slew
-repair after the clock trim padded 1,046 branches (release 1.3: 762).
+need a new layout, and no `make signoff` of main's RTL has finished yet, so
+the figures below are release 1.3's. The runs of the mended RTL are
+recorded in `runs/rtl_mends.rst`. Two clean runs were stopped on setup in
+the scheduler, and the third, of 64b3ba7, passed placement with no setup
+violation and stopped in global routing on congestion (GRT-0232) in the
+stock slew repair. Main's flow now skips the stock global routing stage's
+repairs, which reroute without the congestion allowance, and leaves slew,
+setup and hold repair to the hook after it (design review row R96). The
+fourth run (mend-4, 9ff77ee) passed that point, but one upper `clk` net,
+routed 1,760 um round bank 1 on met1 and met2, made 74 sinks up to 0.8 ns
+late on the global routes, the trim padded the tree to 7.075 ns, and the
+setup repair did not converge, so it was stopped. The fifth run (mend-5,
+4c246f4) routed such nets again before the trim, which brought the trim's
+target to 6.890 ns, but its setup repair still read -0.26 ns over 393
+endpoints when the router stopped on an edge of the old detour (GRT-0228),
+so that step is out of the flow again (R97). The detour, and setup after
+global routing in the address lanes, the scheduler and the beams'
+products, are open.
 
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
