@@ -174,6 +174,11 @@ detour took before the step routed it again, so the step's reroute is
 the likely cause, although the stop was not reproduced. The step was taken
 out of the flow again, and main's hook is mend-4's.
 
+The stage's slew repair took about 1 h 30 min in mend-5 under the
+allowance (2,381 violations, 1,091 buffers), where release 1.3's stock
+repair took 745 s, so the global routing stage alone no longer leaves room
+for the rest of a ``make signoff`` in one working session.
+
 Neither run ended its setup repair near zero. The worst endpoints lie in
 the address lanes (``request_bank``, ``request_address``), the
 scheduler's spare pick (``spare_candidate``, ``pending``, ``pick``) and the

@@ -66,7 +66,8 @@ target to 6.890 ns, but its setup repair still read -0.26 ns over 393
 endpoints when the router stopped on an edge of the old detour (GRT-0228),
 so that step is out of the flow again (R97). The detour, and setup after
 global routing in the address lanes, the scheduler and the beams'
-products, are open.
+products, are open, as is the global routing stage's run time (3 h 16 min
+on mend-5, about 1 h 30 min of it in the hook's slew repair).
 
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
