@@ -1375,7 +1375,7 @@ covers it. Bench runs are named by their ``+test`` value.
        and setup repair after it did not converge.
      - high
      - Open. Routing the detoured nets again before the trim, by moving
-       each driver aside and back, brought the latest sink to 6.525 ns on a
-       copy of the route, but stopped mend-5's router later on an edge of
-       the old detour (GRT-0228), and is not in the flow.
+       each driver aside and back, keeps the detour while the rest of the
+       route is held (latest sink 6.904 ns), and mend-5, which had that
+       step, later stopped on GRT-0228, so it is not in the flow.
      - run records mend-4 and mend-5

@@ -496,10 +496,10 @@ mend-4's full route one ``clk`` net ran 1,760 um for pins 781 um apart,
 below it came up to 0.8 ns after the median, so the trim padded the tree
 to 7.075 ns (``runs/rtl_mends.rst``). Routing the detoured nets again
 alone, by moving each driver aside and back in two incremental passes,
-brought the latest sink from 7.147 to 6.525 ns on a copy of that route,
-but in mend-5's stage the router later stopped on an edge of the old
-detour with a usage of 65,535 (GRT-0228), so that step is not in the
-flow. No fix of the detour is in the flow yet.
+keeps the detour while the rest of the route is held (the latest sink
+6.904 ns against 7.148 ns), and mend-5's stage, which had that step,
+later stopped on an edge usage of 65,535 (GRT-0228), so the step is not in
+the flow. No fix of the detour is in the flow yet.
 
 The hook after global routing (``flow/post_grt.tcl``) trims the trees again
 on their global routes, since on route-12 the sinks' offsets after the

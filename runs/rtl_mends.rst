@@ -125,17 +125,25 @@ route ran 1,760 um, 1,601 um of it on met1 and met2, up the channel,
 1.498 ns against 0.878 ns on the placement estimate, with 1.007 ns of slew
 at the next buffer. The tree's clock layers (met3 and met4) do not keep
 the router off met1 and met2, and moving the next buffer only moved the
-detour. Routed again alone on the full route, the net ran 807 um on met3
-and met4:
+detour. The net can be routed again alone by moving its driver aside in
+one incremental pass and back in the next. In a session that read the
+routed database, that step brought the latest sink from 7.147 to 6.525 ns
+(the net 807 um on met3 and met4), but such a session's router starts its
+first incremental pass with no usage of the other nets, so the rerouted
+nets met an empty grid. In sessions that hold their own full route of the
+tree stage's database, with the antenna repair, the same step left the net
+at 1,870 um, mostly on met3 and met4, and the latest sink at 6.904 ns
+against 7.148 ns:
 
-=============================== ============================= ==========
-Route of the copy               ``clk`` arrival, min / 5% /   sinks at
-                                median / max (ns)             7.0 ns or
-                                                              later
-=============================== ============================= ==========
-full route                      6.098 / 6.164 / 6.332 / 7.147 74
-13 detoured nets routed again   6.101 / 6.159 / 6.295 / 6.525 0
-=============================== ============================= ==========
+=============================== ============================= ==================
+Session                         ``clk`` arrival, median / max ``clk_tree_net_1505``
+                                (ns)
+=============================== ============================= ==================
+full route held                 6.332 / 7.148                 1,891 um, 1,684 um
+                                                              on met1 and met2
+step, route held                6.362 / 6.904                 1,870 um
+step, route read back (empty)   6.295 / 6.525                 807 um
+=============================== ============================= ==================
 
 4c246f4 put that step into the hook, before the trim, for every clock net
 above the leaves whose route is longer than 1.5 times its pins' half
@@ -155,9 +163,8 @@ on the flow's route, which also carries the antenna diodes::
     post_grt: pass 2 padded to 6.890 ns with 516 delay buffers, 0 taken out again after legalization moved them
     post_grt: trimmed clk 10199 sinks, arrival 6.602 / 6.690 / 6.809 / 7.204 ns (min, 5%, median, max)
 
-The latest sink came 0.196 ns earlier than on mend-4's route, against
-0.622 ns on the copy, and the median rose by 0.123 ns where the copy's fell
-by 0.037 ns. Why the flow's reroute does less than the copy's is not known.
+The latest sink came 0.196 ns earlier than on mend-4's route and the
+median rose by 0.123 ns, as in the sessions that hold their route.
 The trim padded to 6.890 ns (mend-4: 7.075 ns, release 1.3: 6.666 ns). The
 slew repair then left 117 pins over the limit, and the setup repair started
 from -1.44 ns over 393 endpoints (mend-4: -1.55 ns over 394). After 1,814
@@ -169,10 +176,17 @@ min after it began::
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (215, 142) usage=65535 limit=3000
 
 A usage of 65,535 is a count that fell below zero. GCell (215, 142) lies at
-(1,483, 980) um, on the right-hand channel that ``clk_tree_net_1505``'s
-detour took before the step routed it again, so the step's reroute is
-the likely cause, although the stop was not reproduced. The step was taken
-out of the flow again, and main's hook is mend-4's.
+(1,483, 980) um, in the channel right of bank 1. The stop was not
+reproduced: in sessions that hold their route, the step followed by
+reroutes of the trunks and of about 185 nets round that GCell, and by 600
+moves of setup repair under the allowance, ran without it, as did the
+same without the step. A known fault of the router's rip-up of nets with
+a non-default rule can let such a count fall below zero, and the trunks
+carry such a rule, but no trunk runs through that GCell in those
+sessions, so the cause is not known.
+The step was taken out of the flow again, since in a held route it leaves
+the detour and gains 0.24 ns at the latest sink, and main's hook is
+mend-4's.
 
 The stage's slew repair took about 1 h 30 min in mend-5 under the
 allowance (2,381 violations, 1,091 buffers), where release 1.3's stock

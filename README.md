@@ -62,9 +62,9 @@ routed 1,760 um round bank 1 on met1 and met2, made 74 sinks up to 0.8 ns
 late on the global routes, the trim padded the tree to 7.075 ns, and the
 setup repair did not converge, so it was stopped. The fifth run (mend-5,
 4c246f4) routed such nets again before the trim, which brought the trim's
-target to 6.890 ns, but its setup repair still read -0.26 ns over 393
-endpoints when the router stopped on an edge of the old detour (GRT-0228),
-so that step is out of the flow again (R97). The detour, and setup after
+target to 6.890 ns but kept the detour, and its setup repair still read
+-0.26 ns over 393 endpoints when the router stopped on an edge usage count
+below zero (GRT-0228), so that step is out of the flow again (R97). The detour, and setup after
 global routing in the address lanes, the scheduler and the beams'
 products, are open, as is the global routing stage's run time (3 h 16 min
 on mend-5, about 1 h 30 min of it in the hook's slew repair).
