@@ -288,10 +288,10 @@ CONTROL enable   ``s_axis_tready`` follows from ``clk`` edge ``e + 2``. Before
 CONTROL          A line whose first column is accepted at edge ``e + 2`` or
 bow_shift,       later uses the new value, and a line whose first column is
 WINDOW           accepted at edge ``e`` or earlier uses the old one. A line
-                 that starts at ``e + 1`` can use either. For a shown column
-                 in an earlier line than column ``c``, ``offset[w]`` and
-                 ``bow_shift`` are those of the line of column ``c``, and
-                 ``p`` counts in the line of the shown column.
+                 that starts at ``e + 1`` can use either. A word takes
+                 ``offset[w]`` and ``bow_shift`` from the line of the column
+                 at which the window requests it (see the note below), and
+                 ``p`` counts in the line of the word's shown column.
 BEAM             ``beam_data`` driven at edge ``e + 4`` and later uses the
                  new value. Between ``e`` and ``e + 3`` the beam can use
                  either, and one output cycle can mix old and new fields.
