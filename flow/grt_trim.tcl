@@ -29,6 +29,13 @@ proc ::sink_pin {iterm} {
 }
 
 # Pad the early branches to the target in two passes
+# The target is the 99.5th percentile of the sinks' late arrivals. On
+# mend-6 it lay among the 74 sinks below one detoured upper clk net
+# (design review row R97), at 7.085 ns, so the trim delayed every other
+# branch to them with 1,379 pads, and the worst setup slack fell from
+# -0.21 to -0.56 ns. Mend-7 took the 99th percentile: 6.898 ns, 878 pads
+# and -0.33 ns, but its router stopped on GRT-0228 in the setup repair
+# that follows, so the 99.5th stands until a run with the 99th completes.
 # Each pass is routed before the next is measured. The delay figures are
 # taken 15% above those of the trim after the tree: on route-13's first
 # trim on global routes the registers' median rose 0.475 ns where the

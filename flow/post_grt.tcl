@@ -5,6 +5,70 @@ source [file join [file dirname [info script]] clock_layer_rc.tcl]
 source [file join [file dirname [info script]] grt_trim.tcl]
 set ::flow_dir [file dirname [info script]]
 
+# Incremental routes inside the repairs
+# Every timing query of a repair routes its changed nets again. Once the
+# repair's buffers leave a GCell over, each such route runs the router's
+# congestion iterations and scans the whole grid for overflow after each,
+# and the repair slows about tenfold: mend-6's first slew repair took
+# 11 min for its first 81,000 nets and about 47 min for the other 35,000,
+# after buffers at bank 3's read data pins (where mend-3 stopped). The
+# repairs' routes take five iterations; mend-8, with one, went no faster,
+# so the time lies in the scans. The route that closes each repair takes
+# the router's full 50 iterations on what the repair changed, and it left
+# no GCell over after mend-6's first slew repair.
+set ::repair_route_iterations 5
+
+# Repair slew, capacitance and setup on the full route
+# This is the stock stage's order, whose repairs the pre-route hook skips:
+# they run here on the route before the trim, with the allowance. On
+# mend-4 and mend-5, which ran them only after the trim, the setup repair
+# started from -1.55 and -1.44 ns and stayed short of zero. Each slew
+# repair first clears the estimator's record of nets that were edited
+# outside a repair (see below): the antenna repair's diodes left such nets,
+# and without it the first repair stopped on EST-0104.
+# An incremental route may leave a few GCells one track over, which the
+# detailed router resolves. On route-11 the slew repair's buffers left two
+# such GCells in the band, and without the allowance the stage stopped
+# (GRT-0232) after an hour. Each call sets the allowance anew, so both
+# ends name it. The count goes to the log.
+proc ::repair_slew {label} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    global_route -start_incremental -allow_congestion -congestion_iterations $::repair_route_iterations
+    ::without_delay_buffers {
+        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    }
+    detailed_placement
+    set congestion_report $::env(REPORTS_DIR)/congestion_${label}.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    set overflows 0
+    if {[file exists $congestion_report]} {
+        set file [open $congestion_report]
+        set overflows [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    puts "post_grt: $overflows congested GCells reported after the $label"
+    estimate_parasitics -global_routing
+    puts "post_grt: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+proc ::repair_setup {} {
+    global_route -start_incremental -allow_congestion -congestion_iterations $::repair_route_iterations
+    ::without_delay_buffers {
+        repair_timing -setup -setup_margin 0 -verbose
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+::repair_slew first_slew_repair
+::repair_setup
+
 # Trim the clock tree again on its global routes
 # On route-12 the sinks' offsets from the mean on the placement estimate
 # after the trim predicted the routed ones with a residual of 0.144 ns
@@ -36,55 +100,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance
-# The stock stage's repairs are skipped (flow/pre_route.tcl), so this is the
-# stage's slew repair, after the trim. On route-7 the stock repair, which
-# ran before timing repair, its incremental routes and antenna repair, left
-# 837 pins over the slew limit at global route.
-# The incremental route may leave a few GCells one track over, which the
-# detailed router resolves. On route-11 its buffers left two such GCells in
-# the band, and without the allowance the stage stopped (GRT-0232) after
-# an hour. Each call sets the allowance anew, so both ends name it. The
-# count goes to the log.
-estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
-::without_delay_buffers {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-}
-detailed_placement
-set congestion_report $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-set overflows 0
-if {[file exists $congestion_report]} {
-    set file [open $congestion_report]
-    set overflows [regexp -all -line {^violation type:} [read $file]]
-    close $file
-}
-puts "post_grt: $overflows congested GCells reported after the slew repair"
-estimate_parasitics -global_routing
-puts "post_grt: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair setup after the trim and the slew repair
+# Repair slew and setup again after the trim
 # The pads delay the capture of the paths into the padded branches and the
-# launch of the paths out of them. The flow's margin of zero stands.
-global_route -start_incremental -allow_congestion
-::without_delay_buffers {
-    repair_timing -setup -setup_margin 0 -verbose
-}
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# launch of the paths out of them, and load the nets that they join. The
+# flow's margin of zero stands.
+::repair_slew slew_repair
+::repair_setup
 
 # Repair hold after the slew and setup repairs
 # The slew repair can undo a hold repair that runs before it.
 # On route-11 the hold repair left bank 3's din0[8] at -0.13 ns, and after
 # the slew repair bank 1's din0[23] read -0.43 ns. On route-12 the slew
 # repair left eight of the packer's write registers at -0.02 ns.
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations $::repair_route_iterations
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Pad the SRAM inputs that hold repair leaves short
