@@ -44,7 +44,7 @@ tree by sink group and tree node, row R87 from the sign-off of the
 release 1.3 attempt, rows R88 to R92 (findings X1 to X5) from the
 review of the revisions after the release 1.3 attempt, row R93 from
 route-14's trials of the trims, rows R94 and R95 from failing cases in
-the RTL of release 1.3, and rows R96 and R97 from the runs of the mended
+the RTL of release 1.3, and rows R96 to R98 from the runs of the mended
 RTL. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
@@ -1377,5 +1377,22 @@ covers it. Bench runs are named by their ``+test`` value.
      - Open. Routing the detoured nets again before the trim, by moving
        each driver aside and back, keeps the detour while the rest of the
        route is held (latest sink 6.904 ns), and mend-5, which had that
-       step, later stopped on GRT-0228, so it is not in the flow.
-     - run records mend-4 and mend-5
+       step, later stopped on GRT-0228, so it is not in the flow. A trim
+       target at the 99th percentile, which leaves the sinks below the
+       detour late, padded mend-7's tree to 6.898 ns with 878 pads against
+       mend-6's 7.085 ns with 1,379, but mend-7 stopped on GRT-0228 in the
+       setup repair after it, so the flow keeps the 99.5th.
+     - run records mend-4 to mend-7
+   * - R98
+     - With every repair after the trim, mend-4 and mend-5 started the
+       setup repair from -1.55 and -1.44 ns and did not bring it near zero,
+       and their slew repairs took about 1 h 30 min. Run before the trim,
+       the first repair stopped on EST-0104 (inconsistent parasitics
+       state), since the antenna repair's diodes had edited nets outside
+       any repair.
+     - high
+     - The hook repairs slew and setup on the full route first, in the
+       stock stage's order, then trims, then repairs slew, setup and hold
+       again. Each slew repair first takes a placement estimate, then the
+       global route estimate.
+     - run records mend-6 and mend-7

@@ -491,32 +491,39 @@ nets' 18% more capacitance, made the long met3 legs look 10 to 15% slow,
 and the trim delayed the rest of the tree against them.
 
 The router does not keep the tree's upper nets on the clock layers. On
-mend-4's full route one ``clk`` net ran 1,760 um for pins 781 um apart,
-1,601 um of it on met1 and met2 round bank 1's top edge, and the 74 sinks
-below it came up to 0.8 ns after the median, so the trim padded the tree
-to 7.075 ns (``runs/rtl_mends.rst``). Routing the detoured nets again
-alone, by moving each driver aside and back in two incremental passes,
-keeps the detour while the rest of the route is held (the latest sink
-6.904 ns against 7.148 ns), and mend-5's stage, which had that step,
-later stopped on an edge usage of 65,535 (GRT-0228), so the step is not in
-the flow. No fix of the detour is in the flow yet.
+the full route of the mended RTL one ``clk`` net ran 1,760 um for pins
+781 um apart, 1,601 um of it on met1 and met2 round bank 1's top edge,
+and the 74 sinks below it came up to 0.8 ns after the median
+(``runs/rtl_mends.rst``). Routing such nets again alone keeps the detour
+while the rest of the route is held, and moving the next buffer only
+moved it, so no fix of the detour is in the flow. The trim on the global
+routes pads to the 99.5th percentile of the late arrivals, which lies
+among those sinks, so every other branch is padded to them (7.085 ns on
+mend-6). A target at the 99th percentile would leave those sinks late
+and pad 500 fewer branches, but the one run that tried it stopped on a
+router error in the setup repair after the trim.
 
-The hook after global routing (``flow/post_grt.tcl``) trims the trees again
-on their global routes, since on route-12 the sinks' offsets after the
-trim predicted the routed ones with a residual of 0.144 ns and those on the
-global routes with 0.121 ns. It measures the late arrivals at ss with the
-clock nets' own layer figures (``flow/clock_layer_rc.tcl``), pads the early
-branches to the same 99.5th percentile in two passes, each routed before
-the next is measured, sets the flow's layer figures again, and then runs
-the slew repair, a setup repair and the hold repair at both corners ahead
-of the SRAM input pads and the last incremental route. These are the
-stage's only repairs. The stock stage's own slew and timing repairs are
-skipped (``SKIP_INCREMENTAL_REPAIR``, set by the hook before global
-routing), because their incremental routes carry no congestion allowance,
-and one GCell left one track over by a repair stopped three runs after a
-full route with no overflow. The hook's incremental routes carry the
+The hook after global routing (``flow/post_grt.tcl``) runs the stage's only
+repairs. The stock stage's own slew and timing repairs are skipped
+(``SKIP_INCREMENTAL_REPAIR``, set by the hook before global routing),
+because their incremental routes carry no congestion allowance, and one
+GCell left one track over by a repair stopped three runs after a full
+route with no overflow. The hook's incremental routes carry the
 allowance, so such a GCell goes on to the detailed router, as two did on
-route-11.
+route-11. In the stock order, it first repairs slew and capacitance and
+then setup on the full route. It then trims the trees again on their
+global routes, since on route-12 the sinks' offsets after the trim
+predicted the routed ones with a residual of 0.144 ns and those on the
+global routes with 0.121 ns: it measures the late arrivals at ss with the
+clock nets' own layer figures (``flow/clock_layer_rc.tcl``), pads the
+early branches to the 99.5th percentile in two passes, each routed before
+the next is measured, and sets the flow's layer figures again. The slew
+and setup repairs then run again for the pads, and the hold repair at
+both corners comes last, ahead of the SRAM input pads and the last
+incremental route. Once a repair's buffers leave a GCell over, every
+timing query of that repair routes its nets with a scan of the whole grid
+for overflow, so such a repair runs about ten times slower; the route that
+closes each repair clears the GCells over.
 
 Routing still moves the sinks against their global routes, by the wire
 capacitance of each region, which sign-off extracts at about 0.228 fF per

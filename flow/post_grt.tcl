@@ -12,10 +12,10 @@ set ::flow_dir [file dirname [info script]]
 # and the repair slows about tenfold: mend-6's first slew repair took
 # 11 min for its first 81,000 nets and about 47 min for the other 35,000,
 # after buffers at bank 3's read data pins (where mend-3 stopped). The
-# repairs' routes take five iterations; mend-8, with one, went no faster,
-# so the time lies in the scans. The route that closes each repair takes
-# the router's full 50 iterations on what the repair changed, and it left
-# no GCell over after mend-6's first slew repair.
+# repairs' routes take five iterations; mend-8, with one, took about as
+# long over the 4,000 nets that it ran past that point. The route that
+# closes each repair takes the router's full 50 iterations on what the
+# repair changed, and it left no GCell over after mend-6's repairs.
 set ::repair_route_iterations 5
 
 # Repair slew, capacitance and setup on the full route

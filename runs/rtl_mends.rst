@@ -10,8 +10,13 @@ The first two were stopped on their timing, and the third stopped in global
 routing on congestion. Mend-4 and mend-5 then ran ``make signoff`` at 12
 threads on mend-3's build, whose stages up to the clock tree have the same
 inputs, so each redid global routing onward. Mend-4 was stopped in global
-routing, and mend-5 stopped there on a router error. No layout of main's
-RTL has been signed off, so release 1.3 stays the release.
+routing, and mend-5 stopped there on a router error. Mend-6 to mend-9 ran
+the global routing stage alone (the flow's make target of its database,
+6 threads each, side by side) on copies of that build, each with a
+version of the hook after global routing. Mend-6 completed the stage, and
+``make signoff`` at 12 threads then went on from its database. No layout
+of main's RTL has been signed off in this record, so release 1.3 stays the
+release.
 
 Runs
 ----
@@ -39,6 +44,19 @@ mend-4      9ff77ee global routing, in the       the trim on global routes padde
 mend-5      4c246f4 global routing, in the       GRT-0228 (an edge usage of 65,535) in the
                     hook's setup repair          setup repair's incremental routes, at -0.26 ns
                                                  after 1,814 moves; see below
+mend-6      519a1d6 completed global routing     setup -0.19 ns (4 endpoints), hold +0.03 ns,
+                                                 no GCell over; ``make signoff`` went on from
+                                                 its database; see below
+mend-7      519a1d6 global routing, in the       GRT-0228 in the setup repair after a trim to
+            with    hook's second setup repair   the 99th percentile; see below
+            the
+            99th
+mend-8      519a1d6 first slew repair (stopped)  one congestion iteration in the repairs' routes
+            with                                 went no faster than five
+            one
+            iter.
+mend-9      as      first slew repair (stopped)  as mend-8, with the 99th percentile
+            mend-8
 =========== ======= ============================ ===============================================
 
 Mend-1 counted, for each bank, the requests due no later than its spare
@@ -202,6 +220,76 @@ with the detours, 379 endpoints missed before any repair, the worst
 ``u_addr.g_lane[2].visit_flag`` to ``u_addr.g_window[5].request_go``, took
 12.3 ns of data path with input slews up to 0.86 ns before the slew
 repair, and its capture came 0.57 ns before its launch after the trim.
+Mend-6 to mend-9
+----------------
+
+Each ran the global routing stage alone (``make`` of the stage's
+database, 6 threads), side by side on copies of mend-3's build, with the
+hook after global routing of 519a1d6: slew and capacitance repair, then
+setup repair on the full route, then the trim on the global routes, then
+slew, setup and hold repair again. The hooks' code was that of 519a1d6
+(its comments were written during the runs); mend-7 and mend-9 took the
+trim's target at the 99th percentile, and mend-8 and mend-9 gave the
+repairs' incremental routes one congestion iteration instead of five. The
+first try of mend-6 and mend-7 stopped 33 min in, at the first repair,
+on EST-0104 (inconsistent parasitics state), since the antenna repair's
+diodes had edited nets outside any repair; the placement estimate that
+519a1d6 puts ahead of each slew repair removed that. The full route was
+mend-3's again (0 overflow, 9,580,346 um).
+
+Mend-6's first slew repair took 2,346 violations to 58 pins (1,027
+buffers, 1,874 resized cells) in about 65 min: its first 81,000 nets in
+about 11 min, and the other 35,000 in about 47 min, after its buffers at
+bank 3's read data pins, where mend-3 stopped, left a GCell over. From
+then on every timing query's incremental route scanned the whole grid for
+overflow (``perf`` on the running stage: ``getOverflow2Dmaze``). Mend-8
+and mend-9, with one congestion iteration, took about 21 min from 82,000
+to 86,000 nets, where mend-6 took about 24 min from 82,000 to 84,000 and
+16 min more to 106,000, and were stopped there, so one iteration gained
+little over the stretch that they ran. The route that closed the repair
+left no GCell over. The stage's figures, from its log::
+
+    post_grt: 0 congested GCells reported after the first_slew_repair
+    worst slack max -1.67
+    final |      32 |     784 |      129 |      1 |    61 |    +0.1% |   -0.188 |      -82.5 |       -0.2 |      6 | u_sched.pending\[23\]$_SDFF_PP0_/D
+    worst slack max -0.21
+    post_grt: routed globally clk 10199 sinks, arrival 6.090 / 6.167 / 6.330 / 7.175 ns (min, 5%, median, max)
+    post_grt: pass 1 padded to 7.085 ns with 712 delay buffers, 0 taken out again after legalization moved them
+    post_grt: pass 2 padded to 7.085 ns with 667 delay buffers, 0 taken out again after legalization moved them
+    post_grt: trimmed clk 10199 sinks, arrival 6.776 / 6.872 / 7.017 / 7.201 ns (min, 5%, median, max)
+    worst slack max -0.56
+    post_grt: 0 congested GCells reported after the slew_repair
+    worst slack max -0.44
+    final |      11 |     218 |       31 |      0 |    30 |    +0.0% |   -0.188 |      -85.4 |       -0.2 |      4 | u_sched.pending\[23\]$_SDFF_PP0_/D
+    post_grt: 0 SRAM inputs padded, 0 left short, 0 congested GCells after the hold repair
+    post_grt: 21 pins over the slew limit, 0 over the capacitance limit
+    worst slack max -0.19
+    worst slack min 0.03
+
+The first setup repair ran 1,661 moves in about 55 min, from -1.67 ns over
+377 endpoints to -0.188 ns over 6. The trim's target, 7.085 ns, lay again
+among the sinks below the detoured net of R97, so the trim padded the tree
+to them with 1,379 pads, and the worst slack fell to -0.56 ns; the second
+setup repair took it to -0.188 ns over 4 endpoints. The hook took 2 h
+31 min and the stage 3 h 1 min. The clock tree's insertion at ss, its
+median at 7.017 ns on the global routes, is above the plan's budget of
+6.8 ns.
+
+Mend-7, identical to mend-6 up to the trim, padded to 6.898 ns with 392
+and 486 pads (clk 6.600 / 6.696 / 6.823 / 7.155 ns), read -0.33 ns after
+the trim and -0.135 ns after 280 moves of its second setup repair, and
+then its router stopped the stage::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (146, 23) usage=65535 limit=3000
+
+GCell (146, 23) lies at (1,007, 159) um, at the foot of the band. Mend-7
+had no reroute step, so this is mend-5's stop without that step; the
+moves just before it show the setup repair
+undoing moves (the worst slack jumping to -1.96 ns and back). The router's
+fault in rip-up of nets with a non-default rule, or an undo of a move,
+can let an edge count fall below zero; which one it was here is not
+known.
+
 What was not run
 ----------------
 

@@ -497,6 +497,43 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0 GCells reported after the slew repair
      - not routed
      - not recorded
+   * - mend-6
+     - 519a1d6
+     - global routing completed
+     - -0.19 (4 endpoints)
+     - -0.2 (setup repair's endpoint total)
+     - +0.03
+     - 0 GCells reported after each repair
+     - see runs/rtl_mends.rst
+     - not recorded
+   * - mend-7
+     - 519a1d6, trim to the 99th percentile
+     - global routing (GRT-0228 in the hook's second setup repair)
+     - -0.135 (setup repair, 79 endpoints)
+     - not recorded
+     - -0.06 (before the second setup repair)
+     - 0 GCells reported after the second slew repair
+     - not routed
+     - not recorded
+   * - mend-8
+     - 519a1d6, one congestion iteration
+     - global routing (stopped in the first slew repair)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 after the full route
+     - not routed
+     - not recorded
+   * - mend-9
+     - as mend-8, trim to the 99th percentile
+     - global routing (stopped in the first slew repair)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 after the full route
+     - not routed
+     - not recorded
+
 place-4 and place-5 are the flow of ``make ci`` at 4 threads on a fresh clone, with the
 scan chains stitched after global placement. Clocks are ideal at global placement, and the wires are estimated from the
 placement. Hold is not repaired before the clock tree.
@@ -589,4 +626,8 @@ the two mends, from clean checkouts with empty build folders at 12 threads
 (``runs/rtl_mends.rst``). mend-4 and mend-5 are ``make signoff`` at 12
 threads of clean checkouts of the commits named on mend-3's build, whose
 stages up to the clock tree have the same inputs.
+mend-6 to mend-9 are the global routing stage alone (the flow's make
+target of its database, 6 threads each, side by side) on copies of
+mend-3's build; ``make signoff`` at 12 threads of 519a1d6 then went on from
+mend-6's database (``runs/rtl_mends.rst``).
 

@@ -61,13 +61,17 @@ fourth run (mend-4, 9ff77ee) passed that point, but one upper `clk` net,
 routed 1,760 um round bank 1 on met1 and met2, made 74 sinks up to 0.8 ns
 late on the global routes, the trim padded the tree to 7.075 ns, and the
 setup repair did not converge, so it was stopped. The fifth run (mend-5,
-4c246f4) routed such nets again before the trim, which brought the trim's
-target to 6.890 ns but kept the detour, and its setup repair still read
--0.26 ns over 393 endpoints when the router stopped on an edge usage count
-below zero (GRT-0228), so that step is out of the flow again (R97). The detour, and setup after
-global routing in the address lanes, the scheduler and the beams'
-products, are open, as is the global routing stage's run time (3 h 16 min
-on mend-5, about 1 h 30 min of it in the hook's slew repair).
+4c246f4) routed such nets again before the trim, which kept the detour,
+and its router stopped on an edge usage count below zero (GRT-0228), so
+that step is out of the flow again (R97). The hook now repairs slew and
+setup on the full route before the trim as well as after it (R98): in
+mend-6, the global routing stage alone on mend-3's clock tree, setup went
+from -1.67 to -0.19 ns (4 endpoints) with hold at +0.03 ns and no GCell
+over, in 3 h 1 min. Mend-7, with the trim at the 99th percentile, stopped
+on GRT-0228 again in its second setup repair. `make signoff` of 519a1d6 at 12 threads then went on from mend-6's database; no result of it after global routing is in this record yet. The detour, the
+tree's insertion (median 7.017 ns at ss on mend-6's global routes, above
+the plan's 6.8 ns), the router's GRT-0228 stops and the global routing
+stage's run time stay open.
 
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
