@@ -44,9 +44,10 @@ mend-4      9ff77ee global routing, in the       the trim on global routes padde
 mend-5      4c246f4 global routing, in the       GRT-0228 (an edge usage of 65,535) in the
                     hook's setup repair          setup repair's incremental routes, at -0.26 ns
                                                  after 1,814 moves; see below
-mend-6      519a1d6 completed global routing     setup -0.19 ns (4 endpoints), hold +0.03 ns,
-                                                 no GCell over; ``make signoff`` went on from
-                                                 its database; see below
+mend-6      519a1d6 completed global routing;    setup -0.19 ns (4 endpoints), hold +0.03 ns,
+                    ``make signoff`` went on     no GCell over; detailed routing 0 violations;
+                    from it (running at this     see below
+                    record)
 mend-7      519a1d6 global routing, in the       GRT-0228 in the setup repair after a trim to
             with    hook's second setup repair   the 99th percentile; see below
             the
@@ -290,10 +291,25 @@ fault in rip-up of nets with a non-default rule, or an undo of a move,
 can let an edge count fall below zero; which one it was here is not
 known.
 
+Mend-6 routed in detail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=12`` of cccc8e8 (whose hook differs from mend-6's
+in comments only, with the stage record taken again for them) went on
+from mend-6's database. Detailed routing went from 86,154 violations
+after its first pass to 0 in 1 h 4 min, and the antenna repair's reroute
+ended at 0 again (7,647,186 um), with the flow's check then reporting::
+
+    [INFO ANT-0002] Found 18 net violations.
+    [INFO ANT-0001] Found 25 pin violations.
+
+The flow's next antenna pass was running when this record was written.
+
 What was not run
 ----------------
 
-No run of main's RTL reached detailed routing, the ECO stage or the sign-off
-run in this record, so setup and hold after routing, power, the clock-tree
-check and the hand-off views of the mended design are not known. The cell count of every
+No run of main's RTL reached the end of the ECO stage or the sign-off run
+in this record, so setup and hold after routing, power, the antenna
+check at sign-off, the clock-tree check and the hand-off views of the
+mended design are not known. The cell count of every
 commit above misses sign-off's bar of 57,000 cells (``signoff/pending``).

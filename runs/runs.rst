@@ -499,12 +499,12 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not recorded
    * - mend-6
      - 519a1d6
-     - global routing completed
+     - detailed routing (make signoff went on)
      - -0.19 (4 endpoints)
      - -0.2 (setup repair's endpoint total)
      - +0.03
      - 0 GCells reported after each repair
-     - see runs/rtl_mends.rst
+     - 0 (detailed router)
      - not recorded
    * - mend-7
      - 519a1d6, trim to the 99th percentile

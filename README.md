@@ -68,7 +68,13 @@ setup on the full route before the trim as well as after it (R98): in
 mend-6, the global routing stage alone on mend-3's clock tree, setup went
 from -1.67 to -0.19 ns (4 endpoints) with hold at +0.03 ns and no GCell
 over, in 3 h 1 min. Mend-7, with the trim at the 99th percentile, stopped
-on GRT-0228 again in its second setup repair. `make signoff` of 519a1d6 at 12 threads then went on from mend-6's database; no result of it after global routing is in this record yet. The detour, the
+on GRT-0228 again in its second setup repair. `make signoff` of 519a1d6 at 12 threads then went on
+from mend-6's database: detailed routing ended with 0 violations after
+64 min, and again after the antenna repair's reroute, after which the
+flow's check found 18 nets over the antenna rule and the flow went on
+with a further antenna pass. The ECO stage, the views and
+the sign-off run of that layout have no result in this record yet. The
+detour, the
 tree's insertion (median 7.017 ns at ss on mend-6's global routes, above
 the plan's 6.8 ns), the router's GRT-0228 stops and the global routing
 stage's run time stay open.
