@@ -285,11 +285,69 @@ proc print_slack {label} {
 # changed (EST-0104) until the parasitics are estimated again, so this runs
 # again after every such change, always ahead of the first buffer, since
 # the extraction no longer fits a net that a buffer split.
+# A net that a clock buffer splits ahead of a later annotation keeps the
+# placement estimate: its wires are left out of a copy of the extraction
+# (spef_without), since the whole wire read back onto the driver's half
+# would time the new buffer's input on the old load.
+set ::split_nets {}
 proc annotate {} {
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+        set spef $::env(ECO_SPEF)_$corner.spef
+        if {[llength $::split_nets] > 0} {
+            set copy $::env(OBJECTS_DIR)/eco/5_4_eco_pass${::pass}_split_$corner.spef
+            if {![info exists ::split_written($corner)] || $::split_written($corner) ne $::split_nets} {
+                spef_without $spef $copy $::split_nets
+                set ::split_written($corner) $::split_nets
+            }
+            set spef $copy
+        }
+        read_spef -corner $corner $spef
     }
+}
+
+# Copy an extraction without the named nets
+# Names are compared without their escapes, which the extraction puts
+# before dots and brackets and the database before brackets only. A net
+# that is not found fails the stage.
+proc spef_without {source target nets} {
+    set wanted [dict create]
+    foreach name $nets {
+        dict set wanted [string map {\\ {}} $name] 1
+    }
+    set in [open $source]
+    set out [open $target w]
+    set section ""
+    set skip 0
+    set indices [dict create]
+    while {[gets $in line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            if {$line eq "*NAME_MAP"} {
+                set section map
+            } elseif {[string match "*D_NET *" $line]} {
+                set section nets
+                set skip [dict exists $indices [lindex $line 1]]
+            } elseif {$section eq "map" && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+                set bare [string map {\\ {}} $name]
+                if {[dict exists $wanted $bare]} {
+                    dict set indices $index 1
+                    dict unset wanted $bare
+                }
+            }
+        }
+        if {!$skip} {
+            puts $out $line
+        }
+        if {$skip && $line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $in
+    close $out
+    if {[dict size $wanted] > 0} {
+        error "eco: nets [dict keys $wanted] are not in $source"
+    }
+    puts "eco: [file tail $target] written without the wires of [llength $nets] split nets"
 }
 
 # Remove the fillers before the parasitics are read
@@ -572,6 +630,21 @@ proc net_driver {net} {
     return ""
 }
 
+# Halfway from a driver to the mean place of its loads, in um
+proc halfway {driver loads} {
+    set box [$driver getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        set load_box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [$load_box xMin]}]
+        set sum_y [expr {$sum_y + [$load_box yMin]}]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + $sum_x / [llength $loads]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + $sum_y / [llength $loads]) / 2.0 / $dbu}]]
+}
+
 proc net_clean {name} {
     set report $::env(REPORTS_DIR)/5_4_eco_pass$::pass.net.rpt
     report_check_types -max_slew -max_capacitance -violators -net [get_nets $name] > $report
@@ -590,23 +663,46 @@ proc net_clean {name} {
 # sinks all lie at one end are resized in place on the extraction
 # (flow/clock_skew.tcl). The tree's delay buffers first take the lightest
 # drive that keeps their sinks in place.
+# Both steps are off. On mend-6's routed layout they made 1,740 of the
+# 1,785 delay buffers lighter and resized 44 nodes; the pass was timed at
+# +0.050 ns of hold on the extraction, since a swapped cell keeps its
+# nets' extracted wires, but its rerouted clock nets came back at -0.190 ns
+# at ss, with 0.893 ns of skew against the routed tree's 0.722 ns, and the
+# pass was dropped. Sign-off's port skew passed on the routed tree as it
+# was. Set to 1, the pass runs them as before.
+set balance_clock_tree 0
 ::skew_setup
-::lighten_delay_buffers
-::balance_clock_skew
+if {$balance_clock_tree} {
+    ::lighten_delay_buffers
+    ::balance_clock_skew
+} else {
+    puts "eco: clk tree kept as routed, no delay buffer made lighter and no node resized for skew"
+}
 
 # Size the clock drivers whose sinks are slow
-# The trim held every leaf within 0.22 ns at ss, which stands for the 150 ps
-# bar at typical. A leaf driver whose routed net exceeds it, or any clock
-# driver with a pin over the slew limit, takes the next drive of its own
-# kind that fits in place, and hold is repaired after it, since the
-# stronger driver clocks its sinks earlier.
-set clock_slew_limit 0.22
+# Sign-off's 150 ps bar on the clock pins at typical came at about 0.247 ns
+# at ss on mend-6's routed leaves (u_xbar.spare_clk: 0.263 ns at ss and
+# 159.8 ps at typical), so 0.24 ns at ss stands for it. A leaf driver whose
+# routed net exceeds it, or any clock driver with a pin over the slew limit,
+# takes the next drive of its own kind that fits in place, and hold is
+# repaired after it, since the stronger driver clocks its sinks earlier.
+set clock_slew_limit 0.24
 set over [violating_nets $::env(REPORTS_DIR)/5_4_eco_pass${pass}_slew.rpt]
+# The register clock pins are matched by the timer's names, in which the
+# database's escaped bus brackets (u_xbar.spare_word\[16\]) are bare, so
+# that a leaf net of bus registers is seen as one.
+# A driver that has no stronger size, such as the largest clock gate or a
+# clkbuf_16 on a long wire, hands its net's slow pins to a clkbuf_16:
+# halfway from the driver to those pins (on a leaf net, every sink), as
+# for the signal nets below, since the wire then sets the slew. The new
+# net is a clock net, routed on the clock layers.
 set clock_pins [dict create]
 foreach pin [sta::all_registers -clock_pins] {
     dict set clock_pins [get_full_name $pin] 1
 }
+set clock_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_16] 0]
 set clock_sized 0
+set clock_buffered 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -615,19 +711,22 @@ foreach net [$block getNets] {
     set leaf 0
     set leaf_worst 0.0
     set worst 0.0
+    set slow_pins {}
+    set inputs {}
     foreach iterm [$net getITerms] {
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set pin [get_pins -quiet $name]
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {![$iterm isOutputSignal] && $pin ne ""} {
+            lappend inputs $iterm $pin
             set slew [get_property $pin slew_max]
-            if {[dict exists $clock_pins $name]} {
+            if {[dict exists $clock_pins [get_full_name $pin]]} {
                 set leaf 1
                 set leaf_worst [expr {max($leaf_worst, $slew)}]
             }
             set worst [expr {max($worst, $slew)}]
         }
     }
-    set slow [expr {($leaf && $leaf_worst > $clock_slew_limit) || [dict exists $over [$net getName]]}]
+    set name [$net getName]
+    set slow [expr {($leaf && $leaf_worst > $clock_slew_limit) || [dict exists $over $name]}]
     if {$driver eq "" || !$slow} {
         continue
     }
@@ -640,18 +739,42 @@ foreach net [$block getNets] {
             break
         }
     }
-    if {$stronger eq ""} {
-        puts [format "eco: clock driver %s (%s) has %.3f ns at its sinks and no stronger size that fits" \
+    if {$stronger ne ""} {
+        puts [format "eco: clock driver %s from %s to %s, %.3f ns at its sinks" \
+            [$driver getName] $master [get_name $stronger] $worst]
+        $driver swapMaster [$::db findMaster [get_name $stronger]]
+        settle $driver $x
+        incr clock_sized
+        continue
+    }
+    set loads {}
+    set load_pins {}
+    foreach {iterm pin} $inputs {
+        set full [get_full_name $pin]
+        if {($leaf && $leaf_worst > $clock_slew_limit)
+                || ([dict exists $over $name] && [lsearch -exact [dict get $over $name] [database_pin_name $full]] >= 0)} {
+            lappend loads $iterm
+            lappend load_pins $pin
+        }
+    }
+    if {[llength $loads] == 0} {
+        puts [format "eco: clock driver %s (%s) has %.3f ns at its sinks, no stronger size that fits and no slow pin found" \
             [$driver getName] $master $worst]
         continue
     }
-    puts [format "eco: clock driver %s from %s to %s, %.3f ns at its sinks" \
-        [$driver getName] $master [get_name $stronger] $worst]
-    $driver swapMaster [$::db findMaster [get_name $stronger]]
-    settle $driver $x
-    incr clock_sized
+    lassign [halfway $driver $loads] x y
+    incr clock_buffered
+    insert_buffer -load_pins $load_pins -buffer_cell $clock_buffer -location [list $x $y] \
+        -buffer_name eco${pass}_clock_$clock_buffered -net_name eco${pass}_clock_net_$clock_buffered
+    [$block findNet eco${pass}_clock_net_$clock_buffered] setSigType CLOCK
+    lappend ::split_nets $name
+    puts [format "eco: clock net %s of %s (%s, %.3f ns at its sinks) buffered at (%.1f, %.1f) um for %d of its pins" \
+        $name [$driver getName] $master $worst $x $y [llength $loads]]
 }
-puts "eco: $clock_sized clock drivers sized up"
+puts "eco: $clock_sized clock drivers sized up, $clock_buffered clock nets buffered"
+if {$clock_buffered > 0} {
+    annotate
+}
 
 # Size the drivers of the nets over the slew or capacitance limit
 # Each driver takes the weakest stronger size of its own kind that fits in
@@ -832,22 +955,15 @@ dict for {name pins} $over {
             }
         }
     }
-    set box [$driver getBBox]
-    set sum_x 0.0
-    set sum_y 0.0
     set load_pins {}
     foreach iterm $loads {
-        set load_box [[$iterm getInst] getBBox]
-        set sum_x [expr {$sum_x + [$load_box xMin]}]
-        set sum_y [expr {$sum_y + [$load_box yMin]}]
         lappend load_pins [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     if {[llength [join $load_pins]] < [llength $loads]} {
         puts "eco: $name left over the limit, its loads are not found by name"
         continue
     }
-    set x [expr {([$box xMin] + $sum_x / [llength $loads]) / 2 / $dbu}]
-    set y [expr {([$box yMin] + $sum_y / [llength $loads]) / 2 / $dbu}]
+    lassign [halfway $driver $loads] x y
     incr buffered
     insert_buffer -load_pins $load_pins -buffer_cell $net_buffer -location [list $x $y] \
         -buffer_name eco${pass}_slew_$buffered -net_name eco${pass}_slew_net_$buffered
