@@ -766,7 +766,7 @@ foreach net [$block getNets] {
     incr clock_buffered
     insert_buffer -load_pins $load_pins -buffer_cell $clock_buffer -location [list $x $y] \
         -buffer_name eco${pass}_clock_$clock_buffered -net_name eco${pass}_clock_net_$clock_buffered
-    [$block findNet eco${pass}_clock_net_$clock_buffered] setSigType CLOCK
+    [[lindex $loads 0] getNet] setSigType CLOCK
     lappend ::split_nets $name
     puts [format "eco: clock net %s of %s (%s, %.3f ns at its sinks) buffered at (%.1f, %.1f) um for %d of its pins" \
         $name [$driver getName] $master $worst $x $y [llength $loads]]
