@@ -15,7 +15,7 @@ SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 	final-checks clock-tree endpoint-classes sram-read-nets signoff unit-sizes clean
 
 # Continuous integration
-ci: bench beams register-reset overlap-exhaustive place check-placed check-floorplan check-cells four-state early image
+ci: bench beams register-reset overlap-exhaustive place check-placed check-floorplan check-cells four-state early image eco-spef
 
 # Testbench on the RTL, with coverage and mutants
 bench:
@@ -119,6 +119,12 @@ route:
 
 $(ECO): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_timing.tcl flow/clock_skew.tcl
 	$(FLOW) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+# The ECO stage's copy of an extraction without the nets that a clock
+# buffer split, on a small case with a bad net name
+.PHONY: eco-spef
+eco-spef:
+	tclsh tests/cases/spef_without.tcl build/own/spef_without
 
 layout: route
 	$(FLOW) finish

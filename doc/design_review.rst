@@ -44,7 +44,7 @@ tree by sink group and tree node, row R87 from the sign-off of the
 release 1.3 attempt, rows R88 to R92 (findings X1 to X5) from the
 review of the revisions after the release 1.3 attempt, row R93 from
 route-14's trials of the trims, rows R94 and R95 from failing cases in
-the RTL of release 1.3, and rows R96 to R98 from the runs of the mended
+the RTL of release 1.3, and rows R96 to R99 from the runs of the mended
 RTL. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
@@ -1295,7 +1295,8 @@ covers it. Bench runs are named by their ``+test`` value.
      - high
      - The ECO stage resizes clock and delay buffers in place whose sinks
        all lie at one end, on its own extraction (equal to sign-off's),
-       and counts sinks outside half the skew target as misses. A trim
+       and counts sinks outside half the skew target as misses; since R99
+       the step is off and the clock-tree check judges the routed tree. A trim
        to the nearest step with measured figures was tried and is not in
        the flow: at half a step it padded 4,220 branches, and at 0.15 ns
        its global routing stage stopped on congestion in the stock slew
@@ -1319,7 +1320,7 @@ covers it. Bench runs are named by their ``+test`` value.
        lightest clock buffer that keeps its sinks within the target
        window at ss, or no further out, and within the tree's ends at ff,
        and its output slew under the bars, each swap timed on its own
-       extraction.
+       extraction. Since R99 the step is off.
      - run record route-14: route-14c and route-14d (the stops) and
        route-14e (the ECO stage on release 1.3's routed database: clock
        power 53.80 mW, total 164.59 mW, ``make clock-tree`` passing at
@@ -1396,3 +1397,25 @@ covers it. Bench runs are named by their ``+test`` value.
        again. Each slew repair first takes a placement estimate, then the
        global route estimate.
      - run records mend-6 and mend-7
+   * - R99
+     - On mend-6's routed layout the ECO stage's pass made 1,740 of the
+       1,785 delay buffers lighter (R93) and resized 44 tree nodes (R92).
+       Timed on the extraction, with the swapped cells' nets unchanged,
+       it read +0.050 ns of hold; routed, it read -0.190 ns at ss and
+       0.893 ns of skew (0.722 ns before), and was dropped. The layout
+       kept one setup miss (-0.0023 ns), one hold miss at ff (-0.0050 ns),
+       11 pins over the slew limit at ss and 16 clock pins over 150 ps at
+       tt, the registers behind ``u_xbar.spare_clk``. The stage's clock
+       driver step never saw that net, since it matched the leaf pins by
+       the database's escaped names, and no step mended a clock net whose
+       driver has no stronger size (``clk_tree_net_1505``, the detoured
+       net of R97, 0.815 ns at ``clk_tree_1504/A``).
+     - high
+     - The ECO stage keeps the routed tree (both steps off), matches the
+       leaf pins by the timer's names, at 0.24 ns at ss, and hands the
+       slow pins of a clock net whose driver has no stronger size to a
+       clkbuf_16 halfway, reading the split nets from a copy of the
+       extraction without them. The sinks outside the skew windows no
+       longer count as the stage's misses; the clock-tree check judges
+       them.
+     - run record mend-6 (ECO stage)

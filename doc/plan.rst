@@ -530,17 +530,31 @@ capacitance of each region, which sign-off extracts at about 0.228 fF per
 um in the middle and left of the band and 0.17 to 0.19 fF per um at its
 right end, against a layer figure of about 0.2 fF per um; on the release
 1.3 attempt the routed ``clk`` tree spread 0.703 ns at ss against 0.451 ns
-on its global routes. The ECO stage therefore balances the routed tree on
-its own extraction (``flow/clock_skew.tcl``). It walks ``clk`` from the
+on its global routes. The ECO stage keeps the routed tree as it is. It has
+a balance of the routed tree on its own extraction
+(``flow/clock_skew.tcl``), which is off, since a pass that swaps clock
+cells is timed with their nets' extracted wires while their rerouted
+nets come back otherwise: on mend-6's routed layout such a pass, timed
+at +0.050 ns of hold, routed to -0.190 ns at ss (review row R99). When on,
+it walks ``clk`` from the
 root and resizes in place the highest clock or delay buffer whose sinks
 all lie at one end: first toward a stronger size where every sink is after
 the register mean and some lie more than 0.24 ns after it, then toward a
 weaker size or a delay buffer where the sinks lie more than 0.47 ns below
 the latest sink left. Each step is timed and kept only if the other end
 of the node's sinks stays within its bound at ss and the tree's ends at ff
-do not widen, with the leaf nets' slew within 0.22 ns at ss. The stage
-counts every ``clk`` sink more than half the skew target from the mean as
-a miss, so that it runs a pass while any is left.
+do not widen, with the leaf nets' slew within 0.22 ns at ss, and the
+stage counts every ``clk`` sink more than half the skew target from the
+mean as a miss, so that it runs a pass while any is left.
+
+The ECO stage mends the clock nets' slew. A clock driver whose leaf
+sinks exceed 0.24 ns at ss (sign-off's 150 ps bar at typical came at
+about 0.247 ns there) or which has a pin over the slew limit takes the
+next drive of its kind that fits in place; one with no stronger size
+hands the slow pins to a clkbuf_16 halfway to them. On mend-6's layout
+that buffered ``u_xbar.spare_clk`` behind its sdlclkp_4 and the detoured
+net above 115 sinks, which then came 0.21 ns earlier at ss; the hold
+repair after it is judged on the next pass's extraction.
 
 The clock nets above the leaf drivers are routed on met3 and met4, and the
 trunks with twice the technology's spacing (0.6 um on both layers). The

@@ -150,7 +150,9 @@ every input (`make overlap-exhaustive`, which must also fail on two broken
 copies), the flow through global placement with the checks of the placed
 design, the floorplan and the cell list, the four-state reset simulation
 (each of these also against a bad input that must fail), `signoff run
---early` on the placed database, and the layout picture.
+--early` on the placed database, the layout picture, and the ECO stage's
+copy of an extraction without the nets that it split (`make eco-spef`, on
+a small case, which must also stop on a net that the case lacks).
 `.ci/run` installs what it needs and calls it.
 
     make lockstep
