@@ -197,12 +197,25 @@ if {![info exists ::env(ECO_PASS)]} {
     # dropped, and the next pass starts again from the best one. A dropped
     # pass is repeated only when it named cells to hold at their size;
     # otherwise the same repairs would come back.
+    # A pass dropped on its count of misses alone, with fewer endpoints
+    # below the targets than the best pass and more pins over the slew or
+    # capacitance limit, is followed once: the next pass starts from it and
+    # is judged against the best. Such pins are on nets that the pass made
+    # and that only its detailed routing shows: on mend-6's routed layout
+    # pass 1 brought setup and hold above zero, but 94 hold buffers, placed
+    # on estimates, drove three nets that came back routed long (one buffer
+    # at 1.72 ns, one net of 0.1135 pF between pins 44 um apart), and was
+    # dropped on 30 misses against 25. The next pass reads them from the
+    # extraction and sizes or buffers their drivers.
     set pass 0
+    set from $best
+    set from_odb $best_odb
+    set followed 0
     while {[misses $best_figures] > 0 && $pass < $::env(ECO_MAX_PASSES)} {
         incr pass
         set odb 5_4_eco_pass$pass.odb
         set text [openroad_session $flow_dir/eco.tcl $::env(LOG_DIR)/5_4_eco_pass$pass.log \
-            ECO_PASS=$pass ECO_INPUT=$best_odb ECO_SPEF=$::env(RESULTS_DIR)/5_4_eco_pass$best \
+            ECO_PASS=$pass ECO_INPUT=$from_odb ECO_SPEF=$::env(RESULTS_DIR)/5_4_eco_pass$from \
             ECO_OUTPUT=$odb ECO_KEEP=$keep_file]
         if {![regexp -line {^eco: pass \d+ routed, (\d+) routing violations, (\d+) antenna nets, (\d+) open nets, (\d+) cells changed, (\d+) long reroutes, (\d+) cells held$} \
                 $text -> drc antennas open changed long held]} {
@@ -240,22 +253,45 @@ if {![info exists ::env(ECO_PASS)]} {
         set gain [expr {[misses $figures] < [misses $best_figures]
             || [dict get $figures func short setup] > [dict get $best_figures func short setup] + 0.01}]
 
-        if {[llength $reasons] > 0} {
-            log_pass $pass $best $figures $drc $antennas $changed $long dropped
+        set endpoints 0
+        set best_endpoints 0
+        foreach mode {func shift} {
+            foreach check {setup hold} {
+                incr endpoints [dict get $figures $mode count $check]
+                incr best_endpoints [dict get $best_figures $mode count $check]
+            }
+        }
+        set pins_only [expr {[llength $reasons] == 1 && [misses $figures] > [misses $best_figures]
+            && $endpoints < $best_endpoints}]
+
+        if {[llength $reasons] > 0 && $pins_only && !$followed} {
+            log_pass $pass $from $figures $drc $antennas $changed $long followed
+            puts "eco: pass $pass dropped ([join $reasons {; }]) with $endpoints endpoints below the\
+                targets against $best_endpoints, and the next pass starts from it"
+            set from $pass
+            set from_odb $odb
+            set followed 1
+        } elseif {[llength $reasons] > 0} {
+            log_pass $pass $from $figures $drc $antennas $changed $long dropped
             puts "eco: pass $pass dropped ([join $reasons {; }]), back to pass $best"
+            set from $best
+            set from_odb $best_odb
             if {$held == 0} {
                 break
             }
         } elseif {!$gain} {
-            log_pass $pass $best $figures $drc $antennas $changed $long "no gain"
+            log_pass $pass $from $figures $drc $antennas $changed $long "no gain"
             puts "eco: pass $pass gains nothing over pass $best, which stays"
             break
         } else {
-            log_pass $pass $best $figures $drc $antennas $changed $long kept
+            log_pass $pass $from $figures $drc $antennas $changed $long kept
             puts "eco: pass $pass kept, [misses $figures] misses against [misses $best_figures]"
             set best $pass
             set best_odb $odb
             set best_figures $figures
+            set from $pass
+            set from_odb $odb
+            set followed 0
         }
     }
 
