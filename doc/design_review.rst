@@ -44,7 +44,7 @@ tree by sink group and tree node, row R87 from the sign-off of the
 release 1.3 attempt, rows R88 to R92 (findings X1 to X5) from the
 review of the revisions after the release 1.3 attempt, row R93 from
 route-14's trials of the trims, rows R94 and R95 from failing cases in
-the RTL of release 1.3, and rows R96 to R99 from the runs of the mended
+the RTL of release 1.3, and rows R96 to R100 from the runs of the mended
 RTL. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
@@ -1418,4 +1418,23 @@ covers it. Bench runs are named by their ``+test`` value.
        extraction without them. The sinks outside the skew windows no
        longer count as the stage's misses; the clock-tree check judges
        them.
+     - run record mend-6 (ECO stage)
+   * - R100
+     - With R99, pass 1 of the ECO stage on mend-6's routed layout buffered
+       ``u_xbar.spare_clk`` and the detoured net, and its repairs brought
+       setup at ss to +0.077 ns and hold at ff to +0.050 ns, with no
+       endpoint below zero. Its hold repair, timed on placement estimates
+       of the split clock nets (-0.424 ns predicted), put in 94 hold
+       buffers, and three nets that it touched came back routed long: one
+       buffer at 1.72 ns of slew and one net of 0.1135 pF between pins
+       44 um apart, 14 slew pins and 1 capacitance pin in all. The pass
+       was dropped on 30 misses against pass 0's 25, no cell was held, so
+       the loop stopped, and the flow took pass 0's layout, whose sign-off
+       failed on slack, clock slew and electrical.
+     - high
+     - A pass dropped only because it adds slew or capacitance pins,
+       while it leaves fewer endpoints below the targets than the best
+       pass, is followed once: the next pass starts from it, reads those
+       nets from its extraction and sizes or buffers their drivers, and
+       is judged against the best pass.
      - run record mend-6 (ECO stage)

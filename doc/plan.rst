@@ -1089,7 +1089,13 @@ Another session extracts the result and times both modes as sign-off reads
 them, at ss and ff. A pass counts as worse, and is dropped, when it leaves a
 routing or antenna violation or an open net, adds a hold miss, loses more
 than 20 ps of setup at ss below zero, or adds failing endpoints and pins. The next pass
-then starts again from the best one and repairs setup by sizing alone. A
+then starts again from the best one and repairs setup by sizing alone. One
+exception: a pass dropped only because it adds pins over the slew or
+capacitance limit, while it leaves fewer endpoints below the targets than
+the best pass, is followed once, so that the next pass starts from it and
+mends those pins on its extraction; that pass is judged against the best
+one as any other. Such pins are on nets that the pass itself made, whose
+routed wire only the next extraction shows (design review row R100). A
 pass that is not worse becomes the best when it fails on fewer endpoints
 and pins or gains setup TNS. The loop stops when nothing fails, when a pass
 gains nothing, when a pass that sized alone is dropped, or after four
