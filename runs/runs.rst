@@ -506,6 +506,24 @@ from the flow's own report. Area is that of the standard cells and taps.
      - 0 GCells reported after each repair
      - 0 (detailed router)
      - not recorded
+   * - mend-6 ECO (make-4)
+     - 9980b2a
+     - sign-off (ECO stage kept pass 0)
+     - -0.0023
+     - -0.0023
+     - -0.0050
+     - as mend-6
+     - 0 (detailed router)
+     - 1.060
+   * - release 1.4 (make-5)
+     - 48d55a9
+     - sign-off
+     - +0.0788
+     - 0
+     - +0.0532
+     - as mend-6
+     - 0 (detailed router), DRC clean
+     - 1.061
    * - mend-7
      - 519a1d6, trim to the 99th percentile
      - global routing (GRT-0228 in the hook's second setup repair)
@@ -630,4 +648,8 @@ mend-6 to mend-9 are the global routing stage alone (the flow's make
 target of its database, 6 threads each, side by side) on copies of
 mend-3's build; ``make signoff`` at 12 threads of 519a1d6 then went on from
 mend-6's database (``runs/rtl_mends.rst``).
-
+mend-6 ECO (make-4) and release 1.4 (make-5) are ``make signoff
+THREADS=10`` of the commits named on mend-6's build, which redid the ECO
+stage and what follows (``runs/rtl_mends.rst``, ``runs/release_1_4.rst``);
+their slack is sign-off's, and their cell area ``cell_area_um2`` of their
+sign-off runs.
