@@ -9,23 +9,27 @@ ports and registers are specified in the interface document (Ouzel-BDP
 interface). Your chip must provide the clocks, resets and port timing given
 here for the block's timing and function to hold.
 
-These notes describe release 1.3, commit edefc4a. It is the design of
-route-13, rebuilt from a clean checkout with an empty build folder by one
-uninterrupted ``make signoff`` at 10 threads, which took 4 h 49 min. Every
-figure below names the run that made it, and most are from release 1.3
-(make signoff of edefc4a): its whole ``signoff run``, the project's own
-checks on its final layout, or the hand-off views that it wrote. Figures
-that were not measured again on release 1.3 say which release they are
-from. The design is not signed off. The sign-off run of release 1.3 ends in
-SIGNOFF OPEN, and the items that remain open are listed at the end with
-their figures. Every port register lies within 0.5 ns of its clock's mean
-arrival at every corner (see `Clocks`_), and every port budget is met.
-Since release 1.2 the ports, the outline and the pin positions are
-unchanged, and the ``clk`` insertion is later (see `Changes since release
-1.2`_). Since release 1.1 the ports, the outline and the pin positions are
-unchanged (see `Changes since release 1.1`_). Since
-release 1.0 the outline and the pin positions have changed, and the ports
-behave differently in a few cycles around a core reset (see `Changes since
+These notes describe release 1.4, commit 48d55a9. It is main's RTL, which
+mends two faults of release 1.3 (see `Changes since release 1.3`_), laid
+out by ``make signoff`` of 48d55a9 at 10 threads from the stages of
+earlier runs whose inputs are equal by content (the project's run record
+of release 1.4 lists each stage's run). Every figure below names the run
+that made it, and most are from release 1.4 (make signoff of 48d55a9): its
+whole ``signoff run``, the project's own checks on its final layout, or the
+hand-off views that it wrote. Figures that were not measured again on
+release 1.4 say which release they are from. The design is not signed
+off. The sign-off run of release 1.4 passes 27 groups; its record failed
+against release 1.3's figures and was then recorded from the same build,
+and the items that remain open are listed at the end with their figures.
+Every port register lies within 0.5 ns of its clock's mean arrival at
+every corner (see `Clocks`_), and every port budget is met. Since release
+1.3 the ports, the outline and the pin positions are unchanged, the
+register slave drops a transfer that the master withdraws at its reset,
+and the ``clk`` insertion is later. Since release 1.2 and release 1.1 the
+ports, the outline and the pin positions are unchanged (see `Changes since
+release 1.2`_ and `Changes since release 1.1`_). Since release 1.0 the
+outline and the pin positions have changed, and the ports behave
+differently in a few cycles around a core reset (see `Changes since
 release 1.0`_).
 
 Views
@@ -57,9 +61,9 @@ File                       Content
 ``ouzel_bdp_shift_ff.sdc`` Scan shift at ff
 ========================== ===================================================
 
-The views of release 1.3 were written by its own ``make views`` from the
-final layout, and every read-back check passed in release 1.3 (make signoff
-of edefc4a). The abstract was read against the layout, with the pin
+The views of release 1.4 were written by its own ``make views`` from the
+final layout, and every read-back check passed in release 1.4 (make signoff
+of 48d55a9). The abstract was read against the layout, with the pin
 map of these notes, and the GDS against the abstract. Both timing models,
 both netlists and the four constraint files were read back. Each constraint
 file was read in a plain STA session with the scan-inserted netlist and the
@@ -226,39 +230,40 @@ chains shift together.
 
 Inside the block each clock reaches its sinks after the insertion delay
 below. The earliest and latest sinks and the skew are from
-``make clock-tree`` on the final layout of release 1.3
-(make signoff of edefc4a), with the parasitics of its sign-off run. They
+``make clock-tree`` on the final layout of release 1.4
+(make signoff of 48d55a9), with the parasitics of its sign-off run. They
 count every register and SRAM clock pin. The mean arrival is taken over
-the registers alone by the whole sign-off run of release 1.3, and the port
-budgets count from it. At tt the means are 3.450 ns (``clk``) and 3.367 ns
+the registers alone by the whole sign-off run of release 1.4, and the port
+budgets count from it. At tt the means are 3.660 ns (``clk``) and 3.641 ns
 (``axil_clk``).
 
 ============ ================= ============ ======== ======== ======== ===========
 Clock        Corner            Mean arrival Earliest Latest   Skew     Skew target
 ============ ================= ============ ======== ======== ======== ===========
-``clk``      ss, 1.60 V, 100 C 6.234 ns     5.844 ns 6.546 ns 0.703 ns 0.50 ns
-``axil_clk`` ss, 1.60 V, 100 C 6.101 ns     5.899 ns 6.251 ns 0.352 ns 0.50 ns
-``clk``      ff, 1.95 V, -40 C 2.274 ns     2.142 ns 2.381 ns 0.239 ns 0.25 ns
-``axil_clk`` ff, 1.95 V, -40 C 2.224 ns     2.152 ns 2.275 ns 0.123 ns 0.25 ns
+``clk``      ss, 1.60 V, 100 C 6.627 ns     6.093 ns 6.928 ns 0.835 ns 0.50 ns
+``axil_clk`` ss, 1.60 V, 100 C 6.539 ns     6.308 ns 6.709 ns 0.401 ns 0.50 ns
+``clk``      ff, 1.95 V, -40 C 2.410 ns     2.248 ns 2.516 ns 0.268 ns 0.25 ns
+``axil_clk`` ff, 1.95 V, -40 C 2.403 ns     2.345 ns 2.462 ns 0.117 ns 0.25 ns
 ============ ================= ============ ======== ======== ======== ===========
 
-Insertion stays within its targets of 6.8 ns at ss and 2.8 ns at ff, on
-the midpoint of early and late arrival that these figures take. The skew
-of ``clk`` misses its target at ss (see `Open items`_) and meets it at ff.
-Its earliest sink at ss is ``g_window[17].u_window.source[6]`` and its
-latest ``g_window[2].u_window.dose[0]``, both in the band. The port
-registers lie within 0.372 ns of the ``clk`` mean at ss (0.187 ns at tt,
-0.114 ns at ff), the farthest ``g_beam[14].u_beam.beam_data[4]`` before
-it, and within 0.202 ns of the ``axil_clk`` mean. Sign-off times every port
-path with each register's own arrival. ``doc/port_registers.csv`` gives the
-offset of each of the 368 port registers at ss and ff
-(``scripts/port_registers.py``, on the sign-off extraction of release 1.3).
+The latest ``clk`` sink at ss, 6.928 ns, is over the insertion target of
+6.8 ns, and the skew of ``clk`` misses its target at ss and at ff (see
+`Open items`_), on the midpoint of early and late arrival that these
+figures take; ``axil_clk`` meets every target. The earliest ``clk`` sink
+at ss is ``u_packer.bank_write_address[4]`` and the latest
+``u_addr.g_lane[0].visit_select[3]``. The port registers lie within
+0.422 ns of the ``clk`` mean at ss (0.229 ns at tt, 0.143 ns at ff), the
+farthest ``u_stream_in.column_data[94]`` before it, and within 0.231 ns of
+the ``axil_clk`` mean. Sign-off times every port path with each register's
+own arrival. ``doc/port_registers.csv`` gives the offset of each of the
+404 port registers at ss and ff (``scripts/port_registers.py``, on the
+sign-off extraction of release 1.4).
 
 Keep the two clock ports within 0.10 ns of each other, and balance the
 ``clk`` port of both instances to the ``clk`` mean arrival above, which is
-later than release 1.2's (see `Changes since release 1.2`_). With the ports
-aligned, the ``axil_clk`` registers then lie 0.133 ns ahead of that target at
-ss (0.050 ns at ff), and any skew between the ports moves them by as much.
+later than release 1.3's (see `Changes since release 1.3`_). With the ports
+aligned, the ``axil_clk`` registers then lie 0.088 ns ahead of that target at
+ss (0.007 ns at ff), and any skew between the ports moves them by as much.
 The ``s_axil_*`` budgets still count from the ``axil_clk`` mean.
 
 Resets
@@ -331,10 +336,10 @@ Ports                               Clock        Input, max   Output, max  Load
 In scan shift each port has 15 ns in and out of the 50 ns period, with
 30 fF on each output.
 
-Every port meets these budgets in release 1.3 (make signoff of edefc4a):
+Every port meets these budgets in release 1.4 (make signoff of 48d55a9):
 its sign-off run passes every input and output check in both modes at
-every corner, with output setup +0.474 ns at ss and output hold +0.137 ns
-at ff as the worst. The table below gives the worst slack of the paths that
+every corner, with output setup +1.286 ns at ss (``scan_out[3]``) and
+output hold +0.164 ns at ff (``beam_data[123]``) as the worst. The table below gives the worst slack of the paths that
 start or end at each group in release 1.1's whole sign-off run (make
 signoff of 997421c), in functional mode; it was not listed again for
 release 1.2.
@@ -355,8 +360,8 @@ Ports                      Setup, ss    Hold, ff     Worst setup path
 
 Note that the stream inputs keep the least setup margin. In release 1.1 the
 registers on port paths lay within 0.31 ns (``clk``) and 0.23 ns
-(``axil_clk``) of their clock's mean arrival at ss. In release 1.3 the
-``clk`` ones lie within 0.372 ns and the ``axil_clk`` ones within 0.202 ns
+(``axil_clk``) of their clock's mean arrival at ss. In release 1.4 the
+``clk`` ones lie within 0.422 ns and the ``axil_clk`` ones within 0.231 ns
 (see `Clocks`_).
 
 Timing through the SRAMs
@@ -410,14 +415,13 @@ Full scan has eight chains. Seven hold the ``clk`` flops and one holds the
 ================= =============== ================ ============ ======
 Chain             Input           Output           Clock        Flops
 ================= =============== ================ ============ ======
-0, 2, 3, 4, 6     ``scan_in[n]``  ``scan_out[n]``  ``clk``      1,453
-1, 5              ``scan_in[n]``  ``scan_out[n]``  ``clk``      1,452
+0 to 6            ``scan_in[n]``  ``scan_out[n]``  ``clk``      1,457
 7                 ``scan_in[7]``  ``scan_out[7]``  ``axil_clk`` 1,757
 ================= =============== ================ ============ ======
 
-The lengths are from the scan shift simulation of release 1.2 (make
-signoff of 291c325), which traced the chains of the flow's scan chain
-report in the final netlist, 11,926 flops in all. The floorplan check of the same run counted
+The lengths are from the scan shift simulation of release 1.4 (make
+signoff of 48d55a9), which traced the chains of the flow's scan chain
+report in the final netlist, 11,956 flops in all. The floorplan check of the same run counted
 the same lengths on the final database. Its scan shift simulation traced the
 eight chains in the final netlist and shifted a pattern through all of them
 at 20 MHz, and every bit came back at its chain's length. Because the chains
@@ -442,20 +446,22 @@ that power and must stay within 3% of the supply on each rail. The figures
 are in ``build/signoff/ouzel_bdp/report.json`` (``power_mw``,
 ``ir_drop_pct`` and the items ``drop/VDD`` and ``drop/VSS``).
 
-The table gives the figures of the whole sign-off run of release 1.3 (make
-signoff of edefc4a).
+The table gives the figures of the whole sign-off run of release 1.4 (make
+signoff of 48d55a9); the power by group is release 1.3's and was not
+listed again.
 
 ========================= ====================================================
 Figure                    Value
 ========================= ====================================================
-Activity                  100% of 358,019 pins annotated from the workload
+Activity                  100% of 368,203 pins annotated from the workload
                           run
-Power at tt, 1.80 V, 25 C 173.1 mW (release 1.2: 167.5 mW)
-Power by kind             internal 86.0 mW, switching 51.0 mW, leakage
+Power at tt, 1.80 V, 25 C 176.7 mW (release 1.3: 173.1 mW)
+Power by kind             internal 88.0 mW, switching 52.6 mW, leakage
                           0.1 mW, and the 36.0 mW added for the SRAMs
-Power by group            clock 62.3 mW, sequential 26.5 mW, combinational
-                          31.6 mW, SRAMs 52.7 mW (16.7 mW from their typical
-                          view and the 36.0 mW added)
+                          (sums of the run's list of instances)
+Power by group            release 1.3: clock 62.3 mW, sequential 26.5 mW,
+                          combinational 31.6 mW, SRAMs 52.7 mW (16.7 mW from
+                          their typical view and the 36.0 mW added)
 Static drop, ``VDD``      0.043% (0.78 mV), worst at the SRAM of bank 1
 Static drop, ``VSS``      0.044% (0.80 mV), worst at the SRAM of bank 2
 ========================= ====================================================
@@ -467,6 +473,51 @@ estimate, since it rests on their typical view and the 6 mW taken for each.
 The drop is computed with each met5 strap held at the supply along its
 length. The drop of your grid up to the straps adds to it, so the two levels
 together must stay within the chip's budget.
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 keeps release 1.3's ports, outline, pin positions and
+six-cycle latency from window to pins, and mends two faults of its RTL
+(design review, rows R94 and R95):
+
+* The register slave completes a write or read only at an edge where READY
+  and VALID are high together. A transfer whose VALIDs the master withdraws
+  before its handshake, as an AXI4-Lite master does when it enters its
+  reset, is dropped: no register changes and no response is given. Release
+  1.3 completed such a transfer.
+* The scheduler's spare pick gives a tie of age class to the bank with more
+  pending requests (Ouzel-BDP design plan, Bank load), so at ``BEAMS`` from
+  12 to 20 no word is lost inside the full-rate limits. Release 1.3 could
+  lose one at 20 beams when ten row streams of one deadline fell on a bank;
+  the laid-out block has 16 beams.
+
+``make lockstep`` on e22fcd6, whose RTL is release 1.4's, runs it and
+release 1.1's RTL (commit 997421c) side by side and excuses exactly the
+effects of these two faults; every case passed, and each of its fourteen
+faults showed a mismatch. The write VALIDs reach the ``clk`` registers
+behind the bow-table announcement under two multicycle commands (two clk
+cycles, design plan, Clocking), which sign-off counts as two more
+exceptions with 64 endpoints.
+
+============================== =============================== ===============================
+Item                           Release 1.3                     Release 1.4
+============================== =============================== ===============================
+``clk`` mean arrival at ss     6.234 ns                        6.627 ns (+0.393 ns)
+``clk`` mean arrival at ff     2.274 ns                        2.410 ns (+0.136 ns)
+``axil_clk`` mean at ss / ff   6.101 / 2.224 ns                6.539 / 2.403 ns
+``clk`` skew at ss / ff        0.703 / 0.239 ns                0.835 / 0.268 ns
+Farthest ``clk`` port          0.372 ns                        0.422 ns
+register from the mean, ss
+Setup at ss                    +0.143 ns                       +0.079 ns
+Hold at ff                     +0.050 ns                       +0.053 ns
+Power on the workload at tt    173.1 mW                        176.7 mW
+============================== =============================== ===============================
+
+Your chip balances the ``clk`` port of both instances to the ``clk`` mean
+arrival at ss and at ff, so the later insertion moves your tree's target by
+the same amount. The two instances together draw 7.2 mW more than with
+release 1.3.
 
 Changes since release 1.2
 -------------------------
@@ -594,18 +645,17 @@ the RTL showed a mismatch. No other difference at the ports was found.
 Open items
 ----------
 
-The whole sign-off run of release 1.3 (make signoff of edefc4a) ends in
-SIGNOFF OPEN with 28 groups passing: every item that fails stands on the
-project's pending list. DRC, LVS (with the SRAMs as black boxes), antennas,
-routing, the power grid, IR drop, power, equivalence, clock-domain
-crossings, coverage, gate-level simulation, the goals on die area and
-throughput, setup and hold at every corner in both modes, slew,
-capacitance and the port registers' offsets pass. The record of figures
-passes but for the power, which rose 3.3% over release 1.2's and is
-recorded from this release. The cell-list check, the floorplan check, the
-four-state reset simulation and the scan shift simulation passed on its
-final layout, and every view was read back. The items below are open, each
-with its figure from that run.
+The whole sign-off run of release 1.4 (make signoff of 48d55a9) passes 27
+groups: DRC, LVS (with the SRAMs as black boxes), antennas, routing, the
+power grid, IR drop, power, equivalence, clock-domain crossings, coverage,
+gate-level simulation, the goals on die area and throughput, setup and
+hold at every corner in both modes, slew, capacitance, the clock pins and
+the port registers' offsets among them. Its record of figures failed
+against release 1.3's, which the mends and the new layout move, and was
+then recorded from the same build. The cell-list check, the floorplan
+check, the four-state reset simulation, the scan shift simulation and the
+SRAM read-net check passed on its final layout, and every view was read
+back. The items below are open, each with its figure from that run.
 
 .. list-table::
    :header-rows: 1
@@ -614,37 +664,32 @@ with its figure from that run.
    * - Item
      - Figure
      - Cause or note
-   * - Clock skew
-     - ``clk`` 0.703 ns at ss against 0.5 ns
-     - From ``make clock-tree`` on the final layout; ``clk`` at ff,
-       ``axil_clk`` and every insertion delay meet their targets, and every
-       clock pin is within 150 ps at tt (worst 147.1 ps). Routing moves the
-       band's sinks against their global routes by the region's wire
-       capacitance. The ECO stage of the flow after this release balances
-       the routed tree and brought the same layout to 0.433 ns; it is not
-       yet a release.
+   * - Clock tree
+     - ``clk`` skew 0.835 ns at ss against 0.5 ns and 0.268 ns at ff
+       against 0.25 ns; latest sink 6.928 ns at ss against 6.8 ns
+     - From ``make clock-tree`` on the final layout; ``axil_clk`` meets
+       every target, every clock pin is within 150 ps at tt (worst
+       145.6 ps) and every port register within 0.422 ns of its clock's
+       mean. One upper ``clk`` net is routed round bank 1, which makes
+       its sinks late and the trim pad the tree to them; the buffer that
+       mends that net's slew brings its 115 sinks 0.21 ns early.
    * - Mutants
-     - 25 of 30 caught (83.3%), against 85%; 17 of 20 control mutants
-     - ``signoff/pending`` lists the five survivors and why the bench misses
-       them.
+     - 23 of 30 caught (76.7%), against 85%; 17 of 20 control mutants
+     - ``signoff/pending`` lists the seven survivors and why the bench
+       misses them.
    * - Size
-     - 84,588 cells from synthesis (86,653 with main's RTL), against the
-       specification's limit of 57,000 (1.5 times the planned 38,000)
+     - 86,647 cells from synthesis (82,481 with buffers and ties aside),
+       against the specification's limit of 57,000 (1.5 times the planned
+       38,000)
      - The units' functions alone need 59,930 cells as the design plan
        counts them (Ouzel-BDP design plan, Size). ``BEAMS`` stays 16.
    * - Withdrawn register transfer
-     - Release 1.3 completes a write or read whose VALIDs the master
-       withdraws while READY is high, at the master's reset: the register
-       changes and BVALID or RVALID rises with no handshake
-     - Mended in main's RTL, which completes a transfer only where READY and
-       VALID are high together. Until a release carries it, a master must
-       keep AWVALID, WVALID and ARVALID high until their handshake, also
-       through its own reset.
+     - Carried by releases 1.0 to 1.3: a write or read whose VALIDs the
+       master withdraws at its reset is completed
+     - Mended in release 1.4 (see `Changes since release 1.3`_).
    * - Spare reads at 20 beams
-     - Release 1.3's RTL at ``BEAMS`` = 20 can lose a word inside the
-       full-rate limits when ten row streams of one deadline fall on a bank
-     - The laid-out block has 16 beams, where no loss was seen. Mended in
-       main's RTL (Ouzel-BDP design plan, Bank load).
+     - Carried by the RTL of releases 1.0 to 1.3 at ``BEAMS`` = 20
+     - Mended in release 1.4 (see `Changes since release 1.3`_).
    * - Bank read and write
      - Carried by release 1.0 on lines off a word boundary
      - Fixed in the RTL of release 1.1 (see `Changes since release 1.0`_).
