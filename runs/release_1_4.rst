@@ -7,7 +7,8 @@ R94 and R95), with the flow of 48d55a9. ``make signoff THREADS=10`` of
 48d55a9 found every stage up to detailed routing unchanged by the content
 of its inputs (``scripts/stages.py``) and ran the ECO stage, the final
 stage, the views, ``signoff run`` and the own checks; it started at about
-15:05 UTC and its ``signoff run`` ended at about 18:05 UTC. The stages
+15:05 UTC and ended at about 18:25 UTC with exit status 2, since
+``signoff run`` failed on record and ``make clock-tree`` failed. The stages
 before it come from earlier runs of commits whose stage inputs are equal
 by content, at other thread counts, so this release was not built by one
 uninterrupted ``make signoff`` from a clean checkout as releases 1.1 to
@@ -43,7 +44,7 @@ ECO stage                   make-5,     about        pass 0 (routed): setup -0.0
                                                      +0.079 ns, hold +0.053 ns, 0 pins over
 final stage, views          make-5      about 50 min every view read back against the layout
 ``signoff run``             make-5      about 63 min 27 groups passed; see below
-own checks                  make-5      about 15 min ``make clock-tree`` failed; see below
+own checks                  make-5      about 20 min ``make clock-tree`` failed; see below
 =========================== =========== ============ =============================================
 
 The ECO stage's passes are in ``runs/rtl_mends.rst`` (Mend-6's ECO stage
