@@ -62,7 +62,9 @@ Sign-off
 Figure                         release 1.4                          release 1.3
 ============================== ==================================== ==========================
 Verdict                        SIGNOFF FAIL, 27 passed; record      SIGNOFF OPEN, 28 passed
-                               failed; mutants, size open
+                               failed; mutants, size open;
+                               after the record: SIGNOFF OPEN,
+                               28 passed
 Setup at ss, ``func``          +0.078765 ns, ``column_valid`` to    +0.1429 ns
                                lane 1's ``visit_bow_step[2]``
 Hold at ff                     +0.053241 ns                         +0.0496 ns
@@ -85,7 +87,12 @@ multicycle commands that the register mend needs, design plan, Clocking)
 with 64 endpoints under them, and a new figure, ``multicycles``. ``signoff
 run --record --only bench,size,design,placement,routing,slack,power,exceptions,constrained``
 on the same build (its own output folder) then wrote 16 figures into
-``runs/signoff.csv``, which lands with this record.
+``runs/signoff.csv``, which lands with this record. A second whole
+``signoff run`` of the build (``--out build/signoff/release14``), with the
+checkout holding that file and the pending list without the record rows
+(d72278c), ended ``SIGNOFF OPEN``: 28 groups passed, record with 18 of 18
+items among them, every figure as in the first run, and only mutants and
+size open. It took 67 min beside a CI run.
 
 Own checks
 ----------

@@ -19,7 +19,10 @@ pending requests, so that no word is lost inside the full-rate limits (the
 beam-count test at 12 to 20 beams, in `make ci`). Its
 `signoff run` in `make signoff` passed 27 groups; record failed only because
 `runs/signoff.csv` still held release 1.3's figures, and mutants and size
-are open. The file was then recorded from the same build. It meets setup at
+are open. The file was then recorded from the same build, and a second
+whole `signoff run` of that build, on d72278c's pending list and record,
+ended SIGNOFF OPEN: 28 groups passed, record among them, and only mutants
+and size are open. It meets setup at
 ss (+0.0788 ns) and hold at every corner in both modes (+0.0532 ns at ff),
 every port budget, every electrical limit, every clock pin within 150 ps at
 tt (worst 145.64 ps) and every port register within 0.422 ns of its clock's
@@ -55,7 +58,7 @@ otherwise.
 | DRC and LVS | clean | clean (LVS with the SRAMs as black boxes) | `signoff run` |
 | Slew and capacitance | within limits | 0 pins over at every corner | `signoff run` |
 | Power and IR drop | IR drop within 3% | 176.7 mW on the workload at tt; static drop 0.044% | `signoff run` |
-| Whole sign-off | SIGNOFF PASS | not signed off: 27 groups pass; mutants and size open; record failed against release 1.3's figures and was then recorded from this build | `signoff run` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass; mutants and size open (second run, after `runs/signoff.csv` was recorded from this build; the first failed on record against release 1.3's figures) | `signoff run` |
 | Scan | 8 chains at 20 MHz | 8 chains, 11,956 flops, shifted at 20 MHz on the final netlist | `scripts/scan_shift.py` |
 | Four-state after both resets | no unknown control output | passed on the final netlist | `scripts/four_state.py` |
 | Cell list | only listed cells | final netlist clean | `scripts/check_cells.tcl` |
@@ -151,7 +154,7 @@ commit and run `make signoff`.
 
 | Release | Commit | Layout | Setup at ss | Sign-off |
 |---|---|---|---|---|
-| 1.4 | 48d55a9 (`release-1.4`) | main's RTL (rows R94, R95), `make signoff` at 10 threads from the stages of earlier runs with the same inputs | +0.0788 ns | 27 groups passed; record failed before it was recorded; mutants and size open |
+| 1.4 | 48d55a9 (`release-1.4`) | main's RTL (rows R94, R95), `make signoff` at 10 threads from the stages of earlier runs with the same inputs | +0.0788 ns | SIGNOFF OPEN, 28 passed, after the record; mutants and size open |
 | 1.3 | edefc4a (`release-1.3`) | route-13's flow with the fixed ECO pin lookup, one clean `make signoff` at 10 threads | +0.1429 ns | `--release`: SIGNOFF FAIL, 29 passed; mutants failed |
 | 1.2 | 291c325 (`release-1.2`) | route-12's design, one clean `make signoff` at 10 threads | +0.3185 ns | `--release`: SIGNOFF FAIL, 28 passed; mutants and clocks failed |
 | 1.1 | 997421c (`release-1.1`) | route-9's design, one clean `make signoff` at 10 threads | -1.038 ns | `--release`: SIGNOFF FAIL, 25 passed; mutants, slack, clocks, electrical, record failed |
