@@ -101,14 +101,19 @@ ECO = $(RESULTS)/5_4_eco.odb
 
 # The listings after global routing and after the ECO stage are records for
 # the run; a listing that fails there is reported and the flow goes on, and
-# the whole sign-off target checks the final layout's SRAM nets.
+# the whole sign-off target checks the final layout's SRAM nets. The stage
+# record is taken after global routing, after detailed routing and after
+# the ECO stage, so that a run stopped between them goes on from the last
+# finished stage.
 route:
 	$(STAGES) settle
 	$(FLOW) $(ROOT)/$(RESULTS)/5_1_grt.odb
+	$(STAGES) record grt
 	-$(MAKE) --no-print-directory endpoint-classes ODB=$(RESULTS)/5_1_grt.odb
 	-$(MAKE) --no-print-directory sram-read-nets
 	-cp build/own/sram_read_nets.rpt build/own/sram_read_nets_grt.rpt
 	$(FLOW) $(ROOT)/$(RESULTS)/5_3_fillcell.odb $(ROOT)/$(RESULTS)/5_route.sdc
+	$(STAGES) record detail
 	$(MAKE) --no-print-directory $(ECO)
 	-$(MAKE) --no-print-directory endpoint-classes ODB=$(ECO) SPEF=$(RESULTS)/5_4_eco_slow.spef \
 		BEFORE=$(CLASSES)/5_1_grt.csv
