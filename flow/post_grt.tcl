@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] clock_trim.tcl]
 source [file join [file dirname [info script]] clock_layer_rc.tcl]
 source [file join [file dirname [info script]] grt_trim.tcl]
+source [file join [file dirname [info script]] clock_routes.tcl]
 set ::flow_dir [file dirname [info script]]
 
 # Incremental routes inside the repairs
@@ -66,6 +67,10 @@ proc ::repair_setup {} {
     report_worst_slack -min
 }
 
+# List the upper clock nets that the full route detours
+set ::trim_label post_grt
+::report_clock_routes "full route:"
+
 ::repair_slew first_slew_repair
 ::repair_setup
 
@@ -86,6 +91,7 @@ set ::trim_label post_grt
 set ::delay_prefix clock_grt_delay
 set ::delay_count 0
 ::trim_on_global_routes
+::report_clock_routes "trimmed:"
 source [file join $::flow_dir layer_rc.tcl]
 
 # Clear the estimator's record of the edited nets

@@ -623,6 +623,76 @@ proc ::walk {corners step} {
     return $points
 }
 
+# Drive the port 0 branch from the trunk where it passes the gap
+# A chain of clkbuf_16 at most 800 um apart starts beside the trunk buffer
+# nearest the column of the gap between the bank columns and runs up that
+# column and the gap, so that no leg crosses a macro and no leg runs along
+# the band. Started beside the node over the region tops, at the band's top,
+# its first net ran 686 um along the band to the foot of the gap: on the
+# full route of the mended RTL's tree the band's met3 was at its capacity
+# there (9 to 10 tracks used of 9 in each GCell between the two pins), the
+# router took the net round bank 1's top edge, 1,536 um of it on met1 and
+# met2 (1,757 um for pins 781 um apart), and the branch's sinks came up to
+# 0.8 ns after the median (design review, row R97). The trunk crosses the
+# gap's column in the band, so the chain's legs there run upright, on met4.
+# The branch then comes out earlier than the regions that hang on the node,
+# and the trim after the tree pads it at its top, as it pads the other
+# early regions.
+# Each line of the branch hangs on the chain where it passes the line,
+# and its own chain runs from there along the line to its top. On
+# route-12 the branch was one tree over all three lines, whose nets
+# crossed the bank rows and came out 0.7 to 1.4 ns late on the global
+# routes. Counted among the tops, the branch pulled the node towards the
+# bank column, and one repeater halfway loaded it with a millimetre of
+# wire; either way every region came out about 0.3 ns later.
+proc ::branch_chain {port branch_tops gap_x start_x start_y upstream} {
+    set lines [lsort -integer -unique [lmap branch $branch_tops {lindex $branch 0}]]
+    if {[lindex $lines 0] <= $start_y} {
+        error "pre_cts: a line of the port 0 branch lies below the trunk buffer that drives it"
+    }
+    set corners [list [list $start_x $start_y] [list $gap_x $start_y] [list $gap_x [lindex $lines end]]]
+    set path [::walk $corners $::clock_step]
+    foreach line $lines {
+        lappend path [list $gap_x $line]
+    }
+    set horizontal {}
+    set vertical {}
+    foreach point $path {
+        if {[lindex $point 1] == $start_y} {
+            lappend horizontal $point
+        } else {
+            lappend vertical $point
+        }
+    }
+    set path [concat \
+        [lsort -integer -index 0 [expr {$start_x < $gap_x ? "-increasing" : "-decreasing"}] $horizontal] \
+        [lsort -integer -unique -index 1 $vertical]]
+    set downstream {}
+    foreach point [lreverse $path] {
+        set loads $downstream
+        lassign $point x y
+        foreach branch $branch_tops {
+            lassign $branch line top
+            if {$x == $gap_x && $y == $line} {
+                lassign $top top_input top_x top_y
+                set chain [list $top]
+                foreach step [lreverse [::walk [list [list $x $y] [list $x $top_y] [list $top_x $top_y]] $::clock_step]] {
+                    lassign [::tree_buffer $port $step] buffer net
+                    ::move_sinks $chain $net
+                    set chain [list [list [$buffer findITerm A] {*}$step]]
+                }
+                lappend loads {*}$chain
+            }
+        }
+        lassign [::tree_buffer $port $point] buffer net
+        ::move_sinks $loads $net
+        set downstream [list [list [$buffer findITerm A] {*}$point]]
+    }
+    [lindex $downstream 0 0] connect $upstream
+    return [llength $path]
+}
+
+set port0_branches [dict create]
 foreach port {clk axil_clk} {
     set port_net [[$block findBTerm $port] getNet]
     set regions [dict create band {}]
@@ -702,63 +772,9 @@ foreach port {clk axil_clk} {
         set tops [list [::tree_node $port $tops 1]]
     }
 
-    # Drive the port 0 branch from the node over the region tops
-    # A chain of clkbuf_16 at most 800 um apart starts beside that node and
-    # runs across to the gap between the bank columns and up the gap, so
-    # that no leg crosses a macro. Counted among the tops, the branch pulled
-    # the node towards the bank column, and one repeater halfway loaded it
-    # with a millimetre of wire. Either way every region came out about
-    # 0.3 ns later.
-    # Each line of the branch hangs on the chain where it passes the line,
-    # and its own chain runs from there along the line to its top. On
-    # route-12 the branch was one tree over all three lines, whose nets
-    # crossed the bank rows and came out 0.7 to 1.4 ns late on the global
-    # routes.
+    # The port 0 branch hangs on the trunk, once it is built (below)
     if {[llength $branch_tops]} {
-        lassign [lindex $tops 0] node_input node_x node_y
-        set lines [lsort -integer -unique [lmap branch $branch_tops {lindex $branch 0}]]
-        if {[lindex $lines 0] <= $node_y} {
-            error "pre_cts: a line of the port 0 branch lies below the node over the region tops"
-        }
-        set corners [list [list $node_x $node_y] [list $gap_x $node_y] [list $gap_x [lindex $lines end]]]
-        set path [::walk $corners $::clock_step]
-        foreach line $lines {
-            lappend path [list $gap_x $line]
-        }
-        set horizontal {}
-        set vertical {}
-        foreach point $path {
-            if {[lindex $point 1] == $node_y} {
-                lappend horizontal $point
-            } else {
-                lappend vertical $point
-            }
-        }
-        set path [concat \
-            [lsort -integer -index 0 [expr {$node_x < $gap_x ? "-increasing" : "-decreasing"}] $horizontal] \
-            [lsort -integer -unique -index 1 $vertical]]
-        set downstream {}
-        foreach point [lreverse $path] {
-            set loads $downstream
-            lassign $point x y
-            foreach branch $branch_tops {
-                lassign $branch line top
-                if {$x == $gap_x && $y == $line} {
-                    lassign $top top_input top_x top_y
-                    set chain [list $top]
-                    foreach step [lreverse [::walk [list [list $x $y] [list $x $top_y] [list $top_x $top_y]] $::clock_step]] {
-                        lassign [::tree_buffer $port $step] buffer net
-                        ::move_sinks $chain $net
-                        set chain [list [list [$buffer findITerm A] {*}$step]]
-                    }
-                    lappend loads {*}$chain
-                }
-            }
-            lassign [::tree_buffer $port $point] buffer net
-            ::move_sinks $loads $net
-            set downstream [list [list [$buffer findITerm A] {*}$point]]
-        }
-        [lindex $downstream 0 0] connect [[[$node_input getInst] findITerm X] getNet]
+        dict set port0_branches $port $branch_tops
     }
     [lindex $tops 0 0] disconnect
     [lindex $tops 0 0] connect $port_net
@@ -817,6 +833,23 @@ foreach port {clk axil_clk} {
     }
     puts [format "pre_cts: %s trunk of %d buffers to (%.0f, %.0f) um" \
         $port [llength $points] [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}]]
+
+    # Hang the port 0 branch on the trunk buffer nearest the gap's column
+    if {[dict exists $port0_branches $port]} {
+        set nearest ""
+        for {set i 0} {$i < [llength $points]} {incr i} {
+            set x [lindex $points $i 0]
+            if {$nearest eq "" || abs($x - $gap_x) < abs([lindex $points $nearest 0] - $gap_x)} {
+                set nearest $i
+            }
+        }
+        set name [expr {$nearest == 0 ? "${port}_root_buffer" : "${port}_trunk_buffer_$nearest"}]
+        lassign [lindex $points $nearest] start_x start_y
+        set count [::branch_chain $port [dict get $port0_branches $port] $gap_x $start_x $start_y \
+            [[[$block findInst $name] findITerm X] getNet]]
+        puts [format "pre_cts: %s port 0 branch hangs on %s at (%.0f, %.0f) um through a chain of %d buffers" \
+            $port $name [expr {$start_x / 1000.0}] [expr {$start_y / 1000.0}] $count]
+    }
 }
 global_connect
 detailed_placement
