@@ -44,8 +44,8 @@ tree by sink group and tree node, row R87 from the sign-off of the
 release 1.3 attempt, rows R88 to R92 (findings X1 to X5) from the
 review of the revisions after the release 1.3 attempt, row R93 from
 route-14's trials of the trims, rows R94 and R95 from failing cases in
-the RTL of release 1.3, and rows R96 to R100 from the runs of the mended
-RTL. The table gives
+the RTL of release 1.3, rows R96 to R100 from the runs of the mended
+RTL, and row R101 from the full route of mend-3's tree. The table gives
 each failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
@@ -1375,15 +1375,13 @@ covers it. Bench runs are named by their ``+test`` value.
        then padded the whole tree to 7.075 ns, 0.4 ns above release 1.3's,
        and setup repair after it did not converge.
      - high
-     - Open. Routing the detoured nets again before the trim, by moving
-       each driver aside and back, keeps the detour while the rest of the
-       route is held (latest sink 6.904 ns), and mend-5, which had that
-       step, later stopped on GRT-0228, so it is not in the flow. A trim
-       target at the 99th percentile, which leaves the sinks below the
-       detour late, padded mend-7's tree to 6.898 ns with 878 pads against
-       mend-6's 7.085 ns with 1,379, but mend-7 stopped on GRT-0228 in the
-       setup repair after it, so the flow keeps the 99.5th.
-     - run records mend-4 to mend-7
+     - Row R101 finds the cause and moves the net: no leg of the port 0
+       branch's chain runs along the band. Routing the detoured nets again
+       before the trim, by moving each driver aside and back, kept the
+       detour while the rest of the route was held, and a trim target at
+       the 99th percentile left the sinks below it late; neither is in the
+       flow.
+     - run records mend-4 to mend-7, mend-10
    * - R98
      - With every repair after the trim, mend-4 and mend-5 started the
        setup repair from -1.55 and -1.44 ns and did not bring it near zero,
@@ -1438,3 +1436,28 @@ covers it. Bench runs are named by their ``+test`` value.
        nets from its extraction and sizes or buffers their drivers, and
        is judged against the best pass.
      - run record mend-6 (ECO stage)
+   * - R101
+     - The net of R97 is the first net of the port 0 branch's chain, which
+       started beside the node over the region tops (1,461, 858 um) and
+       ran 686 um along the band's top to the foot of the gap between the
+       bank columns (775, 953 um). On the full route of mend-3's tree the
+       band's met3, the horizontal clock layer, held 9 to 10 wires in each
+       GCell along that leg, about its 10 tracks less the 5% that the
+       router holds back, the router does not hold a
+       clock net to the clock layers where they have no room, and it took
+       the net round bank 1, 1,536 um on met1 and met2. The clkbuf_16 at
+       the gap's foot then saw 0.815 ns of slew routed, which the ECO
+       stage's slew buffer cured by clocking its 115 sinks 0.21 ns
+       earlier.
+     - high
+     - The chain starts beside the trunk buffer nearest the gap's column
+       (clk_trunk_buffer_1, 821, 240 um) and runs up that column, so that
+       its legs in the band run upright on met4. The branch comes out
+       earlier than the regions on the node, and the trim after the tree
+       pads it at its top. The hook after global routing lists every
+       upper clock net that the full route detours or puts more than
+       100 um of on met1 and met2.
+     - run record mend-10: on the full route the chain's first net runs
+       921 um for pins 762 um apart (293 um on met1 and met2), and ``clk``
+       spans 5.802 to 6.375 ns at ss on the global routes before the trim
+       (mend-3's tree: 6.090 to 7.130 ns)

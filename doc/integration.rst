@@ -673,7 +673,9 @@ back. The items below are open, each with its figure from that run.
        145.6 ps) and every port register within 0.422 ns of its clock's
        mean. One upper ``clk`` net is routed round bank 1, which makes
        its sinks late and the trim pad the tree to them; the buffer that
-       mends that net's slew brings its 115 sinks 0.21 ns early.
+       mends that net's slew brings its 115 sinks 0.21 ns early. Main's
+       flow moves that net off the band (design review, row R101); no
+       layout of it has been released yet.
    * - Mutants
      - 23 of 30 caught (76.7%), against 85%; 17 of 20 control mutants
      - ``signoff/pending`` lists the seven survivors and why the bench

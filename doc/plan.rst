@@ -453,13 +453,20 @@ steps, and the builder itself then has nothing left to do:
    branch is split by the lines that its drivers sit on (the lowest row's
    bottom edge, the row channels and the top row's top edge), each line a
    small tree of its own. A chain of ``clkbuf_16`` at most 800 um apart
-   starts beside the node over the region tops, runs across to the gap
-   between the bank columns and up the gap, and each line's tree hangs on
-   it where it passes the line, through a chain along the line. On
-   route-12 the branch was one tree over all three lines and came out
-   0.11 ns after the mean at the median and up to 0.46 ns routed.
+   starts beside the trunk buffer nearest the column of the gap between
+   the bank columns, runs up that column through the band and up the gap,
+   and each line's tree hangs on it where it passes the line, through a
+   chain along the line. No leg of the chain runs along the band, whose
+   met3, the horizontal clock layer, runs at its capacity on the full
+   route: a chain started beside the node over the region tops ran its
+   first net 686 um along the band's top, and the router took it round
+   bank 1 on met1 and met2 (design review, row R101). The branch then
+   comes out earlier than the regions on the node, and the trim pads it at
+   its top. On route-12 the branch was one tree over all three lines and
+   came out 0.11 ns after the mean at the median and up to 0.46 ns routed.
 4. A trunk of ``clkbuf_16`` every 800 um runs from a root buffer beside
-   each clock pin to the node over the region tops.
+   each clock pin to the node over the region tops; the port 0 branch
+   hangs on it where it crosses the gap's column.
 
 The hook after the tree (``flow/post_cts.tcl``) trims the trees at ss to a
 common target, the arrival that all but the latest 0.5% of the sinks of
@@ -490,18 +497,16 @@ them as leaf nets. The figures before, met3's resistance with the signal
 nets' 18% more capacitance, made the long met3 legs look 10 to 15% slow,
 and the trim delayed the rest of the tree against them.
 
-The router does not keep the tree's upper nets on the clock layers. On
-the full route of the mended RTL one ``clk`` net ran 1,760 um for pins
-781 um apart, 1,601 um of it on met1 and met2 round bank 1's top edge,
-and the 74 sinks below it came up to 0.8 ns after the median
-(``runs/rtl_mends.rst``). Routing such nets again alone keeps the detour
-while the rest of the route is held, and moving the next buffer only
-moved it, so no fix of the detour is in the flow. The trim on the global
-routes pads to the 99.5th percentile of the late arrivals, which lies
-among those sinks, so every other branch is padded to them (7.085 ns on
-mend-6). A target at the 99th percentile would leave those sinks late
-and pad 500 fewer branches, but the one run that tried it stopped on a
-router error in the setup repair after the trim.
+The router does not keep the tree's upper nets on the clock layers where
+those have no room: the band's met3 runs at its capacity on the full
+route, and a clock net that must run along the band for several hundred
+microns is routed round the congestion, partly on met1 and met2. The
+tree therefore keeps its long legs in the band upright (the port 0
+branch's chain, step 3 above), and the hook after global routing lists
+every upper clock net that the full route detours (routed longer than 1.5
+times its pins' half perimeter plus 50 um) or puts more than 100 um of on
+met1 and met2, on the full route and after the trim. The trim on the
+global routes pads to the 99.5th percentile of the late arrivals.
 
 The hook after global routing (``flow/post_grt.tcl``) runs the stage's only
 repairs. The stock stage's own slew and timing repairs are skipped

@@ -35,6 +35,18 @@ sink at 6.928 ns (budget 6.8 ns), and 0.268 ns at ff (target 0.25 ns).
 `runs/release_1_4.rst` is the record of the release, including how its
 stages were built.
 
+Main's flow differs from release 1.4's in the `clk` tree (design review
+row R101): the port 0 branch's chain hangs on the trunk where the trunk
+crosses the column of the gap between the bank columns, so that no leg of
+it runs along the band, whose met3 runs at its capacity on the full route.
+Release 1.4's late sinks all hang below such a leg, which the router took
+round bank 1 on met1 and met2. No layout of main's flow has been finished:
+release 1.4 (48d55a9) is the last finished layout, and every figure in
+this file is of it unless a row says otherwise. The new layout has reached
+global routing (run mend-10, `runs/clock_tree_mend.rst`); on its full
+route, before the trim, `clk` spans 5.802 to 6.375 ns at ss against 6.090
+to 7.130 ns for release 1.4's tree.
+
 ![Routed layout of release 1.4](runs/release_1_4_layout.png)
 
 ## Targets and results
@@ -227,18 +239,25 @@ The `clk` tree of release 1.4 misses the plan's targets (`make clock-tree`,
 pending): at ss it spans 6.093 to 6.928 ns, 0.835 ns against 0.5 ns, with
 the latest sink over the 6.8 ns budget, and at ff 0.268 ns against
 0.25 ns. Every port register is within 0.422 ns of its clock's mean, so the
-clocks group of sign-off passes. The late side comes from global routing:
-one upper `clk` net is routed round bank 1 on met1 and met2 (1,760 um on mend-4's global routes), and
-the trim on global routes padded the tree to its sinks (median 7.017 ns on
-the global routes, review row R97); why the router takes that detour is not
-known. The early side is the 115 sinks below that net, which the ECO stage's
-clkbuf_16 on it (needed for its 0.815 ns slew, rows R99 and R100) moved
-0.21 ns earlier. The ECO stage keeps the routed tree: its balance of the
-routed tree and its lighter delay buffers (`flow/clock_skew.tcl`, rows R92
-and R93, switched off at the top of `flow/eco.tcl` since R99) brought
-release 1.3's layout to 0.434 ns at ss, but on this layout they cost
--0.190 ns of hold, and the release 1.4 attempt (6255817) is the last run
-in which they were on.
+clocks group of sign-off passes. Its late side is the port 0 branch: the
+first net of the branch's chain ran 686 um along the band's top, where the
+band's met3 is full, and global routing took it round bank 1 on met1 and
+met2 (1,757 um for pins 781 um apart), so that the branch's sinks came up
+to 0.8 ns after the median and the trim on global routes padded the tree
+to them (review rows R97 and R101). The early side is the 115 sinks below
+that net, which the ECO stage's clkbuf_16 on it (needed for its 0.815 ns
+slew, rows R99 and R100) moved 0.21 ns earlier. Main's flow mends the
+cause (R101), but its layout is not finished, so the mend has been
+measured only on the tree's placement estimate and on the global routes.
+On the full route of main's tree the router still detours 16 upper clock
+nets or puts them partly on met1 and met2 (up to 351 um of one net), where
+the band's met3 is full; the trim on global routes measures their sinks as
+they are routed. The ECO stage keeps the routed tree: its balance of the routed
+tree and its lighter delay buffers (`flow/clock_skew.tcl`, rows R92 and
+R93, switched off at the top of `flow/eco.tcl` since R99) brought release
+1.3's layout to 0.434 ns at ss, but on release 1.4's layout they cost
+-0.190 ns at ss, and the release 1.4 attempt (6255817) is the last run in
+which they were on.
 
 Margins are small: setup at ss is +0.0788 ns (address lane 1's
 `visit_bow_step` from the stream state's `column_valid`), hold at ff
