@@ -24,10 +24,10 @@ probe-a     480b9d0, mend-3r's tree         4           the global routing stage
 probe-b     probe-a's route                 4           the detoured nets and the 8,085 signal nets with
                                                         met3 or met4 guides in their pin boxes marked for
                                                         an incremental route
-mend-10     3c052c8, mend-3r's placement    12 (tree),  ``make cts``, then the global routing stage
+mend-10     6c20875, mend-3r's placement    12 (tree),  ``make cts``, then the global routing stage
                                             8 (global   (the flow's make target of its database)
                                             routing)
-probe-c     3c052c8, mend-10's tree         4           as probe-a
+probe-c     6c20875, mend-10's tree         4           as probe-a
 =========== =============================== =========== ==================================================
 
 The experiments' scripts (the probes) were run from outside the

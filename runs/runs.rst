@@ -552,7 +552,7 @@ from the flow's own report. Area is that of the standard cells and taps.
      - not routed
      - not recorded
    * - mend-10
-     - 3c052c8
+     - 6c20875
      - global routing (running when recorded)
      - -1.32 (before the first setup repair)
      - not recorded
@@ -662,7 +662,7 @@ THREADS=10`` of the commits named on mend-6's build, which redid the ECO
 stage and what follows (``runs/rtl_mends.rst``, ``runs/release_1_4.rst``);
 their slack is sign-off's, and their cell area ``cell_area_um2`` of their
 sign-off runs.
-mend-10 is ``make cts THREADS=12`` of 3c052c8 on a build whose stages up
+mend-10 is ``make cts THREADS=12`` of 6c20875 on a build whose stages up
 to placement ``make cts THREADS=12`` of 480b9d0 had built from an empty
 folder (mend-3r, whose tree equals mend-3's), followed by the global
 routing stage alone at 8 threads (``runs/clock_tree_mend.rst``).
